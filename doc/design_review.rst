@@ -1,0 +1,155 @@
+Design review
+=============
+
+The plan was reviewed twice. The first review (DR) worked concrete cases
+through the plan, and the second (SR) did the same on the plan as revised
+after the first. Each review was made from the plan and the requirements
+alone. Every finding below has its fix in the specification or the
+interface, and the last column names the testbench run (``+test=NAME``)
+or layout run that must show the fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - DR-1
+     - With four requests arriving and four served each cycle, a sweep slot
+       taken every 1,024 cycles leaves one request queued for good each
+       time, so after about eight sweeps the latency is about 22 cycles.
+     - high
+     - The sweep runs beside the lane operations on a memory that they do
+       not read, and takes a slot only when traffic reads its memory in every
+       cycle for the interface's waiting time.
+     - ``+test=workload`` (spread meters at the default tick for at least
+       10,000 cycles, every latency and the queue occupancy logged)
+   * - DR-2
+     - Lanes 0 and 1 send back to back to one meter and lane 2 to another
+       meter of the same bank. Lane 1 is refused by the same-meter rule each
+       time the pointer reaches it, and the pointer moves on, so lane 1 never
+       progresses.
+     - high
+     - A lane refused by the same-meter rule keeps the pointer and wins the
+       next cycle (widened by SR-2).
+     - ``+test=starvation``, no-starvation property in the pipeline model
+   * - DR-3
+     - Committed 8 x 2^-10 and peak 8 x 2^0 with a 4,000-byte peak burst
+       give a common unit of 1,024 ticks, so the peak bucket gets 8,192 bytes
+       at once, clamped to 4,000, and a 0.8 Gb/s flow that RFC 2698 never
+       marks red is half red. Below an exponent of -15 nothing refills.
+     - high
+     - First the profile rule limited the refill per unit. The common unit
+       is now gone (SR-1), so lumps cannot occur, and the exponent floor
+       stays in the profile rule, checked at profile write.
+     - ``+test=tick0`` (this profile and flow against the reference model),
+       ``+test=mgmt`` (out-of-range profile flagged)
+   * - DR-4
+     - At the 64-cycle tick a committed bucket of 500,000 bytes at 10 bytes
+       a tick, drained and idle for 100,000 ticks, should be full but gets
+       only 327,680 bytes from the 2.1 ms clamp. A refilling sweep cannot
+       help because the meter word does not name its profile.
+     - high
+     - The profile rule requires every burst to refill within the clamp,
+       checked at profile write, and the tick select was widened to move
+       that range.
+     - ``+test=tick0`` (drained in-range bucket idle for three clamp periods,
+       then a burst), ``+test=mgmt`` (out-of-range profile flagged)
+   * - DR-5
+     - A sweep one cycle behind a lane operation on the same meter reads the
+       word before the lane writes it, finds it past the clamp, and writes
+       the old tokens back one cycle after the lane's write.
+     - medium
+     - The sweep skips a meter with an operation in flight, and a lane
+       operation that enters behind the sweep on its meter cancels the
+       sweep's write.
+     - ``+test=tick0`` (requests one to six cycles around a visit, past the
+       clamp and with an injected single-bit error, then a meter read),
+       pipeline model
+   * - DR-6
+     - A grant in one cycle reads the single-port profile SRAM in the next,
+       which is also the cycle of a profile write, so either the request is
+       metered with the wrong word or that lane's copy misses the write.
+     - high
+     - A profile write blocks every lane's grant in the cycle before it, and
+       a read-back blocks its own lane's grant the same way.
+     - ``+test=mgmt`` (four lanes at full rate while profiles are written
+       and read back at several cycle phases, then the four copies compared)
+   * - DR-7
+     - A meter initialize sent right after reset is acknowledged and then
+       overwritten by the initialization. A two-cycle ``mgmt_rst_n`` ends
+       before a meter read completes, so the late completion acknowledges the
+       next transfer with old data.
+     - high
+     - The core takes no command in reset or initialization, a transfer
+       starts only with both handshake levels low, and each reset has a
+       minimum length that covers the longest operation and both
+       synchronizers.
+     - ``+test=resets`` (each reset alone and both together at minimum
+       length, in every cycle of a meter read and of a profile write, then an
+       access in the first cycle after the reset)
+   * - DR-8
+     - With the bypass in B3 and the new tokens made in B5, the operation two
+       cycles behind needs them within one period, about 1,330 ps at SS.
+     - high
+     - The time bypass stays in B3. The tokens go from the older operation's
+       B6 result register to the younger one's B6 through its B5 register,
+       and the length comparisons move earlier.
+     - bank synthesis run (setup at SS ending at the token bypass
+       registers), ``+test=one_meter``
+   * - DR-9
+     - Eight SRAMs in two rows of four leave six facing the back of another
+       macro, so their 474 nets squeeze through 16.8 um of M2 and M4 at 77%
+       and add 40 to 50 ps to B2, which has no slack for it.
+     - high
+     - Four face-to-face pairs around vertical channels that hold the first
+       read-select level and the hold cells, opening onto a middle band.
+     - bank floorplan run and bank global route run (overflow by region),
+       B2 setup at SS in the bank placement run
+   * - DR-10
+     - The plan claimed about 13 cycles of latency while its own list made
+       15, and it put the multiply, shift and saturation (about 1,120 ps at
+       SS on RVT) in one stage.
+     - medium
+     - Requests go straight into the queue, the crossbar sits beside the
+       banks so one wire stage goes, and the refill takes B4 and B5. The
+       count is now 13 registers and 4 cycles spare.
+     - ``+test=workload`` (largest latency), bank synthesis run (setup at SS
+       on B4 to B6), SLVT share in the top route run
+   * - SR-1
+     - For the valid profile committed 12 x 2^-8 (burst 1,500) and peak
+       11 x 2^0 (burst 2,816), the common refill unit lets 1,500-byte packets
+       sent every 64 ticks pass one per 256 ticks, 5.9 bytes a tick instead
+       of 11.
+     - high
+     - Each bucket refills on its own by the exact formula, which carries the
+       fraction of a byte from one update to the next.
+     - ``+test=tick0``
+   * - SR-2
+     - With the pointer resting on idle lane 0, lanes 1 and 3 always on
+       meter M and lane 2 on meter N of one bank, the hold never applies
+       because the refused lane is not at the pointer, so the grants
+       alternate between lanes 2 and 3 and lane 1 is never granted.
+     - high
+     - The hold applies to the first requesting lane found from the pointer.
+     - ``+test=starvation``, pipeline model
+   * - SR-3
+     - An idle meter polled by meter reads in the sweep's visit cycle has
+       its visits skipped without its time being rewritten, so after two
+       skipped visits the time wraps and the next packet gets almost no
+       refill.
+     - high
+     - The meter read writes the meter back as the sweep would, so every
+       operation that makes the sweep skip also refreshes the time.
+     - ``+test=tick0``, pipeline model
+   * - SR-4
+     - With the time taken as the cycle count shifted by the tick select, a
+       change of the tick select rescales the count, so the time jumps by
+       more than the clamp and empty buckets fill at once.
+     - medium
+     - A prescaler and a separate 16-bit time counter, so a change of the
+       tick select affects only later ticks.
+     - ``+test=mgmt``

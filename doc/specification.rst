@@ -1,0 +1,909 @@
+Policer subsystem specification
+===============================
+
+The policer meters packets for four ingress pipelines of a switch. Each
+pipeline sends one request a cycle on its own lane, naming a meter, a profile,
+a packet length and a pre-color, and gets back a 4-bit result (color, mark and
+drop) in request order. Every meter is a two-rate three-color marker kept as
+one 64-bit word in SRAM, and metering a packet is a read-modify-write of that
+word. The die carries two of these subsystems, so the top is a block with its
+own pins. It is built in ASAP7 with a 1.0 GHz core clock.
+
+The design has two levels. The top ``policer`` holds the lanes, the arbiters,
+the four copies of the profile table, the crossbar, the time counter and the
+register port. The hardened partition ``meter_bank`` holds a quarter of the
+meters and is instanced four times as ``u_bank0`` to ``u_bank3``. Meter index
+bits [1:0] choose the bank, so consecutive meters land in different banks.
+
+Everything seen at the pins and in the registers is specified in *Interface
+of the policer subsystem* (the interface, below), and the bank's ports and
+its timing contract with the top in *Meter bank partition*. Where this
+document and those two differ, those two are binding. This document explains
+how the design meets them and derives its sizes and margins.
+
+How a request flows
+-------------------
+
+Take a request accepted on lane 1 at edge A. It is written straight into the
+lane's queue. In the next cycle the queue head shows its bank number to the
+arbiter of that bank, wins, and the grant is registered. The grant reads the
+lane's own copy of the profile table, which is a single-port SRAM, and the
+profile word and the request pass through the bank's crossbar select into a
+register in the spine beside the bank. From there they enter the bank's input
+register (B0), together with the time of the arbitration cycle.
+
+Inside the bank the meter word is read, checked and corrected, refilled for
+the time since its last update, compared against the packet length and
+written back, all in a fixed pipeline that never stalls. The 4-bit result
+leaves the bank from a register, is registered again in the north band, and
+is ORed with the other banks' results for lane 1 into the lane's output
+register. The table below counts the registers on the way.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Written at edge
+   * - queue entry
+     - A
+   * - grant
+     - A + 1
+   * - profile SRAM read
+     - A + 2
+   * - crossbar register
+     - A + 3
+   * - B0, bank input
+     - A + 4
+   * - bank SRAM read (B1)
+     - A + 5
+   * - B2 to B6
+     - A + 6 to A + 10
+   * - return register
+     - A + 11
+   * - lane output register
+     - A + 12
+
+These are 13 registers. The first is written by the accepting edge, so the
+result is at the pins after edge A + 12, which is the latency that the
+interface gives (section Lane requests). Against the limit of the
+requirements (item 7) this leaves four cycles spare, which we keep for wire
+stages that placement may ask for. The two SRAM rows count the edge at which
+the macro samples its address.
+
+Top units
+---------
+
+Lanes and queues
+^^^^^^^^^^^^^^^^
+
+Each lane writes an accepted request directly into its queue, a plain FIFO of
+``QUEUE_DEPTH`` entries of 36 bits. There is no input register ahead of it
+because the lane's 400 ps input delay leaves enough of the cycle for the pin
+wire and the queue's write select (see Timing budgets). ``laneN_req_ready``
+comes from a register and drops when the queue is full. The depth in this
+build is given in the interface. ``QUEUE_DEPTH`` is also the parameter that
+we use to bring the top to its planned size (see Size).
+
+Arbiters
+^^^^^^^^
+
+Each bank has its own round-robin arbiter over the four queue heads. Because
+only its head competes, a lane is granted at most once a cycle, and a bank
+grants at most one operation a cycle. The arbiter also sees a management slot
+and, rarely, a forced sweep slot.
+
+Two rules are added to plain round-robin, and both are stated in full in the
+interface (section Arbitration).
+
+* The same-meter rule. A head whose meter was granted in the previous cycle
+  is refused. This is how the bank gets two cycles between operations on one
+  meter (see Bypass) without ever stalling its pipeline.
+* The pointer rule. If the first requesting lane found from the pointer is
+  refused by the same-meter rule, the pointer is set to that lane, so it wins
+  in the next cycle. The plan first applied the hold only when the refused
+  lane sat at the pointer itself. That starved a lane whenever the pointer
+  rested on an idle lane (SR-2 in the design review). For example, with
+  lane 0 idle, lanes 1 and 3 always on meter M and lane 2 on meter N, the
+  grants ran 2, 3, 2, 3 and lane 1 was never granted.
+
+Profile copies
+^^^^^^^^^^^^^^
+
+Each lane has its own copy of the 256-entry profile table in a
+``fakeram_256x128``, so that four lanes can read profiles in the same cycle.
+The granted request reads its copy in the cycle after the grant. The SRAM has
+one port, so the register port's profile write blocks every lane's grant in
+the cycle before the write and then uses the SRAM cycle that a grant would
+have used. The write goes to all four copies in the same cycle. A read-back
+of one copy blocks only that lane's grant in the same way (DR-6). A profile
+uses 81 of the SRAM's 128 bits.
+
+The profile write also checks the profile rule (see Profile rule) and sets
+the range error flag in the register port for a profile that breaks it.
+
+Crossbar
+^^^^^^^^
+
+The crossbar is a 4:1 select per bank, driven by that bank's grant after it
+has been delayed to line up with the profile SRAM output. Each select and its
+crossbar register sit in the spine beside their bank, so the only long wires
+are the lane buses coming down the spine, and the path from the crossbar
+register to the bank's B0 register is short.
+
+Time counter and prescaler
+^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+A prescaler counts core cycles and a separate counter counts ticks.
+The tick select ``k`` (the ``TICK`` register) only sets how many cycles the
+prescaler counts before it advances the time, so a write to ``TICK`` changes
+the length of later ticks and never the value of the time. The rule is
+given in the interface (section Time). Note its "at least" comparison.
+When ``k`` is lowered while the prescaler is above the new terminal count,
+the prescaler returns to zero at once instead of running on to its wrap.
+
+The time is pipelined to the banks so that each operation reaches B0 with the
+time of its own arbitration cycle. The bank samples ``time_now`` at the same
+edge as the operation. Why the time needs a counter of its own is explained
+under Tick select.
+
+Result return
+^^^^^^^^^^^^^
+
+Every bank has the same latency from grant to result and never stalls after
+a grant, so a lane's results come back in grant order, which is its request
+order. A lane is granted at most once a cycle, so at most one bank has a
+result for a given lane in any cycle, and a per-lane OR of the four banks'
+one-hot ``res_valid`` outputs is enough. The return registers sit in the north
+band and take the long run up the spine. The OR follows them, and the lane
+output registers sit under the lane pins. The results of meter reads and
+initializes (``rd_valid``) go to the management block the same way.
+
+Management block and its crossing
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The management block sits at the west end of the north band. Its
+``mgmt_clk`` side holds the four-phase port handshake and registers the
+address, write flag and data of a transfer. It then raises a request level,
+which reaches ``core_clk`` through a two-flop synchronizer. The held address
+and data are not synchronized. The core side samples them once the
+synchronized level has risen, because they have been stable since before the
+level left the ``mgmt_clk`` side. This is a qualified crossing, and its data
+paths carry a maximum-delay constraint (see Timing budgets). The core side
+executes the command, raises a completion level with the read data held
+beside it, and the completion returns through a second two-flop synchronizer.
+A new transfer starts only when both levels are low.
+
+The core side holds the registers of the interface (section Registers), the
+four profile staging words, the ECC counters and the inject mask, and it
+issues meter operations to the banks through the management slot of their
+arbiters. The core side takes no command while it is in reset or
+initializing, so a transfer made then waits for its acknowledge.
+
+Meter bank
+----------
+
+A bank holds its meters in eight ``fakeregfile_128x64`` SRAMs. Bits
+[2:0] of the bank's meter number (``op_meter``) choose the memory and bits
+[9:3] the row. The meter word layout is given in the interface (section Meter
+word and ECC).
+
+Pipeline
+^^^^^^^^
+
+The pipeline has one stage a cycle, with the edges given in the partition's
+timing contract. Every operation, whether a lane request, a meter initialize
+or a meter read, goes through every stage.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Work
+   * - B0
+     - input register at the partition pins, meter compared with the
+       operations in flight
+   * - B1
+     - memory read, with the address sampled by the macro (the sweep may read
+       another memory in the same cycle)
+   * - B2
+     - read select (three 2:1 levels) and SEC-DED syndrome
+   * - B3
+     - correction, time bypass, elapsed time and its clamp
+   * - B4
+     - refill products and partial sums, and the length and burst comparisons
+       that do not depend on the tokens
+   * - B5
+     - product sum, shift and saturation, token bypass
+   * - B6
+     - add and clamp at the burst, debit, color and actions, result register
+   * - B7
+     - SEC-DED encode (and inject mask) and memory write
+
+The designers may move work between B2 and B6, but the latency, the two-cycle
+loop below and the no-stall rule stay.
+
+Bypass
+^^^^^^
+
+An operation reads its meter in B1, but an older operation on the same meter
+writes only at the end of B7. Any operation that enters B0 two to six cycles
+behind an older one on the same meter therefore reads a stale word. The bank
+compares the meter of each operation with those still in flight and, on a
+match, takes the new state of the youngest older operation instead of the
+memory word. Two values are forwarded: the time, which is final at the end of
+the older operation's B3, and the tokens, final at the end of its B6.
+
+The two-cycle case sets the timing, and both of its loops span two cycles.
+The older operation's new time is in its B4 register while the younger one
+is in B3, so the younger B3 logic has a whole cycle from that register. The
+older operation's new tokens are in its B6 result register while the younger
+one is in B5, and the younger B5 register takes them through a bypass
+select. The younger B6 then starts from a register. The first staging
+forwarded the tokens into B3 from a B5 result, which closed the loop in one
+cycle and needed about 1,330 ps at SS (DR-8, estimate). For the longer
+distances the tokens come from the B7 register or from a short history of the
+last writes. Those paths have slack.
+
+The interface rule that one meter is served at most once in two cycles comes
+from the arbiter, not from the bank. The bank relies on it and checks it only
+in simulation.
+
+Sweep
+^^^^^
+
+A bank refills a meter only when an operation touches it, from the elapsed time
+since the meter's ``last``. That time is a 16-bit difference, so a meter left
+alone for longer than the wrap would look recently updated and get almost no
+refill. The sweep prevents this. It visits the bank's meters in order at a
+fixed rate (interface, section Sweep), and where the elapsed time has reached
+the clamp it moves ``last`` forward so that the elapsed time equals the clamp,
+without touching the tokens. Every meter is visited twice between the moment
+its elapsed time reaches the clamp and the moment the time would wrap, so one
+missed visit is harmless. Within the profile rule a bucket idle for the whole
+clamp is full whichever way it is computed, so the sweep changes no result.
+
+The sweep has its own read select, decode, encode and write word. It reads a
+memory that the lane operation of that cycle does not read, and it writes
+that memory six cycles later, in the same cycle as the lane operation writes
+its own. The sweep therefore costs no bank slot. Only traffic that reads the
+sweep's memory in every cycle for the interface's waiting time makes the bank
+ask its arbiter for a slot (``sweep_req``).
+
+The sweep skips a visit whose meter has an operation in flight, and a lane
+operation on the same meter that enters behind the sweep cancels the sweep's
+write (DR-5). Skipping is safe because every operation rewrites the meter's
+time. A lane operation and a meter initialize store ``now``. A meter read
+writes the meter back as the sweep would (interface, section Meter read and
+initialize). After any of them the elapsed time is at most the
+clamp, so the meter is safe until the next visit.
+
+The meter read used to leave the word alone. A meter polled by software in
+the sweep's visit cycle then had each visit skipped, and after two skipped
+visits in a row its elapsed time wrapped, so the next packet saw almost no
+refill (SR-3). Having the read write back like the sweep closes this. It is
+now true that every operation that can make the sweep skip also refreshes
+the time.
+
+SEC-DED
+^^^^^^^
+
+The 56 data bits of a meter word are protected by a Hsiao (63,56) code,
+shortened from the (64,57) code that seven check bits allow. Its data columns
+are the 35 weight-3 and the 21 weight-5 columns of seven bits, so every check
+bit covers exactly 30 data bits and every syndrome bit is an XOR of 31 bits,
+five XOR2 levels deep. A zero syndrome is a clean word. A syndrome of odd
+weight that matches a column names the bit to flip (a check bit for weight
+one). Every other syndrome, of even weight or of weight seven, is
+uncorrectable.
+
+The lane path computes the syndrome in B2 and corrects in B3, and it encodes
+in B7 right before the write. The sweep has its own decoder and encoder in
+the same positions relative to its read and write. The inject mask is XORed
+into the codeword after the encoder, for a meter initialize only.
+
+Every operation writes its meter back, so a single-bit error is scrubbed by
+the first lane operation, meter read or sweep visit that finds it. A lane
+operation that finds an uncorrectable word colors the packet red and rewrites
+the meter as the interface gives (section Uncorrectable errors).
+
+Refill arithmetic
+-----------------
+
+Each bucket refills on its own by the exact formula of the interface (section
+Refill). For a negative exponent ``e = -f`` the refill adds the low ``f``
+bits of ``m x last`` to ``m x el`` before the shift. That is the fraction of
+a byte that the previous update left behind, so nothing is lost from one
+update to the next. Over any run of updates the bucket gains what its rate
+has paid, to the byte, apart from the clamps.
+
+Why it replaced the common refill unit
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The plan refilled both buckets of a profile in a common unit of ``2^s``
+ticks, with ``s`` set by the smaller exponent, and moved ``last`` on by whole
+units. The second review found a valid profile that this halves (SR-1). Take
+a committed rate of 12 x 2^-8 bytes a tick with a 1,500-byte burst, and a
+peak rate of 11 x 2^0 bytes a tick with a 2,816-byte burst. The unit is 256
+ticks, and the peak bucket gains 2,816 bytes in one unit, which equals its
+burst, so the plan's own rule accepted the profile. Now send 1,500-byte
+packets every 64 ticks. The first packet leaves 1,316 bytes in the peak
+bucket. The next three find no whole unit elapsed and are red. At the next
+unit the bucket gains 2,816 bytes but is clamped at 2,816, and the 1,316
+bytes still in it are lost. One packet passes every 256 ticks, which is
+1,500 / 256 = 5.9 bytes a tick instead of 11. With the exact refill the peak
+bucket gains 704 bytes every 64 ticks, and the flow passes at the peak rate,
+as RFC 2698 intends.
+
+Worked example
+^^^^^^^^^^^^^^
+
+Take the committed bucket above (``m`` = 12, ``e`` = -8, so ``f`` = 8) with
+``last`` = 65,500 and an operation at ``now`` = 24, after the time has
+wrapped.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Value
+   * - ``el = (now - last) mod 2^16``
+     - (24 - 65,500) mod 65,536 = 60
+   * - ``m x el``
+     - 720
+   * - ``(m x last) mod 2^8``
+     - 786,000 mod 256 = 80
+   * - ``add``
+     - floor((720 + 80) / 256) = 3
+   * - check, ``now' = last + el`` = 65,560
+     - floor(786,720 / 256) - floor(786,000 / 256) = 3,073 - 3,070 = 3
+
+Without the carry term the bucket would get floor(720 / 256) = 2 bytes and
+lose the 80/256 of a byte left by the previous update. The wrap does no harm
+because ``2^f`` divides ``2^16``. After the update ``last`` = 24, and the next
+carry term is (12 x 24) mod 256 = 32, which is the same as
+(12 x 65,560) mod 256. The fraction carried across the wrap is exact.
+
+In hardware the carry term needs only the low ``f`` bits of ``m x last``, a
+narrow product that B4 forms beside ``m x el``. B4 and B5 hold the products,
+their sum, the shift by the exponent and the saturation. A sum that reaches
+the 20-bit range saturates, so the clamp at the burst never sees an
+overflow.
+
+Profile rule
+^^^^^^^^^^^^
+
+The plan's rule had two limits. The first, that a bucket's refill in one
+unit must not exceed its burst, existed only to keep the common unit from
+refilling in lumps (DR-3). It is gone with the common unit. What remains is
+stated in the interface (section Profile rule) and has two reasons.
+
+* The fractional path is built for the negative exponents that the
+  interface lists. The one exponent code below them is given no refill and
+  is flagged, which keeps the shifter and the carry term narrow.
+* A burst must refill within the clamp. The meter word does not name its
+  profile, so nothing but an operation with the profile in hand can refill a
+  bucket, and an operation computes the refill from the clamped elapsed time.
+  A bucket whose burst needs longer than the clamp would come back short
+  after a long idle (DR-4). The sweep cannot help for the same reason.
+
+The tick select moves the range that the rule allows. At the largest tick a
+full 20-bit burst of about 1 MB refills within the clamp at 32 bytes a tick,
+which is 250 Mb/s. A profile that breaks the rule is still written and
+flagged, and its meters follow the formula as it stands.
+
+Tick select
+-----------
+
+The plan derived the time from a cycle counter shifted right by ``k``. A
+change of ``k`` then rescales the whole count, and the time jumps (SR-4).
+At cycle 5,000,000 with ``k`` = 6 the time reads 78,125 mod 65,536 =
+12,589. Changing to ``k`` = 4 gives 312,500 mod 65,536 = 50,356, a jump of
+37,767 ticks, which is more than the clamp. Every meter touched next sees a
+full clamp of elapsed time and its buckets fill at once, whatever their
+traffic did before.
+
+With the prescaler and the separate tick counter, a change of ``k`` affects
+only the length of later ticks. A testbench that needs the exact time after a
+change reads it through a meter read, as the interface describes.
+
+Reset and initialization
+------------------------
+
+Every reset in the logic is synchronous, because the kit's scan flop has no
+reset pin and full scan needs scan flops throughout. ``core_rst_n`` and
+``mgmt_rst_n`` are each asserted at the pin at any time and pass through a
+two-flop synchronizer in their own domain. The core reset is then pipelined
+to every bank as a registered signal (the bank's ``rst_n``), so no reset
+path runs across the top at 1 GHz in a single cycle.
+
+What each reset clears, what a reset of one domain alone does, and each
+reset's minimum length are given in the interface (section Resets). The
+minimum length must cover the longest management operation and both
+synchronizers, so that a completion from before the reset can never
+acknowledge a transfer after it. The longest operation is a meter read under
+full traffic. Its steps are counted below (estimate).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Time
+   * - request level registered on ``mgmt_clk``
+     - 1 ``mgmt_clk`` cycle, 4 ns
+   * - request synchronizer into ``core_clk``
+     - up to 3 cycles, 3 ns
+   * - command decode and issue
+     - 1 ns
+   * - wait for the bank slot (same-meter rule, forced sweep slot)
+     - up to 2 ns
+   * - grant to B0
+     - 4 ns
+   * - B0 to ``rd_valid``
+     - 7 ns
+   * - result into the management block
+     - 2 ns
+   * - completion synchronizer into ``mgmt_clk``
+     - up to 3 cycles, 12 ns
+   * - ``mgmt_ack`` register
+     - 1 cycle, 4 ns
+
+The total is about 39 ns, and both minimum lengths in the interface leave a
+margin over it for the handshake levels to return to idle. The core reset
+must also clear the core pipelines, but these need only the synchronizer and
+the pipelined reset to reach them, which takes a few cycles.
+
+The design meets the single-domain rules with the handshake levels. During a
+core reset and the initialization after it, the core side holds its
+completion level low and takes no command, so the ``mgmt_clk`` side simply
+keeps waiting and the transfer completes on the reset state. During a
+``mgmt_clk`` reset the request level is low, so the core side finishes any
+command that it has started, sees the request fall and drops its completion.
+The reset outlasts that whole return, so the port starts from two low levels.
+
+After ``core_rst_n`` rises, the top writes zeros to the 256 entries of all
+four profile copies at once, and each bank clears its meters as its timing
+contract describes, all its memories at once. The profile table sets the
+length, about 260 cycles (estimate), well inside the bound in the interface
+(section Initialization). The prescaler and the time are held at zero until
+then, and the lanes are not ready.
+
+Clocks, modes and test
+----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - ``func``
+     - ``shift``
+     - Setup and hold uncertainty (func)
+   * - ``core_clk``
+     - 1.0 GHz
+     - 100 MHz
+     - 30 ps, 10 ps
+   * - ``mgmt_clk``
+     - 250 MHz
+     - 100 MHz
+     - 120 ps, 10 ps
+
+Both clocks are asynchronous to each other. Every flop is rising-edge. In
+``func`` mode ``scan_en`` is held at 0. In ``shift`` mode both clocks run at
+100 MHz and the chains shift.
+
+The design is full scan. There are eight chains at the top pins. Each bank
+carries two chains of its own, which the top stitches into its chains, and
+the ``mgmt_clk`` flops sit on a chain of their own so that no chain crosses
+between the clocks and none needs a lock-up latch. With about 1,100 flops a
+bank and 2,700 core flops in the top (estimates), one chain carries two bank
+chains and each of six others carries one bank chain and about 450 top flops,
+about 1,000 flops each. The eighth is the ``mgmt_clk`` chain. The first stage
+of every synchronizer is a plain flop and stays off the chains, because its
+input comes from the other clock and cannot be captured predictably in test.
+
+Clock gating uses the kit's integrated clock gate. Its test enable is tied to
+``scan_en``, so every gated flop shifts in ``shift`` mode.
+
+Floorplan
+---------
+
+Top
+^^^
+
+The top is about 274 x 210 um, wide side north. A north band about 30 um high
+runs the full width. It holds each lane's queue and output registers under
+that lane's pins (lanes 0 to 3 west to east), the arbiters and the time
+counter near the centre, and the management block at the west end. A spine
+60 um wide runs from the band to the south edge in the middle of the die. It
+holds the four profile SRAMs in two columns of two, with their pins facing
+outward. The copies of lanes 0 and 1 are in the west column and those of
+lanes 2 and 3 in the east column, below their lanes. On each side of the
+SRAMs the spine holds the crossbar selects and crossbar registers of the bank
+beside it.
+
+The banks sit two either side of the spine. ``u_bank0`` (north-west) and
+``u_bank2`` (south-west) are placed at R0, and ``u_bank1`` (north-east) and
+``u_bank3`` (south-east) mirrored (MY), so that every bank's pin edge faces
+the spine. The plain channel between the north and south banks of a side is
+at most 12 um.
+
+The outline follows from the banks (bank size from the estimate below, SRAM
+sizes from the kit's LEF).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Direction
+     - Parts
+     - Sum
+   * - across
+     - bank 107 + spine 60 + bank 107
+     - 274 um
+   * - down
+     - band 30 + bank 84 + channel 12 + bank 84
+     - 210 um
+
+The ratio is 1.305. The spine's width is two profile SRAMs (2 x 16.72 =
+33.44 um) plus about 13.3 um on each side for the crossbar of one bank. Its
+height below the band (180 um) holds two SRAMs of 84 um with 12 um to spare.
+
+Pins
+^^^^
+
+Every lane bus, ``core_clk`` and ``core_rst_n`` enter on the north edge, with
+``core_clk`` at the centre. A lane has 43 pins (38 request and 5 result), so
+the edge carries 174 pins on 274 um, about one every 1.6 um. Within a lane the
+bits follow the ingress pipeline's pin order, which is kept in its own file
+under ``doc/`` and read by the pin script. The register port and scan go on
+the west edge, 102 pins on 210 um.
+
+A bank has 289 signal pins (193 inputs, 91 outputs and 5 scan pins), all on
+its 84 um spine edge. On M4 that is one pin every 0.29 um, or one track in
+six.
+
+Bank outline
+^^^^^^^^^^^^
+
+The bank's outline is set at 54% utilization, counting standard cells and
+macros over the core area. The standard-cell area below is an estimate, to be
+replaced by the first synthesis.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Count
+     - Area each
+     - Area
+   * - meter SRAMs (kit LEF, 8.36 x 33.6 um)
+     - 8
+     - 280.9 um²
+     - 2,247 um²
+   * - scan flops (SDFHx1, 1.35 x 0.27 um), estimate
+     - 1,100
+     - 0.365 um²
+     - 401 um²
+   * - other cells, estimate
+     - 18,900
+     - 0.115 um²
+     - 2,174 um²
+   * - tap and end cells, estimate
+     - 1,900
+     - 0.029 um²
+     - 55 um²
+   * - total
+     -
+     -
+     - 4,877 um²
+
+The flop count comes from the pipeline width. B0 alone holds 191 bits, and
+B1 to B6 carry about 120 bits of operation and profile fields each plus the
+meter word. For the other cells we took twelve cells that make up most of
+this logic (INVx1, NAND2xp5, NOR2xp33, AOI21xp5, OAI21xp5, AOI22xp5, AO22x1,
+XOR2xp5, XNOR2xp5, BUFx2, HAxp5 and FAx1). Their mean area at the smallest
+size is 0.100 um² in the kit's LEF, and we add 15% for the cells that timing
+repair upsizes at 1 GHz and SS.
+
+At 54% the core is 4,877 / 0.54 = 9,030 um². The pin edge is fixed at 84 um
+by two rows of meter SRAMs (2 x 33.6 = 67.2 um) and the 16.8 um middle band
+between them, so the bank is 9,030 / 84 = 107.5 um wide. We take 107 x 84 um
+(a ratio of 1.27), which is 54.3% on this estimate.
+
+Bank interior
+^^^^^^^^^^^^^
+
+The eight SRAMs sit in the half of the bank away from the pins as four
+face-to-face pairs, two pairs along the north edge and two along the south
+edge. In a pair one SRAM is placed at R0 and the other mirrored, so that both
+pin edges (all on M4) face a vertical channel between them. The north and
+south channels of a column line up and open onto the middle band, which runs
+from the back of the bank to the logic near the pins. No net has to pass the
+back of another macro on M1 to M4 (DR-9). The macros block only M1 to M4, so
+M5 runs over them.
+
+The read select is split along this path. The first 2:1 level (between the
+two SRAMs of a pair) sits in the channel, the second (north pair against
+south pair) at the channel mouth in the band, and the third (west column
+against east column) at the east column's mouth. The band thus carries one
+read bus of each kind at any point.
+
+The sweep needs its own read path and write word beside the lane's (see
+Sweep), so each channel carries two of each. The table counts the nets of one
+pair.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Nets
+     - At the SRAM pins
+     - Along the channel to the band
+   * - read data
+     - 2 x 64
+     - 64 lane + 64 sweep, after the first select
+   * - write data
+     - 2 x 64
+     - 64 lane + 64 sweep, selected per SRAM in the channel
+   * - read and write address
+     - 2 x 14
+     - 4 x 7 (lane and sweep, read and write), selected per SRAM
+   * - enables and selects
+     - 2 x 2
+     - about 12
+   * - clocks
+     - 2 x 2
+     - 1
+   * - write mask
+     - 2 x 64, tied high in the channel
+     - none
+   * - total
+     - 292 routed
+     - about 297
+
+The cells in one channel are the two first-level selects (128 AO22x1), the
+write-word selects (128 AO22x1), the address selects (28 AO22x1), the hold
+cells on the SRAM inputs (up to two on each of 160 inputs, see Clock tree)
+and a few tie cells and a clock buffer. That is about 64 um² (estimate). At
+60% placement density it needs 107 um², or 3.2 um of rows over the channel's
+33.6 um length. We keep 1.5 um free of cells along each macro face, so that
+the 210 pins of each SRAM (one every 0.144 um) can drop to M3 without meeting
+cell pins. This gives 3.2 + 2 x 1.5 = 6.2 um, and we take 8 um to cover the
+estimate.
+
+The vertical tracks (tech LEF pitches: M3 36 nm, M5 48 nm) at the mouth of
+an 8 um channel are these.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer and place
+     - Tracks
+   * - M3 in the channel, half left after pin access
+     - 8 / 0.036 / 2 = 111
+   * - M5 in the channel, less about 10% for the bank's supply straps
+       (estimate)
+     - 8 / 0.048 x 0.9 = 150
+   * - M5 over the two macros, same strap share
+     - 16.72 / 0.048 x 0.9 = 313
+   * - total
+     - 574
+
+The 297 nets use 52% of them. Inside the channel alone they would need 114%,
+so the routes near the mouth rely on M5 over the macros, which nothing else
+there uses.
+
+The middle band is 84 - 2 x 33.6 = 16.8 um high. Along it run the two read
+buses (128), the two write words (128), the four addresses (28), about 24
+enables and selects for the channels it serves, and the SRAM clocks, about
+310 nets in all. Its horizontal tracks are M2 (36 nm, counted at half because
+the rails and the select cells in the band use the rest) and M4 (48 nm), 233
++ 350 = 583, so the band is at 53%. The plan's count of one read bus and one
+write bus would have been about 155 nets. The second read path and write word
+of the sweep double it, and the band still fits.
+
+The macro columns take 2 x (2 x 8.36 + 8) = 49.4 um, and with a 1 um gap
+between the backs of the inner SRAMs, a 1 um edge margin and a 2 um halo
+toward the logic, about 53 um. The remaining 54 um next to the pins hold the
+B0 register and the pipeline.
+
+Power
+-----
+
+The banks put their supply straps on M5 and below, with rails on M1 and M2,
+so that the top crosses them on M6 and M7. The top puts its straps on M8 and
+M9 and joins them to each bank's M5 straps through stacked vias over the
+bank. The top's own rows in the band and spine take their rails on M1 and M2
+and hang from the M8 straps in the same way.
+
+Static IR drop is at most 3% per rail (requirements, item 10), and the drops
+of the two levels add. We give 2.0% to the top, which carries the current of
+the whole subsystem from its straps, and 1.0% to a bank, whose cells sit
+close to its M5 straps. The analysis takes 2 mW for each
+``fakeregfile_128x64`` and 4 mW for each ``fakeram_256x128``, 80 mW of
+macros for the subsystem. The logic's share comes from the activity of the
+sustained workload run.
+
+Clock tree
+----------
+
+The core clock enters at the north centre and runs down the spine as a trunk.
+Each bank builds its own tree inside the partition, with the SRAM clock pins
+on the same tree as its flops, so the memories and the registers around them
+are balanced without a separate macro tree. The top's tree reaches the bank
+clock pins and balances its own flops and the profile SRAMs to the banks'
+internal sinks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Plan (estimate)
+     - Limit
+   * - bank tree insertion
+     - 250 ps
+     -
+   * - top tree to the bank clock pins
+     - 280 ps
+     -
+   * - largest insertion, at SS
+     - 280 + 250 = 530 ps
+     - 600 ps
+   * - skew inside a bank
+     - 40 ps
+     -
+   * - spread of the four bank pins
+     - 20 ps
+     -
+   * - arrival window, all sinks of both levels
+     - 60 ps
+     - 100 ps
+
+The top's own sinks are aimed at the middle of the banks' 60 ps spread,
+which leaves 40 ps of the window for their own spread and for OCV.
+
+Balancing the trees this way makes hold the harder check. At a bank SRAM the
+view's 50 ps hold time, derated by 10%, plus the 10 ps hold uncertainty and up
+to 40 ps of skew ask for about 105 ps of delay from the launching clock. A scan
+flop gives about 40 ps at FF (kit liberty), so each SRAM input needs about 65
+ps more, which is two hold cells (HB4xp67 and HB1xp67). On 640 inputs a bank
+that is about 100 um², or 4% of its standard-cell area (estimate). The write
+data already pass the encoder and the word select, so the real share should be
+lower. The boundary paths between top and bank flops need hold cells only where
+their wire is short. Both stay well inside the 10% of cell area that the
+requirements allow (item 11).
+
+Timing budgets
+--------------
+
+Ports
+^^^^^
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Budget outside
+     - Left inside, before derating
+   * - lane inputs
+     - 400 ps
+     - 1000 - 400 - 30 - 35 (setup) = 535 ps to the queue register
+   * - lane outputs
+     - 450 ps
+     - 1000 - 450 - 30 - 90 (clock to output) = 430 ps from the output register
+   * - register port, both ways
+     - 1.8 ns
+     - 4000 - 1800 - 120 - 35 = 2,045 ps
+   * - bank inputs
+     - 550 ps
+     - 1000 - 550 - 30 - 35 = 385 ps from the pin to B0
+   * - bank outputs
+     - 650 ps
+     - 1000 - 650 - 30 = 320 ps from the clock to the pin
+
+The lane and port budgets are the requirements' (item 9). The bank budgets
+are our own. Every bank port is registered on the bank side, so each boundary
+path runs from a flop in the top to a flop in the bank or back, and the wire
+between them is in the top. The inside part is only a flop and a short run to
+the pin, which needs much less than half the cycle. We give the rest to the
+top, which has to cover the clock skew between the levels and the OCV of
+their diverging clock paths as well as its wire. The outputs get 100 ps more
+because their wire is longer. A south bank's result runs up the spine to the
+return registers in the north band, up to about 180 um (estimate).
+
+The crossings between ``core_clk`` and ``mgmt_clk`` carry a maximum delay of
+1.0 ns, ignoring clock latency, with hold not checked. The synchronized
+levels take at least two ``core_clk`` cycles to arrive, so held data that
+arrive within 1.0 ns are settled well before they are sampled.
+
+Stage budgets
+^^^^^^^^^^^^^
+
+The slow corner is SS, 0.63 V, 100 C. The flop figures are those of SDFHx1
+in the kit's RVT SS library (about 90 ps from clock to output and 35 ps of
+setup). The SRAM views are typical only, and sign-off derates them by 10%,
+so the SRAM figures below are estimates. Cell and wire delays carry a 5% late
+derate, and the clock OCV term is 5% of about 100 ps of tree below the last
+common buffer on each side (estimate).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Term
+     - B2 (SRAM to flop)
+     - B3 to B6 (flop to flop)
+     - B7 (flop to SRAM)
+   * - period
+     - 1000 ps
+     - 1000 ps
+     - 1000 ps
+   * - setup uncertainty
+     - -30
+     - -30
+     - -30
+   * - clock OCV
+     - -10
+     - -10
+     - -10
+   * - launch
+     - -240 (218 + 10%)
+     - -90
+     - -90
+   * - capture setup
+     - -35
+     - -35
+     - -55 (50 + 10%)
+   * - left for logic and wire
+     - 685 ps
+     - 835 ps
+     - 815 ps
+   * - at nominal SS delay (divided by 1.05)
+     - 652 ps
+     - 795 ps
+     - 776 ps
+
+B2 carries three AO22 select levels (about 150 ps with the bus loads), up to
+about 75 um of wire from the far column with a repeater (about 100 ps) and
+the five XOR levels of the syndrome (about 300 ps), about 550 ps of the 652.
+The roughly 100 ps left is what the face-to-face pairs protect (DR-9).
+
+B4 and B5 share the refill arithmetic, which the review put at about 1,120 ps
+at SS on RVT cells (DR-10, estimate), so each carries about 560 ps of the
+795. B6 is the tail of the token loop. It takes the tokens from a register,
+adds the refill, clamps at the burst and subtracts the length. The
+comparisons against the length and the burst are prepared in B4 as
+differences, so B6 has one 20-bit add beside a compare and a final select,
+about 450 ps. All delays in these two paragraphs are estimates from the kit's
+SS library. These stages are planned on RVT and LVT cells, with SLVT only
+where a path still misses, to stay well inside the 25% share (requirements,
+item 12).
+
+Throughput
+----------
+
+With the lanes' meters spread so that the four queue heads name four
+different banks, every bank grants every cycle, which is four operations a
+cycle. Nothing in a bank takes a slot from the lanes in normal traffic,
+because the sweep reads a memory that the lane operation does not. This
+matters because, when four requests arrive per cycle and four are
+served, a slot taken from a lane is never made up, and each one leaves a
+request waiting in its queue for good. The plan's first sweep, which took a
+slot in every bank every 1,024 cycles, filled the queues after about eight
+sweeps and pushed the latency to about 22 cycles (DR-1). Only traffic that
+reads the sweep's memory in every cycle now forces a slot.
+
+When all lanes name one bank, that bank grants one operation a cycle. When
+all lanes name one meter, the same-meter rule leaves every other cycle
+empty, which is one operation in two cycles. Uniformly random meters give
+less than four because of head-of-line blocking in the queues. The bench
+reports that figure without a target.
+
+Size
+----
+
+The requirements plan about 14,000 cells of the top's own and about 20,000
+per bank, about 94,000 in all with four banks (item 6). ``QUEUE_DEPTH`` moves
+the top most. One more entry adds 36 flops and a 36-bit input of the read
+select on each of four lanes, about 290 cells (estimate). Over the accepted
+range of 4 to 16 the top thus moves by about -1,200 to +2,300 cells from the
+planned depth. The first synthesis counts both levels. ``QUEUE_DEPTH`` is
+then set within that range to come nearest the top's planned size, the
+bank's area replaces the estimate above and sets its outline at 54%, and the
+top's outline follows from the four banks, the spine and the band.
