@@ -35,9 +35,9 @@ register (B0), together with the time of the arbitration cycle.
 Inside the bank the meter word is read, checked and corrected, refilled for
 the time since its last update, compared against the packet length and
 written back, all in a fixed pipeline that never stalls. The 4-bit result
-leaves the bank from a register, is registered again in the north band, and
-is ORed with the other banks' results for lane 1 into the lane's output
-register. The table below counts the registers on the way.
+leaves the bank from a register, is ORed with the other banks' results for
+lane 1 into a return register in the north band, and is registered again at
+the lane's output pins. The table below counts the registers on the way.
 
 .. list-table::
    :header-rows: 1
@@ -153,8 +153,8 @@ Every bank has the same latency from grant to result and never stalls after
 a grant, so a lane's results come back in grant order, which is its request
 order. A lane is granted at most once a cycle, so at most one bank has a
 result for a given lane in any cycle, and a per-lane OR of the four banks'
-one-hot ``res_valid`` outputs is enough. The return registers sit in the north
-band and take the long run up the spine. The OR follows them, and the lane
+one-hot ``res_valid`` outputs is enough. The OR feeds a return register per
+lane in the north band, which takes the long run up the spine, and the lane
 output registers sit under the lane pins. The results of meter reads and
 initializes (``rd_valid``) go to the management block the same way.
 
