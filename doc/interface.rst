@@ -153,7 +153,7 @@ for one cycle with ``laneN_res_valid`` high. Without contention (no other
 request or management operation for the same bank, and no request to the same
 meter in the cycle before) the result is visible in the 12th cycle after the
 accepting edge, that is, after edge A + 12 when the request was accepted at
-edge A. The largest latency allowed is 16 cycles.
+edge A. Without contention the latency must never exceed 16 cycles.
 
 Arbitration
 ^^^^^^^^^^^
@@ -309,7 +309,7 @@ and reads return 0. Write-only registers read 0.
    * - 0x00
      - ``STATUS``
      - RO
-     - [0] initialization done
+     - [0] initialization done; answered by the port itself, so it can be read during core reset and initialization
    * - 0x04
      - ``TICK``
      - RW
@@ -451,7 +451,9 @@ A transfer is four-phase. The master raises ``mgmt_req`` with ``mgmt_write``,
 ``mgmt_ack``. The master may raise ``mgmt_req`` again in the cycle after it
 sees ``mgmt_ack`` low. ``mgmt_rdata`` is valid while ``mgmt_ack`` is high.
 
-The command is executed in the core clock domain. ``mgmt_ack`` rises only
+Every command except a read of ``STATUS`` is executed in the core clock
+domain. The port answers a read of ``STATUS`` from its own synchronized copy
+of the initialization-done bit, without waiting for the core. ``mgmt_ack`` rises only
 once the command has taken effect: a profile write is in all four copies, a
 meter initialize is in the meter's memory, a meter read's data is in the
 registers. A command that reaches a bank waits for its bank slot, which it
@@ -487,8 +489,9 @@ Ordering where requests meet
 Resets
 ------
 
-Each reset is asserted asynchronously and released through a synchronizer in
-its own domain. Both clocks run during reset.
+Each reset pin may fall and rise at any time. It reaches the logic through a
+two-flop synchronizer in its own domain, and every register behind it resets
+synchronously. Both clocks run during reset.
 
 .. list-table::
    :header-rows: 1
