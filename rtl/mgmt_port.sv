@@ -1,7 +1,8 @@
 // Register port on mgmt_clk. A transfer starts when the master requests while both
-// handshake levels are low; we hold its direction, address and data and raise the request
-// level to the core. The core's completion level comes back through a synchronizer, and
-// the read data that the core holds is registered as the completion is seen.
+// handshake levels are low, and we hold its direction, address and data and raise the
+// request level to the core. The core's completion level comes back through a synchronizer,
+// and the read data that the core holds is registered as the completion is seen. A read of
+// STATUS never goes to the core and is answered here from a synchronized copy of init done.
 module mgmt_port (
   input  logic        clk,
   input  logic        rst_n,
@@ -16,11 +17,14 @@ module mgmt_port (
   output logic [15:2] held_addr,
   output logic [31:0] held_wdata,
   input  logic        core_done,
-  input  logic [31:0] core_rdata
+  input  logic [31:0] core_rdata,
+  input  logic        core_init_done
 );
 
   logic done_seen;
+  logic init_done_seen;
   logic begin_transfer;
+  logic status_read;
 
   sync_2ff u_done_sync (
     .clk (clk),
@@ -28,7 +32,14 @@ module mgmt_port (
     .q   (done_seen)
   );
 
+  sync_2ff u_init_done_sync (
+    .clk (clk),
+    .d   (core_init_done),
+    .q   (init_done_seen)
+  );
+
   assign begin_transfer = mgmt_req && !mgmt_ack && !request && !done_seen;
+  assign status_read = !mgmt_write && mgmt_addr == '0;
 
   // handshake
   always_ff @(posedge clk) begin
@@ -36,6 +47,9 @@ module mgmt_port (
       request <= 1'b0;
       mgmt_ack <= 1'b0;
       mgmt_rdata <= '0;
+    end else if (begin_transfer && status_read) begin
+      mgmt_ack <= 1'b1;
+      mgmt_rdata <= {31'd0, init_done_seen};
     end else if (begin_transfer) begin
       request <= 1'b1;
     end else if (request && done_seen) begin

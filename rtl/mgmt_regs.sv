@@ -1,6 +1,6 @@
 // Core side of the register port. A command is taken when the synchronized request level
 // is high and the previous completion has been withdrawn, and only once initialization is
-// done; its held address and data are sampled then. Register accesses finish in one cycle.
+// done. Its held address and data are sampled then, and STATUS reads never arrive here. Register accesses finish in one cycle.
 // Profile commands first block the lanes' grants for a cycle and then use the profile
 // memories, and meter commands wait for a slot in their bank and for the bank's reply.
 module mgmt_regs (
@@ -41,7 +41,6 @@ module mgmt_regs (
   output logic             ecc_clear_uncorrectable
 );
 
-  localparam logic [15:0] ADDR_STATUS            = 16'h0000;
   localparam logic [15:0] ADDR_TICK              = 16'h0004;
   localparam logic [15:0] ADDR_TIME              = 16'h0008;
   localparam logic [15:0] ADDR_PROFILE_DATA0     = 16'h0010;
@@ -130,9 +129,6 @@ module mgmt_regs (
   // register read
   always_comb begin
     read_value = '0;
-    if (selects(command_addr, ADDR_STATUS)) begin
-      read_value[0] = run;
-    end
     if (selects(command_addr, ADDR_TICK)) begin
       read_value[3:0] = tick_select;
     end

@@ -777,20 +777,21 @@ module policer #(
 
   // register port
   mgmt_port u_mgmt_port (
-    .clk        (mgmt_clk),
-    .rst_n      (mgmt_reset_n),
-    .mgmt_req   (mgmt_req),
-    .mgmt_write (mgmt_write),
-    .mgmt_addr  (mgmt_addr[15:2]),
-    .mgmt_wdata (mgmt_wdata),
-    .mgmt_ack   (mgmt_ack),
-    .mgmt_rdata (mgmt_rdata),
-    .request    (port_request),
-    .held_write (port_write),
-    .held_addr  (port_addr),
-    .held_wdata (port_wdata),
-    .core_done  (port_done),
-    .core_rdata (port_rdata)
+    .clk            (mgmt_clk),
+    .rst_n          (mgmt_reset_n),
+    .mgmt_req       (mgmt_req),
+    .mgmt_write     (mgmt_write),
+    .mgmt_addr      (mgmt_addr[15:2]),
+    .mgmt_wdata     (mgmt_wdata),
+    .mgmt_ack       (mgmt_ack),
+    .mgmt_rdata     (mgmt_rdata),
+    .request        (port_request),
+    .held_write     (port_write),
+    .held_addr      (port_addr),
+    .held_wdata     (port_wdata),
+    .core_done      (port_done),
+    .core_rdata     (port_rdata),
+    .core_init_done (run)
   );
 
   mgmt_regs u_mgmt_regs (
