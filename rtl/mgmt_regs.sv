@@ -90,7 +90,8 @@ module mgmt_regs (
   logic        inject_armed;
   logic [31:0] read_value;
   logic        profile_fits;
-  logic        rule_met;
+  logic [19:0] committed_limit;
+  logic [19:0] peak_limit;
 
   sync_2ff u_request_sync (
     .clk (clk),
@@ -116,15 +117,22 @@ module mgmt_regs (
   // Profile rule of one bucket: exponent -15 or more and m x 2^(e + 15) >= burst. For a
   // burst of 1 or more we test m > (burst - 1) >> (e + 15), which needs a 20-bit shifter
   // in place of a 42-bit one.
-  function automatic logic bucket_fits(input logic [11:0] mantissa, input logic [4:0] exponent, input logic [19:0] burst);
-    logic [4:0]  shift;
-    logic [19:0] limit;
-    shift = exponent + 5'd15;
-    limit = (burst - 20'd1) >> shift;
+  function automatic logic [19:0] burst_limit(input logic [4:0] exponent, input logic [19:0] burst);
+    return (burst - 20'd1) >> (exponent + 5'd15);
+  endfunction
+
+  function automatic logic bucket_fits(input logic [11:0] mantissa, input logic [4:0] exponent, input logic [19:0] burst, input logic [19:0] limit);
     return exponent != 5'b10000 && (burst == '0 || {8'd0, mantissa} > limit);
   endfunction
 
-  assign profile_fits = bucket_fits(staging[0][11:0], staging[0][16:12], staging[2][19:0]) && bucket_fits(staging[1][11:0], staging[1][16:12], staging[3][19:0]);
+  // The shifted limits are registered on every cycle. The staging words stay unchanged
+  // from the decode of a profile write to its access, so the limits are ready in time.
+  always_ff @(posedge clk) begin
+    committed_limit <= burst_limit(staging[0][16:12], staging[2][19:0]);
+    peak_limit <= burst_limit(staging[1][16:12], staging[3][19:0]);
+  end
+
+  assign profile_fits = bucket_fits(staging[0][11:0], staging[0][16:12], staging[2][19:0], committed_limit) && bucket_fits(staging[1][11:0], staging[1][16:12], staging[3][19:0], peak_limit);
 
   // register read
   always_comb begin
@@ -193,7 +201,6 @@ module mgmt_regs (
       meter_time <= '0;
       inject_mask <= '0;
       inject_armed <= 1'b0;
-      rule_met <= 1'b0;
       block_all <= 1'b0;
       block_lane <= '0;
       profile_write <= 1'b0;
@@ -283,7 +290,6 @@ module mgmt_regs (
 
         // no lane of this memory was granted in the block cycle, so its port is free now
         PROFILE_BLOCK: begin
-          rule_met <= profile_fits;
           profile_write <= selects(command_addr, ADDR_PROFILE_WRITE);
           profile_read <= selects(command_addr, ADDR_PROFILE_READ) ? 4'(1) << command_wdata[9:8] : '0;
           state <= PROFILE_ACCESS;
@@ -291,7 +297,7 @@ module mgmt_regs (
 
         PROFILE_ACCESS: begin
           if (profile_write) begin
-            if (!rule_met) begin
+            if (!profile_fits) begin
               range_flag <= 1'b1;
               range_profile <= profile_number;
             end
