@@ -1,0 +1,48 @@
+// Two-rate three-color marking of one operation in B6
+module bank_marker (
+  input  logic        lane_op,
+  input  logic        uncorrectable,
+  input  logic [1:0]  color,
+  input  logic        color_aware,
+  input  logic [5:0]  actions,
+  input  logic [19:0] committed_refilled,
+  input  logic [19:0] committed_debited,
+  input  logic        committed_below,
+  input  logic [19:0] peak_refilled,
+  input  logic [19:0] peak_debited,
+  input  logic        peak_below,
+  output logic [19:0] committed_next,
+  output logic [19:0] peak_next,
+  output logic [1:0]  result_color,
+  output logic        result_mark,
+  output logic        result_drop
+);
+
+  logic red;
+  logic yellow;
+
+  // Color
+  assign red = uncorrectable || (color_aware && color[1]) || peak_below;
+  assign yellow = !red && ((color_aware && color == 2'd1) || committed_below);
+
+  always_comb begin
+    if (red) begin
+      result_color = 2'd2;
+      result_mark = actions[4];
+      result_drop = actions[5];
+    end else if (yellow) begin
+      result_color = 2'd1;
+      result_mark = actions[2];
+      result_drop = actions[3];
+    end else begin
+      result_color = 2'd0;
+      result_mark = actions[0];
+      result_drop = actions[1];
+    end
+  end
+
+  // Debit. Reads and initializations arrive with a zero refill and keep their tokens.
+  assign committed_next = (lane_op && !red && !yellow) ? committed_debited : committed_refilled;
+  assign peak_next = (lane_op && !red) ? peak_debited : peak_refilled;
+
+endmodule
