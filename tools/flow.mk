@@ -1,0 +1,125 @@
+# Team tools and the rules that run them; the root Makefile includes this file.
+
+FLOW_THREADS ?= 4
+GATESYN ?= gatesyn
+LAYPNR ?= /usr/local/bin/laypnr
+EQCHECK ?= eqcheck
+OPENROAD ?= openroad
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
+
+# Cells
+# DFFHQx4 has no scan twin, so flops must map to DFFHQN for the scan swap.
+FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4*
+CLOCK_GATE_CELL := ICGx1_ASAP7_75t_R
+SLOW_STD_LIBS := $(foreach vt,R L,\
+  $(LIB_DIR)/asap7sc7p5t_AO_$(vt)VT_SS_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)VT_SS_nldm_220122.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_OA_$(vt)VT_SS_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)VT_SS_nldm_220123.lib \
+  $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)VT_SS_nldm_211120.lib.gz)
+STD_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+  $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+  $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef
+
+# Layout flow of one level. The root Makefile names, for level L:
+#   L_SOURCES  RTL files       L_SDC     constraints for synthesis and layout
+#   L_MACROS   macro names     L_BUILD   build folder (default build/L)
+# and gets the files L_NETLIST, L_PLACED, L_CTS, L_GRT, L_ROUTED, L_FINAL,
+# L_PLACE_CHECK, L_EQCHECK and L_ABSTRACT.
+define flow_level
+$(1)_BUILD ?= build/$(1)
+$(1)_RESULTS = $$($(1)_BUILD)/orfs/results/asap7/$(1)/base
+$(1)_LOGS = $$($(1)_BUILD)/orfs/logs/asap7/$(1)/base
+$(1)_NETLIST = $$($(1)_BUILD)/synth/$(1).v
+$(1)_CONFIG = flow/$(1)/config.mk
+$(1)_SETTINGS = $$($(1)_CONFIG) $$(wildcard flow/$(1)/*.tcl) $$(wildcard flow/scripts/*.tcl) $$($(1)_SDC)
+$(1)_ORFS = $$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$$(CURDIR)/$$($(1)_CONFIG) \
+  WORK_HOME=$$(CURDIR)/$$($(1)_BUILD)/orfs \
+  OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(FLOW_THREADS) \
+  DONT_USE_CELLS="$(FLOW_DONT_USE)" \
+  SYNTH_NETLIST_FILES=$$(CURDIR)/$$($(1)_NETLIST) \
+  -o $$(CURDIR)/$$($(1)_RESULTS)/1_2_yosys.v \
+  -o $$(CURDIR)/$$($(1)_RESULTS)/1_2_yosys.sdc
+$(1)_LIBS = $(SLOW_STD_LIBS) $$(foreach m,$$($(1)_MACROS),$(LIB_DIR)/$$(m).lib)
+$(1)_LEFS = $(STD_LEFS) $$(foreach m,$$($(1)_MACROS),$(PLATFORM_DIR)/lef/$$(m).lef)
+
+# Synthesis
+$$($(1)_NETLIST): $$($(1)_SOURCES) $$($(1)_SDC) tools/synth.tcl tools/flow.mk
+	mkdir -p $$(@D)
+	SYNTH_TOP=$(1) SYNTH_OUT=$$(@D) SYNTH_THREADS=$(FLOW_THREADS) \
+	SYNTH_EFFORT=$$(or $$($(1)_SYNTH_EFFORT),medium) \
+	SYNTH_SOURCES="$$($(1)_SOURCES)" SYNTH_SDC=$$($(1)_SDC) SYNTH_SDC_DIR=/opt/signoff \
+	SYNTH_LIBS="$$($(1)_LIBS)" SYNTH_LEFS="$$($(1)_LEFS)" \
+	SYNTH_DONT_USE="$(SYNTH_DONT_USE)" SYNTH_CLOCK_GATE=$(CLOCK_GATE_CELL) \
+	$(GATESYN) tools/synth.tcl > $$(@D)/synth.log 2>&1 || (tail -20 $$(@D)/synth.log; exit 1)
+	grep -h "FLOW-040" $$(@D)/synth.log
+
+$$($(1)_RESULTS)/1_2_yosys.v: $$($(1)_NETLIST)
+	mkdir -p $$(@D)
+	cp $$< $$@
+
+$$($(1)_RESULTS)/1_2_yosys.sdc: $$($(1)_SDC)
+	mkdir -p $$(@D)
+	cp $$< $$@
+
+# Floorplan, placement, clock tree and routing, each saved as a database
+$$($(1)_RESULTS)/2_floorplan.odb: $$($(1)_RESULTS)/1_2_yosys.v $$($(1)_RESULTS)/1_2_yosys.sdc $$($(1)_SETTINGS)
+	$$($(1)_ORFS) synth
+	$$($(1)_ORFS) do-floorplan
+
+$$($(1)_RESULTS)/3_place.odb: $$($(1)_RESULTS)/2_floorplan.odb
+	$$($(1)_ORFS) do-place
+
+$$($(1)_RESULTS)/4_cts.odb: $$($(1)_RESULTS)/3_place.odb
+	$$($(1)_ORFS) do-cts
+
+$$($(1)_RESULTS)/5_1_grt.odb: $$($(1)_RESULTS)/4_cts.odb
+	$$($(1)_ORFS) do-5_1_grt
+
+$$($(1)_RESULTS)/5_route.odb: $$($(1)_RESULTS)/5_1_grt.odb
+	$$($(1)_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+$$($(1)_RESULTS)/6_final.gds: $$($(1)_RESULTS)/5_route.odb
+	$$($(1)_ORFS) do-finish
+	$$($(1)_ORFS) do-gds
+
+$(1)_PLACED = $$($(1)_RESULTS)/3_place.odb
+$(1)_CTS = $$($(1)_RESULTS)/4_cts.odb
+$(1)_GRT = $$($(1)_RESULTS)/5_1_grt.odb
+$(1)_ROUTED = $$($(1)_RESULTS)/5_route.odb
+$(1)_FINAL = $$($(1)_RESULTS)/6_final.gds
+
+# Placement check
+$(1)_PLACE_CHECK = $$($(1)_BUILD)/checks/place.rpt
+$$($(1)_PLACE_CHECK): $$($(1)_PLACED) flow/scripts/check_place.tcl
+	mkdir -p $$(@D)
+	cd $$(@D) && RESULTS_DIR=$$(CURDIR)/$$($(1)_RESULTS) FLOW_SDC=$$(CURDIR)/$$($(1)_SDC) \
+	  LIB_FILES="$$($(1)_LIBS)" LEF_FILES="$$($(1)_LEFS)" DESIGN_NAME=$(1) \
+	  $(LAYPNR) -exit -threads $(FLOW_THREADS) $$(CURDIR)/flow/scripts/check_place.tcl > place.log 2>&1 \
+	  || (tail -30 place.log; exit 1)
+	cp $$(@D)/place.log $$@
+endef
+
+# Equivalence of the last netlist of a level's check flow with its RTL
+define flow_eqcheck
+$(1)_EQCHECK_STAGE ?= 3_place
+$(1)_EQCHECK = $$($(1)_BUILD)/eqcheck/passed
+$$($(1)_EQCHECK): $$($(1)_RESULTS)/$$($(1)_EQCHECK_STAGE).odb $$($(1)_SOURCES) flow/scripts/write_netlist.tcl tools/eqcheck.yaml.in
+	rm -rf $$(@D)
+	mkdir -p $$(@D)/in
+	cp -r $$($(1)_BUILD)/synth/hints $$(@D)/in/hints
+	STAGE_DB=$$< NETLIST_OUT=$$(@D)/in/netlist.v LEF_FILES="$$($(1)_LEFS)" \
+	  $(LAYPNR) -exit flow/scripts/write_netlist.tcl > $$(@D)/netlist.log 2>&1 || (tail -20 $$(@D)/netlist.log; exit 1)
+	$(GATESYN) ref --top $(1) $$(foreach lib,$$($(1)_LIBS),--lib $$(lib)) --remove-port scan_out \
+	  --findings $$(@D)/in/findings.txt -o $$(@D)/in/reference.v $$($(1)_SOURCES) > $$(@D)/reference.log 2>&1 \
+	  || (tail -20 $$(@D)/reference.log; exit 1)
+	sed -e 's|@TOP@|$(1)|' -e 's|@CLOCK@|$$($(1)_CLOCK)|' -e 's|@THREADS@|$(FLOW_THREADS)|' \
+	  -e "s|@LIBS@|$$(foreach lib,$$($(1)_LIBS),'$$(lib)',)|" -e 's|,]|]|' tools/eqcheck.yaml.in > $$(@D)/job.yaml
+	cd $$$$(realpath $$(@D)) && $(EQCHECK) --config job.yaml > run.log 2>&1 || (tail -30 run.log; exit 1)
+	tail -5 $$(@D)/run.log
+	touch $$@
+endef
