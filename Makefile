@@ -1,0 +1,30 @@
+# Policer subsystem: models, synthesis and layout of both levels
+
+.PHONY: all model synth-bank place-bank bank eqcheck-bank top signoff
+all: bank
+
+include tools/flow.mk
+
+model:
+	$(MAKE) -C model
+
+# Meter bank partition
+meter_bank_SOURCES = $(sort $(wildcard rtl/bank_*.sv rtl/secded_*.sv)) rtl/meter_bank.sv
+meter_bank_SDC = constraints/meter_bank_flow.sdc
+meter_bank_MACROS = fakeregfile_128x64
+meter_bank_CLOCK = core_clk
+$(eval $(call flow_level,meter_bank))
+$(eval $(call flow_eqcheck,meter_bank))
+
+synth-bank: $(meter_bank_NETLIST)
+place-bank: $(meter_bank_PLACE_CHECK)
+bank: $(meter_bank_FINAL)
+eqcheck-bank: $(meter_bank_EQCHECK)
+
+# Top level
+# flow/policer/policer.mk names the top's sources and calls flow_level for
+# policer, as above, and gives the targets policer-top and policer-signoff.
+-include flow/policer/policer.mk
+
+top: policer-top
+signoff: policer-signoff

@@ -1,0 +1,57 @@
+# Meter bank partition, layout settings
+
+PROJECT_ROOT := $(abspath $(dir $(DESIGN_CONFIG))../..)
+BANK_DIR := $(PROJECT_ROOT)/flow/meter_bank
+FLOW_SCRIPTS := $(PROJECT_ROOT)/flow/scripts
+
+export DESIGN_NAME = meter_bank
+export DESIGN_NICKNAME = meter_bank
+export PLATFORM = asap7
+
+# Design inputs
+export SDC_FILE = $(PROJECT_ROOT)/constraints/meter_bank_flow.sdc
+export FLOW_SDC = $(SDC_FILE)
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
+
+# Corners and threshold flavours
+export ASAP7_USE_VT = RVT LVT
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# Floorplan
+export CORE_UTILIZATION = 54
+export CORE_ASPECT_RATIO = 0.785
+export CORE_MARGIN = 1
+export MACRO_PLACEMENT_TCL = $(BANK_DIR)/macros.tcl
+export MACRO_ROWS_HALO_X = 1
+export MACRO_ROWS_HALO_Y = 1
+export MACRO_PLACE_HALO = 1 1
+export IO_CONSTRAINTS = $(BANK_DIR)/pins.tcl
+export PDN_TCL = $(BANK_DIR)/pdn.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/scan_swap.tcl
+
+# Routing layers
+export MIN_ROUTING_LAYER = M2
+export MIN_CLK_ROUTING_LAYER = M4
+export MAX_ROUTING_LAYER = M5
+
+# Placement
+export PLACE_DENSITY = 0.62
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
+export SCAN_CHAINS = 2
+
+# Timing repair
+export HOLD_SLACK_MARGIN = 15
+
+# Clock tree
+export PRE_CTS_TCL = $(FLOW_SCRIPTS)/clock_pre.tcl
+export POST_CTS_TCL = $(FLOW_SCRIPTS)/clock_post.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 40
+
+# Finishing
+export GDS_ALLOW_EMPTY = fake.*
+export SKIP_REPORT_METRICS = 1

@@ -1,0 +1,77 @@
+# Register files of the meter bank
+#
+# The eight register files sit in the west half, away from the port edge, as
+# four face-to-face pairs: two pairs along the north edge and two along the
+# south edge. In each pair the west macro is mirrored (MY), so both pin edges
+# face the vertical channel between them, which holds the first read-select
+# level and the input hold buffers. Neighbouring pairs stand back to back.
+# The middle band between the rows carries the read and write buses east.
+
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set core_left [ord::dbu_to_microns [$core xMin]]
+set core_bottom [ord::dbu_to_microns [$core yMin]]
+set core_top [ord::dbu_to_microns [$core yMax]]
+
+set channel 10.0
+set pair_gap 2.0
+
+# place_macro puts macros on the 48 nm M4 track grid, rounding up, so the
+# north row is rounded down here to stay inside the core.
+set track 0.048
+
+set macros {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend macros [list [$inst getName] $inst]
+  }
+}
+set macros [lsort -dictionary -index 0 $macros]
+if {[llength $macros] != 8} {
+  error "expected 8 register files, found [llength $macros]"
+}
+
+set master [[lindex $macros 0 1] getMaster]
+set width [ord::dbu_to_microns [$master getWidth]]
+set height [ord::dbu_to_microns [$master getHeight]]
+
+# Slots 0 to 3 along the north edge, 4 to 7 along the south edge
+set slot 0
+foreach entry $macros {
+  set name [lindex $entry 0]
+  set row [expr {$slot / 4}]
+  set pair [expr {($slot % 4) / 2}]
+  set side [expr {$slot % 2}]
+
+  set x [expr {$core_left + $pair * (2 * $width + $channel + $pair_gap)}]
+  if {$side == 1} {
+    set x [expr {$x + $width + $channel}]
+    set orientation R0
+  } else {
+    set orientation MY
+  }
+  if {$row == 0} {
+    set y [expr {floor(($core_top - $height) / $track) * $track}]
+  } else {
+    set y $core_bottom
+  }
+
+  place_macro -macro_name $name -location [list $x $y] -orientation $orientation
+  incr slot
+}
+
+# Nothing between two backs
+set dbu [$block getDbUnitsPerMicron]
+foreach row {0 1} {
+  set x [expr {$core_left + 2 * $width + $channel}]
+  if {$row == 0} {
+    set y0 [expr {floor(($core_top - $height) / $track) * $track}]
+    set y1 $core_top
+  } else {
+    set y0 $core_bottom
+    set y1 [expr {$core_bottom + $height}]
+  }
+  odb::dbBlockage_create $block \
+    [expr {round($x * $dbu)}] [expr {round($y0 * $dbu)}] \
+    [expr {round(($x + $pair_gap) * $dbu)}] [expr {round($y1 * $dbu)}]
+}

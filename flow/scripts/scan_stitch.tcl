@@ -1,0 +1,103 @@
+# Scan chain stitching
+#
+# The scan flops are split by height into SCAN_CHAINS equal bands, chain 0
+# at the bottom, and each band is walked in strips about 5 um high, east to
+# west and back, so that chain wires stay short. Chain i runs from port
+# scan_in[i] to port scan_out[i]. SDFH has only QN, so each flop inverts the
+# shifted data, and the scan_out ports drop the ties that the RTL gave them.
+
+set block [ord::get_db_block]
+set chains $::env(SCAN_CHAINS)
+set strip [expr {round(5.0 * [$block getDbUnitsPerMicron])}]
+
+proc port_net {block name} {
+  set bterm [$block findBTerm $name]
+  if {$bterm eq "NULL"} {
+    error "no port $name"
+  }
+  set net [$bterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block "${name}_net"]
+    $bterm connect $net
+  }
+  return $net
+}
+
+proc output_net {inst pin} {
+  set iterm [$inst findITerm $pin]
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create [ord::get_db_block] "[$inst getName]_$pin"]
+    $iterm connect $net
+  }
+  return $net
+}
+
+set flops {}
+foreach inst [$block getInsts] {
+  if {[string match SDFH* [[$inst getMaster] getName]]} {
+    lassign [$inst getLocation] x y
+    lappend flops [list $inst $x $y]
+  }
+}
+set flops [lsort -integer -index 2 $flops]
+set count [llength $flops]
+if {$count < $chains} {
+  error "only $count scan flops for $chains chains"
+}
+
+for {set chain 0} {$chain < $chains} {incr chain} {
+  set first [expr {$chain * $count / $chains}]
+  set last [expr {($chain + 1) * $count / $chains - 1}]
+  set band [lrange $flops $first $last]
+
+  # Serpentine order within the band
+  set strips {}
+  foreach entry $band {
+    dict lappend strips [expr {[lindex $entry 2] / $strip}] $entry
+  }
+  set order {}
+  set westward 1
+  foreach key [lsort -integer [dict keys $strips]] {
+    set row [lsort -integer -index 1 [dict get $strips $key]]
+    if {$westward} {
+      set row [lreverse $row]
+    }
+    lappend order {*}$row
+    set westward [expr {!$westward}]
+  }
+
+  set previous [port_net $block "scan_in\[$chain\]"]
+  foreach entry $order {
+    set inst [lindex $entry 0]
+    [$inst findITerm SI] connect $previous
+    set previous [output_net $inst QN]
+  }
+
+  # scan_out drops its tie and takes the last flop
+  set bterm [$block findBTerm "scan_out\[$chain\]"]
+  set old [$bterm getNet]
+  if {$old ne "NULL"} {
+    $bterm disconnect
+    foreach iterm [$old getITerms] {
+      set inst [$iterm getInst]
+      $iterm disconnect
+      if {[string match TIE* [[$inst getMaster] getName]]} {
+        set used 0
+        foreach other [$inst getITerms] {
+          if {[$other getNet] ne "NULL" && ![$other isSpecial]} {
+            set used 1
+          }
+        }
+        if {!$used} {
+          odb::dbInst_destroy $inst
+        }
+      }
+    }
+    if {[llength [$old getITerms]] == 0 && [llength [$old getBTerms]] == 0} {
+      odb::dbNet_destroy $old
+    }
+  }
+  $bterm connect $previous
+  puts "scan chain $chain: [llength $order] flops"
+}

@@ -1,0 +1,74 @@
+# Scan flop swap
+#
+# Every DFFHQN becomes the SDFH of the same drive and threshold. The cells
+# differ in their pin lists, so each flop is rebuilt under its own name with
+# its own connections. SE goes to scan_en at every scan flop and at every
+# clock gate's test enable. SI stays open until the chains are stitched.
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+
+set scan_en [[$block findBTerm scan_en] getNet]
+if {$scan_en eq "NULL"} {
+  set scan_en [odb::dbNet_create $block scan_en]
+  [$block findBTerm scan_en] connect $scan_en
+}
+
+set swapped 0
+set gates 0
+set ties {}
+foreach inst [$block getInsts] {
+  set master_name [[$inst getMaster] getName]
+
+  if {[regexp {^DFFHQNx(\d)_ASAP7_75t_(\w+)$} $master_name -> drive flavour]} {
+    set scan_master [$db findMaster SDFHx${drive}_ASAP7_75t_$flavour]
+    if {$scan_master eq "NULL"} {
+      error "no scan flop for $master_name"
+    }
+    set name [$inst getName]
+    set pins {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$iterm isSpecial]} {
+        lappend pins [[$iterm getMTerm] getName] $net
+      }
+    }
+    odb::dbInst_destroy $inst
+    set scan_inst [odb::dbInst_create $block $scan_master $name]
+    foreach {pin net} $pins {
+      [$scan_inst findITerm $pin] connect $net
+    }
+    [$scan_inst findITerm SE] connect $scan_en
+    incr swapped
+  } elseif {[string match ICG* $master_name]} {
+    set enable [$inst findITerm SE]
+    set old [$enable getNet]
+    $enable disconnect
+    $enable connect $scan_en
+    if {$old ne "NULL"} {
+      lappend ties $old
+    }
+    incr gates
+  }
+}
+
+# Tie cells that only held the test enables low
+foreach net [lsort -unique $ties] {
+  set loads 0
+  set drivers {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      lappend drivers [$iterm getInst]
+    } else {
+      incr loads
+    }
+  }
+  if {$loads == 0 && [llength [$net getBTerms]] == 0} {
+    foreach driver $drivers {
+      odb::dbInst_destroy $driver
+    }
+    odb::dbNet_destroy $net
+  }
+}
+
+puts "scan swap: $swapped flops, $gates clock gates on scan_en"
