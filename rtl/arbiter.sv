@@ -22,7 +22,7 @@ module arbiter #(
 );
 
   // The sweep request stays high until the bank has used the empty slot, about seven
-  // cycles after the bubble, so another bubble waits this long.
+  // cycles after the bubble, so the next bubble is held off for 15 cycles.
   localparam logic [3:0] BUBBLE_HOLDOFF = 4'd15;
 
   logic [9:0] last_meter;

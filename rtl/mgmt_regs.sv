@@ -1,7 +1,7 @@
-// Core side of the register port. A command is taken when the synchronized request level
-// is high and the previous completion has been withdrawn, and only once initialization is
-// done. Its held address and data are sampled then, and STATUS reads never arrive here. Register accesses finish in one cycle.
-// Profile commands first block the lanes' grants for a cycle and then use the profile
+// Core side of the register port. A command is taken once initialization is done, when
+// the synchronized request level is high and the previous completion has been withdrawn,
+// and its held address and data are sampled then. Register accesses finish in one cycle.
+// Profile commands block the lanes' grants for a cycle before they use the profile
 // memories, and meter commands wait for a slot in their bank and for the bank's reply.
 module mgmt_regs (
   input  logic             clk,
@@ -134,7 +134,7 @@ module mgmt_regs (
 
   assign profile_fits = bucket_fits(staging[0][11:0], staging[0][16:12], staging[2][19:0], committed_limit) && bucket_fits(staging[1][11:0], staging[1][16:12], staging[3][19:0], peak_limit);
 
-  // register read
+  // register read; the port answers STATUS itself
   always_comb begin
     read_value = '0;
     if (selects(command_addr, ADDR_TICK)) begin
@@ -288,7 +288,7 @@ module mgmt_regs (
           end
         end
 
-        // no lane of this memory was granted in the block cycle, so its port is free now
+        // no lane is granted in this cycle, so the memories are ours in the next one
         PROFILE_BLOCK: begin
           profile_write <= selects(command_addr, ADDR_PROFILE_WRITE);
           profile_read <= selects(command_addr, ADDR_PROFILE_READ) ? 4'(1) << command_wdata[9:8] : '0;
