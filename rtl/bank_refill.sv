@@ -47,7 +47,7 @@ module bank_refill (
     fraction_mask_q <= fraction_mask;
   end
 
-  // B4 products, two bits of the multiplier at a time
+  // B4 products in base 4, from the multiples registered in B3
   assign multiple = {triple_q, 14'(single_q << 1), single_q, 14'd0};
 
   always_comb begin
