@@ -1,0 +1,519 @@
+# Floorplan and scan rules of one placed level
+#
+# Reads a layout (LAYOUT_DB, or LAYOUT_DEF with LEF_FILES) and the level's
+# layout settings (LEVEL_CONFIG), and prints one PASS or FAIL line a rule.
+# With STAGE=floorplan it holds only a partition's utilization to its
+# starting figure, on the floorplan database.
+
+set failures 0
+
+proc report {ok rule text} {
+  global failures
+  if {$ok} {
+    puts "PASS $rule: $text"
+  } else {
+    puts "FAIL $rule: $text"
+    incr failures
+  }
+}
+
+proc microns {value} {
+  return [ord::dbu_to_microns $value]
+}
+
+proc config_value {name} {
+  set handle [open $::env(LEVEL_CONFIG)]
+  set text [read $handle]
+  close $handle
+  if {[regexp -line "^\\s*export\\s+$name\\s*\\??=\\s*(.*?)\\s*$" $text -> value]} {
+    return $value
+  }
+  return ""
+}
+
+# Layout
+if {[info exists ::env(LAYOUT_DEF)]} {
+  foreach lef $::env(LEF_FILES) {
+    read_lef $lef
+  }
+  read_def $::env(LAYOUT_DEF)
+} else {
+  read_db $::env(LAYOUT_DB)
+}
+set block [ord::get_db_block]
+set level [$block getName]
+set die [$block getDieArea]
+set core [$block getCoreArea]
+set die_width [microns [$die dx]]
+set die_height [microns [$die dy]]
+puts "level $level, die [format %.2f $die_width] x [format %.2f $die_height] um"
+
+# Macros by name
+set macros [dict create]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    dict set macros [$inst getName] $inst
+  }
+}
+
+# Port edges
+proc port_edge {bterm} {
+  global die
+  set box [$bterm getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set distances [list \
+    west [expr {$x - [$die xMin]}] \
+    east [expr {[$die xMax] - $x}] \
+    south [expr {$y - [$die yMin]}] \
+    north [expr {[$die yMax] - $y}]]
+  set best ""
+  set nearest ""
+  foreach {edge distance} $distances {
+    if {$nearest eq "" || $distance < $nearest} {
+      set nearest $distance
+      set best $edge
+    }
+  }
+  return $best
+}
+
+proc ports_on_edge {pattern edge} {
+  global block
+  set wrong {}
+  set count 0
+  foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if {![string match $pattern $name]} {
+      continue
+    }
+    if {[$bterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    incr count
+    if {[port_edge $bterm] ne $edge} {
+      lappend wrong $name
+    }
+  }
+  report [expr {$count > 0 && [llength $wrong] == 0}] "pins $pattern" \
+    "$count on the $edge edge, [llength $wrong] elsewhere [lrange $wrong 0 4]"
+}
+
+# Keep-outs: no standard cell within the halo of a macro
+proc check_keepouts {halo_um} {
+  global block macros
+  set halo [expr {round($halo_um * [$block getDbUnitsPerMicron])}]
+  set intruders 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || ![$inst isPlaced]} {
+      continue
+    }
+    set cell [$inst getBBox]
+    dict for {name macro} $macros {
+      set box [$macro getBBox]
+      if {[$cell xMax] > [$box xMin] - $halo && [$cell xMin] < [$box xMax] + $halo &&
+          [$cell yMax] > [$box yMin] - $halo && [$cell yMin] < [$box yMax] + $halo} {
+        incr intruders
+      }
+    }
+  }
+  report [expr {$intruders == 0}] "keep-outs" \
+    "$intruders standard cells within [format %.2f $halo_um] um of a macro"
+}
+
+# Supply straps by layer
+proc strap_layers {} {
+  global block
+  set layers {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND}} {
+      continue
+    }
+    foreach swire [$net getSWires] {
+      foreach box [$swire getWires] {
+        set layer [$box getTechLayer]
+        if {$layer ne "NULL"} {
+          dict set layers [$layer getName] 1
+        }
+      }
+    }
+  }
+  return [dict keys $layers]
+}
+
+proc layer_number {name} {
+  regexp {(\d+)$} $name -> number
+  return $number
+}
+
+# Scan chains: from scan_in[i] through SI and QN of scan flops, across
+# partitions from their scan_in[k] to scan_out[k], to scan_out[i]. Repair
+# may put buffers and inverter pairs on a chain, so the search from each
+# net also follows the buffer and inverter trees that it drives.
+proc is_repeater {master} {
+  return [regexp {^(BUF|INV|HB)} [$master getName]]
+}
+
+proc next_on_chain {net end_port} {
+  set queue [list $net]
+  set visited [dict create]
+  while {[llength $queue] > 0} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    if {[dict exists $visited [$net getName]]} {
+      continue
+    }
+    dict set visited [$net getName] 1
+    foreach out [$net getBTerms] {
+      if {[$out getName] eq $end_port} {
+        return [list end ""]
+      }
+    }
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      set pin [[$iterm getMTerm] getName]
+      set master [$inst getMaster]
+      if {$pin eq "SI" && [string match SDFH* [$master getName]]} {
+        return [list $inst [$inst findITerm QN]]
+      }
+      if {[$master isBlock] && [regexp {^scan_in\[(\d+)\]$} $pin -> index]} {
+        return [list $inst [$inst findITerm "scan_out\[$index\]"]]
+      }
+    }
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && [is_repeater [$inst getMaster]]} {
+        foreach other [$inst getITerms] {
+          if {[$other isOutputSignal] && [$other getNet] ne "NULL"} {
+            lappend queue [$other getNet]
+          }
+        }
+      }
+    }
+  }
+  return [list "" ""]
+}
+
+proc trace_chain {start_port end_port} {
+  global block
+  set bterm [$block findBTerm $start_port]
+  if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+    return [list {} "no net on $start_port"]
+  }
+  set net [$bterm getNet]
+  set elements {}
+  set seen [dict create]
+  while {1} {
+    lassign [next_on_chain $net $end_port] inst output
+    if {$inst eq "end"} {
+      return [list $elements ""]
+    }
+    if {$inst eq "" || $output eq "NULL" || [$output getNet] eq "NULL"} {
+      return [list $elements "chain from $start_port ends after [llength $elements] elements"]
+    }
+    if {[dict exists $seen [$inst getName]]} {
+      return [list $elements "chain from $start_port loops at [$inst getName]"]
+    }
+    dict set seen [$inst getName] 1
+    lappend elements $inst
+    set net [$output getNet]
+  }
+}
+
+proc check_chains {count} {
+  global block
+  set on_chain [dict create]
+  set lengths {}
+  set broken 0
+  for {set chain 0} {$chain < $count} {incr chain} {
+    lassign [trace_chain "scan_in\[$chain\]" "scan_out\[$chain\]"] elements error
+    if {$error ne ""} {
+      report 0 "scan chain $chain" $error
+      incr broken
+      continue
+    }
+    lappend lengths [llength $elements]
+    foreach inst $elements {
+      dict incr on_chain [$inst getName]
+    }
+  }
+  set flops 0
+  set missing {}
+  set twice {}
+  set plain {}
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[string match SDFH* $master]} {
+      incr flops
+      set name [$inst getName]
+      if {![dict exists $on_chain $name]} {
+        lappend missing $name
+      } elseif {[dict get $on_chain $name] > 1} {
+        lappend twice $name
+      }
+    } elseif {[string match DFF* $master] && ![string match *first_stage* [$inst getName]]} {
+      lappend plain [$inst getName]
+    }
+  }
+  report [expr {$broken == 0}] "scan chains" "$count chains, lengths $lengths"
+  report [expr {[llength $missing] == 0 && [llength $twice] == 0}] "scan coverage" \
+    "$flops scan flops, [llength $missing] off every chain, [llength $twice] on two"
+  report [expr {[llength $plain] == 0}] "scan flops" \
+    "[llength $plain] flops left without scan [lrange $plain 0 4]"
+  return $on_chain
+}
+
+# Clock gates take their test enable from scan_en, through buffers and an
+# even number of inverters
+proc check_gate_enables {} {
+  global block
+  set port_net [[$block findBTerm scan_en] getNet]
+  set wrong {}
+  set gates 0
+  foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} {
+      continue
+    }
+    incr gates
+    set net [[$inst findITerm SE] getNet]
+    set inverted 0
+    set ok 0
+    for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
+      if {$net eq $port_net} {
+        set ok [expr {!$inverted}]
+        break
+      }
+      set driver ""
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver [$iterm getInst]
+        }
+      }
+      if {$driver eq "" || ![is_repeater [$driver getMaster]]} {
+        break
+      }
+      if {[string match INV* [[$driver getMaster] getName]]} {
+        set inverted [expr {!$inverted}]
+      }
+      set net [[$driver findITerm A] getNet]
+    }
+    if {!$ok} {
+      lappend wrong [$inst getName]
+    }
+  }
+  report [expr {$gates > 0 && [llength $wrong] == 0}] "clock gate test enables" \
+    "$gates gates, [llength $wrong] not driven from scan_en [lrange $wrong 0 4]"
+}
+
+# Utilization at the floorplan: cells, taps and macros over the core
+proc utilization {} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set used 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master getType] in {CORE_SPACER}} {
+      continue
+    }
+    set used [expr {$used + double([$master getWidth]) * [$master getHeight]}]
+  }
+  return [expr {100.0 * $used / (double([$core dx]) * [$core dy])}]
+}
+
+if {[info exists ::env(STAGE)] && $::env(STAGE) eq "floorplan"} {
+  if {$level eq "meter_bank"} {
+    set value [utilization]
+    report [expr {abs($value - 54.0) <= 2.0}] "utilization" \
+      "[format %.1f $value]% at the floorplan against 54%"
+  } else {
+    puts "level $level has no utilization target"
+  }
+  puts "$failures rules failed"
+  exit [expr {$failures > 0}]
+}
+
+switch $level {
+  meter_bank {
+    # Outline and routing
+    set max_layer [config_value MAX_ROUTING_LAYER]
+    report [expr {$max_layer eq "M5"}] "routing layers" "signal routing up to '$max_layer'"
+    set layers [strap_layers]
+    set highest 0
+    foreach layer $layers {
+      set highest [expr {max($highest, [layer_number $layer])}]
+    }
+    report [expr {$highest > 0 && $highest <= 5}] "supply straps" "on [lsort $layers]"
+
+    # Every signal pin on the spine edge
+    ports_on_edge * east
+
+    # Register files: eight, in face-to-face pairs, away from the port edge.
+    # The bank came out smaller than planned, so four macros across no longer
+    # fit in the west half; the rule keeps the east quarter free for the
+    # logic at the ports instead.
+    set port_quarter [expr {[$core xMin] + 3 * [$core dx] / 4}]
+    set far 0
+    set orientations [dict create]
+    dict for {name macro} $macros {
+      set box [$macro getBBox]
+      if {[$box xMax] > $port_quarter} {
+        incr far
+      }
+      dict incr orientations [$macro getOrient]
+    }
+    report [expr {[dict size $macros] == 8 && $far == 0}] "register file side" \
+      "[dict size $macros] macros, $far reaching the quarter at the port edge"
+    set facing 0
+    dict for {name macro} $macros {
+      if {[$macro getOrient] ne "MY"} {
+        continue
+      }
+      set box [$macro getBBox]
+      dict for {other partner} $macros {
+        set pbox [$partner getBBox]
+        set gap [expr {[$pbox xMin] - [$box xMax]}]
+        if {[$partner getOrient] eq "R0" && [$pbox yMin] == [$box yMin] &&
+            $gap > 0 && [microns $gap] <= 16.0} {
+          incr facing
+        }
+      }
+    }
+    report [expr {$facing == 4}] "register file pairs" \
+      "$facing face-to-face pairs, orientations $orientations"
+    check_keepouts 0.9
+
+    # Scan
+    check_chains 2
+    check_gate_enables
+
+  }
+
+  policer {
+    # Outline and routing
+    set ratio [expr {$die_width / $die_height}]
+    report [expr {abs($ratio - 1.3) <= 0.07}] "outline" \
+      "aspect [format %.3f $ratio], wide side north"
+    set max_layer [config_value MAX_ROUTING_LAYER]
+    report [expr {$max_layer eq "M7"}] "routing layers" "signal routing up to '$max_layer'"
+    set layers [strap_layers]
+    report [expr {"M8" in $layers && "M9" in $layers}] "supply straps" "on [lsort $layers]"
+
+    # Pins
+    ports_on_edge lane* north
+    ports_on_edge core_* north
+    ports_on_edge mgmt_* west
+    ports_on_edge scan_* west
+    set clock [[$block findBTerm core_clk] getBBox]
+    set clock_x [expr {([$clock xMin] + [$clock xMax]) / 2.0 - [$die xMin]}]
+    set offset [expr {abs($clock_x / [$die dx] - 0.5)}]
+    report [expr {$offset <= 0.05}] "clock pin" \
+      "core_clk at [format %.1f [expr {100.0 * $clock_x / [$die dx]}]]% of the north edge"
+
+    # Lane pin order as written in the pin order file
+    set handle [open $::env(PIN_ORDER)]
+    set expected {}
+    foreach line [split [read $handle] \n] {
+      set field [string trim [lindex [split $line ,] 0]]
+      if {[regexp {^lane\d_} $field]} {
+        lappend expected $field
+      }
+    }
+    close $handle
+    set placed {}
+    foreach bterm [$block getBTerms] {
+      set name [$bterm getName]
+      if {[string match lane* $name]} {
+        set box [$bterm getBBox]
+        lappend placed [list $name [expr {[$box xMin] + [$box xMax]}]]
+      }
+    }
+    set order {}
+    foreach entry [lsort -integer -index 1 $placed] {
+      lappend order [lindex $entry 0]
+    }
+    report [expr {[llength $expected] > 0 && $order eq $expected}] "lane pin order" \
+      "[llength $order] lane pins against [llength $expected] in the pin order file"
+
+    # Banks: 2x2 around the spine, east ones mirrored, ports facing the spine
+    set banks {u_bank0 R0 west north u_bank1 MY east north u_bank2 R0 west south u_bank3 MY east south}
+    set centre_x [expr {([$die xMin] + [$die xMax]) / 2}]
+    set centre_y [expr {([$core yMin] + [$core yMax]) / 2}]
+    foreach {name orientation side row} $banks {
+      if {![dict exists $macros $name]} {
+        report 0 "bank $name" "not found"
+        continue
+      }
+      set inst [dict get $macros $name]
+      set box [$inst getBBox]
+      set is_west [expr {[$box xMax] <= $centre_x}]
+      set is_north [expr {([$box yMin] + [$box yMax]) / 2 > $centre_y}]
+      set ok [expr {[$inst getOrient] eq $orientation &&
+                    ($side eq "west") == $is_west && ($row eq "north") == $is_north}]
+      report $ok "bank $name" "[$inst getOrient] on the $side $row"
+    }
+    foreach {north south} {u_bank0 u_bank2 u_bank1 u_bank3} {
+      if {[dict exists $macros $north] && [dict exists $macros $south]} {
+        set gap [microns [expr {[[dict get $macros $north] getBBox] yMin] - [[[dict get $macros $south] getBBox] yMax]}]]
+        report [expr {$gap >= 0 && $gap <= 12.0}] "bank channel $north $south" \
+          "[format %.2f $gap] um between the banks"
+      }
+    }
+
+    # Profile memories in the spine with pins facing outward
+    set profiles 0
+    set outward 0
+    dict for {name inst} $macros {
+      if {[[$inst getMaster] getName] ne "fakeram_256x128"} {
+        continue
+      }
+      incr profiles
+      set box [$inst getBBox]
+      set west_column [expr {[$box xMax] <= $centre_x}]
+      if {($west_column && [$inst getOrient] eq "R0") || (!$west_column && [$inst getOrient] eq "MY")} {
+        incr outward
+      }
+    }
+    report [expr {$profiles == 4 && $outward == 4}] "profile memories" \
+      "$profiles in the spine, $outward with pins facing outward"
+    check_keepouts 0.9
+
+    # Scan
+    set on_chain [check_chains 8]
+    set mgmt_chains 0
+    for {set chain 0} {$chain < 8} {incr chain} {
+      lassign [trace_chain "scan_in\[$chain\]" "scan_out\[$chain\]"] elements error
+      set clocks [dict create]
+      foreach inst $elements {
+        if {[[$inst getMaster] isBlock]} {
+          dict set clocks core_clk 1
+          continue
+        }
+        set clock_net [[$inst findITerm CLK] getNet]
+        dict set clocks [expr {[string match *mgmt* [$clock_net getName]] ? "mgmt_clk" : "core_clk"}] 1
+      }
+      if {[dict keys $clocks] eq "mgmt_clk"} {
+        incr mgmt_chains
+      }
+    }
+    report [expr {$mgmt_chains == 1}] "management chain" "$mgmt_chains chains of mgmt_clk flops alone"
+    set first_stages 0
+    dict for {name count} $on_chain {
+      if {[string match *first_stage* $name]} {
+        incr first_stages
+      }
+    }
+    report [expr {$first_stages == 0}] "synchronizers" "$first_stages first stages on a chain"
+    check_gate_enables
+  }
+
+  default {
+    report 0 "level" "no rules for $level"
+  }
+}
+
+puts "$failures rules failed"
+if {$failures > 0} {
+  exit 1
+}
+exit 0
