@@ -62,14 +62,14 @@ module ecc_monitor (
     end
   end
 
-  // counters, cleared by any write
+  // counters; a clear keeps the events of its own cycle
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       corrected_count <= '0;
       uncorrectable_count <= '0;
     end else begin
-      corrected_count <= saturated_sum(clear_corrected ? '0 : corrected_count, ones(corrected_events));
-      uncorrectable_count <= saturated_sum(clear_uncorrectable ? '0 : uncorrectable_count, ones(uncorrectable_events));
+      corrected_count <= clear_corrected ? 16'(ones(corrected_events)) : saturated_sum(corrected_count, ones(corrected_events));
+      uncorrectable_count <= clear_uncorrectable ? 16'(ones(uncorrectable_events)) : saturated_sum(uncorrectable_count, ones(uncorrectable_events));
     end
   end
 

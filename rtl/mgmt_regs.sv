@@ -91,7 +91,9 @@ module mgmt_regs (
   logic [31:0] read_value;
   logic        profile_fits;
   logic [19:0] committed_limit;
+  logic        committed_exact;
   logic [19:0] peak_limit;
+  logic        peak_exact;
 
   sync_2ff u_request_sync (
     .clk (clk),
@@ -114,25 +116,31 @@ module mgmt_regs (
     return {address, 2'b00} == register_address;
   endfunction
 
-  // Profile rule of one bucket: exponent -15 or more and m x 2^(e + 15) >= burst. For a
-  // burst of 1 or more we test m > (burst - 1) >> (e + 15), which needs a 20-bit shifter
-  // in place of a 42-bit one.
-  function automatic logic [19:0] burst_limit(input logic [4:0] exponent, input logic [19:0] burst);
-    return (burst - 20'd1) >> (exponent + 5'd15);
+  // Profile rule of one bucket: exponent -15 or more and m x 2^(e + 15) >= burst. With
+  // q = burst >> (e + 15) and r the bits shifted out, that holds when m > q, or when m = q
+  // and r = 0, so no wide product is needed.
+  function automatic logic [19:0] quotient(input logic [4:0] exponent, input logic [19:0] burst);
+    return burst >> (exponent + 5'd15);
   endfunction
 
-  function automatic logic bucket_fits(input logic [11:0] mantissa, input logic [4:0] exponent, input logic [19:0] burst, input logic [19:0] limit);
-    return exponent != 5'b10000 && (burst == '0 || {8'd0, mantissa} > limit);
+  function automatic logic exact(input logic [4:0] exponent, input logic [19:0] burst);
+    return (burst & ~(20'hFFFFF << (exponent + 5'd15))) == '0;
   endfunction
 
-  // The shifted limits are registered on every cycle. The staging words stay unchanged
-  // from the decode of a profile write to its access, so the limits are ready in time.
+  function automatic logic bucket_fits(input logic [11:0] mantissa, input logic [4:0] exponent, input logic [19:0] limit, input logic limit_exact);
+    return exponent != 5'b10000 && ({8'd0, mantissa} > limit || ({8'd0, mantissa} == limit && limit_exact));
+  endfunction
+
+  // The quotients are registered on every cycle. The staging words stay unchanged from
+  // the decode of a profile write to its access, so they are ready in time.
   always_ff @(posedge clk) begin
-    committed_limit <= burst_limit(staging[0][16:12], staging[2][19:0]);
-    peak_limit <= burst_limit(staging[1][16:12], staging[3][19:0]);
+    committed_limit <= quotient(staging[0][16:12], staging[2][19:0]);
+    committed_exact <= exact(staging[0][16:12], staging[2][19:0]);
+    peak_limit <= quotient(staging[1][16:12], staging[3][19:0]);
+    peak_exact <= exact(staging[1][16:12], staging[3][19:0]);
   end
 
-  assign profile_fits = bucket_fits(staging[0][11:0], staging[0][16:12], staging[2][19:0], committed_limit) && bucket_fits(staging[1][11:0], staging[1][16:12], staging[3][19:0], peak_limit);
+  assign profile_fits = bucket_fits(staging[0][11:0], staging[0][16:12], committed_limit, committed_exact) && bucket_fits(staging[1][11:0], staging[1][16:12], peak_limit, peak_exact);
 
   // register read; the port answers STATUS itself
   always_comb begin
