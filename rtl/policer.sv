@@ -4,7 +4,7 @@
 // and is metered there, and its result returns to the lane 12 cycles after acceptance
 // when uncontended. The register port runs on its own clock.
 module policer #(
-  parameter int QUEUE_DEPTH = 8
+  parameter int QUEUE_DEPTH = 16
 ) (
   input  logic        core_clk,
   input  logic        core_rst_n,
