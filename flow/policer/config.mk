@@ -1,0 +1,48 @@
+# Top level, layout settings by stage
+
+PROJECT_ROOT := $(abspath $(dir $(DESIGN_CONFIG))../..)
+POLICER_DIR := $(PROJECT_ROOT)/flow/policer
+FLOW_SCRIPTS := $(PROJECT_ROOT)/flow/scripts
+
+export DESIGN_NAME = policer
+export DESIGN_NICKNAME = policer
+export PLATFORM = asap7
+
+# Design inputs
+# The banks are hard macros. Their views come from the bank's flow and are
+# passed in by the make include as BANK_LEF, BANK_LIB_SLOW and BANK_LIB_FAST.
+export SDC_FILE = $(PROJECT_ROOT)/constraints/policer_func.sdc
+export FLOW_SDC = $(SDC_FILE)
+export ADDITIONAL_LEFS = $(BANK_LEF) $(PLATFORM_DIR)/lef/fakeram_256x128.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
+
+# Corners and threshold flavours
+export ASAP7_USE_VT = RVT LVT
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) $(BANK_LIB_SLOW)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) $(BANK_LIB_FAST)
+
+# Floorplan
+# The outline is the sum of two banks and the spine across, and of two
+# banks, their channel and the north band down (outline.tcl).
+export POLICER_BAND_HEIGHT = 30.24
+export POLICER_SPINE_WIDTH = 60.048
+export POLICER_CHANNEL_HEIGHT = 11.88
+export DIE_AREA := $(shell tclsh $(POLICER_DIR)/outline.tcl $(BANK_LEF) $(POLICER_BAND_HEIGHT) $(POLICER_SPINE_WIDTH) $(POLICER_CHANNEL_HEIGHT))
+export CORE_AREA := $(DIE_AREA)
+export MACRO_PLACEMENT_TCL = $(POLICER_DIR)/floorplan.tcl
+export POLICER_MANAGEMENT_WIDTH = 30
+export MACRO_ROWS_HALO_X = 2
+export MACRO_ROWS_HALO_Y = 2
+export POLICER_PIN_ORDER = $(PROJECT_ROOT)/doc/ingress_pin_order.csv
+export FOOTPRINT_TCL = $(POLICER_DIR)/pins.tcl
+export PDN_TCL = $(POLICER_DIR)/pdn.tcl
+
+# Routing layers
+export MIN_ROUTING_LAYER = M2
+export MIN_CLK_ROUTING_LAYER = M4
+export MAX_ROUTING_LAYER = M7
+
+# Placement
+export PLACE_DENSITY = 0.55

@@ -1,0 +1,174 @@
+# Floorplan of the top: banks, profile memories, plain channels and the band's regions
+
+set block [ord::get_db_block]
+set die [$block getDieArea]
+set die_width [ord::dbu_to_microns [$die dx]]
+set die_height [ord::dbu_to_microns [$die dy]]
+
+proc instances_of {block master_name} {
+    set found {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] eq $master_name} {
+            lappend found $inst
+        }
+    }
+    return $found
+}
+
+# banks
+# Every bank's port edge faces the spine: the western pair stays at R0 with
+# its pins on the east edge, the eastern pair is mirrored (MY). The north
+# banks sit a channel above the south ones, and the band takes the rest.
+set banks [instances_of $block meter_bank]
+if {[llength $banks] != 4} {
+    error "expected four meter_bank instances, found [llength $banks]"
+}
+set bank_master [[lindex $banks 0] getMaster]
+set bank_width [ord::dbu_to_microns [$bank_master getWidth]]
+set bank_height [ord::dbu_to_microns [$bank_master getHeight]]
+set channel $::env(POLICER_CHANNEL_HEIGHT)
+set north_y [expr {$bank_height + $channel}]
+set east_x [expr {$die_width - $bank_width}]
+
+foreach inst $banks {
+    if {![regexp {u_bank([0-3])$} [$inst getName] -> number]} {
+        error "unexpected bank instance [$inst getName]"
+    }
+    set x [expr {$number % 2 ? $east_x : 0}]
+    set y [expr {$number < 2 ? $north_y : 0}]
+    set orientation [expr {$number % 2 ? "MY" : "R0"}]
+    place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation
+}
+
+# profile memories
+# Two columns back to back on the spine's centre line, pins facing outward:
+# lanes 0 and 1 on the west side, 2 and 3 on the east. The outer lanes take
+# the north slots, which are nearer the band.
+set memories [instances_of $block fakeram_256x128]
+if {[llength $memories] != 4} {
+    error "expected four fakeram_256x128 instances, found [llength $memories]"
+}
+set memory_master [[lindex $memories 0] getMaster]
+set memory_width [ord::dbu_to_microns [$memory_master getWidth]]
+set memory_height [ord::dbu_to_microns [$memory_master getHeight]]
+set centre [expr {$die_width / 2}]
+set inset [expr {($bank_height - $memory_height) / 2}]
+
+foreach inst $memories {
+    if {![regexp {u_profile([0-3])} [$inst getName] -> lane]} {
+        error "no lane number in [$inst getName]"
+    }
+    set west [expr {$lane < 2}]
+    set x [expr {$west ? $centre - $memory_width : $centre}]
+    set y [expr {$lane == 0 || $lane == 3 ? $north_y + $inset : $inset}]
+    set orientation [expr {$west ? "R0" : "MY"}]
+    place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation
+}
+
+# channels
+# The gaps between the north and south macros carry wires only. Their rows
+# are cut back to the spine's logic strips, so no cell or tap lands there.
+set bottom [ord::microns_to_dbu $bank_height]
+set top [ord::microns_to_dbu $north_y]
+set strips [list $bank_width [expr {$centre - $memory_width}] [expr {$centre + $memory_width}] $east_x]
+set piece 0
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMin] < $bottom || [$box yMax] > $top} {
+        continue
+    }
+    set site [$row getSite]
+    set site_width [$site getWidth]
+    set name [$row getName]
+    set y [$box yMin]
+    set orient [$row getOrient]
+    odb::dbRow_destroy $row
+    foreach {left right} $strips {
+        set x [expr {int(ceil([ord::microns_to_dbu $left] / double($site_width))) * $site_width}]
+        set count [expr {([ord::microns_to_dbu $right] - $x) / $site_width}]
+        odb::dbRow_create $block ${name}_[incr piece] $site $x $y $orient HORIZONTAL $count $site_width
+    }
+}
+
+# management region
+# The mgmt_clk side of the management block (port handshake, held address
+# and data, reset synchronizer) sits at the west end of the band beside its
+# pins. The region takes those flops by name and then the logic that only
+# they feed or that only they drive, since synthesis names that logic apart
+# from its module. Everything else in the band (lane queues, arbiters, time
+# counter, the core side of the management block) is placed by its wires:
+# with the lane queues held under their pins as well, the arbiter paths from
+# the queue heads and the grant blockers lost about 350 ps at placement.
+proc grow_region {block members ports} {
+    set grown 1
+    while {$grown} {
+        set grown 0
+        foreach inst [$block getInsts] {
+            set master [$inst getMaster]
+            if {[dict exists $members $inst] || [$master isBlock] || [string match TAP* [$master getName]]} {
+                continue
+            }
+            set inputs 0
+            set inputs_inside 1
+            set loads 0
+            set loads_inside 1
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {$net eq "NULL" || [$net getSigType] ni {SIGNAL CLOCK}} {
+                    continue
+                }
+                if {[$iterm isInputSignal]} {
+                    incr inputs
+                    set driver [$net getFirstOutput]
+                    set port [lindex [$net getBTerms] 0]
+                    if {$port ne "" && [$port getName] in $ports} {
+                        continue
+                    }
+                    if {$driver eq "NULL" || ![dict exists $members [$driver getInst]]} {
+                        set inputs_inside 0
+                    }
+                } elseif {[$iterm isOutputSignal]} {
+                    if {[llength [$net getBTerms]] > 0} {
+                        set loads_inside 0
+                    }
+                    foreach load [$net getITerms] {
+                        if {$load ne $iterm} {
+                            incr loads
+                            if {![dict exists $members [$load getInst]]} {
+                                set loads_inside 0
+                            }
+                        }
+                    }
+                }
+            }
+            if {($inputs > 0 && $inputs_inside) || ($loads > 0 && $loads_inside)} {
+                dict set members $inst 1
+                set grown 1
+            }
+        }
+    }
+    return $members
+}
+
+set band_bottom [expr {$north_y + $bank_height}]
+set members {}
+foreach inst [$block getInsts] {
+    if {[string match u_mgmt_port.* [$inst getName]] || [string match u_mgmt_reset.* [$inst getName]]} {
+        dict set members $inst 1
+    }
+}
+set ports {}
+foreach bterm [$block getBTerms] {
+    if {[string match mgmt_* [$bterm getName]]} {
+        lappend ports [$bterm getName]
+    }
+}
+set members [grow_region $block $members $ports]
+set region [odb::dbRegion_create $block management]
+odb::dbBox_create $region 0 [ord::microns_to_dbu $band_bottom] \
+    [ord::microns_to_dbu $::env(POLICER_MANAGEMENT_WIDTH)] [ord::microns_to_dbu $die_height]
+$region setRegionType INCLUSIVE
+foreach inst [dict keys $members] {
+    $region addInst $inst
+}
+puts "management region: [dict size $members] cells"

@@ -1,0 +1,15 @@
+# Picture of a placed layout, for openroad with QT_QPA_PLATFORM=offscreen
+# PICTURE_LEFS, PICTURE_DEF and PICTURE_PNG come from the environment.
+
+foreach lef $::env(PICTURE_LEFS) {
+    read_lef $lef
+}
+read_def $::env(PICTURE_DEF)
+
+# Cells, macros and the upper grid, without tracks and lower layers
+set options {}
+foreach control {Tracks/Pref {Tracks/Non Pref} Layers/M1 Layers/M2 Layers/M3 Layers/M4
+                 Layers/M5 Layers/M6 Layers/M7} {
+    lappend options -display_option [list $control false]
+}
+save_image -resolution 0.25 {*}$options $::env(PICTURE_PNG)

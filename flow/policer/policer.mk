@@ -1,0 +1,25 @@
+# Top level: sources, the bank's views and the targets; included by the root Makefile
+
+.PHONY: synth-top place-top policer-top
+
+policer_SOURCES = $(filter-out $(meter_bank_SOURCES),$(sort $(wildcard rtl/*.sv)))
+policer_SDC = constraints/policer_func.sdc
+policer_MACROS = fakeram_256x128
+$(eval $(call flow_level,policer))
+
+# bank views
+# At the top the bank is a hard macro: synthesis and layout take its abstract
+# in place of its RTL.
+BANK_VIEWS ?= build/meter_bank/views
+BANK_LEF = $(abspath $(BANK_VIEWS)/meter_bank.lef)
+BANK_LIB_SLOW = $(abspath $(BANK_VIEWS)/meter_bank_slow.lib)
+BANK_LIB_FAST = $(abspath $(BANK_VIEWS)/meter_bank_fast.lib)
+policer_LIBS += $(BANK_LIB_SLOW)
+policer_LEFS += $(BANK_LEF)
+policer_ORFS += BANK_LEF=$(BANK_LEF) BANK_LIB_SLOW=$(BANK_LIB_SLOW) BANK_LIB_FAST=$(BANK_LIB_FAST)
+$(policer_NETLIST): $(BANK_LIB_SLOW)
+$(policer_RESULTS)/2_floorplan.odb: $(BANK_LEF) $(BANK_LIB_SLOW) $(BANK_LIB_FAST) doc/ingress_pin_order.csv
+
+synth-top: $(policer_NETLIST)
+place-top: $(policer_PLACE_CHECK)
+policer-top: place-top
