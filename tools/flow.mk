@@ -68,7 +68,7 @@ $$($(1)_RESULTS)/1_2_yosys.sdc: $$($(1)_SDC)
 
 # Floorplan, placement, clock tree and routing, each saved as a database
 $$($(1)_RESULTS)/2_floorplan.odb: $$($(1)_RESULTS)/1_2_yosys.v $$($(1)_RESULTS)/1_2_yosys.sdc $$($(1)_SETTINGS)
-	$$($(1)_ORFS) synth
+	$$($(1)_ORFS) do-1_synth
 	$$($(1)_ORFS) do-floorplan
 
 $$($(1)_RESULTS)/3_place.odb: $$($(1)_RESULTS)/2_floorplan.odb
