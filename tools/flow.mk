@@ -35,7 +35,7 @@ $(1)_RESULTS = $$($(1)_BUILD)/orfs/results/asap7/$(1)/base
 $(1)_LOGS = $$($(1)_BUILD)/orfs/logs/asap7/$(1)/base
 $(1)_NETLIST = $$($(1)_BUILD)/synth/$(1).v
 $(1)_CONFIG = flow/$(1)/config.mk
-$(1)_SETTINGS = $$($(1)_CONFIG) $$(wildcard flow/$(1)/*.tcl) $$(wildcard flow/scripts/*.tcl) $$($(1)_SDC)
+$(1)_SETTINGS = $$($(1)_CONFIG) $$(wildcard flow/$(1)/*.tcl) flow/scripts/scan_swap.tcl $$($(1)_SDC)
 $(1)_ORFS = $$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$$(CURDIR)/$$($(1)_CONFIG) \
   WORK_HOME=$$(CURDIR)/$$($(1)_BUILD)/orfs \
@@ -71,10 +71,10 @@ $$($(1)_RESULTS)/2_floorplan.odb: $$($(1)_RESULTS)/1_2_yosys.v $$($(1)_RESULTS)/
 	$$($(1)_ORFS) do-1_synth
 	$$($(1)_ORFS) do-floorplan
 
-$$($(1)_RESULTS)/3_place.odb: $$($(1)_RESULTS)/2_floorplan.odb
+$$($(1)_RESULTS)/3_place.odb: $$($(1)_RESULTS)/2_floorplan.odb flow/scripts/scan_stitch.tcl
 	$$($(1)_ORFS) do-place
 
-$$($(1)_RESULTS)/4_cts.odb: $$($(1)_RESULTS)/3_place.odb
+$$($(1)_RESULTS)/4_cts.odb: $$($(1)_RESULTS)/3_place.odb flow/scripts/clock_pre.tcl flow/scripts/clock_post.tcl
 	$$($(1)_ORFS) do-cts
 
 $$($(1)_RESULTS)/5_1_grt.odb: $$($(1)_RESULTS)/4_cts.odb
