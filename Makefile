@@ -9,7 +9,7 @@ model:
 	$(MAKE) -C model
 
 # Meter bank partition
-meter_bank_SOURCES = $(sort $(wildcard rtl/bank_*.sv rtl/secded_*.sv)) rtl/meter_bank.sv
+meter_bank_SOURCES = rtl/secded_pkg.sv $(filter-out rtl/secded_pkg.sv,$(sort $(wildcard rtl/bank_*.sv rtl/secded_*.sv))) rtl/meter_bank.sv
 meter_bank_SDC = constraints/meter_bank_flow.sdc
 meter_bank_MACROS = fakeregfile_128x64
 meter_bank_CLOCK = core_clk

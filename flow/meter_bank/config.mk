@@ -22,9 +22,9 @@ export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
 # Floorplan
-export CORE_UTILIZATION = 54
-export CORE_ASPECT_RATIO = 0.785
-export CORE_MARGIN = 1
+# Outline derived in flow/meter_bank/README.rst
+export CORE_AREA = 1.026 1.08 72.198 92.34
+export DIE_AREA = 0 0 73.224 93.42
 export MACRO_PLACEMENT_TCL = $(BANK_DIR)/macros.tcl
 export MACRO_ROWS_HALO_X = 1
 export MACRO_ROWS_HALO_Y = 1

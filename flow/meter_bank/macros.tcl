@@ -14,7 +14,11 @@ set core_bottom [ord::dbu_to_microns [$core yMin]]
 set core_top [ord::dbu_to_microns [$core yMax]]
 
 set channel 10.0
-set pair_gap 2.0
+
+# Pairs repeat every 28.944 um, a multiple of the M3, M4 and M5 pitches and
+# of the site width, so every pin edge meets the tracks as the first pair's
+# does. At other offsets the router left spacing faults at the pins.
+set pair_pitch 28.944
 
 # place_macro puts macros on the 48 nm M4 track grid, rounding up, so the
 # north row is rounded down here to stay inside the core.
@@ -43,7 +47,7 @@ foreach entry $macros {
   set pair [expr {($slot % 4) / 2}]
   set side [expr {$slot % 2}]
 
-  set x [expr {$core_left + $pair * (2 * $width + $channel + $pair_gap)}]
+  set x [expr {$core_left + $pair * $pair_pitch}]
   if {$side == 1} {
     set x [expr {$x + $width + $channel}]
     set orientation R0
@@ -64,6 +68,7 @@ foreach entry $macros {
 set dbu [$block getDbUnitsPerMicron]
 foreach row {0 1} {
   set x [expr {$core_left + 2 * $width + $channel}]
+  set gap [expr {$pair_pitch - 2 * $width - $channel}]
   if {$row == 0} {
     set y0 [expr {floor(($core_top - $height) / $track) * $track}]
     set y1 $core_top
@@ -73,5 +78,5 @@ foreach row {0 1} {
   }
   odb::dbBlockage_create $block \
     [expr {round($x * $dbu)}] [expr {round($y0 * $dbu)}] \
-    [expr {round(($x + $pair_gap) * $dbu)}] [expr {round($y1 * $dbu)}]
+    [expr {round(($x + $gap) * $dbu)}] [expr {round($y1 * $dbu)}]
 }

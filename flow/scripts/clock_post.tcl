@@ -50,12 +50,19 @@ foreach inst [$block getInsts] {
   dict set leaves $net [list $x $y]
 }
 
+# Each macro gets a buffer of the leaf size on the net above the nearest
+# leaf, so that its clock pins sit as deep in the tree as the registers.
+# Hung straight on a leaf, their 25 fF each made that leaf late.
+set macro_pins {}
 foreach entry $::macro_clock_pins {
   lassign $entry inst mterm old_net
-  set iterm [$inst findITerm [$mterm getName]]
-  set pin_box [$iterm getBBox]
-  set mx [$pin_box xCenter]
-  set my [$pin_box yCenter]
+  dict lappend macro_pins $inst [$mterm getName]
+}
+
+dict for {inst pins} $macro_pins {
+  set box [[$inst findITerm [lindex $pins 0]] getBBox]
+  set mx [$box xCenter]
+  set my [$box yCenter]
   set best "NULL"
   set best_distance 0
   dict for {net place} $leaves {
@@ -66,11 +73,24 @@ foreach entry $::macro_clock_pins {
       set best_distance $distance
     }
   }
-  if {$best eq "NULL"} {
-    set best $old_net
+  set leaf_driver [[$best getFirstOutput] getInst]
+  set parent "NULL"
+  foreach iterm [$leaf_driver getITerms] {
+    if {[$iterm isInputSignal]} {
+      set parent [$iterm getNet]
+    }
   }
-  $iterm connect $best
-  puts "clock tree: [$inst getName]/[$mterm getName] on [$best getName]"
+
+  set loads {}
+  foreach pin $pins {
+    [$inst findITerm $pin] connect $parent
+    lappend loads [get_pins [$inst getName]/$pin]
+  }
+  set name [string map {. _ \\ {} [ {} ] {}} [$inst getName]]
+  insert_buffer -buffer_cell [[$leaf_driver getMaster] getName] -load_pins $loads \
+    -location [list [ord::dbu_to_microns $mx] [ord::dbu_to_microns $my]] \
+    -buffer_name ${name}_clock -net_name ${name}_clock
+  puts "clock tree: [$inst getName] below [$parent getName]"
 }
 
 # Budgets against the built tree
@@ -78,6 +98,7 @@ set ::clock_tree_built 1
 source $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+repair_clock_tree -max_skew 40
 
 repair_timing_helper
 detailed_placement
