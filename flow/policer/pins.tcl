@@ -13,7 +13,7 @@ set order [open $::env(POLICER_PIN_ORDER)]
 gets $order
 set lane_pins {{} {} {} {}}
 while {[gets $order line] >= 0} {
-    lassign [split $line ,] position pin direction
+    set pin [lindex [split $line ,] 0]
     if {[regexp {^lane([0-3])_} $pin -> lane]} {
         lset lane_pins $lane [concat [lindex $lane_pins $lane] [list $pin]]
     }
