@@ -38,6 +38,7 @@ export MACRO_ROWS_HALO_Y = 2
 export POLICER_PIN_ORDER = $(PROJECT_ROOT)/doc/ingress_pin_order.csv
 export FOOTPRINT_TCL = $(POLICER_DIR)/pins.tcl
 export PDN_TCL = $(POLICER_DIR)/pdn.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/scan_swap.tcl
 
 # Routing layers
 export MIN_ROUTING_LAYER = M2
@@ -45,4 +46,9 @@ export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER = M7
 
 # Placement
+# All pins are fixed at the floorplan, so the flow skips its placement
+# without pins, and the chains are stitched after the main global placement.
 export PLACE_DENSITY = 0.55
+export POST_GLOBAL_PLACE_TCL = $(POLICER_DIR)/scan_stitch.tcl
+export POST_RESIZE_TCL = $(POLICER_DIR)/place_repair.tcl
+export POLICER_BANK_INSERTION = 250

@@ -1,0 +1,165 @@
+# Scan chains of the top, stitched after global placement
+#
+# Chain 7 holds the mgmt_clk flops. The core flops are split into a west and
+# an east half of equal count, and each half into three runs from north to
+# south. Each of chains 0 to 5 passes one chain of a bank on its side (banks
+# 0 and 2 on the west, 1 and 3 on the east) and then one run, which ends at
+# its west end, so the chain leaves from a top flop near the scan pins. The
+# second chains of banks 3 and 2 share chain 6. SDFH has only QN, so every
+# top flop inverts the shifted data.
+
+set block [ord::get_db_block]
+set strip [expr {round(5.0 * [$block getDbUnitsPerMicron])}]
+
+proc port_net {block name} {
+    set bterm [$block findBTerm $name]
+    set net [$bterm getNet]
+    if {$net eq "NULL"} {
+        set net [odb::dbNet_create $block "${name}_net"]
+        $bterm connect $net
+    }
+    return $net
+}
+
+proc output_net {block inst pin} {
+    set iterm [$inst findITerm $pin]
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+        set net [odb::dbNet_create $block "[$inst getName]_$pin"]
+        $iterm connect $net
+    }
+    return $net
+}
+
+# The port that a flop's clock comes from, through buffers and clock gates
+proc clock_source {iterm} {
+    set net [$iterm getNet]
+    while {$net ne "NULL"} {
+        foreach bterm [$net getBTerms] {
+            return [$bterm getName]
+        }
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            return ""
+        }
+        set next "NULL"
+        foreach input [[$driver getInst] getITerms] {
+            if {[[$input getMTerm] getName] in {CLK A} && [$input getNet] ne "NULL"} {
+                set next [$input getNet]
+            }
+        }
+        set net $next
+    }
+    return ""
+}
+
+# Serpentine order: strips 5 um high from north to south, alternately
+# walked west to east and back.
+proc serpentine {flops strip} {
+    set strips {}
+    foreach entry $flops {
+        dict lappend strips [expr {[lindex $entry 2] / $strip}] $entry
+    }
+    set order {}
+    set eastward 1
+    foreach key [lsort -integer -decreasing [dict keys $strips]] {
+        set row [lsort -integer -index 1 [dict get $strips $key]]
+        if {!$eastward} {
+            set row [lreverse $row]
+        }
+        lappend order {*}$row
+        set eastward [expr {!$eastward}]
+    }
+    return $order
+}
+
+# Drop what drove a scan output in the RTL (a tie cell) and drive it anew
+proc drive_port {block name net} {
+    set bterm [$block findBTerm $name]
+    set old [$bterm getNet]
+    if {$old ne "NULL"} {
+        $bterm disconnect
+        foreach iterm [$old getITerms] {
+            set inst [$iterm getInst]
+            $iterm disconnect
+            if {[string match TIE* [[$inst getMaster] getName]]} {
+                odb::dbInst_destroy $inst
+            }
+        }
+        if {[llength [$old getITerms]] == 0 && [llength [$old getBTerms]] == 0} {
+            odb::dbNet_destroy $old
+        }
+    }
+    $bterm connect $net
+}
+
+# Links a list of flops behind a net and returns the last flop's output
+proc link {block previous flops} {
+    foreach entry $flops {
+        set inst [lindex $entry 0]
+        [$inst findITerm SI] connect $previous
+        set previous [output_net $block $inst QN]
+    }
+    return $previous
+}
+
+# Passes a chain through one scan chain of a bank
+proc through_bank {block previous bank chain} {
+    set inst [$block findInst $bank]
+    set scan_in [$inst findITerm "scan_in\[$chain\]"]
+    $scan_in disconnect
+    $scan_in connect $previous
+    return [output_net $block $inst "scan_out\[$chain\]"]
+}
+
+# flops by clock
+set core_flops {}
+set mgmt_flops {}
+foreach inst [$block getInsts] {
+    if {![string match SDFH* [[$inst getMaster] getName]]} {
+        continue
+    }
+    lassign [$inst getLocation] x y
+    set source [clock_source [$inst findITerm CLK]]
+    switch $source {
+        core_clk { lappend core_flops [list $inst $x $y] }
+        mgmt_clk { lappend mgmt_flops [list $inst $x $y] }
+        default { error "scan flop [$inst getName] has no clock from a port" }
+    }
+}
+
+# runs of core flops
+set core_flops [lsort -integer -index 1 $core_flops]
+set half [expr {[llength $core_flops] / 2}]
+set runs {}
+foreach side [list [lrange $core_flops 0 [expr {$half - 1}]] [lrange $core_flops $half end]] {
+    set order [serpentine $side $strip]
+    set count [llength $order]
+    for {set part 0} {$part < 3} {incr part} {
+        set run [lrange $order [expr {$part * $count / 3}] [expr {($part + 1) * $count / 3 - 1}]]
+        if {[lindex $run 0 1] < [lindex $run end 1]} {
+            set run [lreverse $run]
+        }
+        lappend runs $run
+    }
+}
+
+# chains 0 to 5: one bank chain, then a run
+foreach chain {0 1 2 3 4 5} bank {u_bank0 u_bank0 u_bank2 u_bank1 u_bank1 u_bank3} bank_chain {0 1 0 0 1 0} {
+    set run [lindex $runs $chain]
+    set net [through_bank $block [port_net $block "scan_in\[$chain\]"] $bank $bank_chain]
+    set net [link $block $net $run]
+    drive_port $block "scan_out\[$chain\]" $net
+    puts "scan chain $chain: $bank chain $bank_chain, then [llength $run] top flops"
+}
+
+# chain 6: the second chains of the south banks, ending at the west one
+set net [through_bank $block [port_net $block "scan_in\[6\]"] u_bank3 1]
+set net [through_bank $block $net u_bank2 1]
+drive_port $block "scan_out\[6\]" $net
+puts "scan chain 6: u_bank3 chain 1, then u_bank2 chain 1"
+
+# chain 7: management flops
+set net [link $block [port_net $block "scan_in\[7\]"] [serpentine $mgmt_flops $strip]]
+drive_port $block "scan_out\[7\]" $net
+puts "scan chain 7: [llength $mgmt_flops] mgmt_clk flops"
