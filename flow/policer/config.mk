@@ -24,12 +24,13 @@ export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) $(BANK_LIB_SLOW)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) $(BANK_LIB_FAST)
 
 # Floorplan
-# The outline is the sum of two banks and the spine across, and of two
-# banks, their channel and the north band down (outline.tcl).
+# The height is two banks, their channel and the north band, the width
+# follows from the 1.3 aspect ratio, and the spine takes the rest
+# (outline.tcl).
 export POLICER_BAND_HEIGHT = 30.24
-export POLICER_SPINE_WIDTH = 60.048
-export POLICER_CHANNEL_HEIGHT = 11.88
-export DIE_AREA := $(shell tclsh $(POLICER_DIR)/outline.tcl $(BANK_LEF) $(POLICER_BAND_HEIGHT) $(POLICER_SPINE_WIDTH) $(POLICER_CHANNEL_HEIGHT))
+export POLICER_CHANNEL_HEIGHT = 5.4
+export POLICER_ASPECT = 1.3
+export DIE_AREA := $(shell tclsh $(POLICER_DIR)/outline.tcl $(BANK_LEF) $(POLICER_BAND_HEIGHT) $(POLICER_CHANNEL_HEIGHT) $(POLICER_ASPECT))
 export CORE_AREA := $(DIE_AREA)
 export MACRO_PLACEMENT_TCL = $(POLICER_DIR)/floorplan.tcl
 export POLICER_MANAGEMENT_WIDTH = 30
@@ -51,4 +52,3 @@ export MAX_ROUTING_LAYER = M7
 export PLACE_DENSITY = 0.55
 export POST_GLOBAL_PLACE_TCL = $(POLICER_DIR)/scan_stitch.tcl
 export POST_RESIZE_TCL = $(POLICER_DIR)/place_repair.tcl
-export POLICER_BANK_INSERTION = 250
