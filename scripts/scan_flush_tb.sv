@@ -1,0 +1,169 @@
+// Scan shift check of a stitched netlist, the policer's with SCAN_TOP defined and the meter bank's without
+module scan_flush_tb;
+  timeunit 1ns;
+  timeprecision 1ps;
+
+`ifdef SCAN_TOP
+  localparam int CHAINS = 8;
+`else
+  localparam int CHAINS = 2;
+`endif
+  localparam real SHIFT_PERIOD = 10.0;
+  localparam int DEFAULT_LIMIT = 20000;
+  localparam int ERROR_LIMIT = 20;
+
+  logic clk = 1'b0;
+  logic scan_en = 1'b1;
+  logic [CHAINS-1:0] scan_in = '0;
+  logic [CHAINS-1:0] scan_out;
+
+  always #(SHIFT_PERIOD / 2) clk = ~clk;
+
+  // Both clocks take the shift clock. Every other input is held at 0, which
+  // also keeps the functional resets asserted.
+`ifdef SCAN_TOP
+  policer dut (
+    .core_clk(clk), .core_rst_n(1'b0), .mgmt_clk(clk), .mgmt_rst_n(1'b0),
+    .lane0_req_valid(1'b0), .lane0_req_index('0), .lane0_req_profile('0), .lane0_req_length('0), .lane0_req_color('0),
+    .lane1_req_valid(1'b0), .lane1_req_index('0), .lane1_req_profile('0), .lane1_req_length('0), .lane1_req_color('0),
+    .lane2_req_valid(1'b0), .lane2_req_index('0), .lane2_req_profile('0), .lane2_req_length('0), .lane2_req_color('0),
+    .lane3_req_valid(1'b0), .lane3_req_index('0), .lane3_req_profile('0), .lane3_req_length('0), .lane3_req_color('0),
+    .lane0_req_ready(), .lane0_res_valid(), .lane0_res_color(), .lane0_res_mark(), .lane0_res_drop(),
+    .lane1_req_ready(), .lane1_res_valid(), .lane1_res_color(), .lane1_res_mark(), .lane1_res_drop(),
+    .lane2_req_ready(), .lane2_res_valid(), .lane2_res_color(), .lane2_res_mark(), .lane2_res_drop(),
+    .lane3_req_ready(), .lane3_res_valid(), .lane3_res_color(), .lane3_res_mark(), .lane3_res_drop(),
+    .mgmt_req(1'b0), .mgmt_write(1'b0), .mgmt_addr('0), .mgmt_wdata('0), .mgmt_ack(), .mgmt_rdata(),
+    .scan_en(scan_en), .scan_in(scan_in), .scan_out(scan_out)
+  );
+`else
+  meter_bank dut (
+    .core_clk(clk), .rst_n(1'b0),
+    .op_valid(1'b0), .op_kind('0), .op_lane('0), .op_meter('0), .op_length('0), .op_color('0),
+    .op_committed_mantissa('0), .op_committed_exponent('0), .op_peak_mantissa('0), .op_peak_exponent('0),
+    .op_committed_burst('0), .op_peak_burst('0), .op_color_aware(1'b0), .op_actions('0), .op_inject('0),
+    .time_now('0),
+    .res_valid(), .res_color(), .res_mark(), .res_drop(), .rd_valid(), .rd_committed(), .rd_peak(), .rd_time(),
+    .sweep_req(), .ecc_op_corrected(), .ecc_op_uncorrectable(), .ecc_op_meter(), .ecc_sweep_corrected(),
+    .ecc_sweep_uncorrectable(), .ecc_sweep_meter(), .init_done(),
+    .scan_en(scan_en), .scan_in(scan_in), .scan_out(scan_out)
+  );
+`endif
+
+  int error_count = 0;
+
+  function automatic void report_error(string text);
+    error_count++;
+    if (error_count <= ERROR_LIMIT) begin
+      $display("ERROR shift t=%0.1fns: %s", $realtime, text);
+    end
+  endfunction
+
+  // One shift: scan_in is set half a cycle ahead of the rising edge, and
+  // scan_out is read half a cycle after it.
+  task automatic shift(input logic [CHAINS-1:0] data, output logic [CHAINS-1:0] seen);
+    scan_in = data;
+    @(posedge clk);
+    @(negedge clk);
+    seen = scan_out;
+  endtask
+
+  int limit;
+  int scan_flops;
+  int length[CHAINS];
+  logic [CHAINS-1:0] flushed;
+  logic [CHAINS-1:0] seen;
+  logic [CHAINS-1:0] pattern[$];
+
+  initial begin
+    int flush_cycles;
+    int found;
+    int longest;
+    int total;
+
+    // +scan_flops gives the number of scan flops in the netlist. Every chain
+    // is then at most that long, and together they must hold all of them.
+    if (!$value$plusargs("scan_flops=%d", scan_flops)) begin
+      scan_flops = 0;
+    end
+    limit = scan_flops > 0 ? scan_flops + 8 : DEFAULT_LIMIT;
+    @(negedge clk);
+
+    // Flush with zeros. Every flop inverts, so a chain settles to 1 at its
+    // end when its length is odd and to 0 when it is even.
+    repeat (limit) begin
+      shift('0, seen);
+    end
+    flushed = seen;
+    for (int chain = 0; chain < CHAINS; chain++) begin
+      if ($isunknown(flushed[chain])) begin
+        report_error($sformatf("chain %0d: scan_out is %b after %0d zeros", chain, flushed[chain], limit));
+      end
+      length[chain] = 0;
+    end
+
+    // One marker bit, then zeros until it has left every chain
+    found = 0;
+    for (int cycle = 1; cycle <= limit && found < CHAINS; cycle++) begin
+      shift(cycle == 1 ? '1 : '0, seen);
+      for (int chain = 0; chain < CHAINS; chain++) begin
+        if (length[chain] == 0 && !$isunknown(flushed[chain]) && seen[chain] !== flushed[chain]) begin
+          if ($isunknown(seen[chain])) begin
+            report_error($sformatf("chain %0d: scan_out is %b after %0d shifts", chain, seen[chain], cycle));
+          end
+          length[chain] = cycle;
+          found++;
+        end
+      end
+    end
+
+    longest = 0;
+    total = 0;
+    for (int chain = 0; chain < CHAINS; chain++) begin
+      if (length[chain] == 0) begin
+        report_error($sformatf("chain %0d: the marker did not arrive within %0d shifts", chain, limit));
+      end else if (flushed[chain] !== 1'(length[chain] % 2)) begin
+        report_error($sformatf("chain %0d: length %0d but flushed level %b", chain, length[chain], flushed[chain]));
+      end
+      $display("SCAN chain %0d: %0d flops", chain, length[chain]);
+      longest = length[chain] > longest ? length[chain] : longest;
+      total += length[chain];
+    end
+    if (scan_flops > 0 && total != scan_flops) begin
+      report_error($sformatf("the chains hold %0d flops, the netlist %0d scan flops", total, scan_flops));
+    end
+
+    // A random pattern through every chain. Until a chain's own length has
+    // been shifted it still gives its flushed level, and after that the
+    // pattern delayed by the length, inverted when the length is odd.
+    if (error_count == 0) begin
+      for (int cycle = 1; cycle <= 2 * longest + 16; cycle++) begin
+        logic [CHAINS-1:0] data;
+
+        data = CHAINS'($urandom());
+        pattern.push_back(data);
+        shift(data, seen);
+        for (int chain = 0; chain < CHAINS; chain++) begin
+          logic expected;
+
+          if (cycle < length[chain]) begin
+            expected = flushed[chain];
+          end else begin
+            expected = pattern[cycle - length[chain]][chain] ^ 1'(length[chain] % 2);
+          end
+          if (seen[chain] !== expected) begin
+            report_error($sformatf("chain %0d: scan_out is %b at pattern shift %0d, expected %b", chain,
+                                   seen[chain], cycle, expected));
+          end
+        end
+      end
+    end
+
+    if (error_count == 0) begin
+      $display("SCAN PASS: %0d chains, %0d flops, longest %0d", CHAINS, total, longest);
+      $finish;
+    end
+    $display("SCAN FAIL: %0d errors", error_count);
+    $fatal(1);
+  end
+
+endmodule
