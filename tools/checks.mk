@@ -1,0 +1,200 @@
+# Checks that sign-off does not run, and the bad inputs that each must reject
+# The root Makefile must include this file after the levels' flow rules,
+# because the rules here name the levels' databases as prerequisites.
+
+.PHONY: check-reset-x check-scan-bank check-scan-top clock-report-bank clock-report-top \
+  flat-timing faults-own
+
+CHECKS_BUILD ?= build/checks
+CHECKS_THREADS ?= $(FLOW_THREADS)
+CHECKS_SEED ?= 1
+POPPY ?= poppy
+
+MEMORY_MODELS = models/fakeram_256x128.sv models/fakeregfile_128x64.sv
+CHECKS_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
+checks_libs = $(foreach vt,R L SL,\
+  $(LIB_DIR)/asap7sc7p5t_AO_$(vt)VT_$(1)_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)VT_$(1)_nldm_220122.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_OA_$(vt)VT_$(1)_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)VT_$(1)_nldm_220123.lib \
+  $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)VT_$(1)_nldm_211120.lib.gz) \
+  $(LIB_DIR)/fakeram_256x128.lib $(LIB_DIR)/fakeregfile_128x64.lib
+
+# Cell models for gate-level runs
+CELL_MODELS = $(CHECKS_BUILD)/cells/asap7_cells.v
+KIT_CELL_MODELS = $(sort $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*.v)) \
+  $(PLATFORM_DIR)/verilog/stdcell/empty.v
+
+$(CELL_MODELS): scripts/cell_models.tcl
+	mkdir -p $(@D)
+	tclsh scripts/cell_models.tcl $@ $(KIT_CELL_MODELS)
+
+# simulate RUN, TOP, FILES, OPTIONS
+# Compiles and runs in four states, with the log in CHECKS_BUILD/RUN.log and
+# the simulator's exit code in CHECKS_BUILD/RUN.status.
+define simulate
+mkdir -p $(dir $(CHECKS_BUILD)/$(1)); \
+printf '%s\n' $(3) > $(CHECKS_BUILD)/$(1).f; \
+$(POPPY) sim --threads $(CHECKS_THREADS) --build-threads $(CHECKS_THREADS) -nospecify \
+  --seed $(CHECKS_SEED) -f $(CHECKS_BUILD)/$(1).f --top $(2) $(4) > $(CHECKS_BUILD)/$(1).log 2>&1; \
+  echo $$? > $(CHECKS_BUILD)/$(1).status
+endef
+
+# expect_pass RUN, WORD and expect_fail RUN, WORD
+# A run passes on exit 0 with its WORD PASS line, and fails as expected on a
+# nonzero exit with its WORD FAIL line, so that a crash never counts as either.
+define expect_pass
+grep -E '^(ERROR|SCAN chain|$(2) )' $(CHECKS_BUILD)/$(1).log || tail -20 $(CHECKS_BUILD)/$(1).log
+test "$$(cat $(CHECKS_BUILD)/$(1).status)" = 0 && grep -q '^$(2) PASS' $(CHECKS_BUILD)/$(1).log
+endef
+
+define expect_fail
+grep -E '^$(2) ' $(CHECKS_BUILD)/$(1).log || tail -20 $(CHECKS_BUILD)/$(1).log
+test "$$(cat $(CHECKS_BUILD)/$(1).status)" != 0 && grep -q '^$(2) FAIL' $(CHECKS_BUILD)/$(1).log
+endef
+
+# Four-state reset check
+# The RTL always runs. RESET_X_BANK_NETLIST runs a bank netlist under the top
+# RTL, and RESET_X_TOP_NETLIST a top netlist with that bank netlist or, if
+# none is given, the bank RTL.
+RESET_X_BANK_NETLIST ?=
+RESET_X_TOP_NETLIST ?=
+RESET_X_BENCH = $(MEMORY_MODELS) tb/reset_x_tb.sv
+
+check-reset-x: $(CELL_MODELS) $(RESET_X_BANK_NETLIST) $(RESET_X_TOP_NETLIST)
+	$(call simulate,reset_x/rtl,reset_x_tb,$(meter_bank_SOURCES) $(policer_SOURCES) $(RESET_X_BENCH))
+	$(call expect_pass,reset_x/rtl,RESET-X)
+ifneq ($(RESET_X_BANK_NETLIST),)
+	$(call simulate,reset_x/bank_netlist,reset_x_tb,$(CELL_MODELS) $(RESET_X_BANK_NETLIST) \
+	  $(policer_SOURCES) $(RESET_X_BENCH))
+	$(call expect_pass,reset_x/bank_netlist,RESET-X)
+endif
+ifneq ($(RESET_X_TOP_NETLIST),)
+	$(call simulate,reset_x/top_netlist,reset_x_tb,$(CELL_MODELS) $(RESET_X_TOP_NETLIST) \
+	  $(or $(RESET_X_BANK_NETLIST),$(meter_bank_SOURCES)) $(RESET_X_BENCH))
+	$(call expect_pass,reset_x/top_netlist,RESET-X)
+endif
+
+# Scan shift check
+# A level's stitched netlist is written from its placed database unless
+# SCAN_BANK_NETLIST or SCAN_TOP_NETLIST names a final one. The expected flop
+# count is every scan flop of the top plus four times the bank's.
+SCAN_BANK_DB ?= $(meter_bank_PLACED)
+SCAN_TOP_DB ?= $(policer_PLACED)
+SCAN_BANK_NETLIST ?= $(CHECKS_BUILD)/scan/meter_bank.v
+SCAN_TOP_NETLIST ?= $(CHECKS_BUILD)/scan/policer.v
+count_scan_flops = grep -cE '^\s*SDFH' $(1)
+
+define layout_netlist
+mkdir -p $(@D)
+LAYOUT_DB=$(1) NETLIST_OUT=$@ $(LAYPNR) -exit -threads $(CHECKS_THREADS) \
+  scripts/layout_netlist.tcl > $@.log 2>&1 || (tail -20 $@.log; exit 1)
+endef
+
+$(CHECKS_BUILD)/scan/meter_bank.v: $(SCAN_BANK_DB) scripts/layout_netlist.tcl
+	$(call layout_netlist,$(SCAN_BANK_DB))
+
+$(CHECKS_BUILD)/scan/policer.v: $(SCAN_TOP_DB) scripts/layout_netlist.tcl
+	$(call layout_netlist,$(SCAN_TOP_DB))
+
+check-scan-bank: $(CELL_MODELS) $(SCAN_BANK_NETLIST)
+	flops=$$($(call count_scan_flops,$(SCAN_BANK_NETLIST))); \
+	$(call simulate,scan/bank,scan_flush_tb,$(CELL_MODELS) $(MEMORY_MODELS) $(SCAN_BANK_NETLIST) \
+	  scripts/scan_flush_tb.sv,+scan_flops=$$flops)
+	$(call expect_pass,scan/bank,SCAN)
+
+check-scan-top: $(CELL_MODELS) $(SCAN_TOP_NETLIST) $(SCAN_BANK_NETLIST)
+	top=$$($(call count_scan_flops,$(SCAN_TOP_NETLIST))); \
+	bank=$$($(call count_scan_flops,$(SCAN_BANK_NETLIST))); \
+	banks=$$(grep -cE '^\s*meter_bank\s' $(SCAN_TOP_NETLIST)); \
+	flops=$$((top + banks * bank)); \
+	$(call simulate,scan/top,scan_flush_tb,$(CELL_MODELS) $(MEMORY_MODELS) $(SCAN_BANK_NETLIST) \
+	  $(SCAN_TOP_NETLIST) scripts/scan_flush_tb.sv,-D SCAN_TOP +scan_flops=$$flops)
+	$(call expect_pass,scan/top,SCAN)
+
+# Signoff outputs of both levels, for the flat runs
+SIGNOFF_TOP_OUT ?= build/signoff/policer
+SIGNOFF_BANK_OUT ?= build/signoff/meter_bank
+FLAT_TOP_NETLIST ?= $(SIGNOFF_TOP_OUT)/layout/final.v
+FLAT_BANK_NETLIST ?= $(SIGNOFF_BANK_OUT)/layout/final.v
+FLAT_BANK_INSTANCES = u_bank0 u_bank1 u_bank2 u_bank3
+FLAT_MODES = func shift
+FLAT_CORNERS = SS FF
+
+# Clock report
+# The bank is reported from its own database after the clock tree, the top
+# flat from both levels' final netlists and parasitics.
+CLOCK_BANK_DB ?= $(meter_bank_CTS)
+CLOCK_BANK_SPEF ?=
+
+clock-report-bank: $(CLOCK_BANK_DB) $(CLOCK_BANK_SPEF) scripts/clock_report.tcl
+	mkdir -p $(CHECKS_BUILD)/clock
+	LAYOUT_DB=$(CLOCK_BANK_DB) SPEF_FILE=$(CLOCK_BANK_SPEF) RC_FILE=$(PLATFORM_DIR)/setRC.tcl \
+	  LIB_FILES="$(call checks_libs,SS)" SDC_FILE=constraints/meter_bank_func.sdc \
+	  $(LAYPNR) -exit -threads $(CHECKS_THREADS) scripts/clock_report.tcl \
+	  > $(CHECKS_BUILD)/clock/meter_bank.log 2>&1; echo $$? > $(CHECKS_BUILD)/clock/meter_bank.status
+	grep -E '^(PASS|FAIL|CLOCK|sinks|design)' $(CHECKS_BUILD)/clock/meter_bank.log \
+	  || tail -20 $(CHECKS_BUILD)/clock/meter_bank.log
+	test "$$(cat $(CHECKS_BUILD)/clock/meter_bank.status)" = 0 \
+	  && grep -q '^CLOCK REPORT PASS' $(CHECKS_BUILD)/clock/meter_bank.log
+
+clock-report-top: $(FLAT_TOP_NETLIST) $(FLAT_BANK_NETLIST) $(SIGNOFF_TOP_OUT)/parasitics/SS.spef \
+  $(SIGNOFF_BANK_OUT)/parasitics/SS.spef scripts/clock_report.tcl
+	mkdir -p $(CHECKS_BUILD)/clock
+	DESIGN=policer TOP_NETLIST=$(FLAT_TOP_NETLIST) BANK_NETLIST=$(FLAT_BANK_NETLIST) \
+	  SPEF_FILE=$(SIGNOFF_TOP_OUT)/parasitics/SS.spef BANK_SPEF_FILE=$(SIGNOFF_BANK_OUT)/parasitics/SS.spef \
+	  BANK_INSTANCES="$(FLAT_BANK_INSTANCES)" LEF_FILES="$(CHECKS_LEFS)" \
+	  LIB_FILES="$(call checks_libs,SS)" SDC_FILE=constraints/policer_func.sdc \
+	  $(LAYPNR) -exit -threads $(CHECKS_THREADS) scripts/clock_report.tcl \
+	  > $(CHECKS_BUILD)/clock/policer.log 2>&1; echo $$? > $(CHECKS_BUILD)/clock/policer.status
+	grep -E '^(PASS|FAIL|CLOCK|sinks|design)' $(CHECKS_BUILD)/clock/policer.log \
+	  || tail -20 $(CHECKS_BUILD)/clock/policer.log
+	test "$$(cat $(CHECKS_BUILD)/clock/policer.status)" = 0 \
+	  && grep -q '^CLOCK REPORT PASS' $(CHECKS_BUILD)/clock/policer.log
+
+# Flat timing
+# One session for each mode and corner. Every run goes ahead after a miss,
+# and the target fails at the end if any missed.
+flat-timing: $(FLAT_TOP_NETLIST) $(FLAT_BANK_NETLIST) scripts/flat_timing.tcl \
+  $(foreach corner,$(FLAT_CORNERS),$(SIGNOFF_TOP_OUT)/parasitics/$(corner).spef $(SIGNOFF_BANK_OUT)/parasitics/$(corner).spef)
+	mkdir -p $(CHECKS_BUILD)/flat
+	failed=0; \
+	for mode in $(FLAT_MODES); do \
+	  for corner in $(FLAT_CORNERS); do \
+	    case $$corner in SS) libs="$(call checks_libs,SS)";; *) libs="$(call checks_libs,FF)";; esac; \
+	    log=$(CHECKS_BUILD)/flat/$$mode-$$corner.log; \
+	    MODE=$$mode CORNER=$$corner DESIGN=policer LEF_FILES="$(CHECKS_LEFS)" LIB_FILES="$$libs" \
+	      TOP_NETLIST=$(FLAT_TOP_NETLIST) BANK_NETLIST=$(FLAT_BANK_NETLIST) \
+	      TOP_SPEF=$(SIGNOFF_TOP_OUT)/parasitics/$$corner.spef BANK_SPEF=$(SIGNOFF_BANK_OUT)/parasitics/$$corner.spef \
+	      BANK_INSTANCES="$(FLAT_BANK_INSTANCES)" SDC_FILE=constraints/policer_$$mode.sdc \
+	      $(LAYPNR) -exit -threads $(CHECKS_THREADS) scripts/flat_timing.tcl > $$log 2>&1; \
+	    status=$$?; \
+	    grep -E '^(PASS|FAIL|FLAT TIMING)' $$log || tail -20 $$log; \
+	    if [ $$status -ne 0 ] || ! grep -q '^FLAT TIMING PASS' $$log; then failed=1; fi; \
+	  done; \
+	done; \
+	test $$failed = 0
+
+# Bad inputs that each check must reject
+RESET_X_FAULTS = $(basename $(notdir $(wildcard tests/faults/reset_x_*.patch)))
+
+faults-own: $(addprefix fault-,$(RESET_X_FAULTS)) fault-scan-cut
+
+$(addprefix fault-,$(RESET_X_FAULTS)): fault-%: tests/faults/%.patch
+	rm -rf $(CHECKS_BUILD)/faults/$*
+	mkdir -p $(CHECKS_BUILD)/faults/$*
+	cp -r rtl $(CHECKS_BUILD)/faults/$*/rtl
+	patch -s -p1 -d $(CHECKS_BUILD)/faults/$* < $<
+	$(call simulate,faults/$*/run,reset_x_tb,$(addprefix $(CHECKS_BUILD)/faults/$*/,\
+	  $(meter_bank_SOURCES) $(policer_SOURCES)) $(RESET_X_BENCH))
+	$(call expect_fail,faults/$*/run,RESET-X)
+
+fault-scan-cut: $(CELL_MODELS) $(SCAN_BANK_NETLIST) tests/faults/cut_scan_in.tcl
+	mkdir -p $(CHECKS_BUILD)/faults/scan_cut
+	tclsh tests/faults/cut_scan_in.tcl $(SCAN_BANK_NETLIST) $(CHECKS_BUILD)/faults/scan_cut/meter_bank.v
+	flops=$$($(call count_scan_flops,$(CHECKS_BUILD)/faults/scan_cut/meter_bank.v)); \
+	$(call simulate,faults/scan_cut/run,scan_flush_tb,$(CELL_MODELS) $(MEMORY_MODELS) \
+	  $(CHECKS_BUILD)/faults/scan_cut/meter_bank.v scripts/scan_flush_tb.sv,+scan_flops=$$flops)
+	$(call expect_fail,faults/scan_cut/run,SCAN)
