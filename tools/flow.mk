@@ -20,6 +20,7 @@ SLOW_STD_LIBS := $(foreach vt,R L,\
   $(LIB_DIR)/asap7sc7p5t_OA_$(vt)VT_SS_nldm_211120.lib.gz \
   $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)VT_SS_nldm_220123.lib \
   $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)VT_SS_nldm_211120.lib.gz)
+FAST_STD_LIBS := $(subst _SS_,_FF_,$(SLOW_STD_LIBS))
 STD_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
   $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
   $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef
@@ -45,6 +46,7 @@ $(1)_ORFS = $$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   -o $$(CURDIR)/$$($(1)_RESULTS)/1_2_yosys.v \
   -o $$(CURDIR)/$$($(1)_RESULTS)/1_2_yosys.sdc
 $(1)_LIBS = $(SLOW_STD_LIBS) $$(foreach m,$$($(1)_MACROS),$(LIB_DIR)/$$(m).lib)
+$(1)_FAST_LIBS = $(FAST_STD_LIBS) $$(foreach m,$$($(1)_MACROS),$(LIB_DIR)/$$(m).lib)
 $(1)_LEFS = $(STD_LEFS) $$(foreach m,$$($(1)_MACROS),$(PLATFORM_DIR)/lef/$$(m).lef)
 
 # Synthesis
@@ -93,6 +95,49 @@ $(1)_GRT = $$($(1)_RESULTS)/5_1_grt.odb
 $(1)_ROUTED = $$($(1)_RESULTS)/5_route.odb
 $(1)_FINAL = $$($(1)_RESULTS)/6_final.gds
 
+# Stage reports and pictures
+$(1)_REPORTS = $$(foreach stage,3_place 4_cts 5_1_grt 6_final,$$($(1)_BUILD)/reports/$$(stage).rpt)
+$$($(1)_BUILD)/reports/%.rpt: $$($(1)_RESULTS)/%.odb flow/scripts/report_stage.tcl
+	mkdir -p $$(@D)
+	STAGE=$$* RESULTS_DIR=$$($(1)_RESULTS) STAGE_SPEF=$$($(1)_RESULTS)/$$*.spef PLATFORM_DIR=$(PLATFORM_DIR) \
+	  SLOW_LIBS="$$($(1)_LIBS)" FAST_LIBS="$$($(1)_FAST_LIBS)" LEF_FILES="$$($(1)_LEFS)" \
+	  $(LAYPNR) -exit -threads $(FLOW_THREADS) flow/scripts/report_stage.tcl > $$@.log 2>&1 || (tail -20 $$@.log; exit 1)
+	grep -v -e '^read ' -e '^generated-by' $$@.log > $$@
+
+$$($(1)_BUILD)/pictures/%.def: $$($(1)_RESULTS)/%.odb flow/scripts/write_def.tcl
+	mkdir -p $$(@D)
+	STAGE_DB=$$< DEF_OUT=$$@ LEF_FILES="$$($(1)_LEFS)" $(LAYPNR) -exit flow/scripts/write_def.tcl > $$@.log 2>&1 \
+	  || (tail -20 $$@.log; exit 1)
+
+$$($(1)_BUILD)/pictures/%.png: $$($(1)_BUILD)/pictures/%.def flow/scripts/save_image.tcl
+	DEF_IN=$$< IMAGE_OUT=$$@ IMAGE_WIDTH=800 LEF_FILES="$$($(1)_LEFS)" QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) -no_init -exit flow/scripts/save_image.tcl > $$@.log 2>&1 || (tail -20 $$@.log; exit 1)
+
+# Hand-off views of the routed level
+$(1)_HANDOFF = $$(foreach ext,def gds v sdc spef,$$($(1)_BUILD)/final/$(1).$$(ext))
+$$($(1)_BUILD)/final/$(1).%: $$($(1)_RESULTS)/6_final.gds
+	mkdir -p $$(@D)
+	cp $$($(1)_RESULTS)/6_final.$$* $$@
+
+# Partition abstract for the parent level
+$(1)_ABSTRACT = $$(addprefix $$($(1)_BUILD)/abstract/$(1),.lef _slow.lib _fast.lib)
+$$($(1)_BUILD)/abstract/$(1).sdc: $$($(1)_SDC)
+	mkdir -p $$(@D)
+	grep -v '^set_driving_cell' $$< > $$@
+
+$$($(1)_BUILD)/abstract/$(1)_slow.lib $$($(1)_BUILD)/abstract/$(1).lef: $$($(1)_RESULTS)/6_final.gds $$($(1)_BUILD)/abstract/$(1).sdc flow/scripts/abstract.tcl
+	CORNER_NAME=slow CORNER_LIBS="$$($(1)_LIBS)" LEF_FILES="$$($(1)_LEFS)" DESIGN_NAME=$(1) \
+	  RESULTS_DIR=$$($(1)_RESULTS) ABSTRACT_SDC=$$($(1)_BUILD)/abstract/$(1).sdc \
+	  VIEW_OUT=$$($(1)_BUILD)/abstract/$(1)_slow.lib LEF_OUT=$$($(1)_BUILD)/abstract/$(1).lef \
+	  $(LAYPNR) -exit flow/scripts/abstract.tcl > $$($(1)_BUILD)/abstract/slow.log 2>&1 \
+	  || (tail -20 $$($(1)_BUILD)/abstract/slow.log; exit 1)
+
+$$($(1)_BUILD)/abstract/$(1)_fast.lib: $$($(1)_RESULTS)/6_final.gds $$($(1)_BUILD)/abstract/$(1).sdc flow/scripts/abstract.tcl
+	CORNER_NAME=fast CORNER_LIBS="$$($(1)_FAST_LIBS)" LEF_FILES="$$($(1)_LEFS)" DESIGN_NAME=$(1) \
+	  RESULTS_DIR=$$($(1)_RESULTS) ABSTRACT_SDC=$$($(1)_BUILD)/abstract/$(1).sdc \
+	  VIEW_OUT=$$@ $(LAYPNR) -exit flow/scripts/abstract.tcl > $$($(1)_BUILD)/abstract/fast.log 2>&1 \
+	  || (tail -20 $$($(1)_BUILD)/abstract/fast.log; exit 1)
+
 # Placement check
 $(1)_PLACE_CHECK = $$($(1)_BUILD)/checks/place.rpt
 $$($(1)_PLACE_CHECK): $$($(1)_PLACED) flow/scripts/check_place.tcl
@@ -107,7 +152,7 @@ endef
 # Equivalence of the last netlist of a level's check flow with its RTL
 define flow_eqcheck
 $(1)_EQCHECK_STAGE ?= 3_place
-$(1)_EQCHECK = $$($(1)_BUILD)/eqcheck/passed
+$(1)_EQCHECK = $$($(1)_BUILD)/eqcheck/$$($(1)_EQCHECK_STAGE)/passed
 $$($(1)_EQCHECK): $$($(1)_RESULTS)/$$($(1)_EQCHECK_STAGE).odb $$($(1)_SOURCES) flow/scripts/write_netlist.tcl tools/eqcheck.yaml.in
 	rm -rf $$(@D)
 	mkdir -p $$(@D)/in
