@@ -18,7 +18,7 @@ $(eval $(call flow_eqcheck,meter_bank))
 
 synth-bank: $(meter_bank_NETLIST)
 place-bank: $(meter_bank_PLACE_CHECK)
-bank: $(meter_bank_FINAL)
+bank: $(meter_bank_HANDOFF) $(meter_bank_REPORTS) $(meter_bank_ABSTRACT) $(meter_bank_BUILD)/pictures/3_place.png
 eqcheck-bank: $(meter_bank_EQCHECK)
 
 # Top level

@@ -1,4 +1,7 @@
 # Timing and size of a saved stage, at both corners
+#
+# Parasitics are the extracted ones where the stage has them, else estimates
+# from placement with clock wires taken as M5.
 
 define_corners slow fast
 foreach lib $::env(SLOW_LIBS) {
@@ -10,14 +13,19 @@ foreach lib $::env(FAST_LIBS) {
 foreach lef $::env(LEF_FILES) {
   read_lef $lef
 }
-read_db $::env(STAGE_DB)
-read_sdc $::env(STAGE_SDC)
+read_db $::env(RESULTS_DIR)/$::env(STAGE).odb
+read_sdc $::env(RESULTS_DIR)/$::env(STAGE).sdc
 source $::env(PLATFORM_DIR)/setRC.tcl
-if {[info exists ::env(CLOCK_BUILT)]} {
+if {$::env(STAGE) ne "3_place"} {
   set_wire_rc -clock -layer M5
   set_propagated_clock [all_clocks]
 }
-estimate_parasitics -placement
+if {[file exists $::env(STAGE_SPEF)]} {
+  read_spef -corner slow $::env(STAGE_SPEF)
+  read_spef -corner fast $::env(STAGE_SPEF)
+} else {
+  estimate_parasitics -placement
+}
 
 report_design_area
 set cells 0
@@ -32,8 +40,11 @@ foreach inst [[ord::get_db_block] getInsts] {
   if {[string match SDFH* $master] || [string match DFF* $master]} {
     incr flops
   }
+  if {[string match hold* [$inst getName]]} {
+    incr buffers
+  }
 }
-puts "cells $cells (flops $flops)"
+puts "cells $cells (flops $flops, hold buffers $buffers)"
 
 foreach corner {slow fast} {
   puts "$corner setup: worst [format %.1f [worst_slack -max -corner $corner]] total [format %.1f [total_negative_slack -max -corner $corner]]"
