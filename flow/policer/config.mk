@@ -34,6 +34,7 @@ export DIE_AREA := $(shell tclsh $(POLICER_DIR)/outline.tcl $(BANK_LEF) $(POLICE
 export CORE_AREA := $(DIE_AREA)
 export MACRO_PLACEMENT_TCL = $(POLICER_DIR)/floorplan.tcl
 export POLICER_MANAGEMENT_WIDTH = 30
+export POLICER_CROSSBAR_WIDTH = 16
 export MACRO_ROWS_HALO_X = 2
 export MACRO_ROWS_HALO_Y = 2
 export POLICER_PIN_ORDER = $(PROJECT_ROOT)/doc/ingress_pin_order.csv

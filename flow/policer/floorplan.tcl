@@ -90,15 +90,11 @@ foreach row [$block getRows] {
     }
 }
 
-# management region
-# The mgmt_clk side of the management block (port handshake, held address
-# and data, reset synchronizer) sits at the west end of the band beside its
-# pins. The region takes those flops by name and then the logic that only
-# they feed or that only they drive, since synthesis names that logic apart
-# from its module. Everything else in the band (lane queues, arbiters, time
-# counter, the core side of the management block) is placed by its wires:
-# with the lane queues held under their pins as well, the arbiter paths from
-# the queue heads and the grant blockers lost about 350 ps at placement.
+# placement regions
+# A region takes its unit's flops by name and then the logic that only they
+# feed or that only they drive, since synthesis names that logic apart from
+# its module. Other cells stay out of a region, so each is kept to the part
+# of the spine or band that its unit needs, and regions never overlap.
 proc grow_region {block members ports} {
     set grown 1
     while {$grown} {
@@ -150,25 +146,60 @@ proc grow_region {block members ports} {
     return $members
 }
 
-set band_bottom [expr {$north_y + $bank_height}]
-set members {}
-foreach inst [$block getInsts] {
-    if {[string match u_mgmt_port.* [$inst getName]] || [string match u_mgmt_reset.* [$inst getName]]} {
-        dict set members $inst 1
+proc make_region {block name patterns ports left bottom right top} {
+    set members {}
+    foreach inst [$block getInsts] {
+        foreach pattern $patterns {
+            if {[string match $pattern [$inst getName]]} {
+                dict set members $inst 1
+            }
+        }
     }
+    set members [grow_region $block $members $ports]
+    set region [odb::dbRegion_create $block $name]
+    odb::dbBox_create $region [ord::microns_to_dbu $left] [ord::microns_to_dbu $bottom] \
+        [ord::microns_to_dbu $right] [ord::microns_to_dbu $top]
+    $region setRegionType INCLUSIVE
+    foreach inst [dict keys $members] {
+        $region addInst $inst
+    }
+    puts "region $name: [dict size $members] cells"
 }
+
+# band
+# The mgmt_clk side of the management block (port handshake, held address
+# and data, reset synchronizer) sits at the west end of the band beside its
+# pins. The lane queues, arbiters, time counter, result return and core
+# reset share the rest of the band, in one region: held each under its own
+# lane's pins, the queues lost about 350 ps on the arbiter paths.
+set band_bottom [expr {$north_y + $bank_height}]
 set ports {}
 foreach bterm [$block getBTerms] {
     if {[string match mgmt_* [$bterm getName]]} {
         lappend ports [$bterm getName]
     }
 }
-set members [grow_region $block $members $ports]
-set region [odb::dbRegion_create $block management]
-odb::dbBox_create $region 0 [ord::microns_to_dbu $band_bottom] \
-    [ord::microns_to_dbu $::env(POLICER_MANAGEMENT_WIDTH)] [ord::microns_to_dbu $die_height]
-$region setRegionType INCLUSIVE
-foreach inst [dict keys $members] {
-    $region addInst $inst
+make_region $block management {u_mgmt_port.* u_mgmt_reset.*} $ports \
+    0 $band_bottom $::env(POLICER_MANAGEMENT_WIDTH) $die_height
+make_region $block lanes {u_queue* u_arbiter* u_time.* u_return.* u_init.* u_core_reset.*} {} \
+    $::env(POLICER_MANAGEMENT_WIDTH) $band_bottom $die_width $die_height
+
+# crossbars
+# Each bank's crossbar select and register sit in a strip of the spine along
+# the bank's port edge. The rest of the spine, next to the profile memories,
+# stays open for their address logic, hold cells and the repeaters of the
+# runs between the band and the south banks.
+set halo $::env(MACRO_ROWS_HALO_X)
+set strip $::env(POLICER_CROSSBAR_WIDTH)
+foreach number {0 1 2 3} {
+    set bottom [expr {$number < 2 ? $north_y : 0}]
+    if {$number % 2} {
+        set right [expr {$east_x - $halo}]
+        set left [expr {$right - $strip}]
+    } else {
+        set left [expr {$bank_width + $halo}]
+        set right [expr {$left + $strip}]
+    }
+    make_region $block crossbar$number [list u_crossbar$number.*] {} \
+        $left $bottom $right [expr {$bottom + $bank_height}]
 }
-puts "management region: [dict size $members] cells"
