@@ -9,14 +9,15 @@ $(eval $(call flow_level,policer))
 
 # bank views
 # At the top the bank is a hard macro: synthesis and layout take its abstract
-# in place of its RTL.
-BANK_VIEWS ?= build/meter_bank/views
-BANK_LEF = $(abspath $(BANK_VIEWS)/meter_bank.lef)
-BANK_LIB_SLOW = $(abspath $(BANK_VIEWS)/meter_bank_slow.lib)
-BANK_LIB_FAST = $(abspath $(BANK_VIEWS)/meter_bank_fast.lib)
-policer_LIBS += $(BANK_LIB_SLOW)
-policer_LEFS += $(BANK_LEF)
-policer_ORFS += BANK_LEF=$(BANK_LEF) BANK_LIB_SLOW=$(BANK_LIB_SLOW) BANK_LIB_FAST=$(BANK_LIB_FAST)
+# in place of its RTL, and the bank's flow builds it when it is missing.
+BANK_VIEWS ?= $(meter_bank_BUILD)/views
+BANK_LEF = $(BANK_VIEWS)/meter_bank.lef
+BANK_LIB_SLOW = $(BANK_VIEWS)/meter_bank_slow.lib
+BANK_LIB_FAST = $(BANK_VIEWS)/meter_bank_fast.lib
+policer_LIBS += $(abspath $(BANK_LIB_SLOW))
+policer_LEFS += $(abspath $(BANK_LEF))
+policer_ORFS += BANK_LEF=$(abspath $(BANK_LEF)) BANK_LIB_SLOW=$(abspath $(BANK_LIB_SLOW)) \
+  BANK_LIB_FAST=$(abspath $(BANK_LIB_FAST))
 $(policer_NETLIST): $(BANK_LIB_SLOW)
 $(policer_RESULTS)/2_floorplan.odb: $(BANK_LEF) $(BANK_LIB_SLOW) $(BANK_LIB_FAST) doc/ingress_pin_order.csv
 
