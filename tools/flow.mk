@@ -120,23 +120,23 @@ $$($(1)_BUILD)/final/$(1).%: $$($(1)_RESULTS)/6_final.gds
 	cp $$($(1)_RESULTS)/6_final.$$* $$@
 
 # Partition abstract for the parent level
-$(1)_ABSTRACT = $$(addprefix $$($(1)_BUILD)/abstract/$(1),.lef _slow.lib _fast.lib)
-$$($(1)_BUILD)/abstract/$(1).sdc: $$($(1)_SDC)
+$(1)_ABSTRACT = $$(addprefix $$($(1)_BUILD)/views/$(1),.lef _slow.lib _fast.lib)
+$$($(1)_BUILD)/views/$(1).sdc: $$($(1)_SDC)
 	mkdir -p $$(@D)
 	grep -v '^set_driving_cell' $$< > $$@
 
-$$($(1)_BUILD)/abstract/$(1)_slow.lib $$($(1)_BUILD)/abstract/$(1).lef: $$($(1)_RESULTS)/6_final.gds $$($(1)_BUILD)/abstract/$(1).sdc flow/scripts/abstract.tcl
+$$($(1)_BUILD)/views/$(1)_slow.lib $$($(1)_BUILD)/views/$(1).lef: $$($(1)_RESULTS)/6_final.gds $$($(1)_BUILD)/views/$(1).sdc flow/scripts/abstract.tcl
 	CORNER_NAME=slow CORNER_LIBS="$$($(1)_LIBS)" LEF_FILES="$$($(1)_LEFS)" DESIGN_NAME=$(1) \
-	  RESULTS_DIR=$$($(1)_RESULTS) ABSTRACT_SDC=$$($(1)_BUILD)/abstract/$(1).sdc \
-	  VIEW_OUT=$$($(1)_BUILD)/abstract/$(1)_slow.lib LEF_OUT=$$($(1)_BUILD)/abstract/$(1).lef \
-	  $(LAYPNR) -exit flow/scripts/abstract.tcl > $$($(1)_BUILD)/abstract/slow.log 2>&1 \
-	  || (tail -20 $$($(1)_BUILD)/abstract/slow.log; exit 1)
+	  RESULTS_DIR=$$($(1)_RESULTS) ABSTRACT_SDC=$$($(1)_BUILD)/views/$(1).sdc \
+	  VIEW_OUT=$$($(1)_BUILD)/views/$(1)_slow.lib LEF_OUT=$$($(1)_BUILD)/views/$(1).lef \
+	  $(LAYPNR) -exit flow/scripts/abstract.tcl > $$($(1)_BUILD)/views/slow.log 2>&1 \
+	  || (tail -20 $$($(1)_BUILD)/views/slow.log; exit 1)
 
-$$($(1)_BUILD)/abstract/$(1)_fast.lib: $$($(1)_RESULTS)/6_final.gds $$($(1)_BUILD)/abstract/$(1).sdc flow/scripts/abstract.tcl
+$$($(1)_BUILD)/views/$(1)_fast.lib: $$($(1)_RESULTS)/6_final.gds $$($(1)_BUILD)/views/$(1).sdc flow/scripts/abstract.tcl
 	CORNER_NAME=fast CORNER_LIBS="$$($(1)_FAST_LIBS)" LEF_FILES="$$($(1)_LEFS)" DESIGN_NAME=$(1) \
-	  RESULTS_DIR=$$($(1)_RESULTS) ABSTRACT_SDC=$$($(1)_BUILD)/abstract/$(1).sdc \
-	  VIEW_OUT=$$@ $(LAYPNR) -exit flow/scripts/abstract.tcl > $$($(1)_BUILD)/abstract/fast.log 2>&1 \
-	  || (tail -20 $$($(1)_BUILD)/abstract/fast.log; exit 1)
+	  RESULTS_DIR=$$($(1)_RESULTS) ABSTRACT_SDC=$$($(1)_BUILD)/views/$(1).sdc \
+	  VIEW_OUT=$$@ $(LAYPNR) -exit flow/scripts/abstract.tcl > $$($(1)_BUILD)/views/fast.log 2>&1 \
+	  || (tail -20 $$($(1)_BUILD)/views/fast.log; exit 1)
 
 # Placement check
 $(1)_PLACE_CHECK = $$($(1)_BUILD)/checks/place.rpt
