@@ -1,11 +1,4 @@
-# Register files of the meter bank
-#
-# The eight register files sit in the west half, away from the port edge, as
-# four face-to-face pairs: two pairs along the north edge and two along the
-# south edge. In each pair the west macro is mirrored (MY), so both pin edges
-# face the vertical channel between them, which holds the first read-select
-# level and the input hold buffers. Neighbouring pairs stand back to back.
-# The middle band between the rows carries the read and write buses east.
+# Register file placement
 
 set block [ord::get_db_block]
 set core [$block getCoreArea]
@@ -39,7 +32,7 @@ set master [[lindex $macros 0 1] getMaster]
 set width [ord::dbu_to_microns [$master getWidth]]
 set height [ord::dbu_to_microns [$master getHeight]]
 
-# Slots 0 to 3 along the north edge, 4 to 7 along the south edge
+# Face-to-face pairs, west macro mirrored
 set slot 0
 foreach entry $macros {
   set name [lindex $entry 0]
@@ -64,7 +57,7 @@ foreach entry $macros {
   incr slot
 }
 
-# Nothing between two backs
+# Gap between two backs
 set dbu [$block getDbUnitsPerMicron]
 foreach row {0 1} {
   set x [expr {$core_left + 2 * $width + $channel}]

@@ -1,9 +1,4 @@
-# Meter bank power grid
-#
-# M1 and M2 rails follow the rows, and M5 straps at a fixed pitch carry both
-# supplies and are the bank's supply pins. The top lands its own straps on
-# them from above, so M6 and higher stay free. The register files have their
-# supplies on M4 and join the M5 straps that cross them.
+# Power grid
 
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
@@ -11,7 +6,9 @@ global_connect
 
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# Standard cells
+# Rails and straps
+# The M5 straps are the bank's supply pins, and the top lands its own straps
+# on them from above, so their pitch must stay regular.
 define_pdn_grid -name core -voltage_domains CORE -pins M5
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins

@@ -1,8 +1,4 @@
-# Abstract of a routed level: one timing view a session, and the LEF
-#
-# Each corner is written in a session of its own, since with two corners
-# loaded the fast view took the slow clock-to-output. The SDC has no driving
-# cell, which would otherwise add its delay to every arc of the view.
+# Abstract views of a routed level
 
 foreach lib $::env(CORNER_LIBS) {
   read_liberty $lib
@@ -17,6 +13,9 @@ read_sdc $::env(ABSTRACT_SDC)
 set_propagated_clock [all_clocks]
 read_spef $::env(RESULTS_DIR)/6_final.spef
 
+# Each corner is written in a session of its own, since with two corners
+# loaded the fast view took the slow clock-to-output. The SDC has no driving
+# cell, which would otherwise add its delay to every arc of the view.
 write_timing_model -library_name $::env(DESIGN_NAME)_$::env(CORNER_NAME) $::env(VIEW_OUT)
 
 if {[info exists ::env(LEF_OUT)]} {

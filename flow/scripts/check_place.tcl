@@ -1,8 +1,4 @@
 # Placement check of one level
-#
-# Fails on an endpoint without timing, an SDC command that names nothing, a
-# macro that is unplaced, outside the core or overlapping another, or a cell
-# or grid shape that is not joined to its supply.
 
 set failures {}
 

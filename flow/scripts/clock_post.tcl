@@ -1,8 +1,4 @@
-# After the clock tree
-#
-# Each held-back macro clock pin joins the tree net that drives registers
-# nearest to it, among the nets that no clock gate feeds. Then the port
-# budgets are read again against the built tree, and timing is repaired.
+# Macro clocks and timing repair after the clock tree
 
 set block [ord::get_db_block]
 
@@ -32,7 +28,7 @@ proc gated_net {net} {
   return 0
 }
 
-# Leaf nets of the register tree, with their drivers' places
+# Ungated leaf nets
 set leaves {}
 foreach inst [$block getInsts] {
   if {![string match SDFH* [[$inst getMaster] getName]]} {
@@ -93,7 +89,7 @@ dict for {inst pins} $macro_pins {
   puts "clock tree: [$inst getName] below [$parent getName]"
 }
 
-# Budgets against the built tree
+# Port budgets against the built tree
 set ::clock_tree_built 1
 source $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]

@@ -1,5 +1,5 @@
 # Clock tree settings
-#
+
 # The tree is routed on M4 and M5, so its wires are estimated as M5 rather
 # than by the platform's mean, which is nearly three times as resistive.
 set_wire_rc -clock -layer M5

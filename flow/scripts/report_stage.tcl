@@ -1,7 +1,4 @@
-# Timing and size of a saved stage, at both corners
-#
-# Parasitics are the extracted ones where the stage has them, else estimates
-# from placement with clock wires taken as M5.
+# Timing and size of a saved stage
 
 define_corners slow fast
 foreach lib $::env(SLOW_LIBS) {
@@ -31,20 +28,36 @@ report_design_area
 set cells 0
 set flops 0
 set buffers 0
+set area 0.0
+set hold_area 0.0
 foreach inst [[ord::get_db_block] getInsts] {
   set master [[$inst getMaster] getName]
   if {[string match TAPCELL* $master] || [string match FILLER* $master] || [string match DECAP* $master]} {
     continue
   }
   incr cells
+  set cell_area [expr {[ord::dbu_to_microns [[$inst getMaster] getWidth]] * [ord::dbu_to_microns [[$inst getMaster] getHeight]]}]
+  if {![[$inst getMaster] isBlock]} {
+    set area [expr {$area + $cell_area}]
+  }
   if {[string match SDFH* $master] || [string match DFF* $master]} {
     incr flops
   }
   if {[string match hold* [$inst getName]]} {
     incr buffers
+    set hold_area [expr {$hold_area + $cell_area}]
   }
 }
 puts "cells $cells (flops $flops, hold buffers $buffers)"
+puts [format "standard cell area %.1f um2, hold buffers %.1f um2 (%.1f%%)" $area $hold_area [expr {100.0 * $hold_area / $area}]]
+
+# Clock arrivals at register and macro clock pins
+if {$::env(STAGE) ne "3_place"} {
+  foreach corner {slow fast} {
+    report_clock_latency -corner $corner -digits 1
+    report_clock_skew -corner $corner -digits 1
+  }
+}
 
 foreach corner {slow fast} {
   puts "$corner setup: worst [format %.1f [worst_slack -max -corner $corner]] total [format %.1f [total_negative_slack -max -corner $corner]]"

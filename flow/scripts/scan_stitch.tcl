@@ -1,10 +1,4 @@
-# Scan chain stitching
-#
-# The scan flops are split by height into SCAN_CHAINS equal bands, chain 0
-# at the bottom, and each band is walked in strips about 5 um high, east to
-# west and back, so that chain wires stay short. Chain i runs from port
-# scan_in[i] to port scan_out[i]. SDFH has only QN, so each flop inverts the
-# shifted data, and the scan_out ports drop the ties that the RTL gave them.
+# Scan chain stitching by location
 
 set block [ord::get_db_block]
 set chains $::env(SCAN_CHAINS)
@@ -51,7 +45,7 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   set last [expr {($chain + 1) * $count / $chains - 1}]
   set band [lrange $flops $first $last]
 
-  # Serpentine order within the band
+  # Serpentine through 5 um strips
   set strips {}
   foreach entry $band {
     dict lappend strips [expr {[lindex $entry 2] / $strip}] $entry
@@ -74,7 +68,8 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     set previous [output_net $inst QN]
   }
 
-  # scan_out drops its tie and takes the last flop
+  # SDFH has only QN, so the chain inverts at every flop. The scan_out
+  # port drops the tie that the RTL gave it.
   set bterm [$block findBTerm "scan_out\[$chain\]"]
   set old [$bterm getNet]
   if {$old ne "NULL"} {

@@ -1,12 +1,4 @@
 # Scan flop swap
-#
-# Every DFFHQN becomes the SDFH of the same drive and threshold. The cells
-# differ in their pin lists, so each flop is rebuilt under its own name with
-# its own connections. SE goes to scan_en at every scan flop and at every
-# clock gate's test enable. SI stays open until the chains are stitched.
-# The first stage of a synchronizer stays a plain flop and off the chains,
-# because its input comes from another clock or a pin and cannot be captured
-# predictably in test.
 
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -23,8 +15,13 @@ set ties {}
 foreach inst [$block getInsts] {
   set master_name [[$inst getMaster] getName]
 
+  # The first stage of a synchronizer stays a plain flop and off the chains,
+  # because its input comes from another clock or a pin and cannot be captured
+  # predictably in test.
   if {[regexp {^DFFHQNx(\d)_ASAP7_75t_(\w+)$} $master_name -> drive flavour] &&
       ![string match *first_stage* [$inst getName]]} {
+    # DFFHQN and SDFH differ in their pin lists, so the flop is rebuilt
+    # under its own name rather than swapped in place.
     set scan_master [$db findMaster SDFHx${drive}_ASAP7_75t_$flavour]
     if {$scan_master eq "NULL"} {
       error "no scan flop for $master_name"
@@ -56,7 +53,7 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Tie cells that only held the test enables low
+# Unused tie cells
 foreach net [lsort -unique $ties] {
   set loads 0
   set drivers {}

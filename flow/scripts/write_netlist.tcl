@@ -1,7 +1,4 @@
 # Netlist of a saved stage for the equivalence check
-#
-# Tap, fill and decap cells are left out. The scan outputs are taken off,
-# since the RTL ties them low and the check holds scan_en low.
 
 foreach lef $::env(LEF_FILES) {
   read_lef $lef
@@ -9,6 +6,7 @@ foreach lef $::env(LEF_FILES) {
 read_db $::env(STAGE_DB)
 set block [ord::get_db_block]
 
+# The RTL ties the scan outputs low, so they are left out of the check.
 foreach bterm [$block getBTerms] {
   if {[string match scan_out* [$bterm getName]]} {
     odb::dbBTerm_destroy $bterm
