@@ -28,8 +28,9 @@ STD_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 # Layout flow of one level. The root Makefile names, for level L:
 #   L_SOURCES  RTL files       L_SDC     constraints for synthesis and layout
 #   L_MACROS   macro names     L_BUILD   build folder (default build/L)
+#   L_CLOCK    clock port, for the equivalence check
 # and gets the files L_NETLIST, L_PLACED, L_CTS, L_GRT, L_ROUTED, L_FINAL,
-# L_PLACE_CHECK, L_EQCHECK and L_ABSTRACT.
+# L_PLACE_CHECK, L_REPORTS, L_HANDOFF, L_ABSTRACT and L_EQCHECK.
 define flow_level
 $(1)_BUILD ?= build/$(1)
 $(1)_RESULTS = $$($(1)_BUILD)/orfs/results/asap7/$(1)/base
