@@ -24,3 +24,10 @@ $(policer_RESULTS)/2_floorplan.odb: $(BANK_LEF) $(BANK_LIB_SLOW) $(BANK_LIB_FAST
 synth-top: $(policer_NETLIST)
 place-top: $(policer_PLACE_CHECK)
 policer-top: place-top
+
+# placed picture
+policer_PICTURE = $(policer_BUILD)/pictures/placed.png
+$(policer_PICTURE): $(policer_BUILD)/pictures/3_place.def flow/policer/picture.tcl
+	PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_LEFS="$(policer_LEFS)" QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) -no_init -exit flow/policer/picture.tcl > $@.log 2>&1 || (tail -20 $@.log; exit 1)
+place-top: $(policer_PICTURE)
