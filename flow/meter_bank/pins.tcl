@@ -7,7 +7,6 @@ foreach port [get_ports *] {
 set_io_pin_constraint -region right:* -pin_names $names
 
 # Buses in bit order
-
 set buses {}
 foreach name $names {
   if {[regexp {^(.+)\[\d+\]$} $name -> bus]} {
