@@ -1,6 +1,6 @@
 # Policer subsystem: models, synthesis and layout of both levels
 
-.PHONY: all model synth-bank place-bank bank eqcheck-bank top signoff
+.PHONY: all model synth-bank place-bank bank equivalence-bank top signoff ci
 all: bank
 
 include tools/flow.mk
@@ -19,7 +19,7 @@ $(eval $(call flow_eqcheck,meter_bank))
 synth-bank: $(meter_bank_NETLIST)
 place-bank: $(meter_bank_PLACE_CHECK)
 bank: $(meter_bank_HANDOFF) $(meter_bank_REPORTS) $(meter_bank_ABSTRACT) $(meter_bank_BUILD)/pictures/3_place.png
-eqcheck-bank: $(meter_bank_EQCHECK)
+equivalence-bank: $(meter_bank_EQCHECK)
 
 # Top level
 # flow/policer/policer.mk names the top's sources and calls flow_level for
@@ -28,3 +28,10 @@ eqcheck-bank: $(meter_bank_EQCHECK)
 
 top: policer-top
 signoff: policer-signoff
+
+# Own checks: floorplan and scan rules, reset, scan shift, clocks, flat timing
+include tools/checks.mk
+
+# Landing check, the test command of the README
+ci:
+	bash scripts/ci.sh

@@ -221,6 +221,33 @@ proc trace_chain {start_port end_port} {
   }
 }
 
+# Clock port behind a clock net, through buffers, inverters and clock gates
+proc clock_source {net} {
+  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    set master [[$driver getMaster] getName]
+    if {[string match ICG* $master]} {
+      set net [[$driver findITerm CLK] getNet]
+    } elseif {[regexp {^(BUF|INV|HB|CKINV)} $master]} {
+      set net [[$driver findITerm A] getNet]
+    } else {
+      return ""
+    }
+  }
+  return ""
+}
+
 proc check_chains {count} {
   global block
   set on_chain [dict create]
@@ -454,7 +481,9 @@ switch $level {
     }
     foreach {north south} {u_bank0 u_bank2 u_bank1 u_bank3} {
       if {[dict exists $macros $north] && [dict exists $macros $south]} {
-        set gap [microns [expr {[[dict get $macros $north] getBBox] yMin] - [[[dict get $macros $south] getBBox] yMax]}]]
+        set north_box [[dict get $macros $north] getBBox]
+        set south_box [[dict get $macros $south] getBBox]
+        set gap [microns [expr {[$north_box yMin] - [$south_box yMax]}]]
         report [expr {$gap >= 0 && $gap <= 12.0}] "bank channel $north $south" \
           "[format %.2f $gap] um between the banks"
       }
@@ -489,8 +518,7 @@ switch $level {
           dict set clocks core_clk 1
           continue
         }
-        set clock_net [[$inst findITerm CLK] getNet]
-        dict set clocks [expr {[string match *mgmt* [$clock_net getName]] ? "mgmt_clk" : "core_clk"}] 1
+        dict set clocks [clock_source [[$inst findITerm CLK] getNet]] 1
       }
       if {[dict keys $clocks] eq "mgmt_clk"} {
         incr mgmt_chains
