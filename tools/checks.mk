@@ -198,3 +198,29 @@ fault-scan-cut: $(CELL_MODELS) $(SCAN_BANK_NETLIST) tests/faults/cut_scan_in.tcl
 	$(call simulate,faults/scan_cut/run,scan_flush_tb,$(CELL_MODELS) $(MEMORY_MODELS) \
 	  $(CHECKS_BUILD)/faults/scan_cut/meter_bank.v scripts/scan_flush_tb.sv,+scan_flops=$$flops)
 	$(call expect_fail,faults/scan_cut/run,SCAN)
+
+# Floorplan and scan rules of each placed level
+# The rules run in the layout tool, which reads its own databases. The bad
+# input raises the bank's routing to M6 and must fail on that rule alone.
+.PHONY: check-floorplan-bank check-floorplan-top check-floorplan-reject
+
+define floorplan_rules
+mkdir -p $(CHECKS_BUILD)/floorplan
+$(1) $(LAYPNR) -exit -no_init scripts/check_floorplan.tcl > $(CHECKS_BUILD)/floorplan/$(2).log 2>&1; \
+  status=$$?; grep -E '^(PASS|FAIL|Error)|rules failed' $(CHECKS_BUILD)/floorplan/$(2).log; exit $$status
+endef
+
+check-floorplan-bank: $(meter_bank_RESULTS)/2_floorplan.odb $(meter_bank_RESULTS)/3_place.odb scripts/check_floorplan.tcl
+	$(call floorplan_rules,STAGE=floorplan LAYOUT_DB=$(meter_bank_RESULTS)/2_floorplan.odb LEVEL_CONFIG=flow/meter_bank/config.mk,bank_floorplan)
+	$(call floorplan_rules,STAGE=place LAYOUT_DB=$(meter_bank_RESULTS)/3_place.odb LEVEL_CONFIG=flow/meter_bank/config.mk,bank_place)
+
+check-floorplan-top: $(policer_RESULTS)/3_place.odb scripts/check_floorplan.tcl doc/ingress_pin_order.csv
+	$(call floorplan_rules,STAGE=place LAYOUT_DB=$(policer_RESULTS)/3_place.odb LEVEL_CONFIG=flow/policer/config.mk PIN_ORDER=doc/ingress_pin_order.csv,top_place)
+
+check-floorplan-reject: $(meter_bank_RESULTS)/3_place.odb scripts/check_floorplan.tcl tests/cases/bank_config_routing_m6.mk
+	mkdir -p $(CHECKS_BUILD)/floorplan
+	STAGE=place LAYOUT_DB=$(meter_bank_RESULTS)/3_place.odb LEVEL_CONFIG=tests/cases/bank_config_routing_m6.mk \
+	  $(LAYPNR) -exit -no_init scripts/check_floorplan.tcl > $(CHECKS_BUILD)/floorplan/reject.log 2>&1; \
+	  status=$$?; grep -E '^FAIL|rules failed' $(CHECKS_BUILD)/floorplan/reject.log; \
+	  test $$status -ne 0 && grep -q '^FAIL routing layers' $(CHECKS_BUILD)/floorplan/reject.log \
+	  && test "$$(grep -c '^FAIL' $(CHECKS_BUILD)/floorplan/reject.log)" = 1
