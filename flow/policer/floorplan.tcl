@@ -66,15 +66,24 @@ foreach inst $memories {
 }
 
 # channels
-# The gaps between the north and south macros carry wires only. Their rows
-# are cut back to the spine's logic strips, so no cell or tap lands there.
-set bottom [ord::microns_to_dbu $bank_height]
-set top [ord::microns_to_dbu $north_y]
-set strips [list $bank_width [expr {$centre - $memory_width}] [expr {$centre + $memory_width}] $east_x]
+# The gaps between the north and south banks, and between the north and
+# south profile memories, carry wires only. Their rows are cut, so no cell
+# or tap lands where the straps of the macro grids leave the rails unfed.
+set bank_gap [list $bank_height $north_y [list 0 $bank_width $east_x $die_width]]
+set memory_gap [list [expr {$inset + $memory_height}] [expr {$north_y + $inset}] \
+    [list [expr {$centre - $memory_width}] [expr {$centre + $memory_width}]]]
 set piece 0
 foreach row [$block getRows] {
     set box [$row getBBox]
-    if {[$box yMin] < $bottom || [$box yMax] > $top} {
+    set holes {}
+    foreach {bottom top spans} [concat $bank_gap $memory_gap] {
+        if {[$box yMax] > [ord::microns_to_dbu $bottom] && [$box yMin] < [ord::microns_to_dbu $top]} {
+            foreach {left right} $spans {
+                lappend holes [list [ord::microns_to_dbu $left] [ord::microns_to_dbu $right]]
+            }
+        }
+    }
+    if {$holes eq {}} {
         continue
     }
     set site [$row getSite]
@@ -82,11 +91,20 @@ foreach row [$block getRows] {
     set name [$row getName]
     set y [$box yMin]
     set orient [$row getOrient]
+    set start [$box xMin]
+    set end [$box xMax]
     odb::dbRow_destroy $row
-    foreach {left right} $strips {
-        set x [expr {int(ceil([ord::microns_to_dbu $left] / double($site_width))) * $site_width}]
-        set count [expr {([ord::microns_to_dbu $right] - $x) / $site_width}]
-        odb::dbRow_create $block ${name}_[incr piece] $site $x $y $orient HORIZONTAL $count $site_width
+    foreach hole [lsort -integer -index 0 $holes] {
+        lassign $hole left right
+        set count [expr {($left - $start) / $site_width}]
+        if {$count > 0} {
+            odb::dbRow_create $block ${name}_[incr piece] $site $start $y $orient HORIZONTAL $count $site_width
+        }
+        set start [expr {max($start, int(ceil($right / double($site_width))) * $site_width)}]
+    }
+    set count [expr {($end - $start) / $site_width}]
+    if {$count > 0} {
+        odb::dbRow_create $block ${name}_[incr piece] $site $start $y $orient HORIZONTAL $count $site_width
     }
 }
 

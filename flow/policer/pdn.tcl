@@ -26,7 +26,7 @@ add_pdn_connect -grid bank -layers {M5 M8} -cut_pitch 0.114
 
 # profile memories
 # Their supply pins are M4 bars across the macro, crossed here by M5 straps.
-define_pdn_grid -name memory -macro -cells fakeram_256x128 -voltage_domains CORE -halo 2.0
-add_pdn_stripe -grid memory -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 1.0
+define_pdn_grid -name memory -macro -cells fakeram_256x128 -voltage_domains CORE -halo 1.0
+add_pdn_stripe -grid memory -layer M5 -width 0.216 -spacing 0.168 -pitch 2.7 -offset 1.0
 add_pdn_connect -grid memory -layers {M4 M5}
 add_pdn_connect -grid memory -layers {M5 M8} -cut_pitch 0.114
