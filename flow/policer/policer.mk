@@ -15,6 +15,7 @@ BANK_LEF = $(BANK_VIEWS)/meter_bank.lef
 BANK_LIB_SLOW = $(BANK_VIEWS)/meter_bank_slow.lib
 BANK_LIB_FAST = $(BANK_VIEWS)/meter_bank_fast.lib
 policer_LIBS += $(abspath $(BANK_LIB_SLOW))
+policer_FAST_LIBS += $(abspath $(BANK_LIB_FAST))
 policer_LEFS += $(abspath $(BANK_LEF))
 policer_ORFS += BANK_LEF=$(abspath $(BANK_LEF)) BANK_LIB_SLOW=$(abspath $(BANK_LIB_SLOW)) \
   BANK_LIB_FAST=$(abspath $(BANK_LIB_FAST))
