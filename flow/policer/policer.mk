@@ -32,3 +32,9 @@ $(policer_PICTURE): $(policer_BUILD)/pictures/3_place.def flow/policer/picture.t
 	PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_LEFS="$(policer_LEFS)" QT_QPA_PLATFORM=offscreen \
 	  $(OPENROAD) -no_init -exit flow/policer/picture.tcl > $@.log 2>&1 || (tail -20 $@.log; exit 1)
 place-top: $(policer_PICTURE)
+
+# sign-off of both levels on the hand-off views
+.PHONY: policer-signoff
+policer-signoff: $(meter_bank_HANDOFF) $(meter_bank_ABSTRACT) $(policer_HANDOFF)
+	signoff run signoff/meter_bank.toml
+	signoff run signoff/policer.toml
