@@ -21,6 +21,7 @@ SLOW_STD_LIBS := $(foreach vt,R L,\
   $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)VT_SS_nldm_220123.lib \
   $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)VT_SS_nldm_211120.lib.gz)
 FAST_STD_LIBS := $(subst _SS_,_FF_,$(SLOW_STD_LIBS))
+TYPICAL_STD_LIBS := $(subst _SS_,_TT_,$(SLOW_STD_LIBS))
 STD_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
   $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
   $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef
@@ -48,6 +49,7 @@ $(1)_ORFS = $$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   -o $$(CURDIR)/$$($(1)_RESULTS)/1_2_yosys.sdc
 $(1)_LIBS = $(SLOW_STD_LIBS) $$(foreach m,$$($(1)_MACROS),$(LIB_DIR)/$$(m).lib)
 $(1)_FAST_LIBS = $(FAST_STD_LIBS) $$(foreach m,$$($(1)_MACROS),$(LIB_DIR)/$$(m).lib)
+$(1)_TYPICAL_LIBS = $(TYPICAL_STD_LIBS) $$(foreach m,$$($(1)_MACROS),$(LIB_DIR)/$$(m).lib)
 $(1)_LEFS = $(STD_LEFS) $$(foreach m,$$($(1)_MACROS),$(PLATFORM_DIR)/lef/$$(m).lef)
 
 # Synthesis
@@ -121,7 +123,7 @@ $$($(1)_BUILD)/final/$(1).%: $$($(1)_RESULTS)/6_final.gds
 	cp $$($(1)_RESULTS)/6_final.$$* $$@
 
 # Partition abstract for the parent level
-$(1)_ABSTRACT = $$(addprefix $$($(1)_BUILD)/views/$(1),.lef _slow.lib _fast.lib)
+$(1)_ABSTRACT = $$(addprefix $$($(1)_BUILD)/views/$(1),.lef _slow.lib _typical.lib _fast.lib)
 $$($(1)_BUILD)/views/$(1).sdc: $$($(1)_SDC)
 	mkdir -p $$(@D)
 	grep -v '^set_driving_cell' $$< > $$@
@@ -132,6 +134,12 @@ $$($(1)_BUILD)/views/$(1)_slow.lib $$($(1)_BUILD)/views/$(1).lef: $$($(1)_RESULT
 	  VIEW_OUT=$$($(1)_BUILD)/views/$(1)_slow.lib LEF_OUT=$$($(1)_BUILD)/views/$(1).lef \
 	  $(LAYPNR) -exit flow/scripts/abstract.tcl > $$($(1)_BUILD)/views/slow.log 2>&1 \
 	  || (tail -20 $$($(1)_BUILD)/views/slow.log; exit 1)
+
+$$($(1)_BUILD)/views/$(1)_typical.lib: $$($(1)_RESULTS)/6_final.gds $$($(1)_BUILD)/views/$(1).sdc flow/scripts/abstract.tcl
+	CORNER_NAME=typical CORNER_LIBS="$$($(1)_TYPICAL_LIBS)" LEF_FILES="$$($(1)_LEFS)" DESIGN_NAME=$(1) \
+	  RESULTS_DIR=$$($(1)_RESULTS) ABSTRACT_SDC=$$($(1)_BUILD)/views/$(1).sdc \
+	  VIEW_OUT=$$@ $(LAYPNR) -exit flow/scripts/abstract.tcl > $$($(1)_BUILD)/views/typical.log 2>&1 \
+	  || (tail -20 $$($(1)_BUILD)/views/typical.log; exit 1)
 
 $$($(1)_BUILD)/views/$(1)_fast.lib: $$($(1)_RESULTS)/6_final.gds $$($(1)_BUILD)/views/$(1).sdc flow/scripts/abstract.tcl
 	CORNER_NAME=fast CORNER_LIBS="$$($(1)_FAST_LIBS)" LEF_FILES="$$($(1)_LEFS)" DESIGN_NAME=$(1) \
