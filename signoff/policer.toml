@@ -24,7 +24,7 @@ reason = "scan flops are swapped in after the floorplan and the chains stitched 
 name = "meter_bank"
 lef = "build/meter_bank/views/meter_bank.lef"
 gds = "build/meter_bank/final/meter_bank.gds"
-lib = { slow = "build/meter_bank/views/meter_bank_slow.lib", fast = "build/meter_bank/views/meter_bank_fast.lib" }
+lib = { slow = "build/meter_bank/views/meter_bank_slow.lib", typical = "build/meter_bank/views/meter_bank_typical.lib", fast = "build/meter_bank/views/meter_bank_fast.lib" }
 
 [[macro]]
 name = "fakeram_256x128"
