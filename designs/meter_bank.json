@@ -48,7 +48,14 @@
     "seconds": 40,
     "instance": "dut.u_bank0",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=throughput",
+      "+test=management",
+      "+test=tick0",
+      "+test=reset_core",
+      "+test=reset_mgmt",
+      "+test=reset_both",
+      "+test=starvation"
     ]
   },
   "macros": [

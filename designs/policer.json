@@ -59,7 +59,14 @@
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=throughput",
+      "+test=management",
+      "+test=tick0",
+      "+test=reset_core",
+      "+test=reset_mgmt",
+      "+test=reset_both",
+      "+test=starvation"
     ]
   },
   "macros": [

@@ -144,7 +144,7 @@ A request is accepted at a rising edge of ``core_clk`` where both
 ``laneN_req_valid`` and ``laneN_req_ready`` are high. ``laneN_req_ready`` comes
 from a register and never depends on ``laneN_req_valid`` in the same cycle. It
 is low while the core is in reset or initializing, and while the lane's queue
-holds ``QUEUE_DEPTH`` requests (8 in this build). The request fields are only
+holds ``QUEUE_DEPTH`` requests (16 in this build). The request fields are only
 read at the accepting edge.
 
 Every accepted request gets exactly one result on its own lane, and the
