@@ -408,11 +408,13 @@ module policer_tb;
                              entry.request.index, entry.request.profile));
     end else if (lane_res_color[lane] !== expected.color[1:0] || lane_res_mark[lane] !== expected.mark
                  || lane_res_drop[lane] !== expected.drop) begin
-      report_error($sformatf({"lane %0d meter %0d profile %0d length %0d pre-color %0d arbitrated %0d: ",
-                              "result color %0d mark %0d drop %0d, expected %0d %0d %0d"}, lane,
-                             entry.request.index, entry.request.profile, entry.request.length,
-                             entry.request.color, arbitration, lane_res_color[lane], lane_res_mark[lane],
-                             lane_res_drop[lane], expected.color, expected.mark, expected.drop));
+      string request_text;
+      request_text = $sformatf("lane %0d meter %0d profile %0d length %0d pre-color %0d arbitrated %0d", lane,
+                               entry.request.index, entry.request.profile, entry.request.length,
+                               entry.request.color, arbitration);
+      report_error($sformatf("%s: result color %0d mark %0d drop %0d, expected %0d %0d %0d", request_text,
+                             lane_res_color[lane], lane_res_mark[lane], lane_res_drop[lane], expected.color,
+                             expected.mark, expected.drop));
     end
 
     // Latency, queue occupancy and wait at the head
@@ -1437,8 +1439,6 @@ module policer_tb;
       auto_meter_high = METERS;
       throughput_phase(AUTO_RANDOM, 1500, rate);
       figure("random_ops_per_cycle", rate);
-      figure("throughput_latency_max_cycles", real'(latency_max));
-      figure("throughput_head_wait_max_cycles", real'(largest_head_wait()));
     endtask
 
     // Starvation with the same-meter refusal
@@ -1811,7 +1811,6 @@ module policer_tb;
       end
       write_register(ADDR_TICK, 6);
       check_register(ADDR_TICK);
-      figure("management_latency_max_cycles", real'(latency_max));
     endtask
 
     // Tick select 0: time wrap, clamp, sweep and the review cases
@@ -2011,7 +2010,6 @@ module policer_tb;
         report_error($sformatf("DR-4 burst after a long idle gave %0d green packets", tag_green[8]));
       end
       meter_check(4 * 40 + 2);
-      figure("tick0_latency_max_cycles", real'(latency_max));
     endtask
 
     // Resets
@@ -2454,6 +2452,16 @@ module policer_tb;
       "starvation": scenarios.test_starvation();
       default: report_error($sformatf("unknown test %s", test_name));
     endcase
+
+    // Every accepted request has its result by the end
+    wait_cycles(4 * MAX_LATENCY);
+    for (int lane = 0; lane < 4; lane++) begin
+      if (pending[lane].size() != 0) begin
+        report_error($sformatf("lane %0d: %0d accepted requests without a result", lane, pending[lane].size()));
+      end
+    end
+    figure("run_latency_max_cycles", real'(latency_max));
+    figure("run_head_wait_max_cycles", real'(largest_head_wait()));
     finish_bench();
   end
 
