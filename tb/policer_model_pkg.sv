@@ -5,7 +5,7 @@ package policer_model_pkg;
   localparam int PROFILES = 256;
   localparam int CLAMP_TICKS = 32768;
   localparam int RESULT_LATENCY = 12;
-  localparam int QUEUE_DEPTH = 8;
+  localparam int QUEUE_DEPTH = 16;
   localparam int MAX_LATENCY = 16;
   localparam int MAX_HEAD_WAIT = 8;
   localparam int READY_WITHIN = 1200;

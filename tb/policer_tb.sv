@@ -791,9 +791,11 @@ module policer_tb;
     longint raise_cycle;
     realtime ack_rise_time;
     bit profile_access;
+    string kind_text;
 
     read_data = '0;
     acknowledged = 0;
+    kind_text = write ? "write" : "read ";
     if (!immediate) begin
       @(negedge mgmt_clk);
       while (mgmt_rst_n !== 1'b1) begin
@@ -825,7 +827,7 @@ module policer_tb;
       @(posedge mgmt_clk);
       if (mgmt_reset_count != epoch) begin
         if (trace_transfers) begin
-          $display("transfer %s 0x%02h data 0x%08h raised %0.1f ns abandoned", write ? "write" : "read", address,
+          $display("transfer %s 0x%02h data 0x%08h raised %0.1f ns abandoned", kind_text, address,
                    data, last_raise_time);
         end
         abandon_transfer(write, address, data);
@@ -837,7 +839,7 @@ module policer_tb;
       end
       edges++;
       if (edges > MGMT_TIMEOUT) begin
-        report_error($sformatf("no acknowledge for %s of 0x%02h", write ? "write" : "read", address));
+        report_error($sformatf("no acknowledge for %s of 0x%02h", kind_text, address));
         mgmt_req = 1'b0;
         master_state = MASTER_IDLE;
         return;
@@ -881,7 +883,7 @@ module policer_tb;
 
     if (trace_transfers) begin
       $display("transfer %s 0x%02h data 0x%08h read 0x%08h raised %0.1f ns acknowledged %0.1f ns",
-               write ? "write" : "read", address, data, read_data, last_raise_time, ack_rise_time);
+               kind_text, address, data, read_data, last_raise_time, ack_rise_time);
     end
     if (!write && (address & 16'hFFFC) == ADDR_STATUS) begin
       check_status(read_data, last_raise_time, ack_rise_time);
