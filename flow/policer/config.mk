@@ -53,3 +53,27 @@ export MAX_ROUTING_LAYER = M7
 export PLACE_DENSITY = 0.55
 export POST_GLOBAL_PLACE_TCL = $(POLICER_DIR)/scan_stitch.tcl
 export POST_RESIZE_TCL = $(POLICER_DIR)/place_repair.tcl
+
+# Timing repair
+export HOLD_SLACK_MARGIN = 15
+
+# Clock tree
+# The bank pins lead the top's flops by about the bank's own insertion delay
+# at SS (ps), which puts the sinks of both levels in one window.
+export PRE_CTS_TCL = $(FLOW_SCRIPTS)/clock_pre_top.tcl
+export POST_CTS_TCL = $(FLOW_SCRIPTS)/clock_post_top.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export CTS_ARGS = -max_skew 40
+export POLICER_BANK_CLOCK_OFFSET = 200
+
+# Global route
+# The router's own repair settings for this stage and the ones after stand
+# in tools/hooks.
+export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/tools/hooks/global_route_top.tcl
+
+# Finishing
+# The banks are merged from their own GDS, and the profile memories have none.
+export ADDITIONAL_GDS = $(BANK_GDS)
+export GDS_ALLOW_EMPTY = fake.*
+export PRE_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/upper_layer_rc.tcl
+export SKIP_REPORT_METRICS = 1

@@ -1,6 +1,6 @@
 # Top level: sources, the bank's views and the targets; included by the root Makefile
 
-.PHONY: synth-top place-top policer-top
+.PHONY: synth-top place-top route-top policer-top
 
 policer_SOURCES = $(filter-out $(meter_bank_SOURCES),$(sort $(wildcard rtl/*.sv)))
 policer_SDC = constraints/policer_func.sdc
@@ -14,17 +14,23 @@ BANK_VIEWS ?= $(meter_bank_BUILD)/views
 BANK_LEF = $(BANK_VIEWS)/meter_bank.lef
 BANK_LIB_SLOW = $(BANK_VIEWS)/meter_bank_slow.lib
 BANK_LIB_FAST = $(BANK_VIEWS)/meter_bank_fast.lib
+BANK_GDS = $(meter_bank_BUILD)/final/meter_bank.gds
 policer_LIBS += $(abspath $(BANK_LIB_SLOW))
 policer_FAST_LIBS += $(abspath $(BANK_LIB_FAST))
 policer_LEFS += $(abspath $(BANK_LEF))
 policer_ORFS += BANK_LEF=$(abspath $(BANK_LEF)) BANK_LIB_SLOW=$(abspath $(BANK_LIB_SLOW)) \
-  BANK_LIB_FAST=$(abspath $(BANK_LIB_FAST))
+  BANK_LIB_FAST=$(abspath $(BANK_LIB_FAST)) BANK_GDS=$(abspath $(BANK_GDS))
 $(policer_NETLIST): $(BANK_LIB_SLOW)
 $(policer_RESULTS)/2_floorplan.odb: $(BANK_LEF) $(BANK_LIB_SLOW) $(BANK_LIB_FAST) doc/ingress_pin_order.csv
 
+# clock tree, routing and GDS
+$(policer_CTS): flow/scripts/clock_pre_top.tcl flow/scripts/clock_post_top.tcl
+$(policer_FINAL): $(BANK_GDS) flow/scripts/upper_layer_rc.tcl
+
 synth-top: $(policer_NETLIST)
 place-top: $(policer_PLACE_CHECK)
-policer-top: place-top
+route-top: $(policer_HANDOFF) $(policer_REPORTS) $(policer_BUILD)/pictures/6_final.png
+policer-top: place-top route-top
 
 # placed picture
 policer_PICTURE = $(policer_BUILD)/pictures/placed.png

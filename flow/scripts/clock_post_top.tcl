@@ -1,0 +1,209 @@
+# Bank branch, memory clocks, offset and timing repair after the clock tree of the top
+
+set block [ord::get_db_block]
+
+proc mean_arrival {pins} {
+  set sum 0.0
+  foreach pin $pins {
+    set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+  }
+  return [expr {$sum / [llength $pins]}]
+}
+
+proc spread {pins} {
+  set arrivals {}
+  foreach pin $pins {
+    lappend arrivals [get_property $pin arrival_max_rise]
+  }
+  set arrivals [lsort -real $arrivals]
+  return [format "%.1f to %.1f ps" [lindex $arrivals 0] [lindex $arrivals end]]
+}
+
+proc delay_stage {load name x y} {
+  insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -load_pins [list $load] \
+    -location [list $x $y] -buffer_name $name -net_name $name
+}
+
+# clock port
+set clock_net [lindex $::bank_clock_pins 0 2]
+set port_box [[lindex [$clock_net getBTerms] 0] getBBox]
+set port_x [ord::dbu_to_microns [$port_box xCenter]]
+set port_y [expr {[ord::dbu_to_microns [$port_box yMin]] - 3.0}]
+set flop_root [[lindex [$clock_net getITerms] 0] getInst]
+
+# bank branch
+# One buffer beside the port drives the four bank pins, and the tree builder
+# buffers that net alone. Its trunk runs down the spine with the bank pins.
+set bank_net [odb::dbNet_create $block bank_clock]
+$bank_net setSigType CLOCK
+set bank_root [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12f_ASAP7_75t_R] bank_clock_root]
+$bank_root setLocation [ord::microns_to_dbu [expr {$port_x - 3.0}]] [ord::microns_to_dbu $port_y]
+$bank_root setPlacementStatus PLACED
+[$bank_root findITerm A] connect $clock_net
+[$bank_root findITerm Y] connect $bank_net
+set bank_pins {}
+foreach entry $::bank_clock_pins {
+  lassign $entry inst mterm old_net
+  [$inst findITerm [$mterm getName]] connect $bank_net
+  lappend bank_pins [get_pins [$inst getName]/[$mterm getName]]
+}
+clock_tree_synthesis -clk_nets bank_clock -no_insertion_delay -max_skew 10
+
+# top flops
+set flop_pins {}
+foreach pin [all_registers -edge_triggered -clock_pins] {
+  set master [get_property [get_cells -of_objects $pin] ref_name]
+  set clocks [get_property $pin clocks]
+  if {![string match ICG* $master] && $master ne "meter_bank" && $clocks ne ""
+      && [get_name [lindex $clocks 0]] eq "core_clk"} {
+    lappend flop_pins $pin
+  }
+}
+
+# memories
+# Each memory gets a buffer of the leaf size above the nearest ungated leaf.
+# Its 25 fF pin makes that buffer slow, so the buffer takes its input from
+# the level of the tree, one to three above the leaf, that brings the memory
+# nearest the flops' mean arrival.
+proc gated {net} {
+  while {$net ne "NULL" && [llength [$net getBTerms]] == 0} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return 1
+    }
+    set inst [$driver getInst]
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      return 1
+    }
+    set net "NULL"
+    foreach input [$inst getITerms] {
+      if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+        set net [$input getNet]
+      }
+    }
+  }
+  return [expr {$net eq "NULL"}]
+}
+
+set leaves {}
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {![string match SDFH* $master]} {
+    continue
+  }
+  set net [[$inst findITerm CLK] getNet]
+  if {[dict exists $leaves $net] || [gated $net]} {
+    continue
+  }
+  lassign [[[$net getFirstOutput] getInst] getLocation] x y
+  dict set leaves $net [list $x $y]
+}
+
+proc upper_net {net} {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || [llength [$net getBTerms]] > 0} {
+    return "NULL"
+  }
+  foreach input [[$driver getInst] getITerms] {
+    if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+      return [$input getNet]
+    }
+  }
+  return "NULL"
+}
+
+estimate_parasitics -placement
+set flop_arrival [mean_arrival $flop_pins]
+foreach entry $::macro_clock_pins {
+  lassign $entry inst mterm old_net
+  set iterm [$inst findITerm [$mterm getName]]
+  set box [$iterm getBBox]
+  set best "NULL"
+  set best_distance 0
+  dict for {net place} $leaves {
+    lassign $place x y
+    set distance [expr {abs($x - [$box xCenter]) + abs($y - [$box yCenter])}]
+    if {$best eq "NULL" || $distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  set leaf_master [[[$best getFirstOutput] getInst] getMaster]
+  set levels {}
+  set net $best
+  for {set level 0} {$level < 3} {incr level} {
+    set net [upper_net $net]
+    if {$net eq "NULL"} {
+      break
+    }
+    lappend levels $net
+  }
+
+  $iterm connect [lindex $levels 0]
+  set name [string map {. _} [$inst getName]]_clock
+  set buffer [insert_buffer -buffer_cell [$leaf_master getName] \
+    -load_pins [list [get_pins [$inst getName]/[$mterm getName]]] \
+    -location [list [ord::dbu_to_microns [$box xCenter]] [ord::dbu_to_microns [$box yCenter]]] \
+    -buffer_name $name -net_name $name]
+  set input [[$block findInst [get_name $buffer]] findITerm A]
+  set pin [get_pins [$inst getName]/[$mterm getName]]
+  set chosen ""
+  set chosen_gap 0
+  foreach net $levels {
+    $input disconnect
+    $input connect $net
+    estimate_parasitics -placement
+    set gap [expr {abs([get_property $pin arrival_max_rise] - $flop_arrival)}]
+    if {$chosen eq "" || $gap < $chosen_gap} {
+      set chosen $net
+      set chosen_gap $gap
+    }
+  }
+  $input disconnect
+  $input connect $chosen
+  puts [format "clock tree: %s below %s, %.1f ps from the flops' mean" [$inst getName] [$chosen getName] $chosen_gap]
+}
+
+# offset
+# Inside a bank the registers see the clock 168 to 209 ps after its pin at
+# SS and the register files from 205 ps on, so the top's flops and memories
+# aim at POLICER_BANK_CLOCK_OFFSET behind the bank pins. The branch that is
+# early gets buffers at its root until the offset is met to within half a
+# stage.
+set offset $::env(POLICER_BANK_CLOCK_OFFSET)
+set stage 0
+set side ""
+while {1} {
+  estimate_parasitics -placement
+  set top_arrival [mean_arrival $flop_pins]
+  set bank_arrival [mean_arrival $bank_pins]
+  set lag [expr {$bank_arrival + $offset - $top_arrival}]
+  puts [format "clock tree: top flops at %.1f ps, bank pins at %.1f ps, %.1f ps short of the offset" \
+    $top_arrival $bank_arrival $lag]
+  if {$side eq ""} {
+    set side [expr {$lag > 0 ? "top" : "bank"}]
+  }
+  if {($side eq "top" && $lag < 17.0) || ($side eq "bank" && $lag > -17.0) || $stage >= 8} {
+    break
+  }
+  incr stage
+  if {$side eq "top"} {
+    delay_stage [get_pins [$flop_root getName]/A] top_clock_delay$stage $port_x $port_y
+  } else {
+    delay_stage [get_pins [$bank_root getName]/A] bank_clock_delay$stage [expr {$port_x - 3.0}] $port_y
+  }
+}
+puts "clock tree: top flops [spread $flop_pins], bank pins [spread $bank_pins]"
+
+# Port budgets against the built tree
+set ::clock_tree_built 1
+source $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+repair_timing_helper
+detailed_placement
+check_placement -verbose
+
+estimate_parasitics -placement
+puts "clock tree after repair: top flops [spread $flop_pins], bank pins [spread $bank_pins]"
