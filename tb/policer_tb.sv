@@ -207,6 +207,9 @@ module policer_tb;
   longint stall_cycles = 0;
   bit check_latency = 0;
   bit count_stalls = 0;
+  bit count_gaps = 0;
+  longint gap_cycles = 0;
+  int gap_longest = 0;
 
   // Per-flow statistics, by request tag
   longint tag_green[int];
@@ -227,6 +230,7 @@ module policer_tb;
   localparam int AUTO_METER = 3;
   localparam int AUTO_RANDOM = 4;
   localparam int AUTO_FIXED = 5;
+  localparam int AUTO_MEMORY = 6;
 
   int auto_mode[4] = '{default: AUTO_OFF};
   int auto_percent = 100;
@@ -238,6 +242,7 @@ module policer_tb;
   int auto_meter_high = METERS;
   int auto_tag = 0;
   longint auto_stop_cycle = -1;
+  int memory_target = 0;
 
   // Spread traffic: in step s each lane names a different bank
   int spread_steps = 0;
@@ -470,6 +475,12 @@ module policer_tb;
     if (window_first < 0) begin
       window_first = sampled;
     end
+    if (count_gaps && window_last >= 0 && sampled > window_last + 1) begin
+      gap_cycles += sampled - window_last - 1;
+      if (sampled - window_last - 1 > gap_longest) begin
+        gap_longest = int'(sampled - window_last - 1);
+      end
+    end
     window_last = sampled;
     if (entry.request.tag != 0 && expected.predictable) begin
       if (!tag_bytes_passed.exists(entry.request.tag)) begin
@@ -639,6 +650,10 @@ module policer_tb;
       AUTO_METER: request.index = auto_meter;
       AUTO_RANDOM: request.index = random_range(auto_meter_low, auto_meter_high - 1);
       AUTO_FIXED: request.index = auto_lane_meter[lane];
+      AUTO_MEMORY: begin
+        // Meters far above the sweep pointer, so that its visit is never skipped for an operation on its meter
+        request.index = (memory_target + 8 * (64 + lane + 4 * random_below(16))) * 4 + auto_bank;
+      end
       default: return 0;
     endcase
     return 1;
@@ -1441,6 +1456,21 @@ module policer_tb;
       auto_meter_high = METERS;
       throughput_phase(AUTO_RANDOM, 1500, rate);
       figure("random_ops_per_cycle", rate);
+
+      // Forced sweep slot: every operation of one bank reads the same memory for eight sweep periods, so the
+      // visit that falls on that memory finds it busy and must take a slot
+      auto_bank = 3;
+      memory_target = 5;
+      gap_cycles = 0;
+      gap_longest = 0;
+      count_gaps = 1;
+      throughput_phase(AUTO_MEMORY, 8 * 16 * 64 + 200, rate);
+      count_gaps = 0;
+      figure("sweep_forced_slots", real'(gap_cycles));
+      if (gap_cycles == 0 || gap_longest > 1) begin
+        report_error($sformatf("one bank kept on one memory: %0d empty cycles, longest gap %0d", gap_cycles,
+                               gap_longest));
+      end
     endtask
 
     // Starvation with the same-meter refusal
@@ -1941,6 +1971,13 @@ module policer_tb;
         write_register(ADDR_ECC_INJECT_ARM, 1);
         write_register(ADDR_METER_INIT, 4 * local_meter + 2);
       end
+      // Two-bit errors that only the sweep's second visit finds
+      for (int position = 0; position < 4; position++) begin
+        write_register(ADDR_ECC_INJECT_LO, 32'h0000_0101 << position);
+        write_register(ADDR_ECC_INJECT_HI, 0);
+        write_register(ADDR_ECC_INJECT_ARM, 1);
+        write_register(ADDR_METER_INIT, 4 * (800 + position) + 3);
+      end
       now = model.ticks_at(cycle);
       $display("injected meters initialized by tick %0d", now);
       if (now > 16384 + 16 * 600 - 10) begin
@@ -1971,8 +2008,24 @@ module policer_tb;
         report_error($sformatf("second review flow passed %0d bytes in %0d ticks", tag_bytes_passed[2], window));
       end
 
-      // DR-5 meters read back against the model
+      // The sweep rewrote the uncorrectable words empty at its visit, well before this read
       wait_tag(9, 3 * DR5_METERS);
+      wait_until_cycle(cycle_at_tick(16384 + 16 * 803 + 600));
+      for (int position = 0; position < 4; position++) begin
+        meter_fetch(4 * (800 + position) + 3, committed_read, peak_read, time_read);
+        visit = 16384 + 16 * (800 + position);
+        if (committed_read != 0 || peak_read != 0 || time_read < visit || time_read > visit + 64) begin
+          report_error($sformatf("meter %0d with two flipped bits after the sweep: %0d %0d time %0d, visit near %0d",
+                                 4 * (800 + position) + 3, committed_read, peak_read, time_read, visit));
+        end
+      end
+      read_register(ADDR_ECC_UNCORRECTABLE, data);
+      figure("sweep_uncorrectable_errors", real'(data));
+      if (data != 4) begin
+        report_error($sformatf("%0d uncorrectable errors counted for four words found by the sweep", data));
+      end
+
+      // DR-5 meters read back against the model
       wait_tag(7, 3 * DR5_METERS);
       meter_fetch(4 * 199 + 1, committed_read, peak_read, time_read);
       $display("sweep probe: meter %0d time %0d, predicted visit minus 32768 is %0d", 4 * 199 + 1, time_read,
