@@ -208,8 +208,9 @@ module policer_tb;
   bit check_latency = 0;
   bit count_stalls = 0;
   bit count_gaps = 0;
-  longint gap_cycles = 0;
-  int gap_longest = 0;
+  longint gap_cycles[4] = '{default: 0};
+  int gap_longest[4] = '{default: 0};
+  longint bank_last_result[4] = '{default: -1};
 
   // Per-flow statistics, by request tag
   longint tag_green[int];
@@ -242,7 +243,8 @@ module policer_tb;
   int auto_meter_high = METERS;
   int auto_tag = 0;
   longint auto_stop_cycle = -1;
-  int memory_target = 0;
+  localparam int MEMORY_BANKS[2] = '{1, 3};
+  localparam int MEMORY_TARGETS[2] = '{5, 2};
 
   // Spread traffic: in step s each lane names a different bank
   int spread_steps = 0;
@@ -475,11 +477,16 @@ module policer_tb;
     if (window_first < 0) begin
       window_first = sampled;
     end
-    if (count_gaps && window_last >= 0 && sampled > window_last + 1) begin
-      gap_cycles += sampled - window_last - 1;
-      if (sampled - window_last - 1 > gap_longest) begin
-        gap_longest = int'(sampled - window_last - 1);
+    if (count_gaps) begin
+      int bank;
+      bank = entry.request.index % 4;
+      if (bank_last_result[bank] >= 0 && sampled > bank_last_result[bank] + 1) begin
+        gap_cycles[bank] += sampled - bank_last_result[bank] - 1;
+        if (sampled - bank_last_result[bank] - 1 > gap_longest[bank]) begin
+          gap_longest[bank] = int'(sampled - bank_last_result[bank] - 1);
+        end
       end
+      bank_last_result[bank] = sampled;
     end
     window_last = sampled;
     if (entry.request.tag != 0 && expected.predictable) begin
@@ -652,7 +659,8 @@ module policer_tb;
       AUTO_FIXED: request.index = auto_lane_meter[lane];
       AUTO_MEMORY: begin
         // Meters far above the sweep pointer, so that its visit is never skipped for an operation on its meter
-        request.index = (memory_target + 8 * (64 + lane + 4 * random_below(16))) * 4 + auto_bank;
+        bank = MEMORY_BANKS[lane / 2];
+        request.index = (MEMORY_TARGETS[lane / 2] + 8 * (64 + lane % 2 + 2 * random_below(32))) * 4 + bank;
       end
       default: return 0;
     endcase
@@ -1457,19 +1465,26 @@ module policer_tb;
       throughput_phase(AUTO_RANDOM, 1500, rate);
       figure("random_ops_per_cycle", rate);
 
-      // Forced sweep slot: every operation of one bank reads the same memory for eight sweep periods, so the
-      // visit that falls on that memory finds it busy and must take a slot
-      auto_bank = 3;
-      memory_target = 5;
-      gap_cycles = 0;
-      gap_longest = 0;
+      // Forced sweep slot: every operation of a bank reads the same memory for eight sweep periods, so the visit
+      // that falls on that memory finds it busy and must take a slot. Lanes 0 and 1 keep memory 5 of bank 1 busy,
+      // lanes 2 and 3 memory 2 of bank 3.
+      for (int bank = 0; bank < 4; bank++) begin
+        gap_cycles[bank] = 0;
+        gap_longest[bank] = 0;
+        bank_last_result[bank] = -1;
+      end
       count_gaps = 1;
       throughput_phase(AUTO_MEMORY, 8 * 16 * 64 + 200, rate);
       count_gaps = 0;
-      figure("sweep_forced_slots", real'(gap_cycles));
-      if (gap_cycles == 0 || gap_longest > 1) begin
-        report_error($sformatf("one bank kept on one memory: %0d empty cycles, longest gap %0d", gap_cycles,
-                               gap_longest));
+      figure("sweep_forced_slots_bank1", real'(gap_cycles[1]));
+      figure("sweep_forced_slots_bank3", real'(gap_cycles[3]));
+      foreach (MEMORY_BANKS[position]) begin
+        int bank;
+        bank = MEMORY_BANKS[position];
+        if (gap_cycles[bank] == 0 || gap_longest[bank] > 1) begin
+          report_error($sformatf("bank %0d kept on one memory: %0d empty cycles, longest gap %0d", bank,
+                                 gap_cycles[bank], gap_longest[bank]));
+        end
       end
     endtask
 
@@ -1479,7 +1494,9 @@ module policer_tb;
                                    int meter2, int meter3);
       int worst;
       longint total;
+      int modes[4];
       clear_statistics();
+      modes = '{mode0, mode1, mode2, mode3};
       auto_lane_meter = '{meter0, meter1, meter2, meter3};
       auto_stop_cycle = cycle + 1200;
       auto_mode = '{mode0, mode1, mode2, mode3};
@@ -1497,7 +1514,7 @@ module policer_tb;
         if (head_wait_max[lane] > worst) begin
           worst = head_wait_max[lane];
         end
-        if (auto_mode[lane] != AUTO_OFF && lane_results[lane] * 10 < total) begin
+        if (modes[lane] != AUTO_OFF && lane_results[lane] * 10 < total) begin
           report_error($sformatf("%s: lane %0d served %0d of %0d", name, lane, lane_results[lane], total));
         end
       end
@@ -1511,12 +1528,14 @@ module policer_tb;
       load_random_profiles(1, 3);
       wait_cycles(20);
       auto_percent = 100;
-      meter_m = 4 * 100 + 1;
-      meter_n = 4 * 101 + 1;
-      starvation_case("starvation_two_on_one", AUTO_FIXED, AUTO_FIXED, AUTO_FIXED, AUTO_OFF, meter_m, meter_m, meter_n,
-                      0);
-      starvation_case("starvation_lane0_idle", AUTO_OFF, AUTO_FIXED, AUTO_FIXED, AUTO_FIXED, 0, meter_m, meter_n,
-                      meter_m);
+      for (int bank = 0; bank < 4; bank++) begin
+        meter_m = 4 * 100 + bank;
+        meter_n = 4 * 101 + bank;
+        starvation_case($sformatf("starvation_two_on_one_bank%0d", bank), AUTO_FIXED, AUTO_FIXED, AUTO_FIXED,
+                        AUTO_OFF, meter_m, meter_m, meter_n, 0);
+        starvation_case($sformatf("starvation_lane0_idle_bank%0d", bank), AUTO_OFF, AUTO_FIXED, AUTO_FIXED,
+                        AUTO_FIXED, 0, meter_m, meter_n, meter_m);
+      end
       auto_all(AUTO_OFF);
     endtask
 
@@ -1565,14 +1584,15 @@ module policer_tb;
       end
     endtask
 
-    // A read during traffic on the meter returns its state after one of the operations around it
-    task read_during_traffic(int lane, int meter);
+    // Reads during traffic on the meter return its state after one of the operations around them. Two lanes keep
+    // the meter busy every other cycle, so that a read granted next to a lane operation would be seen.
+    task read_during_traffic(int meter);
       meter_state_t initial_state;
-      longint raise_cycle;
-      longint ack_cycle;
-      bit [19:0] committed_read;
-      bit [19:0] peak_read;
-      bit [15:0] time_read;
+      longint raise_cycle[$];
+      longint ack_cycle[$];
+      bit [19:0] committed_read[$];
+      bit [19:0] peak_read[$];
+      bit [15:0] time_read[$];
       bit [31:0] data;
       bit found;
       int count;
@@ -1584,42 +1604,49 @@ module policer_tb;
       initial_state.last = model.last[meter];
       model.history[meter].delete();
       model.history[meter].push_back(initial_state);
-      for (int request = 0; request < 40; request++) begin
-        plan_insert(lane, make_request(meter, 2, random_range(64, 1500), random_below(4), cycle + 3 * request, 51));
+      for (int request = 0; request < 150; request++) begin
+        plan_insert(2, make_request(meter, 2, random_range(64, 1500), random_below(4), cycle, 51));
+        plan_insert(3, make_request(meter, 3, random_range(64, 1500), random_below(4), cycle, 51));
       end
-      wait_cycles(40);
-      raise_cycle = cycle;
-      write_register(ADDR_METER_READ, meter);
-      ack_cycle = cycle;
+      wait_cycles(20);
+
       // The model lags the meter by the pipeline here, so these reads are compared below
-      raw_reads = 1;
-      mgmt_transfer(0, ADDR_METER_COMMITTED, 0, data, found);
-      committed_read = data[19:0];
-      mgmt_transfer(0, ADDR_METER_PEAK, 0, data, found);
-      peak_read = data[19:0];
-      mgmt_transfer(0, ADDR_METER_TIME, 0, data, found);
-      time_read = data[15:0];
-      raw_reads = 0;
+      while (planned_outstanding > 40) begin
+        raise_cycle.push_back(cycle);
+        write_register(ADDR_METER_READ, meter);
+        ack_cycle.push_back(cycle);
+        raw_reads = 1;
+        read_register(ADDR_METER_COMMITTED, data);
+        committed_read.push_back(data[19:0]);
+        read_register(ADDR_METER_PEAK, data);
+        peak_read.push_back(data[19:0]);
+        read_register(ADDR_METER_TIME, data);
+        time_read.push_back(data[15:0]);
+        raw_reads = 0;
+      end
       wait_results();
       wait_cycles(20);
 
-      found = 0;
       count = model.history[meter].size();
-      for (int position = 0; position < count; position++) begin
-        meter_state_t state;
-        longint valid_until;
-        state = model.history[meter][position];
-        valid_until = (position + 1 < count) ? model.history[meter][position + 1].cycle : ack_cycle + 100;
-        if (state.cycle <= ack_cycle && valid_until >= raise_cycle - 2 && state.committed == committed_read
-            && state.peak == peak_read && state.last[15:0] == time_read) begin
-          found = 1;
+      foreach (raise_cycle[read]) begin
+        found = 0;
+        for (int position = 0; position < count; position++) begin
+          meter_state_t state;
+          longint valid_until;
+          state = model.history[meter][position];
+          valid_until = (position + 1 < count) ? model.history[meter][position + 1].cycle : ack_cycle[read] + 100;
+          if (state.cycle <= ack_cycle[read] && valid_until >= raise_cycle[read] - 2
+              && state.committed == committed_read[read] && state.peak == peak_read[read]
+              && state.last[15:0] == time_read[read]) begin
+            found = 1;
+          end
+        end
+        if (!found) begin
+          report_error($sformatf("meter %0d read during traffic returned %0d %0d time %0d, a state it never had",
+                                 meter, committed_read[read], peak_read[read], time_read[read]));
         end
       end
-      $display("meter %0d read during traffic: committed %0d peak %0d time %0d", meter, committed_read, peak_read,
-               time_read);
-      if (!found) begin
-        report_error($sformatf("meter %0d read during traffic returned a state the meter never had", meter));
-      end
+      $display("meter %0d read %0d times during traffic on it", meter, raise_cycle.size());
       model.watched[meter] = 0;
     endtask
 
@@ -1655,6 +1682,49 @@ module policer_tb;
       check_register(ADDR_ECC_LAST);
       send_one(lane, meter, 7, 700, 0, 61);
       meter_check(meter);
+    endtask
+
+    // Each codeword bit flipped alone in every bank is corrected by a meter read; the field that holds the bit
+    // is read back, and the counter at the end shows that every flip was made
+    task ecc_every_bit();
+      bit [62:0] mask;
+      bit [62:0] previous_mask;
+      bit [31:0] data;
+      longint raise_cycle;
+      int meter;
+      previous_mask = {model.inject_high, model.inject_low};
+      write_register(ADDR_METER_COMMITTED, 32'hA5A5A);
+      write_register(ADDR_METER_PEAK, 32'h5A5A5);
+      for (int bank = 0; bank < 4; bank++) begin
+        for (int position = 0; position < 63; position++) begin
+          meter = (720 + position) * 4 + bank;
+          mask = one_bit(position);
+          if (mask[31:0] != previous_mask[31:0]) begin
+            write_register(ADDR_ECC_INJECT_LO, mask[31:0]);
+          end
+          if (mask[62:32] != previous_mask[62:32]) begin
+            write_register(ADDR_ECC_INJECT_HI, {1'b0, mask[62:32]});
+          end
+          previous_mask = mask;
+          write_register(ADDR_ECC_INJECT_ARM, 1);
+          raise_cycle = cycle;
+          write_register(ADDR_METER_INIT, meter);
+          write_register(ADDR_METER_READ, meter);
+          if (position < 20) begin
+            check_register(ADDR_METER_COMMITTED);
+          end else if (position < 40) begin
+            check_register(ADDR_METER_PEAK);
+          end else if (position < 56) begin
+            read_register(ADDR_METER_TIME, data);
+            if (!ticks_between(data[15:0], model.ticks_at(raise_cycle), model.ticks_at(cycle))) begin
+              report_error($sformatf("meter %0d with bit %0d flipped read time %0d", meter, position, data[15:0]));
+            end
+          end
+        end
+        check_register(ADDR_ECC_CORRECTED);
+        check_register(ADDR_ECC_LAST);
+      end
+      check_register(ADDR_ECC_UNCORRECTABLE);
     endtask
 
     function bit [62:0] one_bit(int position);
@@ -1778,7 +1848,7 @@ module policer_tb;
       for (int bank = 0; bank < 4; bank++) begin
         meter_check((600 + bank) * 4 + bank);
       end
-      read_during_traffic(2, 620 * 4 + 2);
+      read_during_traffic(620 * 4 + 2);
       check_register(ADDR_TIME);
 
       // Profile-range flag
@@ -1806,6 +1876,10 @@ module policer_tb;
       ecc_read_case(2, 702 * 4 + 2, one_bit(62), "one check bit, read");
       ecc_read_case(3, 703 * 4 + 3, one_bit(56) | one_bit(random_range(57, 62)), "two check bits, read");
       ecc_lane_case(0, 704 * 4 + 0, one_bit(random_range(40, 55)), "one time bit, lane");
+      ecc_lane_case(1, 705 * 4 + 1, one_bit(random_range(0, 62)), "one bit, lane, bank 1");
+      ecc_lane_case(2, 706 * 4 + 2, one_bit(random_range(0, 62)), "one bit, lane, bank 2");
+      ecc_lane_case(3, 707 * 4 + 3, one_bit(random_range(0, 62)), "one bit, lane, bank 3");
+      ecc_every_bit();
       write_register(ADDR_ECC_CORRECTED, 0);
       write_register(ADDR_ECC_UNCORRECTABLE, 32'h1234);
       check_register(ADDR_ECC_CORRECTED);
@@ -1888,6 +1962,8 @@ module policer_tb;
       bit [19:0] peak_read;
       bit [15:0] time_read;
       bit [31:0] data;
+      bit [31:0] corrected_before;
+      bit [31:0] corrected_after;
       int local_meter;
       int offset;
       longint visit;
@@ -1931,9 +2007,11 @@ module policer_tb;
         plan_at(0, 4 * 21 + 0, FRACTION_PROFILE, 6000, packet % 2, 3002 + 65536 + 200 + 4 * packet, 4);
       end
 
-      // A meter idle since initialization, first used after the wrap
-      for (int packet = 0; packet < 3; packet++) begin
-        plan_at(1, 4 * 30 + 1, SLOW_PROFILE, 9000, 0, 66000 + 4 * packet, 5);
+      // A meter in every bank idle since initialization, first used after the wrap
+      for (int bank = 0; bank < 4; bank++) begin
+        for (int packet = 0; packet < 3; packet++) begin
+          plan_at(bank, 4 * 30 + bank, SLOW_PROFILE, 9000, 0, 66000 + 4 * packet, 5);
+        end
       end
 
       // DR-5, past the clamp: one request per meter at offsets -6 to +37 ticks from its predicted visit
@@ -1977,6 +2055,15 @@ module policer_tb;
         write_register(ADDR_ECC_INJECT_HI, 0);
         write_register(ADDR_ECC_INJECT_ARM, 1);
         write_register(ADDR_METER_INIT, 4 * (800 + position) + 3);
+      end
+      // One-bit errors in every bank that only the sweep's second visit finds
+      for (int bank = 0; bank < 4; bank++) begin
+        write_register(ADDR_METER_COMMITTED, 1111 * (bank + 1));
+        write_register(ADDR_METER_PEAK, 2222 * (bank + 1));
+        write_register(ADDR_ECC_INJECT_LO, 32'h1 << (8 * bank + 3));
+        write_register(ADDR_ECC_INJECT_HI, 0);
+        write_register(ADDR_ECC_INJECT_ARM, 1);
+        write_register(ADDR_METER_INIT, 4 * 900 + bank);
       end
       now = model.ticks_at(cycle);
       $display("injected meters initialized by tick %0d", now);
@@ -2024,6 +2111,22 @@ module policer_tb;
       if (data != 4) begin
         report_error($sformatf("%0d uncorrectable errors counted for four words found by the sweep", data));
       end
+      read_register(ADDR_ECC_CORRECTED, corrected_before);
+      wait_until_cycle(cycle_at_tick(16384 + 16 * 900 + 600));
+      read_register(ADDR_ECC_CORRECTED, data);
+      for (int bank = 0; bank < 4; bank++) begin
+        meter_fetch(4 * 900 + bank, committed_read, peak_read, time_read);
+        if (committed_read != 1111 * (bank + 1) || peak_read != 2222 * (bank + 1)) begin
+          report_error($sformatf("meter %0d after the sweep corrected one bit: %0d %0d", 4 * 900 + bank,
+                                 committed_read, peak_read));
+        end
+      end
+      read_register(ADDR_ECC_CORRECTED, corrected_after);
+      figure("sweep_corrected_errors", real'(data - corrected_before));
+      if (data != corrected_before + 4 || corrected_after != data) begin
+        report_error($sformatf("corrected count %0d, then %0d after the sweep and %0d after the reads", corrected_before,
+                               data, corrected_after));
+      end
 
       // DR-5 meters read back against the model
       wait_tag(7, 3 * DR5_METERS);
@@ -2041,11 +2144,13 @@ module policer_tb;
       end
 
       // Wrap, clamp and a meter idle since initialization
-      wait_tag(5, 3);
+      wait_tag(5, 12);
       wait_tag(4, 8);
       meter_check(4 * 20 + 0);
       meter_check(4 * 21 + 0);
-      meter_check(4 * 30 + 1);
+      for (int bank = 0; bank < 4; bank++) begin
+        meter_check(4 * 30 + bank);
+      end
       check_register(ADDR_TIME);
       wait_until_cycle(cycle_at_tick(70000));
       meter_fetch(4 * 300 + 3, committed_read, peak_read, time_read);
