@@ -2139,7 +2139,8 @@ module policer_tb;
       end
       read_register(ADDR_ECC_CORRECTED, data);
       figure("dr5_corrected_errors", real'(data));
-      if (data < DR5_METERS || data > 2 * DR5_METERS) begin
+      // The four one-bit words found by the sweep alone are in this count too
+      if (data < DR5_METERS + 4 || data > 2 * DR5_METERS + 4) begin
         report_error($sformatf("%0d corrected errors counted for %0d injected meters", data, DR5_METERS));
       end
 
