@@ -46,7 +46,7 @@ or layout run that must show the fix.
        is now gone (SR-1), so lumps cannot occur, and the exponent floor
        stays in the profile rule, checked at profile write.
      - ``+test=tick0`` (this profile and flow against the reference model),
-       ``+test=mgmt`` (out-of-range profile flagged)
+       ``+test=management`` (out-of-range profile flagged)
    * - DR-4
      - At the 64-cycle tick a committed bucket of 500,000 bytes at 10 bytes
        a tick, drained and idle for 100,000 ticks, should be full but gets
@@ -57,7 +57,7 @@ or layout run that must show the fix.
        checked at profile write, and the tick select was widened to move
        that range.
      - ``+test=tick0`` (drained in-range bucket idle for three clamp periods,
-       then a burst), ``+test=mgmt`` (out-of-range profile flagged)
+       then a burst), ``+test=management`` (out-of-range profile flagged)
    * - DR-5
      - A sweep one cycle behind a lane operation on the same meter reads the
        word before the lane writes it, finds it past the clamp, and writes
@@ -76,7 +76,7 @@ or layout run that must show the fix.
      - high
      - A profile write blocks every lane's grant in the cycle before it, and
        a read-back blocks its own lane's grant the same way.
-     - ``+test=mgmt`` (four lanes at full rate while profiles are written
+     - ``+test=management`` (four lanes at full rate while profiles are written
        and read back at several cycle phases, then the four copies compared)
    * - DR-7
      - A meter initialize sent right after reset is acknowledged and then
@@ -88,7 +88,7 @@ or layout run that must show the fix.
        starts only with both handshake levels low, and each reset has a
        minimum length that covers the longest operation and both
        synchronizers.
-     - ``+test=resets`` (each reset alone and both together at minimum
+     - ``+test=reset_core``, ``+test=reset_mgmt`` and ``+test=reset_both`` (each reset alone and both together at minimum
        length, in every cycle of a meter read and of a profile write, then an
        access in the first cycle after the reset)
    * - DR-8
@@ -99,7 +99,7 @@ or layout run that must show the fix.
        B6 result register to the younger one's B6 through its B5 register,
        and the length comparisons move earlier.
      - bank synthesis run (setup at SS ending at the token bypass
-       registers), ``+test=one_meter``
+       registers), ``+test=throughput`` (one meter)
    * - DR-9
      - Eight SRAMs in two rows of four leave six facing the back of another
        macro, so their 474 nets squeeze through 16.8 um of M2 and M4 at 77%
@@ -152,4 +152,4 @@ or layout run that must show the fix.
      - medium
      - A prescaler and a separate 16-bit time counter, so a change of the
        tick select affects only later ticks.
-     - ``+test=mgmt``
+     - ``+test=management``
