@@ -32,7 +32,10 @@ module bank_refill (
   logic [19:0] scaled;
   logic        saturate;
 
-  // B3 rate. An exponent of -16 adds nothing, like a zero mantissa.
+  // B3 rate. An exponent of -16 adds nothing, like a zero mantissa. An operation that adds
+  // nothing registers a zero exponent too, not only zero multiples: a management operation
+  // carries its lane's profile word, which may still be unknown, and the simulator makes a
+  // zero sum shifted by an unknown amount unknown.
   assign active = enable && exponent != 5'b10000;
   assign fraction_bits = 5'(-exponent);
 
@@ -43,7 +46,7 @@ module bank_refill (
   always_ff @(posedge clk) begin
     single_q <= active ? {2'd0, mantissa} : '0;
     triple_q <= active ? 14'({2'd0, mantissa} * 14'd3) : '0;
-    exponent_q <= exponent;
+    exponent_q <= active ? exponent : '0;
     fraction_mask_q <= fraction_mask;
   end
 
