@@ -50,7 +50,9 @@ export MAX_ROUTING_LAYER = M7
 # Placement
 # All pins are fixed at the floorplan, so the flow skips its placement
 # without pins, and the chains are stitched after the main global placement.
+# The router's own settings from here on stand in tools/hooks.
 export PLACE_DENSITY = 0.55
+export PRE_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/tools/hooks/router_top.tcl
 export POST_GLOBAL_PLACE_TCL = $(POLICER_DIR)/scan_stitch.tcl
 export POST_RESIZE_TCL = $(POLICER_DIR)/place_repair.tcl
 
@@ -65,11 +67,6 @@ export POST_CTS_TCL = $(FLOW_SCRIPTS)/clock_post_top.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_ARGS = -max_skew 40
 export POLICER_BANK_CLOCK_OFFSET = 200
-
-# Global route
-# The router's own repair settings for this stage and the ones after stand
-# in tools/hooks.
-export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/tools/hooks/global_route_top.tcl
 
 # Finishing
 # The banks are merged from their own GDS, and the profile memories have none.

@@ -23,21 +23,30 @@ policer_ORFS += BANK_LEF=$(abspath $(BANK_LEF)) BANK_LIB_SLOW=$(abspath $(BANK_L
 $(policer_NETLIST): $(BANK_LIB_SLOW)
 $(policer_RESULTS)/2_floorplan.odb: $(BANK_LEF) $(BANK_LIB_SLOW) $(BANK_LIB_FAST) doc/ingress_pin_order.csv
 
-# clock tree, routing and GDS
+# router settings, clock tree, routing and GDS
+$(policer_PLACED): tools/hooks/router_top.tcl
 $(policer_CTS): flow/scripts/clock_pre_top.tcl flow/scripts/clock_post_top.tcl
 $(policer_FINAL): $(BANK_GDS) flow/scripts/upper_layer_rc.tcl
 
 synth-top: $(policer_NETLIST)
 place-top: $(policer_PLACE_CHECK)
-route-top: $(policer_HANDOFF) $(policer_REPORTS) $(policer_BUILD)/pictures/6_final.png
+route-top: $(policer_HANDOFF) $(policer_REPORTS)
 policer-top: place-top route-top
 
-# placed picture
+# placed and routed pictures
+# The routed one shows the signal layers without the supply straps on M8 and M9.
 policer_PICTURE = $(policer_BUILD)/pictures/placed.png
 $(policer_PICTURE): $(policer_BUILD)/pictures/3_place.def flow/policer/picture.tcl
-	PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_LEFS="$(policer_LEFS)" QT_QPA_PLATFORM=offscreen \
+	PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_LEFS="$(policer_LEFS)" PICTURE_RESOLUTION=0.25 QT_QPA_PLATFORM=offscreen \
 	  $(OPENROAD) -no_init -exit flow/policer/picture.tcl > $@.log 2>&1 || (tail -20 $@.log; exit 1)
 place-top: $(policer_PICTURE)
+
+policer_ROUTED_PICTURE = $(policer_BUILD)/pictures/routed.png
+$(policer_ROUTED_PICTURE): $(policer_BUILD)/pictures/6_final.def flow/policer/picture.tcl
+	PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_LEFS="$(policer_LEFS)" PICTURE_RESOLUTION=0.4 \
+	  PICTURE_LAYERS="M2 M3 M4 M5 M6 M7" QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) -no_init -exit flow/policer/picture.tcl > $@.log 2>&1 || (tail -20 $@.log; exit 1)
+route-top: $(policer_ROUTED_PICTURE)
 
 # sign-off of both levels on the hand-off views
 .PHONY: policer-signoff

@@ -53,21 +53,52 @@ proc clock_source {iterm} {
     return ""
 }
 
+# The clock gate that a flop hangs on, or the flop itself if it has none
+proc clock_group {inst} {
+    set net [[$inst findITerm CLK] getNet]
+    set driver [$net getFirstOutput]
+    if {$driver ne "NULL" && [string match ICG* [[[$driver getInst] getMaster] getName]]} {
+        return [[$driver getInst] getName]
+    }
+    return [$inst getName]
+}
+
 # Serpentine order: strips 5 um high from north to south, alternately
-# walked west to east and back.
+# walked west to east and back. The flops behind one clock gate move as one
+# group, placed at their mean, so that the chain passes from one gated
+# branch of the tree to another as seldom as it can. Linked across branches,
+# the flops of the lane queues took about 1,000 hold buffers on their scan
+# inputs after the clock tree.
 proc serpentine {flops strip} {
-    set strips {}
+    set groups {}
     foreach entry $flops {
-        dict lappend strips [expr {[lindex $entry 2] / $strip}] $entry
+        dict lappend groups [lindex $entry 3] $entry
+    }
+    set strips {}
+    dict for {key members} $groups {
+        set x 0
+        set y 0
+        foreach entry $members {
+            incr x [lindex $entry 1]
+            incr y [lindex $entry 2]
+        }
+        set count [llength $members]
+        dict lappend strips [expr {$y / $count / $strip}] [list [expr {$x / $count}] $members]
     }
     set order {}
     set eastward 1
     foreach key [lsort -integer -decreasing [dict keys $strips]] {
-        set row [lsort -integer -index 1 [dict get $strips $key]]
+        set row [lsort -integer -index 0 [dict get $strips $key]]
         if {!$eastward} {
             set row [lreverse $row]
         }
-        lappend order {*}$row
+        foreach unit $row {
+            set members [lsort -integer -index 1 [lindex $unit 1]]
+            if {!$eastward} {
+                set members [lreverse $members]
+            }
+            lappend order {*}$members
+        }
         set eastward [expr {!$eastward}]
     }
     return $order
@@ -122,8 +153,8 @@ foreach inst [$block getInsts] {
     lassign [$inst getLocation] x y
     set source [clock_source [$inst findITerm CLK]]
     switch $source {
-        core_clk { lappend core_flops [list $inst $x $y] }
-        mgmt_clk { lappend mgmt_flops [list $inst $x $y] }
+        core_clk { lappend core_flops [list $inst $x $y [clock_group $inst]] }
+        mgmt_clk { lappend mgmt_flops [list $inst $x $y [clock_group $inst]] }
         default { error "scan flop [$inst getName] has no clock from a port" }
     }
 }
