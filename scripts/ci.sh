@@ -1,7 +1,8 @@
 #!/usr/bin/env bash
 # Landing checks: function, the bank's flow through placement with its
-# floorplan rules and equivalence, the early constraint checks of both
-# levels, and the own checks that need no routed layout
+# floorplan rules and equivalence, the top through placement, the early
+# constraint checks of both placed levels, and the own checks that need no
+# routed layout
 set -u
 cd "$(dirname "$0")/.."
 log_dir=build/ci
@@ -33,17 +34,19 @@ step floorplan-bank make check-floorplan-bank
 step floorplan-reject make check-floorplan-reject
 step equivalence-bank make equivalence-bank
 
-# Bank views for the top, then the top's synthesis
+# Bank views for the top, then the top through placement and its rules
 step bank make bank
-step synth-top make synth-top
+step place-top make place-top
+step floorplan-top make check-floorplan-top
 
-# Early constraint checks of both levels
-step early-bank signoff run signoff/meter_bank.toml --early build/meter_bank/pictures/3_place.def
-step early-top signoff run signoff/policer.toml --early build/policer/synth/policer.v
+# Early constraint checks of both placed levels
+step early-bank bash -c "make build/meter_bank/pictures/3_place.def && signoff run signoff/meter_bank.toml --early build/meter_bank/pictures/3_place.def"
+step early-top bash -c "make build/policer/pictures/3_place.def && signoff run signoff/policer.toml --early build/policer/pictures/3_place.def"
 
 # Own checks that need no routed layout, and the bad inputs they must reject
 step reset-x make check-reset-x
 step scan-bank make check-scan-bank
+step scan-top make check-scan-top
 step faults-own make faults-own
 
 echo "$passed passed, $failed failed"
