@@ -1,0 +1,47 @@
+name,figure,value
+meter_bank,bench_cycles,13140
+meter_bank,bench_dr3_green,1
+meter_bank,bench_dr3_red,0
+meter_bank,bench_dr3_yellow,20
+meter_bank,bench_dr4_green,18
+meter_bank,bench_dr4_yellow,18
+meter_bank,bench_dr5_corrected_errors,54
+meter_bank,bench_latency_max_cycles,12
+meter_bank,bench_mgmt_reset_abandoned_transfers,52
+meter_bank,bench_mgmt_reset_lane_stall_cycles,0
+meter_bank,bench_one_bank_ops_per_cycle,1
+meter_bank,bench_one_meter_ops_per_cycle,0.5
+meter_bank,bench_queue_occupancy_max,1
+meter_bank,bench_random_ops_per_cycle,2.607
+meter_bank,bench_results,40960
+meter_bank,bench_review_pass_bytes_per_tick,11.062
+meter_bank,bench_run_head_wait_max_cycles,0
+meter_bank,bench_run_latency_max_cycles,12
+meter_bank,bench_spread_ops_per_cycle,4
+meter_bank,bench_spread_results,40960
+meter_bank,bench_spread_stall_cycles,0
+meter_bank,bench_spread_window_cycles,10240
+meter_bank,bench_starvation_lane0_idle_bank0_head_wait_max_cycles,3
+meter_bank,bench_starvation_lane0_idle_bank1_head_wait_max_cycles,3
+meter_bank,bench_starvation_lane0_idle_bank2_head_wait_max_cycles,3
+meter_bank,bench_starvation_lane0_idle_bank3_head_wait_max_cycles,3
+meter_bank,bench_starvation_two_on_one_bank0_head_wait_max_cycles,3
+meter_bank,bench_starvation_two_on_one_bank1_head_wait_max_cycles,3
+meter_bank,bench_starvation_two_on_one_bank2_head_wait_max_cycles,3
+meter_bank,bench_starvation_two_on_one_bank3_head_wait_max_cycles,3
+meter_bank,bench_sweep_corrected_errors,4
+meter_bank,bench_sweep_forced_slots_bank1,1
+meter_bank,bench_sweep_forced_slots_bank3,1
+meter_bank,bench_sweep_uncorrectable_errors,4
+meter_bank,cell_area_um2,1645.41
+meter_bank,core_area_um2,6938.68
+meter_bank,die_area_um2,7294.61
+meter_bank,excepted_endpoints,0
+meter_bank,exceptions,2
+meter_bank,hold_slack_ns,0.013201
+meter_bank,period_ns,1
+meter_bank,power_mw,66.1235
+meter_bank,setup_slack_ns,0.030916
+meter_bank,synth_cells,8713
+meter_bank,timed_endpoints,9342
+meter_bank,wire_length_um,99749.4
