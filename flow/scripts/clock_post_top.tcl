@@ -202,6 +202,63 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 repair_timing_helper
+
+# scan_en tree
+# Case analysis holds scan_en at 0 in the flow's constraints, so repair sees
+# no slew on its net, and the buffers that placement gave it stood where the
+# legalizer had pushed them. One of them drove 42 enables from 180 um away,
+# with up to 1.3 ns of slew at SS (limit 320 ps). The tree below the port
+# buffer is taken out and built again by repair_design with the case lifted,
+# and dont_touch keeps it from then on.
+proc scan_enable_tree {block} {
+  set nets [list [[$block findBTerm scan_en] getNet]]
+  set buffers {}
+  for {set index 0} {$index < [llength $nets]} {incr index} {
+    foreach iterm [[lindex $nets $index] getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
+        lappend buffers [list $inst $index]
+        lappend nets [[$inst findITerm Y] getNet]
+      }
+    }
+  }
+  return [list $nets $buffers]
+}
+
+lassign [scan_enable_tree $block] tree_nets tree_buffers
+foreach entry $tree_buffers {
+  lassign $entry inst level
+  if {$level == 0} {
+    continue
+  }
+  set input [[$inst findITerm A] getNet]
+  set output [[$inst findITerm Y] getNet]
+  [$inst findITerm A] disconnect
+  [$inst findITerm Y] disconnect
+  foreach iterm [$output getITerms] {
+    set load [$iterm getInst]
+    set pin [[$iterm getMTerm] getName]
+    $iterm disconnect
+    [$load findITerm $pin] connect $input
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output
+}
+
+unset_case_analysis [get_ports scan_en]
+estimate_parasitics -placement
+repair_design -slew_margin 20
+set_case_analysis 0 [get_ports scan_en]
+
+lassign [scan_enable_tree $block] tree_nets tree_buffers
+foreach net $tree_nets {
+  $net setDoNotTouch 1
+}
+foreach entry $tree_buffers {
+  [lindex $entry 0] setDoNotTouch 1
+}
+puts "scan_en tree: [llength $tree_buffers] buffers"
+
 detailed_placement
 check_placement -verbose
 
