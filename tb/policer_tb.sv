@@ -1684,14 +1684,18 @@ module policer_tb;
       meter_check(meter);
     endtask
 
-    // Each codeword bit flipped alone in every bank is corrected by a meter read; the field that holds the bit
-    // is read back, and the counter at the end shows that every flip was made
+    // Each codeword bit flipped alone in every bank is corrected by a meter read, and all three fields are read
+    // back. For a time bit the initialize starts right after a tick edge, and if it ends before the next one its time
+    // is exact and the read must return it; the counter at the end shows that every flip was made.
     task ecc_every_bit();
       bit [62:0] mask;
       bit [62:0] previous_mask;
       bit [31:0] data;
       longint raise_cycle;
+      longint low;
+      longint high;
       int meter;
+      int tries;
       previous_mask = {model.inject_high, model.inject_low};
       write_register(ADDR_METER_COMMITTED, 32'hA5A5A);
       write_register(ADDR_METER_PEAK, 32'h5A5A5);
@@ -1706,19 +1710,25 @@ module policer_tb;
             write_register(ADDR_ECC_INJECT_HI, {1'b0, mask[62:32]});
           end
           previous_mask = mask;
-          write_register(ADDR_ECC_INJECT_ARM, 1);
-          raise_cycle = cycle;
-          write_register(ADDR_METER_INIT, meter);
-          write_register(ADDR_METER_READ, meter);
-          if (position < 20) begin
-            check_register(ADDR_METER_COMMITTED);
-          end else if (position < 40) begin
-            check_register(ADDR_METER_PEAK);
-          end else if (position < 56) begin
-            read_register(ADDR_METER_TIME, data);
-            if (!ticks_between(data[15:0], model.ticks_at(raise_cycle), model.ticks_at(cycle))) begin
-              report_error($sformatf("meter %0d with bit %0d flipped read time %0d", meter, position, data[15:0]));
+          tries = 0;
+          do begin
+            write_register(ADDR_ECC_INJECT_ARM, 1);
+            if (position >= 40 && position < 56) begin
+              wait_until_cycle(cycle_at_tick(model.ticks_at(cycle) + 1));
             end
+            raise_cycle = cycle;
+            write_register(ADDR_METER_INIT, meter);
+            low = model.ticks_at(raise_cycle);
+            high = model.ticks_at(cycle);
+            tries++;
+          end while (low != high && position >= 40 && position < 56 && tries < 4);
+          write_register(ADDR_METER_READ, meter);
+          check_register(ADDR_METER_COMMITTED);
+          check_register(ADDR_METER_PEAK);
+          read_register(ADDR_METER_TIME, data);
+          if (!ticks_between(data[15:0], low, high) || (low == high && data[15:0] != low[15:0])) begin
+            report_error($sformatf("meter %0d with bit %0d flipped read time %0d, initialized at %0d to %0d", meter,
+                                   position, data[15:0], low, high));
           end
         end
         check_register(ADDR_ECC_CORRECTED);
@@ -1951,6 +1961,224 @@ module policer_tb;
       report_error($sformatf("meter %0d did not drain", meter));
     endtask
 
+    // Pairs on one meter 2 to 6 cycles apart, each lane on its own bank with a filler meter in every other slot, so
+    // that the times of the older operations in the bypass cross the 512- and 1,024-tick edges of time bit 9
+    task bypass_across_edges(int local_meter, int cycles, int tag);
+      int slot;
+      int filler;
+      for (int lane = 0; lane < 4; lane++) begin
+        slot = 0;
+        filler = 0;
+        for (int step = lane; slot < cycles; step++) begin
+          int distance;
+          distance = 2 + step % 5;
+          plan_insert(lane, make_request(4 * local_meter + lane, FRACTION_PROFILE, random_range(100, 400), 0,
+                                         cycle, tag));
+          slot++;
+          for (int gap = 1; gap < distance; gap++) begin
+            plan_insert(lane, make_request(4 * (local_meter + 1 + filler % 8) + lane, FRACTION_PROFILE,
+                                           random_range(100, 400), 0, cycle, tag));
+            filler++;
+            slot++;
+          end
+        end
+      end
+      wait_results(4 * cycles + 2000);
+      for (int lane = 0; lane < 4; lane++) begin
+        meter_check(4 * local_meter + lane);
+      end
+    endtask
+
+    // A read of an idle meter, whose elapsed time is past the clamp, writes it back with last = now - 32,768; with
+    // time bit 15 set the written time has bit 15 clear
+    task late_read_high_time(int meter);
+      bit [19:0] committed_read;
+      bit [19:0] peak_read;
+      bit [15:0] first_time;
+      bit [15:0] second_time;
+      longint raise_cycle;
+      longint ack_cycle;
+      longint low;
+      longint high;
+      raise_cycle = cycle;
+      meter_fetch(meter, committed_read, peak_read, first_time);
+      ack_cycle = cycle;
+      low = model.ticks_at(raise_cycle);
+      high = model.ticks_at(ack_cycle);
+      if (low[15] != 1'b1 || high[15] != 1'b1) begin
+        report_error($sformatf("meter %0d read from tick %0d to %0d, outside time bit 15", meter, low, high));
+      end
+      if (!ticks_between(first_time, low - CLAMP_TICKS - 16384 - 64, high - CLAMP_TICKS)) begin
+        report_error($sformatf("idle meter %0d read at ticks %0d to %0d: time %0d", meter, low, high, first_time));
+      end
+      meter_fetch(meter, committed_read, peak_read, second_time);
+      if (!ticks_between(second_time, low - CLAMP_TICKS, model.ticks_at(cycle) - CLAMP_TICKS)) begin
+        report_error($sformatf("meter %0d read at ticks %0d to %0d kept time %0d, expected now - 32768", meter, low,
+                               high, second_time));
+      end
+      if (committed_read != 0 || peak_read != 0) begin
+        report_error($sformatf("idle meter %0d read %0d %0d", meter, committed_read, peak_read));
+      end
+    endtask
+
+    // Every codeword bit flipped alone in 63 meters of one bank and found by the sweep alone. The initializes run at
+    // the longest tick, each between two TIME reads of equal value, so that its time is exact; then the sweep goes
+    // round at tick select 0 beside traffic on other meters of the bank, and meter reads find every word corrected.
+    task sweep_every_bit(int bank, int first_local, int tag);
+      bit [31:0] data;
+      bit [31:0] time_before;
+      bit [31:0] time_after;
+      bit [15:0] init_time[63];
+      bit [19:0] committed_read;
+      bit [19:0] peak_read;
+      bit [15:0] time_read;
+      bit [62:0] mask;
+      int meter;
+      int tries;
+      longint start;
+
+      wait_idle();
+      write_register(ADDR_TICK, 10);
+      write_register(ADDR_METER_COMMITTED, 32'h5A5A5);
+      write_register(ADDR_METER_PEAK, 32'hA5A5A);
+      for (int position = 0; position < 63; position++) begin
+        meter = 4 * (first_local + position) + bank;
+        mask = one_bit(position);
+        write_register(ADDR_ECC_INJECT_LO, mask[31:0]);
+        write_register(ADDR_ECC_INJECT_HI, {1'b0, mask[62:32]});
+        tries = 0;
+        do begin
+          write_register(ADDR_ECC_INJECT_ARM, 1);
+          read_register(ADDR_TIME, time_before);
+          write_register(ADDR_METER_INIT, meter);
+          read_register(ADDR_TIME, time_after);
+          tries++;
+        end while (time_before != time_after && tries < 4);
+        if (time_before != time_after) begin
+          report_error($sformatf("meter %0d: no initialize within one tick", meter));
+        end
+        init_time[position] = time_before[15:0];
+      end
+      write_register(ADDR_ECC_CORRECTED, 0);
+      write_register(ADDR_ECC_UNCORRECTABLE, 0);
+
+      // Time recovered at tick select 0, then a whole sweep round with traffic
+      write_register(ADDR_TICK, 0);
+      send_one(0, 4 * 1000, ZERO_PROFILE, 0, 0, tag);
+      meter_check(4 * 1000);
+      if (!model.time_valid) begin
+        report_error("time not recovered after TICK = 0");
+      end
+      start = cycle;
+      for (int lane = 0; lane < 4; lane++) begin
+        for (int request = 0; request < 16384 / 16; request++) begin
+          plan_insert(lane, make_request(4 * random_range(first_local + 70, first_local + 200) + bank, ZERO_PROFILE, 0,
+                                         0, start + 16 * request + 4 * lane, tag));
+        end
+      end
+      wait_results(16384 + 2000);
+      wait_until_cycle(start + 16384 + 16 * 64);
+
+      read_register(ADDR_ECC_CORRECTED, data);
+      figure("sweep_every_bit_corrected", real'(data));
+      if (data != 63) begin
+        report_error($sformatf("sweep round over 63 one-bit errors counted %0d corrected", data));
+      end
+      read_register(ADDR_ECC_UNCORRECTABLE, data);
+      if (data != 0) begin
+        report_error($sformatf("sweep round over 63 one-bit errors counted %0d uncorrectable", data));
+      end
+      read_register(ADDR_ECC_LAST, data);
+      if (data[31:12] != 0 || data[11:0] % 4 != bank || data[11:0] / 4 < first_local
+          || data[11:0] / 4 >= first_local + 63) begin
+        report_error($sformatf("ECC_LAST 0x%0h after the sweep round", data));
+      end
+      for (int position = 0; position < 63; position++) begin
+        meter = 4 * (first_local + position) + bank;
+        meter_fetch(meter, committed_read, peak_read, time_read);
+        if (committed_read != 20'h5A5A5 || peak_read != 20'hA5A5A || time_read != init_time[position]) begin
+          report_error($sformatf("meter %0d with bit %0d flipped, after the sweep: %0h %0h time %0d, expected time %0d",
+                                 meter, position, committed_read, peak_read, time_read, init_time[position]));
+        end
+      end
+      read_register(ADDR_ECC_CORRECTED, data);
+      if (data != 63) begin
+        report_error($sformatf("reads after the sweep round found %0d more errors", data - 63));
+      end
+    endtask
+
+    // Check bits of each codeword position, as the Hsiao columns of the specification: weight-3 columns, then
+    // weight-5 columns, each in increasing order, then one check bit each
+    function bit [6:0] position_column(int position);
+      int found;
+      found = 0;
+      if (position >= 56) begin
+        return 7'(1 << (position - 56));
+      end
+      for (int weight = 3; weight <= 5; weight += 2) begin
+        for (int value = 0; value < 128; value++) begin
+          if ($countones(7'(value)) == weight) begin
+            if (found == position) begin
+              return 7'(value);
+            end
+            found++;
+          end
+        end
+      end
+      return '0;
+    endfunction
+
+    // Two flipped bits for each of the 63 even nonzero syndromes, each found by a meter read as uncorrectable
+    task ecc_every_double(int bank, int first_local);
+      bit [31:0] data;
+      bit [62:0] mask;
+      bit [19:0] committed_read;
+      bit [19:0] peak_read;
+      bit [15:0] time_read;
+      longint raise_cycle;
+      int meter;
+      int count;
+
+      write_register(ADDR_ECC_CORRECTED, 0);
+      write_register(ADDR_ECC_UNCORRECTABLE, 0);
+      write_register(ADDR_METER_COMMITTED, 32'h12345);
+      write_register(ADDR_METER_PEAK, 32'h6789A);
+      count = 0;
+      for (int syndrome = 1; syndrome < 128; syndrome++) begin
+        if ($countones(7'(syndrome)) % 2 == 0) begin
+          mask = '0;
+          for (int first = 0; first < 63 && mask == '0; first++) begin
+            for (int second = first + 1; second < 63 && mask == '0; second++) begin
+              if ((position_column(first) ^ position_column(second)) == 7'(syndrome)) begin
+                mask = one_bit(first) | one_bit(second);
+              end
+            end
+          end
+          meter = 4 * (first_local + count) + bank;
+          write_register(ADDR_ECC_INJECT_LO, mask[31:0]);
+          write_register(ADDR_ECC_INJECT_HI, {1'b0, mask[62:32]});
+          write_register(ADDR_ECC_INJECT_ARM, 1);
+          raise_cycle = cycle;
+          write_register(ADDR_METER_INIT, meter);
+          meter_fetch(meter, committed_read, peak_read, time_read);
+          if (committed_read != 0 || peak_read != 0
+              || !ticks_between(time_read, model.ticks_at(raise_cycle), model.ticks_at(cycle))) begin
+            report_error($sformatf("meter %0d with syndrome 0x%02h read %0d %0d time %0d", meter, syndrome,
+                                   committed_read, peak_read, time_read));
+          end
+          count++;
+        end
+      end
+      read_register(ADDR_ECC_UNCORRECTABLE, data);
+      if (data != count) begin
+        report_error($sformatf("%0d uncorrectable errors counted for %0d two-bit words", data, count));
+      end
+      read_register(ADDR_ECC_CORRECTED, data);
+      if (data != 0) begin
+        report_error($sformatf("%0d corrected errors counted for two-bit words", data));
+      end
+    endtask
+
     task test_tick_zero();
       longint now;
       longint drained;
@@ -2171,6 +2399,18 @@ module policer_tb;
         report_error($sformatf("DR-4 burst after a long idle gave %0d green packets", tag_green[8]));
       end
       meter_check(4 * 40 + 2);
+
+      // Time bypass across the edges of time bit 9 with time bit 15 set, then reads of idle meters past the clamp
+      now = model.ticks_at(cycle);
+      $display("bypass pairs from tick %0d", now);
+      bypass_across_edges(960, 6000, 91);
+      for (int bank = 0; bank < 4; bank++) begin
+        late_read_high_time(4 * 1010 + bank);
+      end
+
+      // One-bit errors in every codeword position found by the sweep alone
+      sweep_every_bit(0, 400, 92);
+      ecc_every_double(1, 400);
     endtask
 
     // Resets
