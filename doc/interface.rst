@@ -172,8 +172,10 @@ banks never stall after a grant.
   pointer. The pointer moves to the lane after the granted one. If the first
   requesting lane found from the pointer is refused by the same-meter rule,
   the pointer is set to that lane, whichever lane is granted in that cycle, so
-  that it wins the next cycle. No lane waits more than 8 cycles for a grant
-  while it has a request at its head, except during a profile write.
+  that it wins the next cycle. A lane with a request at its head waits at
+  most 7 cycles for the other lanes, and at most one more cycle for each of
+  a management operation, a forced sweep slot, a profile write and a
+  read-back of its own profile copy, so never more than 11 cycles.
 * A management operation on a bank (meter initialize or read) takes a bank
   slot ahead of the lanes, subject to the same-meter rule.
 * A profile write blocks every lane's grant for one cycle, and a profile
@@ -501,7 +503,7 @@ synchronously. Both clocks run during reset.
      - Effect
    * - ``core_rst_n``
      - 64 ``core_clk`` cycles
-     - Every core register returns to its reset value (registers, counters, flags, staging words, queues). Requests in flight are dropped and get no result; ``laneN_res_valid`` is low from the fourth cycle after ``core_rst_n`` falls. The lanes stay not ready until initialization is done. A register transfer in progress is not acknowledged until initialization is done, and its command is then executed on the reset state.
+     - Every core register returns to its reset value (registers, counters, flags, staging words, queues). Requests in flight are dropped and get no result; ``laneN_res_valid`` is low from the fourth cycle after ``core_rst_n`` falls. The lanes stay not ready until initialization is done. A register transfer whose command has not completed when the reset starts is acknowledged only after initialization is done, and its command is then executed on the reset state. A completion that is already on its way back when the reset starts may still acknowledge its transfer during the reset. That command took effect before the reset cleared it.
    * - ``mgmt_rst_n``
      - 16 ``mgmt_clk`` cycles
      - The port's handshake and its held address and data return to reset, and ``mgmt_ack`` is low. A transfer in progress is abandoned: its command may or may not take effect, and it is never acknowledged. Lane traffic and the core registers are unaffected. A transfer started in the first cycle after the reset is accepted and acknowledged normally.
