@@ -25,7 +25,7 @@ step() {
 }
 
 # Sign-off verdicts: PARTIAL or OPEN exit 0, FAIL or ERROR do not
-step function-top signoff run signoff/policer.toml --only lock,design,bench,mutants --out "$log_dir/signoff-policer"
+step function-top signoff run signoff/policer.toml --only lock,design,bench,coverage,mutants --out "$log_dir/signoff-policer"
 step function-bank signoff run signoff/meter_bank.toml --only lock,design --out "$log_dir/signoff-meter_bank"
 
 # Bank flow through placement, its rules and its equivalence with the RTL
