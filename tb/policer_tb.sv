@@ -2179,6 +2179,62 @@ module policer_tb;
       end
     endtask
 
+    // Visit time of an idle meter past the clamp, from the last time that the visit wrote back
+    task visit_time(int meter, output longint visit);
+      bit [19:0] committed_read;
+      bit [19:0] peak_read;
+      bit [15:0] time_read;
+      meter_fetch(meter, committed_read, peak_read, time_read);
+      visit = model.unwrap(time_read, model.ticks_at(cycle) - CLAMP_TICKS) + CLAMP_TICKS;
+    endtask
+
+    // Forced sweep slot at tick select 0. An idle meter's last time gives the sweep's pace; traffic then reads the
+    // memory of idle meter P in every cycle from before the sweep reaches it. With the two visits before P 16 ticks
+    // apart, the visit of P needs 16 ticks and then 64 cycles without a free memory, and the top leaves its empty
+    // cycle within 8 cycles after the request.
+    task forced_slot_timing(int bank, int tag);
+      localparam int CALIBRATION = 100;
+      longint calibration_visit;
+      longint due;
+      longint start;
+      longint visit[3];
+      int target;
+      int ahead;
+      visit_time(4 * CALIBRATION + bank, calibration_visit);
+      ahead = int'((model.ticks_at(cycle) + 300 - calibration_visit + 15) / 16);
+      target = CALIBRATION + ahead;
+      if (target > 780) begin
+        target = 520;
+      end
+      due = calibration_visit + 16 * (target - CALIBRATION);
+      while (due < model.ticks_at(cycle) + 200) begin
+        due += 16384;
+      end
+      start = cycle_at_tick(due - 100);
+      for (int lane = 0; lane < 4; lane++) begin
+        for (int request = 0; request < 100; request++) begin
+          plan_insert(lane, make_request(4 * (target - 8 * (1 + lane + 4 * (request % 4))) + bank, ZERO_PROFILE, 0, 0,
+                                         start - 1, tag));
+        end
+      end
+      wait_results();
+      for (int position = 0; position < 3; position++) begin
+        visit_time(4 * (target - 2 + position) + bank, visit[position]);
+      end
+      $display("forced slot: meter %0d visits at %0d, %0d and %0d, traffic from %0d to %0d", 4 * target + bank,
+               visit[0], visit[1], visit[2], model.ticks_at(tag_first_arbitration[tag]),
+               model.ticks_at(tag_last_arbitration[tag]));
+      figure("forced_slot_visit_distance", real'(visit[2] - visit[1]));
+      if (visit[1] - visit[0] != 16 || model.ticks_at(tag_first_arbitration[tag]) > visit[1]
+          || model.ticks_at(tag_last_arbitration[tag]) < visit[2]) begin
+        report_error("forced slot: the sweep was not at its pace, or the traffic did not cover its visit");
+      end
+      if (visit[2] - visit[1] < 16 + 64 || visit[2] - visit[1] > 16 + 64 + 1 + 8) begin
+        report_error($sformatf("forced slot: visit %0d ticks after the previous one, expected 80 to 89",
+                               visit[2] - visit[1]));
+      end
+    endtask
+
     task test_tick_zero();
       longint now;
       longint drained;
@@ -2407,6 +2463,8 @@ module policer_tb;
       for (int bank = 0; bank < 4; bank++) begin
         late_read_high_time(4 * 1010 + bank);
       end
+
+      forced_slot_timing(3, 93);
 
       // One-bit errors in every codeword position found by the sweep alone
       sweep_every_bit(0, 400, 92);
