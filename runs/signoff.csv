@@ -6,6 +6,7 @@ meter_bank,bench_dr3_yellow,20
 meter_bank,bench_dr4_green,18
 meter_bank,bench_dr4_yellow,18
 meter_bank,bench_dr5_corrected_errors,54
+meter_bank,bench_forced_slot_visit_distance,85
 meter_bank,bench_latency_max_cycles,12
 meter_bank,bench_mgmt_reset_abandoned_transfers,52
 meter_bank,bench_mgmt_reset_lane_stall_cycles,0
@@ -30,6 +31,7 @@ meter_bank,bench_starvation_two_on_one_bank1_head_wait_max_cycles,3
 meter_bank,bench_starvation_two_on_one_bank2_head_wait_max_cycles,3
 meter_bank,bench_starvation_two_on_one_bank3_head_wait_max_cycles,3
 meter_bank,bench_sweep_corrected_errors,4
+meter_bank,bench_sweep_every_bit_corrected,63
 meter_bank,bench_sweep_forced_slots_bank1,1
 meter_bank,bench_sweep_forced_slots_bank3,1
 meter_bank,bench_sweep_uncorrectable_errors,4
