@@ -104,24 +104,64 @@ proc serpentine {flops strip} {
     return $order
 }
 
-# Drop what drove a scan output in the RTL (a tie cell) and drive it anew
+# Drive a scan output from the end of its chain through a buffer of its
+# own, which sign-off wants at every output. Port buffering leaves the RTL's
+# tied outputs without one, and one output whose last flop also fed logic
+# was driven by that flop alone. The tie cell goes.
 proc drive_port {block name net} {
     set bterm [$block findBTerm $name]
     set old [$bterm getNet]
+    set buffer "NULL"
     if {$old ne "NULL"} {
-        $bterm disconnect
-        foreach iterm [$old getITerms] {
+        set driver [$old getFirstOutput]
+        if {$driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+            set buffer [$driver getInst]
+        }
+    }
+    if {$buffer eq "NULL"} {
+        if {$old ne "NULL"} {
+            $bterm disconnect
+            set loads [llength [$old getBTerms]]
+            foreach iterm [$old getITerms] {
+                if {![$iterm isOutputSignal]} {
+                    incr loads
+                }
+            }
+            if {$loads == 0} {
+                foreach iterm [$old getITerms] {
+                    set inst [$iterm getInst]
+                    $iterm disconnect
+                    if {[string match TIE* [[$inst getMaster] getName]]} {
+                        odb::dbInst_destroy $inst
+                    }
+                }
+                odb::dbNet_destroy $old
+            }
+        }
+        set label [string map {[ _ ] {}} $name]
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] ${label}_buffer]
+        set box [[lindex [$bterm getBPins] 0] getBBox]
+        $buffer setLocation [expr {max([$box xMin], [ord::microns_to_dbu 1.0])}] [$box yMin]
+        $buffer setPlacementStatus PLACED
+        set port_net [odb::dbNet_create $block ${label}_port]
+        [$buffer findITerm Y] connect $port_net
+        $bterm connect $port_net
+    }
+    set input [$buffer findITerm A]
+    set tied [$input getNet]
+    $input disconnect
+    $input connect $net
+    if {$tied ne "NULL"} {
+        foreach iterm [$tied getITerms] {
             set inst [$iterm getInst]
-            $iterm disconnect
-            if {[string match TIE* [[$inst getMaster] getName]]} {
+            if {[string match TIE* [[$inst getMaster] getName]] && [llength [$tied getITerms]] == 1} {
                 odb::dbInst_destroy $inst
             }
         }
-        if {[llength [$old getITerms]] == 0 && [llength [$old getBTerms]] == 0} {
-            odb::dbNet_destroy $old
+        if {[llength [$tied getITerms]] == 0 && [llength [$tied getBTerms]] == 0} {
+            odb::dbNet_destroy $tied
         }
     }
-    $bterm connect $net
 }
 
 # Links a list of flops behind a net and returns the last flop's output

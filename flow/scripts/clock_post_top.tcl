@@ -165,11 +165,11 @@ foreach entry $::macro_clock_pins {
 }
 
 # offset
-# Inside a bank the registers see the clock 168 to 209 ps after its pin at
-# SS and the register files from 205 ps on, so the top's flops and memories
-# aim at POLICER_BANK_CLOCK_OFFSET behind the bank pins. The branch that is
-# early gets buffers at its root until the offset is met to within half a
-# stage.
+# Inside a routed bank the registers and register files see the clock some
+# 165 to 215 ps after its pin at SS, so the top's flops and memories aim at
+# POLICER_BANK_CLOCK_OFFSET behind the bank pins, inside that range. The
+# branch that is early gets buffers at its root until the offset is met to
+# within half a stage.
 set offset $::env(POLICER_BANK_CLOCK_OFFSET)
 set stage 0
 set side ""
