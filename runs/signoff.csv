@@ -47,3 +47,52 @@ meter_bank,setup_slack_ns,0.030916
 meter_bank,synth_cells,8713
 meter_bank,timed_endpoints,9342
 meter_bank,wire_length_um,99749.4
+policer,bench_cycles,13140
+policer,bench_dr3_green,1
+policer,bench_dr3_red,0
+policer,bench_dr3_yellow,20
+policer,bench_dr4_green,18
+policer,bench_dr4_yellow,18
+policer,bench_dr5_corrected_errors,54
+policer,bench_forced_slot_visit_distance,85
+policer,bench_latency_max_cycles,12
+policer,bench_mgmt_reset_abandoned_transfers,52
+policer,bench_mgmt_reset_lane_stall_cycles,0
+policer,bench_one_bank_ops_per_cycle,1
+policer,bench_one_meter_ops_per_cycle,0.5
+policer,bench_queue_occupancy_max,1
+policer,bench_random_ops_per_cycle,2.607
+policer,bench_results,40960
+policer,bench_review_pass_bytes_per_tick,11.062
+policer,bench_run_head_wait_max_cycles,0
+policer,bench_run_latency_max_cycles,12
+policer,bench_spread_ops_per_cycle,4
+policer,bench_spread_results,40960
+policer,bench_spread_stall_cycles,0
+policer,bench_spread_window_cycles,10240
+policer,bench_starvation_lane0_idle_bank0_head_wait_max_cycles,3
+policer,bench_starvation_lane0_idle_bank1_head_wait_max_cycles,3
+policer,bench_starvation_lane0_idle_bank2_head_wait_max_cycles,3
+policer,bench_starvation_lane0_idle_bank3_head_wait_max_cycles,3
+policer,bench_starvation_two_on_one_bank0_head_wait_max_cycles,3
+policer,bench_starvation_two_on_one_bank1_head_wait_max_cycles,3
+policer,bench_starvation_two_on_one_bank2_head_wait_max_cycles,3
+policer,bench_starvation_two_on_one_bank3_head_wait_max_cycles,3
+policer,bench_sweep_corrected_errors,4
+policer,bench_sweep_every_bit_corrected,63
+policer,bench_sweep_forced_slots_bank1,1
+policer,bench_sweep_forced_slots_bank3,1
+policer,bench_sweep_uncorrectable_errors,4
+policer,cell_area_um2,2673.49
+policer,core_area_um2,64346.6
+policer,die_area_um2,64346.6
+policer,excepted_endpoints,352
+policer,exceptions,18
+policer,hold_slack_ns,0.012607
+policer,max_delays_ns,1
+policer,period_ns,1
+policer,power_mw,300.758
+policer,setup_slack_ns,0.076553
+policer,synth_cells,10904
+policer,timed_endpoints,19514
+policer,wire_length_um,415105
