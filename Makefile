@@ -28,6 +28,8 @@ equivalence-bank: $(meter_bank_EQCHECK)
 
 top: policer-top
 signoff: policer-signoff
+	$(MAKE) check-floorplan-bank check-floorplan-top check-reset-x check-scan-bank check-scan-top \
+	  clock-report-top flat-timing
 
 # Own checks: floorplan and scan rules, reset, scan shift, clocks, flat timing
 include tools/checks.mk
