@@ -3,7 +3,9 @@ Runs
 
 One row a run that decided something. Slack is at SS for setup and at FF for
 hold, from the flow's own reports unless the row says sign-off. Overflow is
-global routing's count of edges over capacity, DRC the router's violations.
+global routing's count of edges over capacity (for the top, the edges that
+use tracks of the 25% reserve, with none short of tracks), DRC the router's
+violations.
 Area is the standard-cell area of the level.
 
 .. list-table::
@@ -70,42 +72,82 @@ Area is the standard-cell area of the level.
      - 2,759
      - policer-01-clock-tree
    * - top 02
-     - c718e98
-     - GDS
-     - +47.4 after the tree
+     - c718e98 without the router setting
+     - global route
+     - +66.9
      - 0
-     - +15.0
-     - see record
-     - 0
-     - see record
+     - +13.7
+     - none short
+     - not run
+     - 3,587
      - policer-02-global-route
-   * - top 03 to 05
-     - c718e98 to ae61177
-     - sign-off, FAIL (IR drop, DRC, ports)
-     - +99.1 (sign-off, run 03)
+   * - top 03
+     - c718e98
+     - sign-off, FAIL (DRC, port buffers)
+     - +99.1 (sign-off)
      - 0
-     - +11.6 (sign-off, run 03)
-     - 2 (run 05)
+     - +11.6 (sign-off)
+     - 11 in the reserve, none short
      - 0
-     - see record
+     - 2,928
+     - policer-03-signoff
+   * - top 04
+     - 4c5baad with the five-row vias
+     - GDS
+     - +73.1
+     - 0
+     - +12.4
+     - not read
+     - 0
+     - 2,754
+     - policer-03-signoff
+   * - top 05
+     - ae61177
+     - sign-off, FAIL (scan enable slew)
+     - +84.9 (sign-off)
+     - 0
+     - +12.2 (sign-off)
+     - 2 in the reserve, none short
+     - 0
+     - 2,684
      - policer-03-signoff
    * - top 06
+     - ae61177 with one repair pass on scan_en
+     - GDS
+     - +76.5
+     - 0
+     - +12.5
+     - 9 in the reserve, none short
+     - 0
+     - 2,687
+     - policer-04-scan-enable-and-supply
+   * - top 07
+     - b6c5e9a
+     - sign-off, FAIL (IR drop 13.1%)
+     - +77.5
+     - 0
+     - +12.6
+     - 7 in the reserve, none short
+     - 0
+     - 2,685
+     - policer-04-scan-enable-and-supply
+   * - top 08
      - ec56bd1
      - sign-off, FAIL (IR drop 3.19%, one port buffer)
      - +94.2 (sign-off)
      - 0
      - +10.5 (sign-off)
-     - see record
+     - 14 in the reserve, none short
      - 0
      - 2,656
      - policer-04-scan-enable-and-supply
-   * - top 07
+   * - top 09
      - a44b83b
      - sign-off, FAIL (IR drop 3.19%)
      - +76.6 (sign-off)
      - 0
      - +12.6 (sign-off)
-     - see record
+     - 26 in the reserve, none short
      - 0
      - 2,673
      - policer-04-scan-enable-and-supply
