@@ -15,7 +15,7 @@ Software reaches profiles and meters through a register port on its own
 
 Figures come from the sign-off command unless a row names an own script.
 Bank figures are from bank run 04 (bank of commit 33be50a, bench of commit
-5769537), top figures from top run 07 (commit a44b83b, with that bank), and
+5769537), top figures from top run 09 (commit a44b83b, with that bank), and
 flat timing and the flat clock report from the routed layouts of top run 05
 (commit ae61177) with the same bank. The run table and records are in
 `runs/`. Figures that involve the memories rest on their typical-only views
@@ -44,7 +44,7 @@ and are estimates.
 ## Status
 
 The meter bank is signed off: its sign-off run gives SIGNOFF PASS (bank
-run 04). The top is not signed off. Its last whole sign-off run (top run 07) passes every check
+run 04). The top is not signed off. Its last whole sign-off run (top run 09) passes every check
 but the static IR drop, 3.19% against the specification's 2.0%, with the worst
 point inside `u_bank1` where the top's straps feed the bank's middle row. That
 miss stands in `signoff/pending` with its figure. Flat timing, the flat clock
