@@ -234,3 +234,6 @@ puts "scan chain 6: u_bank3 chain 1, then u_bank2 chain 1"
 set net [link $block [port_net $block "scan_in\[7\]"] [serpentine $mgmt_flops $strip]]
 drive_port $block "scan_out\[7\]" $net
 puts "scan chain 7: [llength $mgmt_flops] mgmt_clk flops"
+
+# The new scan output buffers join the supply nets
+global_connect
