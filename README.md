@@ -16,8 +16,8 @@ Software reaches profiles and meters through a register port on its own
 Figures come from the sign-off command unless a row names an own script.
 Bank figures are from bank run 04 (bank of commit 33be50a, bench of commit
 5769537), top figures from top run 09 (commit a44b83b, with that bank), and
-flat timing and the flat clock report from the routed layouts of top run 05
-(commit ae61177) with the same bank. The run table and records are in
+flat timing and the flat clock report from the routed layouts of top run 09
+with the same bank. The run table and records are in
 `runs/`. Figures that involve the memories rest on their typical-only views
 and are estimates.
 
@@ -25,10 +25,10 @@ and are estimates.
 |---|---|---|---|
 | Core clock, setup at SS (5% OCV, 30 ps uncertainty) | >= 0 ps slack | bank +30.9 ps, top +76.6 ps | sign-off, both levels |
 | Hold at FF, both modes | >= 0 ps slack | bank +13.2 ps, top +12.6 ps | sign-off, both levels |
-| Flat timing across both levels with extracted parasitics, four bank contexts | >= 0 ps | func SS setup +30.7 ps, hold +34.9 ps; func FF hold +11.9 ps; shift SS setup +715.8 ps, FF hold +11.9 ps | own script `make flat-timing` |
-| Clock arrival window, every flop and memory clock pin of both levels | <= 100 ps | core_clk 53.8 ps (308.8 to 362.6 ps), mgmt_clk 19.4 ps | own script `make clock-report-top` |
-| Clock insertion at SS | <= 600 ps | 362.6 ps | own script |
-| Hold buffers | <= 10% of cell area | 4.04% (4,609 buffers, both levels) | own script |
+| Flat timing across both levels with extracted parasitics, four bank contexts | >= 0 ps | func SS setup +30.7 ps, hold +33.2 ps; func FF hold +12.7 ps; shift SS setup +706.0 ps, FF hold +12.7 ps | own script `make flat-timing` |
+| Clock arrival window, every flop and memory clock pin of both levels | <= 100 ps | core_clk 56.6 ps (316.1 to 372.7 ps), mgmt_clk 16.6 ps | own script `make clock-report-top` |
+| Clock insertion at SS | <= 600 ps | 372.7 ps | own script |
+| Hold buffers | <= 10% of cell area | 4.00% (4,553 buffers, both levels) | own script |
 | SLVT cells | <= 25% | 0% | own script |
 | Spread throughput | >= 3.99 ops/cycle | 4.000 | `+test=workload` |
 | One bank / one meter | >= 0.99 / >= 0.49 | 1.000 / 0.500 | `+test=throughput` |
