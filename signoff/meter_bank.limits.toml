@@ -24,3 +24,8 @@ name = "*"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.010, 0.030]
+
+# Outline at RTL freeze: the partition's area at 54% utilization, 1% for grid rounding
+[[goal]]
+figure = "die_area_um2"
+max = 7370

@@ -72,3 +72,9 @@ min = 0.49
 [[goal]]
 figure = "bench_latency_max_cycles"
 max = 16
+
+# Outline at RTL freeze: four partitions at 54% utilization, plain channels and the
+# 1.3:1 rectangle, 1% for grid rounding
+[[goal]]
+figure = "die_area_um2"
+max = 65000
