@@ -3,7 +3,7 @@
 # because the rules here name the levels' databases as prerequisites.
 
 .PHONY: check-reset-x check-scan-bank check-scan-top clock-report-bank clock-report-top \
-  flat-timing faults-own
+  check-clock-hookup-bank check-clock-hookup-top flat-timing faults-own
 
 CHECKS_BUILD ?= build/checks
 CHECKS_THREADS ?= $(FLOW_THREADS)
@@ -46,12 +46,12 @@ endef
 # A run passes on exit 0 with its WORD PASS line, and fails as expected on a
 # nonzero exit with its WORD FAIL line, so that a crash never counts as either.
 define expect_pass
-grep -E '^(ERROR|SCAN chain|$(2) )' $(CHECKS_BUILD)/$(1).log || tail -20 $(CHECKS_BUILD)/$(1).log
+grep -E '^(ERROR|PASS|FAIL|SCAN chain|SCAN bank|sinks|$(2) )' $(CHECKS_BUILD)/$(1).log || tail -20 $(CHECKS_BUILD)/$(1).log
 test "$$(cat $(CHECKS_BUILD)/$(1).status)" = 0 && grep -q '^$(2) PASS' $(CHECKS_BUILD)/$(1).log
 endef
 
 define expect_fail
-grep -E '^$(2) ' $(CHECKS_BUILD)/$(1).log || tail -20 $(CHECKS_BUILD)/$(1).log
+grep -E '^(FAIL|$(2) )' $(CHECKS_BUILD)/$(1).log || tail -20 $(CHECKS_BUILD)/$(1).log
 test "$$(cat $(CHECKS_BUILD)/$(1).status)" != 0 && grep -q '^$(2) FAIL' $(CHECKS_BUILD)/$(1).log
 endef
 
@@ -77,15 +77,28 @@ ifneq ($(RESET_X_TOP_NETLIST),)
 	$(call expect_pass,reset_x/top_netlist,RESET-X)
 endif
 
+# Sign-off outputs of both levels: final netlists without physical cells,
+# and parasitics by corner
+SIGNOFF_TOP_OUT ?= build/signoff/policer
+SIGNOFF_BANK_OUT ?= build/signoff/meter_bank
+FLAT_TOP_NETLIST ?= $(SIGNOFF_TOP_OUT)/layout/final.v
+FLAT_BANK_NETLIST ?= $(SIGNOFF_BANK_OUT)/layout/final.v
+FLAT_BANK_INSTANCES = u_bank0 u_bank1 u_bank2 u_bank3
+FLAT_MODES = func shift
+FLAT_CORNERS = SS FF
+
 # Scan shift check
-# A level's stitched netlist is written from its placed database unless
-# SCAN_BANK_NETLIST or SCAN_TOP_NETLIST names a final one. The expected flop
-# count is every scan flop of the top plus four times the bank's.
-SCAN_BANK_DB ?= $(meter_bank_PLACED)
-SCAN_TOP_DB ?= $(policer_PLACED)
-SCAN_BANK_NETLIST ?= $(CHECKS_BUILD)/scan/meter_bank.v
-SCAN_TOP_NETLIST ?= $(CHECKS_BUILD)/scan/policer.v
+# Both levels run on their final routed netlists, with the clock tree, the
+# hold buffers and the scan_en tree. A netlist written from a database, as
+# with SCAN_BANK_NETLIST=$(CHECKS_BUILD)/layout/meter_bank.v, leaves out the
+# cells without signal pins (tap, fill and decap). The top's expected flop
+# count is its own scan flops plus those of every bank instance.
+SCAN_BANK_NETLIST ?= $(FLAT_BANK_NETLIST)
+SCAN_TOP_NETLIST ?= $(FLAT_TOP_NETLIST)
+LAYOUT_BANK_DB ?= $(meter_bank_RESULTS)/6_final.odb
+LAYOUT_TOP_DB ?= $(policer_RESULTS)/6_final.odb
 count_scan_flops = grep -cE '^\s*SDFH' $(1)
+count_banks = grep -cE '^\s*meter_bank\s' $(1)
 
 define layout_netlist
 mkdir -p $(@D)
@@ -93,11 +106,11 @@ LAYOUT_DB=$(1) NETLIST_OUT=$@ $(LAYPNR) -exit -threads $(CHECKS_THREADS) \
   scripts/layout_netlist.tcl > $@.log 2>&1 || (tail -20 $@.log; exit 1)
 endef
 
-$(CHECKS_BUILD)/scan/meter_bank.v: $(SCAN_BANK_DB) scripts/layout_netlist.tcl
-	$(call layout_netlist,$(SCAN_BANK_DB))
+$(CHECKS_BUILD)/layout/meter_bank.v: $(LAYOUT_BANK_DB) scripts/layout_netlist.tcl
+	$(call layout_netlist,$(LAYOUT_BANK_DB))
 
-$(CHECKS_BUILD)/scan/policer.v: $(SCAN_TOP_DB) scripts/layout_netlist.tcl
-	$(call layout_netlist,$(SCAN_TOP_DB))
+$(CHECKS_BUILD)/layout/policer.v: $(LAYOUT_TOP_DB) scripts/layout_netlist.tcl
+	$(call layout_netlist,$(LAYOUT_TOP_DB))
 
 check-scan-bank: $(CELL_MODELS) $(SCAN_BANK_NETLIST)
 	flops=$$($(call count_scan_flops,$(SCAN_BANK_NETLIST))); \
@@ -108,51 +121,60 @@ check-scan-bank: $(CELL_MODELS) $(SCAN_BANK_NETLIST)
 check-scan-top: $(CELL_MODELS) $(SCAN_TOP_NETLIST) $(SCAN_BANK_NETLIST)
 	top=$$($(call count_scan_flops,$(SCAN_TOP_NETLIST))); \
 	bank=$$($(call count_scan_flops,$(SCAN_BANK_NETLIST))); \
-	banks=$$(grep -cE '^\s*meter_bank\s' $(SCAN_TOP_NETLIST)); \
+	banks=$$($(call count_banks,$(SCAN_TOP_NETLIST))); \
 	flops=$$((top + banks * bank)); \
 	$(call simulate,scan/top,scan_flush_tb,$(CELL_MODELS) $(MEMORY_MODELS) $(SCAN_BANK_NETLIST) \
-	  $(SCAN_TOP_NETLIST) scripts/scan_flush_tb.sv,-D SCAN_TOP +scan_flops=$$flops)
+	  $(SCAN_TOP_NETLIST) scripts/scan_flush_tb.sv,-D SCAN_TOP +scan_flops=$$flops +bank_flops=$$bank +banks=$$banks)
 	$(call expect_pass,scan/top,SCAN)
 
-# Signoff outputs of both levels, for the flat runs
-SIGNOFF_TOP_OUT ?= build/signoff/policer
-SIGNOFF_BANK_OUT ?= build/signoff/meter_bank
-FLAT_TOP_NETLIST ?= $(SIGNOFF_TOP_OUT)/layout/final.v
-FLAT_BANK_NETLIST ?= $(SIGNOFF_BANK_OUT)/layout/final.v
-FLAT_BANK_INSTANCES = u_bank0 u_bank1 u_bank2 u_bank3
-FLAT_MODES = func shift
-FLAT_CORNERS = SS FF
-
 # Clock report
-# The bank is reported from its own database after the clock tree, the top
-# flat from both levels' final netlists and parasitics.
-CLOCK_BANK_DB ?= $(meter_bank_CTS)
-CLOCK_BANK_SPEF ?=
+# Each level is reported from its own final netlist and SS parasitics, the
+# top flat with the bank's netlist and parasitics in every bank instance.
+define clock_report
+mkdir -p $(dir $(CHECKS_BUILD)/$(2))
+$(1) LEF_FILES="$(CHECKS_LEFS)" LIB_FILES="$(call checks_libs,SS)" \
+  $(LAYPNR) -exit -threads $(CHECKS_THREADS) scripts/clock_report.tcl \
+  > $(CHECKS_BUILD)/$(2).log 2>&1; echo $$? > $(CHECKS_BUILD)/$(2).status
+endef
 
-clock-report-bank: $(CLOCK_BANK_DB) $(CLOCK_BANK_SPEF) scripts/clock_report.tcl
-	mkdir -p $(CHECKS_BUILD)/clock
-	LAYOUT_DB=$(CLOCK_BANK_DB) SPEF_FILE=$(CLOCK_BANK_SPEF) RC_FILE=$(PLATFORM_DIR)/setRC.tcl \
-	  LIB_FILES="$(call checks_libs,SS)" SDC_FILE=constraints/meter_bank_func.sdc \
-	  $(LAYPNR) -exit -threads $(CHECKS_THREADS) scripts/clock_report.tcl \
-	  > $(CHECKS_BUILD)/clock/meter_bank.log 2>&1; echo $$? > $(CHECKS_BUILD)/clock/meter_bank.status
-	grep -E '^(PASS|FAIL|CLOCK|sinks|design)' $(CHECKS_BUILD)/clock/meter_bank.log \
-	  || tail -20 $(CHECKS_BUILD)/clock/meter_bank.log
-	test "$$(cat $(CHECKS_BUILD)/clock/meter_bank.status)" = 0 \
-	  && grep -q '^CLOCK REPORT PASS' $(CHECKS_BUILD)/clock/meter_bank.log
+clock-report-bank: $(FLAT_BANK_NETLIST) $(SIGNOFF_BANK_OUT)/parasitics/SS.spef \
+  scripts/clock_report.tcl scripts/annotation.tcl
+	$(call clock_report,DESIGN=meter_bank TOP_NETLIST=$(FLAT_BANK_NETLIST) \
+	  SPEF_FILE=$(SIGNOFF_BANK_OUT)/parasitics/SS.spef SDC_FILE=constraints/meter_bank_func.sdc,clock/meter_bank)
+	$(call expect_pass,clock/meter_bank,CLOCK REPORT)
 
 clock-report-top: $(FLAT_TOP_NETLIST) $(FLAT_BANK_NETLIST) $(SIGNOFF_TOP_OUT)/parasitics/SS.spef \
-  $(SIGNOFF_BANK_OUT)/parasitics/SS.spef scripts/clock_report.tcl
-	mkdir -p $(CHECKS_BUILD)/clock
-	DESIGN=policer TOP_NETLIST=$(FLAT_TOP_NETLIST) BANK_NETLIST=$(FLAT_BANK_NETLIST) \
+  $(SIGNOFF_BANK_OUT)/parasitics/SS.spef scripts/clock_report.tcl scripts/annotation.tcl
+	$(call clock_report,DESIGN=policer TOP_NETLIST=$(FLAT_TOP_NETLIST) BANK_NETLIST=$(FLAT_BANK_NETLIST) \
 	  SPEF_FILE=$(SIGNOFF_TOP_OUT)/parasitics/SS.spef BANK_SPEF_FILE=$(SIGNOFF_BANK_OUT)/parasitics/SS.spef \
-	  BANK_INSTANCES="$(FLAT_BANK_INSTANCES)" LEF_FILES="$(CHECKS_LEFS)" \
-	  LIB_FILES="$(call checks_libs,SS)" SDC_FILE=constraints/policer_func.sdc \
-	  $(LAYPNR) -exit -threads $(CHECKS_THREADS) scripts/clock_report.tcl \
-	  > $(CHECKS_BUILD)/clock/policer.log 2>&1; echo $$? > $(CHECKS_BUILD)/clock/policer.status
-	grep -E '^(PASS|FAIL|CLOCK|sinks|design)' $(CHECKS_BUILD)/clock/policer.log \
-	  || tail -20 $(CHECKS_BUILD)/clock/policer.log
-	test "$$(cat $(CHECKS_BUILD)/clock/policer.status)" = 0 \
-	  && grep -q '^CLOCK REPORT PASS' $(CHECKS_BUILD)/clock/policer.log
+	  BANK_INSTANCES="$(FLAT_BANK_INSTANCES)" SDC_FILE=constraints/policer_func.sdc,clock/policer)
+	$(call expect_pass,clock/policer,CLOCK REPORT)
+
+# Macro clock hookup
+# The clock tree hooks stop the flow when a macro clock pin is open or off
+# its tree. The same check runs here on a database after the clock tree.
+HOOKUP_BANK_DB ?= $(meter_bank_CTS)
+HOOKUP_TOP_DB ?= $(policer_CTS)
+HOOKUP_BANK_LIB ?= $(BANK_LIB_SLOW)
+HOOKUP_BANK_PINS = 16
+HOOKUP_TOP_PINS = 8
+
+define clock_hookup
+mkdir -p $(dir $(CHECKS_BUILD)/$(2))
+$(1) LIB_FILES="$(call checks_libs,SS) $(HOOKUP_BANK_LIB)" \
+  $(LAYPNR) -exit -threads $(CHECKS_THREADS) scripts/check_macro_clocks.tcl \
+  > $(CHECKS_BUILD)/$(2).log 2>&1; echo $$? > $(CHECKS_BUILD)/$(2).status
+endef
+
+check-clock-hookup-bank: $(HOOKUP_BANK_DB) scripts/check_macro_clocks.tcl scripts/macro_clocks.tcl
+	$(call clock_hookup,LAYOUT_DB=$(HOOKUP_BANK_DB) SDC_FILE=constraints/meter_bank_func.sdc \
+	  MACRO_CLOCK_PINS=$(HOOKUP_BANK_PINS),hookup/meter_bank)
+	$(call expect_pass,hookup/meter_bank,MACRO CLOCKS)
+
+check-clock-hookup-top: $(HOOKUP_TOP_DB) $(HOOKUP_BANK_LIB) scripts/check_macro_clocks.tcl scripts/macro_clocks.tcl
+	$(call clock_hookup,LAYOUT_DB=$(HOOKUP_TOP_DB) SDC_FILE=constraints/policer_func.sdc \
+	  BRANCH_MASTERS=meter_bank BRANCH_NET=bank_clock MACRO_CLOCK_PINS=$(HOOKUP_TOP_PINS),hookup/policer)
+	$(call expect_pass,hookup/policer,MACRO CLOCKS)
 
 # Flat timing
 # One session for each mode and corner. Every run goes ahead after a miss,
@@ -180,7 +202,11 @@ flat-timing: $(FLAT_TOP_NETLIST) $(FLAT_BANK_NETLIST) scripts/flat_timing.tcl \
 # Bad inputs that each check must reject
 RESET_X_FAULTS = $(basename $(notdir $(wildcard tests/faults/reset_x_*.patch)))
 
-faults-own: $(addprefix fault-,$(RESET_X_FAULTS)) fault-scan-cut
+# faults-early needs no sign-off outputs, so the landing check runs it too.
+.PHONY: faults-early
+faults-early: $(addprefix fault-,$(RESET_X_FAULTS)) fault-scan-cut fault-scan-cut-top \
+  fault-clock-hookup-open fault-clock-hookup-port
+faults-own: faults-early fault-clock-report-leaf
 
 $(addprefix fault-,$(RESET_X_FAULTS)): fault-%: tests/faults/%.patch
 	rm -rf $(CHECKS_BUILD)/faults/$*
@@ -198,6 +224,49 @@ fault-scan-cut: $(CELL_MODELS) $(SCAN_BANK_NETLIST) tests/faults/cut_scan_in.tcl
 	$(call simulate,faults/scan_cut/run,scan_flush_tb,$(CELL_MODELS) $(MEMORY_MODELS) \
 	  $(CHECKS_BUILD)/faults/scan_cut/meter_bank.v scripts/scan_flush_tb.sv,+scan_flops=$$flops)
 	$(call expect_fail,faults/scan_cut/run,SCAN)
+
+# One scan input inside the bank is cut, and the top's chain through each
+# bank instance breaks.
+fault-scan-cut-top: $(CELL_MODELS) $(SCAN_TOP_NETLIST) $(SCAN_BANK_NETLIST) tests/faults/cut_scan_in.tcl
+	mkdir -p $(CHECKS_BUILD)/faults/scan_cut_top
+	tclsh tests/faults/cut_scan_in.tcl $(SCAN_BANK_NETLIST) $(CHECKS_BUILD)/faults/scan_cut_top/meter_bank.v
+	top=$$($(call count_scan_flops,$(SCAN_TOP_NETLIST))); \
+	bank=$$($(call count_scan_flops,$(CHECKS_BUILD)/faults/scan_cut_top/meter_bank.v)); \
+	banks=$$($(call count_banks,$(SCAN_TOP_NETLIST))); \
+	flops=$$((top + banks * bank)); \
+	$(call simulate,faults/scan_cut_top/run,scan_flush_tb,$(CELL_MODELS) $(MEMORY_MODELS) \
+	  $(CHECKS_BUILD)/faults/scan_cut_top/meter_bank.v $(SCAN_TOP_NETLIST) scripts/scan_flush_tb.sv,\
+	  -D SCAN_TOP +scan_flops=$$flops +bank_flops=$$bank +banks=$$banks)
+	$(call expect_fail,faults/scan_cut_top/run,SCAN)
+
+# A register file clock pin of the bank, after the clock tree, left open or
+# moved onto the clock port's net
+HOOKUP_FAULT_PIN = u_store4.u_ram/rclk
+
+fault-clock-hookup-open fault-clock-hookup-port: fault-clock-hookup-%: $(HOOKUP_BANK_DB) \
+  tests/faults/macro_clock_pin.tcl scripts/check_macro_clocks.tcl scripts/macro_clocks.tcl
+	mkdir -p $(CHECKS_BUILD)/faults/hookup_$*
+	FAULT_DB=$(HOOKUP_BANK_DB) FAULT_PIN=$(HOOKUP_FAULT_PIN) FAULT_KIND=$* FAULT_PORT=core_clk \
+	  FAULT_OUT=$(CHECKS_BUILD)/faults/hookup_$*/4_cts.odb $(LAYPNR) -exit -threads $(CHECKS_THREADS) \
+	  tests/faults/macro_clock_pin.tcl \
+	  > $(CHECKS_BUILD)/faults/hookup_$*/fault.log 2>&1 || (tail -20 $(CHECKS_BUILD)/faults/hookup_$*/fault.log; exit 1)
+	$(call clock_hookup,LAYOUT_DB=$(CHECKS_BUILD)/faults/hookup_$*/4_cts.odb \
+	  SDC_FILE=constraints/meter_bank_func.sdc MACRO_CLOCK_PINS=$(HOOKUP_BANK_PINS),faults/hookup_$*/run)
+	$(call expect_fail,faults/hookup_$*/run,MACRO CLOCKS)
+	grep -q '^FAIL macro clock $(HOOKUP_FAULT_PIN) ' $(CHECKS_BUILD)/faults/hookup_$*/run.log
+
+# The buffer of one register file in the bank's final netlist takes its
+# input from the clock port, as when the hookup was lost, so that the
+# register file sees the clock far ahead of the registers.
+fault-clock-report-leaf: $(FLAT_BANK_NETLIST) $(SIGNOFF_BANK_OUT)/parasitics/SS.spef \
+  tests/faults/move_macro_clock.tcl scripts/clock_report.tcl
+	mkdir -p $(CHECKS_BUILD)/faults/clock_leaf
+	tclsh tests/faults/move_macro_clock.tcl $(FLAT_BANK_NETLIST) $(CHECKS_BUILD)/faults/clock_leaf/meter_bank.v \
+	  u_store4.u_ram rclk core_clk
+	$(call clock_report,DESIGN=meter_bank TOP_NETLIST=$(CHECKS_BUILD)/faults/clock_leaf/meter_bank.v \
+	  SPEF_FILE=$(SIGNOFF_BANK_OUT)/parasitics/SS.spef SDC_FILE=constraints/meter_bank_func.sdc,faults/clock_leaf/run)
+	$(call expect_fail,faults/clock_leaf/run,CLOCK REPORT)
+	grep -q '^FAIL core_clk arrival window' $(CHECKS_BUILD)/faults/clock_leaf/run.log
 
 # Floorplan and scan rules of each placed level
 # The rules run in the layout tool, which reads its own databases. The bad

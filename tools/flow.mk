@@ -79,7 +79,7 @@ $$($(1)_RESULTS)/2_floorplan.odb: $$($(1)_RESULTS)/1_2_yosys.v $$($(1)_RESULTS)/
 $$($(1)_RESULTS)/3_place.odb: $$($(1)_RESULTS)/2_floorplan.odb flow/scripts/scan_stitch.tcl
 	$$($(1)_ORFS) do-place
 
-$$($(1)_RESULTS)/4_cts.odb: $$($(1)_RESULTS)/3_place.odb flow/scripts/clock_pre.tcl flow/scripts/clock_post.tcl
+$$($(1)_RESULTS)/4_cts.odb: $$($(1)_RESULTS)/3_place.odb flow/scripts/clock_pre.tcl flow/scripts/clock_post.tcl scripts/macro_clocks.tcl
 	$$($(1)_ORFS) do-cts
 
 $$($(1)_RESULTS)/5_1_grt.odb: $$($(1)_RESULTS)/4_cts.odb
