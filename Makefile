@@ -28,8 +28,8 @@ equivalence-bank: $(meter_bank_EQCHECK)
 
 top: policer-top
 signoff: policer-signoff
-	$(MAKE) check-floorplan-bank check-floorplan-top check-reset-x check-scan-bank check-scan-top \
-	  clock-report-top flat-timing
+	$(MAKE) -k check-floorplan-bank check-floorplan-top check-reset-x check-scan-bank check-scan-top \
+	  check-clock-hookup-bank check-clock-hookup-top clock-report-bank clock-report-top flat-timing faults-own
 
 # Own checks: floorplan and scan rules, reset, scan shift, clocks, flat timing
 include tools/checks.mk

@@ -1,8 +1,7 @@
 #!/usr/bin/env bash
-# Landing checks: function, the bank's flow through placement with its
-# floorplan rules and equivalence, the top through placement, the early
-# constraint checks of both placed levels, and the own checks that need no
-# routed layout
+# Landing checks: function, the bank's flow with its floorplan rules and
+# equivalence, the top through placement, the early constraint checks of both
+# placed levels, and the own checks that need no sign-off outputs
 set -u
 cd "$(dirname "$0")/.."
 log_dir=build/ci
@@ -43,11 +42,17 @@ step floorplan-top make check-floorplan-top
 step early-bank bash -c "make build/meter_bank/pictures/3_place.def && signoff run signoff/meter_bank.toml --early build/meter_bank/pictures/3_place.def"
 step early-top bash -c "make build/policer/pictures/3_place.def && signoff run signoff/policer.toml --early build/policer/pictures/3_place.def"
 
-# Own checks that need no routed layout, and the bad inputs they must reject
+# Own checks that need no sign-off outputs, and the bad inputs they must
+# reject. The scan flush takes the bank's routed netlist and the top's placed
+# one, since the landing check does not route the top.
+layout_netlists="SCAN_BANK_NETLIST=build/checks/layout/meter_bank.v SCAN_TOP_NETLIST=build/checks/layout/policer.v"
+layout_netlists="$layout_netlists LAYOUT_TOP_DB=build/policer/orfs/results/asap7/policer/base/3_place.odb"
 step reset-x make check-reset-x
-step scan-bank make check-scan-bank
-step scan-top make check-scan-top
-step faults-own make faults-own
+step scan-bank make check-scan-bank $layout_netlists
+step scan-top make check-scan-top $layout_netlists
+step clock-hookup-bank make check-clock-hookup-bank
+step clock-hookup-top make check-clock-hookup-top
+step faults-early make faults-early $layout_netlists
 
 echo "$passed passed, $failed failed"
 test "$failed" -eq 0

@@ -18,7 +18,8 @@ proc judge {ok text} {
   }
 }
 
-# Limits from the specification, section Clock tree
+# Limits of the Policer subsystem specification, section Clock tree (arrival
+# window, largest insertion at SS, hold cells) and section Timing budgets (SLVT)
 set window_limit [setting WINDOW_LIMIT_PS 100]
 set insertion_limit [setting INSERTION_LIMIT_PS 600]
 set hold_limit [setting HOLD_AREA_LIMIT_PCT 10]
@@ -28,53 +29,41 @@ set slvt_limit [setting SLVT_LIMIT_PCT 25]
 set hold_pattern [setting HOLD_BUFFER_PATTERN {^hold[0-9]+$}]
 
 # Design
-# A level's database is read as it stands. The top is read flat from its
-# netlist and the bank's, so that the banks' own flops and register files are
-# sinks of the top's tree.
-if {[setting LAYOUT_DB] ne ""} {
-  read_db [setting LAYOUT_DB]
-  set source [setting LAYOUT_DB]
-} else {
-  foreach lef [setting LEF_FILES] {
-    read_lef $lef
-  }
-  foreach netlist [list [setting BANK_NETLIST] [setting TOP_NETLIST]] {
-    if {$netlist ne ""} {
-      read_verilog $netlist
-    }
-  }
-  link_design -hier [setting DESIGN]
-  set source [setting TOP_NETLIST]
+# A level is read from its own routed netlist. The top is read flat with the
+# bank's netlist in every bank instance, so that the banks' own flops and
+# register files are sinks of the top's tree.
+foreach lef [setting LEF_FILES] {
+  read_lef $lef
 }
 foreach lib [setting LIB_FILES] {
   read_liberty $lib
 }
+foreach netlist [list [setting BANK_NETLIST] [setting TOP_NETLIST]] {
+  if {$netlist ne ""} {
+    read_verilog $netlist
+  }
+}
+link_design -hier [setting DESIGN]
 read_sdc [setting SDC_FILE]
 set_propagated_clock [all_clocks]
 
 # Parasitics
-# Without extracted parasitics a database's wires are estimated from its
-# placement. A netlist has no placement, so it must come with them.
+# Every instance of the bank takes the bank's own extraction under its path.
 set spef [setting SPEF_FILE]
-if {$spef ne ""} {
-  read_spef $spef
-  foreach instance [setting BANK_INSTANCES] {
-    read_spef -path $instance [setting BANK_SPEF_FILE]
-  }
-  puts "design [[ord::get_db_block] getName] from $source, parasitics from $spef"
-  source [file join [file dirname [info script]] annotation.tcl]
-  set missing [unannotated_drivers]
-  judge [expr {[llength $missing] == 0}] \
-    [string trim "parasitics: [llength $missing] loaded drivers without them [lrange $missing 0 4]"]
-} elseif {[setting LAYOUT_DB] ne ""} {
-  source [setting RC_FILE]
-  estimate_parasitics -placement
-  puts "design [[ord::get_db_block] getName] from $source, parasitics estimated from placement"
-} else {
-  puts "FAIL parasitics: a netlist needs SPEF_FILE"
+if {$spef eq ""} {
+  puts "FAIL parasitics: no SPEF_FILE for [setting TOP_NETLIST]"
   puts "CLOCK REPORT FAIL"
   exit 1
 }
+read_spef $spef
+foreach instance [setting BANK_INSTANCES] {
+  read_spef -path $instance [setting BANK_SPEF_FILE]
+}
+puts "design [[ord::get_db_block] getName] from [setting TOP_NETLIST], parasitics from $spef"
+source [file join [file dirname [info script]] annotation.tcl]
+set missing [unannotated_drivers]
+judge [expr {[llength $missing] == 0}] \
+  [string trim "parasitics: [llength $missing] loaded drivers without them [lrange $missing 0 4]"]
 
 # Cells
 # Tap, fill and decap cells are not logic and stay out of both shares.
@@ -122,21 +111,23 @@ judge [expr {[llength $hard_blocks] == 0}] \
   [string trim "flat: [llength $hard_blocks] hardened blocks read as macros [lrange $hard_blocks 0 3]"]
 
 # Sinks: flop clock pins and memory clock pins
-set sinks {}
+set sinks [dict create]
 foreach pin [all_registers -edge_triggered -clock_pins] {
   if {![string match ICG* [get_property [get_cells -of_objects $pin] ref_name]]} {
-    lappend sinks $pin
+    dict set sinks [get_full_name $pin] $pin
   }
 }
-lappend sinks {*}$macro_sinks
-puts "sinks: [llength $sinks] ([llength $macro_sinks] memory clock pins)"
+foreach pin $macro_sinks {
+  dict set sinks [get_full_name $pin] $pin
+}
+puts "sinks: [dict size $sinks] ([llength $macro_sinks] memory clock pins)"
 
 # Arrivals by clock
 # The late rising arrival at SS, with the SDC's derates, is taken as the
 # insertion delay from the clock port.
 set unclocked {}
 set by_clock {}
-foreach pin $sinks {
+foreach pin [dict values $sinks] {
   set arrival [get_property $pin arrival_max_rise]
   set clocks [get_property $pin clocks]
   if {$arrival eq "" || [llength $clocks] == 0} {

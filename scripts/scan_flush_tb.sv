@@ -49,6 +49,19 @@ module scan_flush_tb;
   );
 `endif
 
+`ifdef SCAN_TOP
+  // The chains of the four banks, seen at their own ports
+  localparam int BANKS = 4;
+  localparam int BANK_CHAINS = 2;
+  localparam int BANK_PORTS = BANKS * BANK_CHAINS;
+
+  wire [BANK_PORTS-1:0] bank_in = {dut.u_bank3.scan_in, dut.u_bank2.scan_in, dut.u_bank1.scan_in, dut.u_bank0.scan_in};
+  wire [BANK_PORTS-1:0] bank_out = {dut.u_bank3.scan_out, dut.u_bank2.scan_out, dut.u_bank1.scan_out,
+                                    dut.u_bank0.scan_out};
+  logic [BANK_PORTS-1:0] bank_in_seen;
+  logic [BANK_PORTS-1:0] bank_out_seen;
+`endif
+
   int error_count = 0;
 
   function automatic void report_error(string text);
@@ -59,12 +72,20 @@ module scan_flush_tb;
   endfunction
 
   // One shift: scan_in is set half a cycle ahead of the rising edge, and
-  // scan_out is read half a cycle after it.
+  // scan_out is read half a cycle after it. A bank's scan inputs are read a
+  // quarter cycle ahead of the edge, which is the value its first flop takes.
   task automatic shift(input logic [CHAINS-1:0] data, output logic [CHAINS-1:0] seen);
     scan_in = data;
+`ifdef SCAN_TOP
+    #(SHIFT_PERIOD / 4);
+    bank_in_seen = bank_in;
+`endif
     @(posedge clk);
     @(negedge clk);
     seen = scan_out;
+`ifdef SCAN_TOP
+    bank_out_seen = bank_out;
+`endif
   endtask
 
   int limit;
@@ -73,6 +94,14 @@ module scan_flush_tb;
   logic [CHAINS-1:0] flushed;
   logic [CHAINS-1:0] seen;
   logic [CHAINS-1:0] pattern[$];
+`ifdef SCAN_TOP
+  int bank_flops;
+  int banks;
+  int bank_enter[BANK_PORTS];
+  int bank_leave[BANK_PORTS];
+  logic [BANK_PORTS-1:0] bank_in_flushed;
+  logic [BANK_PORTS-1:0] bank_out_flushed;
+`endif
 
   initial begin
     int flush_cycles;
@@ -100,6 +129,18 @@ module scan_flush_tb;
       end
       length[chain] = 0;
     end
+`ifdef SCAN_TOP
+    bank_in_flushed = bank_in_seen;
+    bank_out_flushed = bank_out_seen;
+    for (int port = 0; port < BANK_PORTS; port++) begin
+      if ($isunknown(bank_in_flushed[port]) || $isunknown(bank_out_flushed[port])) begin
+        report_error($sformatf("u_bank%0d chain %0d: scan_in %b, scan_out %b after %0d zeros", port / BANK_CHAINS,
+                               port % BANK_CHAINS, bank_in_flushed[port], bank_out_flushed[port], limit));
+      end
+      bank_enter[port] = 0;
+      bank_leave[port] = 0;
+    end
+`endif
 
     // One marker bit, then zeros until it has left every chain
     found = 0;
@@ -114,6 +155,19 @@ module scan_flush_tb;
           found++;
         end
       end
+`ifdef SCAN_TOP
+      // The marker enters a bank chain at the edge where its scan input
+      // first differs from the flushed level, and has reached the chain's
+      // last flop at the edge where its scan output first differs.
+      for (int port = 0; port < BANK_PORTS; port++) begin
+        if (bank_enter[port] == 0 && bank_in_seen[port] !== bank_in_flushed[port]) begin
+          bank_enter[port] = cycle;
+        end
+        if (bank_leave[port] == 0 && bank_out_seen[port] !== bank_out_flushed[port]) begin
+          bank_leave[port] = cycle;
+        end
+      end
+`endif
     end
 
     longest = 0;
@@ -131,6 +185,40 @@ module scan_flush_tb;
     if (scan_flops > 0 && total != scan_flops) begin
       report_error($sformatf("the chains hold %0d flops, the netlist %0d scan flops", total, scan_flops));
     end
+
+`ifdef SCAN_TOP
+    // Every bank chain must lie on a top chain, and each bank's chains
+    // together must hold all of its scan flops.
+    if (!$value$plusargs("bank_flops=%d", bank_flops)) begin
+      bank_flops = 0;
+    end
+    if ($value$plusargs("banks=%d", banks) && banks != BANKS) begin
+      report_error($sformatf("the netlist has %0d bank instances, the bench watches %0d", banks, BANKS));
+    end
+    for (int bank = 0; bank < BANKS; bank++) begin
+      int held;
+
+      held = 0;
+      for (int chain = 0; chain < BANK_CHAINS; chain++) begin
+        int port;
+        int bank_length;
+
+        port = bank * BANK_CHAINS + chain;
+        bank_length = bank_enter[port] > 0 && bank_leave[port] >= bank_enter[port] ?
+                      bank_leave[port] - bank_enter[port] + 1 : 0;
+        if (bank_length == 0) begin
+          report_error($sformatf("u_bank%0d chain %0d: the marker entered at shift %0d and left at shift %0d", bank,
+                                 chain, bank_enter[port], bank_leave[port]));
+        end
+        $display("SCAN bank u_bank%0d chain %0d: %0d flops", bank, chain, bank_length);
+        held += bank_length;
+      end
+      if (bank_flops > 0 && held != bank_flops) begin
+        report_error($sformatf("u_bank%0d: its chains hold %0d flops, the bank netlist %0d scan flops", bank, held,
+                               bank_flops));
+      end
+    end
+`endif
 
     // A random pattern through every chain. Until a chain's own length has
     // been shifted it still gives its flushed level, and after that the

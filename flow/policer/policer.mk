@@ -25,7 +25,7 @@ $(policer_RESULTS)/2_floorplan.odb: $(BANK_LEF) $(BANK_LIB_SLOW) $(BANK_LIB_FAST
 
 # router settings, clock tree, routing and GDS
 $(policer_PLACED): tools/hooks/router_top.tcl
-$(policer_CTS): flow/scripts/clock_pre_top.tcl flow/scripts/clock_post_top.tcl
+$(policer_CTS): flow/scripts/clock_pre_top.tcl flow/scripts/clock_post_top.tcl scripts/macro_clocks.tcl
 $(policer_FINAL): $(BANK_GDS) flow/scripts/upper_layer_rc.tcl
 
 synth-top: $(policer_NETLIST)

@@ -50,6 +50,7 @@ foreach inst [$block getInsts] {
 # leaf, so that its clock pins sit as deep in the tree as the registers.
 # Hung straight on a leaf, their 25 fF each made that leaf late.
 set macro_pins {}
+set reconnected 0
 foreach entry $::macro_clock_pins {
   lassign $entry inst mterm old_net
   dict lappend macro_pins $inst [$mterm getName]
@@ -81,6 +82,7 @@ dict for {inst pins} $macro_pins {
   foreach pin $pins {
     [$inst findITerm $pin] connect $parent
     lappend loads [get_pins [$inst getName]/$pin]
+    incr reconnected
   }
   set name [string map {. _ \\ {} [ {} ] {}} [$inst getName]]
   insert_buffer -buffer_cell [[$leaf_driver getMaster] getName] -load_pins $loads \
@@ -99,3 +101,20 @@ repair_clock_tree -max_skew 40
 repair_timing_helper
 detailed_placement
 check_placement -verbose
+
+# Macro clock check
+# Every macro clock pin must hang on the register tree below the net that it
+# came off, through buffers alone. A build that lost this hookup left the
+# register files outside the 100 ps arrival window.
+set roots [lsort -unique [lmap entry $::macro_clock_pins {lindex $entry 2}]]
+set faults [macro_clock_faults [macro_clock_pins $block] \
+  [tree_nets [register_clock_nets $block] $roots] $roots]
+set found [llength [macro_clock_pins $block]]
+set held [llength $::macro_clock_pins]
+if {$held != $reconnected || $found != $held} {
+  lappend faults "$held macro clock pins held back, $reconnected reconnected, $found in the design"
+}
+if {[llength $faults] > 0} {
+  error "clock tree: [join $faults {; }]"
+}
+puts "clock tree: $reconnected macro clock pins on the register tree"

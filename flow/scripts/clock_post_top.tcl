@@ -42,10 +42,12 @@ $bank_root setPlacementStatus PLACED
 [$bank_root findITerm A] connect $clock_net
 [$bank_root findITerm Y] connect $bank_net
 set bank_pins {}
+set reconnected 0
 foreach entry $::bank_clock_pins {
   lassign $entry inst mterm old_net
   [$inst findITerm [$mterm getName]] connect $bank_net
   lappend bank_pins [get_pins [$inst getName]/[$mterm getName]]
+  incr reconnected
 }
 clock_tree_synthesis -clk_nets bank_clock -no_insertion_delay -max_skew 10
 
@@ -140,6 +142,7 @@ foreach entry $::macro_clock_pins {
   }
 
   $iterm connect [lindex $levels 0]
+  incr reconnected
   set name [string map {. _} [$inst getName]]_clock
   set buffer [insert_buffer -buffer_cell [$leaf_master getName] \
     -load_pins [list [get_pins [$inst getName]/[$mterm getName]]] \
@@ -264,3 +267,30 @@ check_placement -verbose
 
 estimate_parasitics -placement
 puts "clock tree after repair: top flops [spread $flop_pins], bank pins [spread $bank_pins]"
+
+# Macro clock check
+# Every memory clock pin must hang on the register tree, and every bank clock
+# pin on the bank branch, below the net that it came off and through buffers
+# alone. A build that lost this hookup broke the 100 ps arrival window.
+set held [concat $::macro_clock_pins $::bank_clock_pins]
+set roots [lsort -unique [lmap entry $held {lindex $entry 2}]]
+set memories {}
+set banks {}
+foreach pin [macro_clock_pins $block] {
+  if {[[[lindex $pin 0] getMaster] getName] eq "meter_bank"} {
+    lappend banks $pin
+  } else {
+    lappend memories $pin
+  }
+}
+set faults [concat \
+  [macro_clock_faults $memories [tree_nets [register_clock_nets $block] $roots] $roots] \
+  [macro_clock_faults $banks [tree_nets [list $bank_net] $roots] $roots]]
+set found [expr {[llength $memories] + [llength $banks]}]
+if {[llength $held] != $reconnected || $found != [llength $held]} {
+  lappend faults "[llength $held] macro clock pins held back, $reconnected reconnected, $found in the design"
+}
+if {[llength $faults] > 0} {
+  error "clock tree: [join $faults {; }]"
+}
+puts "clock tree: [llength $memories] memory clock pins on the register tree, [llength $banks] bank clock pins on the bank branch"

@@ -1,0 +1,40 @@
+# deliberate test bug: a copy of a final netlist in which the buffer at one macro clock pin is fed from the clock port
+
+lassign $argv source target instance pin port
+
+set handle [open $source]
+set statements [split [read $handle] ";"]
+close $handle
+
+# the macro's clock net, then the buffer that drives it
+set net ""
+foreach statement $statements {
+  if {[regexp "\\s\\\\?[string map {. \\.} $instance]\\s+\\(" $statement]
+      && [regexp "\\.$pin\\((\[^()\]+)\\)" $statement -> net]} {
+    break
+  }
+}
+if {$net eq ""} {
+  puts stderr "no $instance with a $pin connection in $source"
+  exit 1
+}
+
+set moved 0
+for {set index 0} {$index < [llength $statements]} {incr index} {
+  set statement [lindex $statements $index]
+  if {[regexp "\\.Y\\([string map {. \\. \[ \\\[ \] \\\]} $net]\\)" $statement]} {
+    regsub {\.A\([^()]*\)} $statement ".A($port)" statement
+    lset statements $index $statement
+    set moved 1
+    break
+  }
+}
+if {!$moved} {
+  puts stderr "no buffer drives $net in $source"
+  exit 1
+}
+
+set handle [open $target w]
+puts -nonewline $handle [join $statements ";"]
+close $handle
+puts "the buffer driving $net ($instance/$pin) now takes $port in $target"
