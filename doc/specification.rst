@@ -678,17 +678,18 @@ an 8 um channel are these.
      - Tracks
    * - M3 in the channel, half left after pin access
      - 8 / 0.036 / 2 = 111
-   * - M5 in the channel, less about 10% for the bank's supply straps
-       (estimate)
-     - 8 / 0.048 x 0.9 = 150
+   * - M5 in the channel, less 35% for the bank's supply straps (see Power)
+     - 8 / 0.048 x 0.65 = 108
    * - M5 over the two macros, same strap share
-     - 16.72 / 0.048 x 0.9 = 313
+     - 16.72 / 0.048 x 0.65 = 226
    * - total
-     - 574
+     - 445
 
-The 297 nets use 52% of them. Inside the channel alone they would need 114%,
-so the routes near the mouth rely on M5 over the macros, which nothing else
-there uses.
+The 297 nets use 67% of them. Inside the channel alone they would need more
+than twice its tracks, so the routes near the mouth rely on M5 over the
+macros, which nothing else there uses. The first bank grid took about 10% of
+M5, which left 574 tracks and 52%. The built channel is 10 um wide, which
+adds a quarter to the channel's own tracks.
 
 The middle band is 84 - 2 x 33.6 = 16.8 um high. Along it run the two read
 buses (128), the two write words (128), the four addresses (28), about 24
@@ -716,10 +717,86 @@ and hang from the M8 straps in the same way.
 Static IR drop is at most 3% per rail (requirements, item 10), and the drops
 of the two levels add. We give 2.0% to the top, which carries the current of
 the whole subsystem from its straps, and 1.0% to a bank, whose cells sit
-close to its M5 straps. The analysis takes 2 mW for each
-``fakeregfile_128x64`` and 4 mW for each ``fakeram_256x128``, 80 mW of
-macros for the subsystem. The logic's share comes from the activity of the
-sustained workload run.
+close to its M5 straps. The requirements take 2 mW for each
+``fakeregfile_128x64`` and 4 mW for each ``fakeram_256x128``. The sign-off
+analysis adds these figures to the internal power that the memories' Liberty
+views give at 1 GHz (5.5 mW for a register file), so it counts 66.1 mW for a
+bank (bank run 04), of which 60.1 mW is in the register files. We size the
+grid for the analysis's figure, which is about three times what the
+requirements' 2 mW would give.
+
+Current and resistance
+^^^^^^^^^^^^^^^^^^^^^^
+
+At 0.7 V a bank draws 66.1 / 0.7 = 94.5 mA on each rail. The analysis at the
+top sees a bank only through its LEF, so it draws each bank strap's share of
+that current at the middle of the strap. The drop at the top is then set by
+three resistances in series: the bank strap from its middle to the nearest
+landing of the top's M8 straps, the via stack from M5 to M8 at that landing,
+and the M8 strap from the landing to the nearest M9 strap, where the top's
+supply pins feed the grid. The analysis uses these sheet and cut
+resistances.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Resistance
+   * - M5, M8
+     - 0.463 and 0.401 ohm per square
+   * - V5 (M5 to M6)
+     - 11.8 ohm per cut
+   * - V6 and V7 (M6 to M7, M7 to M8)
+     - 8.2 ohm per cut
+
+The via stack is limited by the upper layers. Its M6 and M7 pads can be at
+most 0.544 um wide (the widest entries of the layers' width tables), which
+takes five rows of cuts at the 0.114 um cut pitch that the deck accepts, and
+the M5 strap's width sets the columns.
+
+Bank straps
+^^^^^^^^^^^
+
+The first bank grid had 0.12 um M5 straps every 2.976 um for each net. A
+strap of that width takes one column of cuts, so a landing had five cuts on
+each level, or 11.8 / 5 + 2 x 8.2 / 5 = 5.6 ohm, and the strap itself had
+0.463 / 0.12 = 3.9 ohm per um. Each of the 25 straps of a net carried
+94.5 / 25 = 3.8 mA. With the top's M8 straps landing 1 um and 3.1 um from the
+middle of a strap, the two paths in parallel come to 6.2 ohm and 23.4 mV, or
+3.3% of the supply. Top run 09 measured 3.18%.
+
+The bank now has 0.504 um straps at the same 2.976 um pitch for each net, with
+VDD and VSS alternating every 1.488 um. A strap of this width has 0.92 ohm per
+um and takes five columns of cuts on V5 and four on V6 and V7, so a landing
+has 11.8 / 25 + 2 x 8.2 / 20 = 1.29 ohm. The straps take 35% of the M5 tracks
+(11 of every 31), which the bank's routing can spare (see Bank interior).
+
+Top straps
+^^^^^^^^^^
+
+The top's M8 straps are 1 um wide with 1 um between them, the least that the
+deck allows for straps this long, and repeat every 4 um for each net. They
+cross every bank strap, so a bank strap is landed every 4 um along its length
+whatever the bank's position, and the middle of a strap is at most 2 um from
+a landing on each side. In that worst case both paths have
+2 x 0.92 + 1.29 = 3.13 ohm, 1.57 ohm in parallel, and the strap's 3.8 mA drops
+5.9 mV.
+
+The M8 straps nearest the middle row of a bank then carry that bank's
+current, in the worst case two straps with 47 mA each over the bank's 78 um
+width, or 0.61 mA per um. The M9 straps are 1.6 um wide with 1.6 um between
+them and repeat every 6.4 um for each net. Between two M9 feeds an M8 strap
+with a load spread along it drops j r L² / 8 = 0.61 mA/um x 0.401 ohm/um x
+(6.4 um)² / 8 = 1.3 mV.
+
+The estimate for the top is 5.9 + 1.3 = 7.2 mV, or 1.0% of 0.7 V, against the
+top's 2.0%. With the bank's own drop of up to 1.0% the subsystem stays under
+2% of the 3%. The M5 to M8 stacks over the banks take 0.544 um of M7 every
+1.488 um and 0.544 um of M6 every 2 um, which leaves the top more than half
+of both layers over a bank for the request and result buses.
+
+The real current of a bank is spread along its straps, not drawn at their
+middles, so the analysis's figure is an upper bound.
 
 Clock tree
 ----------

@@ -16,27 +16,12 @@ add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpin
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 
-# The M8 pairs are set by the banks. The sign-off drop analysis draws each
-# bank's current at the middle of its 0.12 um M5 straps, which have 3.9 ohm
-# per um, so the middle row of every bank lies between a VDD and a VSS
-# strap, 1 um from each. With 21.6 um between the pairs the north banks'
-# middle was 8.7 um from the nearest VDD strap and dropped 13% of the supply.
-# The pitch divides the step from the south to the north banks, and the 1 um
-# width and spacing are the least that the deck allows for straps this long.
-set block [ord::get_db_block]
-set middles {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] eq "meter_bank"} {
-    set box [$inst getBBox]
-    lappend middles [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
-  }
-}
-set middles [lsort -real -unique $middles]
-set step [expr {[lindex $middles end] - [lindex $middles 0]}]
-set pitch [expr {$step / floor($step / 4.0)}]
-set offset [expr {fmod([lindex $middles 0] - 1.0, $pitch) + $pitch}]
-add_pdn_stripe -grid top -layer M8 -width 1.0 -spacing 1.0 -pitch $pitch -offset $offset
-add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 1.6 -pitch 10.8 -offset 4.0
+# The M8 straps cross every bank strap on a regular pitch, so each bank strap
+# is landed every 4 um along its length whatever the bank's place. The pitch
+# and widths are derived in the specification (Power). The 1 um width and
+# spacing are the least that the deck allows for M8 straps this long.
+add_pdn_stripe -grid top -layer M8 -width 1.0 -spacing 1.0 -pitch 4.0 -offset 1.0
+add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 1.6 -pitch 6.4 -offset 2.0
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
 add_pdn_connect -grid top -layers {M5 M8} -cut_pitch 0.114 -max_rows 5
