@@ -27,12 +27,23 @@ equivalence-bank: $(meter_bank_EQCHECK)
 -include flow/policer/policer.mk
 
 top: policer-top
-signoff: policer-signoff
+
+# Sign-off of both levels and the own checks
+# The own checks run even when a level's verdict fails, and the target fails
+# at the end if anything did.
+signoff:
+	$(MAKE) policer-signoff; levels=$$?; \
 	$(MAKE) -k check-floorplan-bank check-floorplan-top check-reset-x check-scan-bank check-scan-top \
-	  check-clock-hookup-bank check-clock-hookup-top clock-report-bank clock-report-top flat-timing faults-own
+	  check-clock-hookup-bank check-clock-hookup-top clock-report-bank clock-report-top flat-timing faults-own; checks=$$?; \
+	test $$levels = 0 && test $$checks = 0
 
 # Own checks: floorplan and scan rules, reset, scan shift, clocks, flat timing
 include tools/checks.mk
+
+# Hand-off to chip integration: merged GDS, abstract, views, netlists, parasitics, constraints
+include tools/handoff.mk
+.PHONY: handoff
+handoff: $(HANDOFF_MANIFEST)
 
 # Landing check, the test command of the README
 ci:

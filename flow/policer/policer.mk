@@ -49,7 +49,11 @@ $(policer_ROUTED_PICTURE): $(policer_BUILD)/pictures/6_final.def flow/policer/pi
 route-top: $(policer_ROUTED_PICTURE)
 
 # sign-off of both levels on the hand-off views
+# Both levels give their verdict even when the bank's fails. SIGNOFF_ARGS
+# passes options such as --record.
 .PHONY: policer-signoff
+SIGNOFF_ARGS ?=
 policer-signoff: $(meter_bank_HANDOFF) $(meter_bank_ABSTRACT) $(policer_HANDOFF)
-	signoff run signoff/meter_bank.toml
-	signoff run signoff/policer.toml
+	signoff run signoff/meter_bank.toml $(SIGNOFF_ARGS); bank=$$?; \
+	signoff run signoff/policer.toml $(SIGNOFF_ARGS); top=$$?; \
+	test $$bank = 0 && test $$top = 0
