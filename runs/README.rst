@@ -151,6 +151,26 @@ Area is the standard-cell area of the level.
      - 0
      - 2,673
      - policer-04-scan-enable-and-supply
+   * - bank 05
+     - e7bafee (grid)
+     - sign-off layout and timing groups, PASS
+     - +41.5 (sign-off)
+     - 0
+     - +12.4 (sign-off)
+     - 463, none left after detailed route
+     - 0
+     - 1,631
+     - policer-05-supply-grid
+   * - top 10
+     - e7bafee (grid)
+     - sign-off layout and timing groups, PASS (IR drop 0.80%)
+     - +82.1 (sign-off)
+     - 0
+     - +12.6 (sign-off)
+     - 14 in the reserve, none short
+     - 0
+     - 2,657
+     - policer-05-supply-grid
 
 The RTL was frozen at commit 33be50a, after the bank run 04 change. Figures
 in the README name these runs.
