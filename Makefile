@@ -41,9 +41,6 @@ signoff:
 include tools/checks.mk
 
 # Hand-off to chip integration: merged GDS, abstract, views, netlists, parasitics, constraints
-include tools/handoff.mk
-.PHONY: handoff
-handoff: $(HANDOFF_MANIFEST)
 
 # Landing check, the test command of the README
 ci:
