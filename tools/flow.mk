@@ -31,7 +31,7 @@ STD_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 #   L_MACROS   macro names     L_BUILD   build folder (default build/L)
 #   L_CLOCK    clock port, for the equivalence check
 # and gets the files L_NETLIST, L_PLACED, L_CTS, L_GRT, L_ROUTED, L_FINAL,
-# L_PLACE_CHECK, L_REPORTS, L_HANDOFF, L_ABSTRACT and L_EQCHECK.
+# L_PLACE_CHECK, L_REPORTS, L_HANDOFF, L_ABSTRACT and L_EQUIVALENCE.
 define flow_level
 $(1)_BUILD ?= build/$(1)
 $(1)_RESULTS = $$($(1)_BUILD)/orfs/results/asap7/$(1)/base
@@ -159,10 +159,10 @@ $$($(1)_PLACE_CHECK): $$($(1)_PLACED) flow/scripts/check_place.tcl
 endef
 
 # Equivalence of the last netlist of a level's check flow with its RTL
-define flow_eqcheck
-$(1)_EQCHECK_STAGE ?= 3_place
-$(1)_EQCHECK = $$($(1)_BUILD)/eqcheck/$$($(1)_EQCHECK_STAGE)/passed
-$$($(1)_EQCHECK): $$($(1)_RESULTS)/$$($(1)_EQCHECK_STAGE).odb $$($(1)_SOURCES) flow/scripts/write_netlist.tcl tools/eqcheck.yaml.in
+define flow_equivalence
+$(1)_EQUIVALENCE_STAGE ?= 3_place
+$(1)_EQUIVALENCE = $$($(1)_BUILD)/equivalence/$$($(1)_EQUIVALENCE_STAGE)/passed
+$$($(1)_EQUIVALENCE): $$($(1)_RESULTS)/$$($(1)_EQUIVALENCE_STAGE).odb $$($(1)_SOURCES) flow/scripts/write_netlist.tcl tools/eqcheck.yaml.in
 	rm -rf $$(@D)
 	mkdir -p $$(@D)/in
 	cp -r $$($(1)_BUILD)/synth/hints $$(@D)/in/hints
