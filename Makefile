@@ -14,12 +14,12 @@ meter_bank_SDC = constraints/meter_bank_flow.sdc
 meter_bank_MACROS = fakeregfile_128x64
 meter_bank_CLOCK = core_clk
 $(eval $(call flow_level,meter_bank))
-$(eval $(call flow_eqcheck,meter_bank))
+$(eval $(call flow_equivalence,meter_bank))
 
 synth-bank: $(meter_bank_NETLIST)
 place-bank: $(meter_bank_PLACE_CHECK)
 bank: $(meter_bank_HANDOFF) $(meter_bank_REPORTS) $(meter_bank_ABSTRACT) $(meter_bank_BUILD)/pictures/3_place.png
-equivalence-bank: $(meter_bank_EQCHECK)
+equivalence-bank: $(meter_bank_EQUIVALENCE)
 
 # Top level
 # flow/policer/policer.mk names the top's sources and calls flow_level for
@@ -41,6 +41,11 @@ signoff:
 include tools/checks.mk
 
 # Hand-off to chip integration: merged GDS, abstract, views, netlists, parasitics, constraints
+# The top's sign-off compares the committed views with those built here.
+include tools/handoff.mk
+.PHONY: handoff
+handoff: $(HANDOFF_MANIFEST)
+policer-signoff: $(HANDOFF_VIEW_FILES)
 
 # Landing check, the test command of the README
 ci:

@@ -78,3 +78,28 @@ scheme = "other"
 from = ["scan_in"]
 to = ["u_bank*.scan_in"]
 reason = "scan shift data, captured only while scan_en is 1 in shift mode"
+
+# Committed views for chip integration against those that make handoff builds
+[[rebuilt]]
+committed = "views/policer.lef"
+built = "build/handoff/lef/policer.lef"
+
+[[rebuilt]]
+committed = "views/policer_slow.lib"
+built = "build/handoff/lib/policer_slow.lib"
+
+[[rebuilt]]
+committed = "views/policer_typical.lib"
+built = "build/handoff/lib/policer_typical.lib"
+
+[[rebuilt]]
+committed = "views/policer_fast.lib"
+built = "build/handoff/lib/policer_fast.lib"
+
+[[rebuilt]]
+committed = "views/policer_func.sdc"
+built = "build/handoff/sdc/policer_func.sdc"
+
+[[rebuilt]]
+committed = "views/policer_shift.sdc"
+built = "build/handoff/sdc/policer_shift.sdc"

@@ -1,0 +1,413 @@
+Integration notes for the policer subsystem
+============================================
+
+The policer is a hard block of 289.224 x 222.48 um in ASAP7. It meters
+packets for four ingress pipelines, whose lanes enter on its north edge, and
+is configured through a register port on the west edge. The die carries two
+copies. Inside, four hardened ``meter_bank`` partitions sit two either side
+of a spine that holds the four profile memories, and the lanes' logic sits in
+a band along the north edge, as the overview picture of the routed layout
+shows (``policer_overview.png`` in the hand-off). What is seen at the pins
+is specified in *Interface of the policer subsystem*. These notes give what
+the chip needs to place, clock, time, power and test the block.
+
+Figures come from the runs named beside them. The top's last sign-off run
+is top run 09, and the bank's is bank run 04. A closure run of both levels
+was in progress at hand-off, and it will change the supply drop, the clock
+insertion and the slack. Every line that carries such a figure says
+"closure run pending", so that it can be found and updated.
+
+Hand-off files
+--------------
+
+``make handoff`` writes the files below to ``build/handoff/``, with a
+``MANIFEST`` that gives each file's checksum, what made it and from which
+database. The LEF, the Liberty views and the constraints are also committed
+under ``views/``, and sign-off compares the committed copies with those that
+``make handoff`` builds. GDS, netlists and SPEF are never committed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - ``gds/policer.gds``
+     - the subsystem with the four banks' own layout merged in
+   * - ``lef/policer.lef``
+     - abstract: pins with their layer and edge, the M8 and M9 supply
+       straps, obstructions by layer
+   * - ``lib/policer_{slow,typical,fast}.lib``
+     - timing views at SS, TT and FF, functional mode
+   * - ``sdc/policer_{func,shift}.sdc``
+     - constraints of each mode with every value written out
+   * - ``verilog/policer.v``, ``verilog/meter_bank.v``
+     - routed netlists of both levels, as signed off
+   * - ``spef/{policer,meter_bank}_{slow,typical,fast}.spef``
+     - parasitics of both levels, as signed off
+   * - ``partition/meter_bank.lef``, ``partition/meter_bank_*.lib``
+     - the bank's abstract and its views at three corners
+   * - ``partition/meter_bank_{func,shift}.sdc``
+     - the bank's port budgets as its own constraints
+   * - ``ingress_pin_order.csv``
+     - the order of the lane pins along the north edge
+   * - ``policer_overview.png``
+     - the overview picture
+
+The memories have no layout. The platform gives ``fakeram_256x128`` (the
+four profile memories of the top) and ``fakeregfile_128x64`` (eight in each
+bank) a LEF and a Liberty view but no GDS, so their cells in the merged GDS
+are empty. The chip must bring real memories with the same pins and outline
+before tape-out. The merge step fails on any other empty cell.
+
+For flat timing, read both netlists, link ``policer``, read the top's SPEF
+and the bank's SPEF once for each of ``u_bank0`` to ``u_bank3`` (with
+``read_spef -path``), and read the mode's SDC. The three SPEF files of a
+level are one extraction, because one set of RC rules serves every corner.
+
+Outline and placement
+---------------------
+
+The outline is 289.224 um wide and 222.48 um high, a whole number of the
+subsystem's sites (0.054 um) and rows (0.27 um). The block may be placed at
+R0, MY, MX or R180. It must not be rotated by 90 degrees, because its pins
+(M6 and M7) and supply straps (M8 and M9) would then run against their
+layers' preferred directions. R0 keeps the lanes on the north edge in the
+order that the ingress pipelines expect. MY also keeps them north but puts
+lane 3 at the west end, reverses the pin order within each lane and moves
+the register port to the east edge. MX and R180 put the lanes on the south
+edge. The ingress pipelines must be placed to match. The north pins lie on
+M7 tracks and the west pins on M6 tracks at 0.016 + 0.064n um from the
+block's origin, so the block must be placed where the chip's M6 and M7
+tracks fall on the same grid.
+
+Some shapes reach up to 0.023 um past the north and south edges (the cell
+rails and the supply straps end centred on the edge). The LEF clips its
+obstructions to the outline, so the chip must keep its own shapes clear of
+that margin.
+
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Layer
+     - Pins
+     - Place
+   * - north
+     - M7
+     - the four lanes (43 pins each), ``core_clk``, ``core_rst_n``
+     - lane 0 from x = 2.0 um to lane 3 at x = 287.2 um, ``core_clk`` at
+       x = 144.59 um, ``core_rst_n`` 1.0 um east of it
+   * - west
+     - M6
+     - the register port, ``mgmt_clk``, ``mgmt_rst_n``, ``scan_en``,
+       ``scan_in``, ``scan_out`` (102 pins)
+     - from y = 221.46 um (``mgmt_clk``) down to y = 193.23 um
+       (``scan_out[7]``), beside the management block
+   * - whole area
+     - M8, M9
+     - ``VDD``, ``VSS``
+     - see Supply
+
+Each lane owns a quarter of the north edge, lanes 0 to 3 from west to east,
+and its 43 pins are spread evenly there (about 1.63 um apart). Within a lane
+the pins follow the ingress pipeline's pin order: ``valid``, ``ready``,
+``index[0]`` to ``index[11]``, ``profile[0]`` to ``profile[7]``,
+``length[0]`` to ``length[13]``, ``color[0]`` and ``color[1]`` of the
+request, then ``valid``, ``color[0]``, ``color[1]``, ``mark`` and ``drop`` of
+the result, from west to east. The order is specified in the pin order table
+kept with the design and handed off as ``ingress_pin_order.csv``, which the
+layout's pin script reads (*Policer subsystem specification*, section Pins).
+The register port and scan run from north to south in the order
+``mgmt_clk``, ``mgmt_rst_n``, ``mgmt_req``, ``mgmt_write``, ``mgmt_addr``,
+``mgmt_wdata``, ``mgmt_ack``, ``mgmt_rdata``, ``scan_en``, ``scan_in``,
+``scan_out``, each bus from bit 0. The LEF marks the edge of every pin in a
+comment.
+
+Clocks
+------
+
+``core_clk`` enters at the centre of the north edge and runs down the spine
+as a trunk. Each bank builds its own tree, and the top balances its flops
+and the profile memories to the banks' own sinks. ``mgmt_clk`` enters at the
+top of the west edge and clocks only the management block's port side.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure at SS, from the ``core_clk`` or ``mgmt_clk`` pin
+     - Measured
+     - Limit
+     - Run
+   * - ``core_clk`` insertion, latest sink (``u_bank1/u_store0.u_ram/rclk``)
+     - 372.7 ps
+     - 600 ps
+     - flat clock report, top run 09, closure run pending
+   * - ``core_clk`` earliest sink (``u_profile1.u_ram/clk``)
+     - 316.1 ps
+     -
+     - flat clock report, top run 09, closure run pending
+   * - ``core_clk`` arrival window over 11,837 sinks of both levels
+     - 56.6 ps
+     - 100 ps
+     - flat clock report, top run 09, closure run pending
+   * - ``mgmt_clk`` insertion (window)
+     - 117.7 to 134.3 ps (16.6 ps)
+     - 600 ps (100 ps)
+     - flat clock report, top run 09, closure run pending
+   * - mean clock arrival at the port registers, ``core_clk``
+     - 316.1 ps (TT 223.3, FF 170.4)
+     -
+     - sign-off, top run 09, closure run pending
+   * - mean clock arrival at the port registers, ``mgmt_clk``
+     - 117.7 ps (TT 80.1, FF 59.1)
+     -
+     - sign-off, top run 09, closure run pending
+
+These figures were measured with a ``BUFx4_ASAP7_75t_R`` driving each clock
+pin. The 600 ps limit on the insertion delay is set so that the subsystem
+matches the ingress pipelines at the far end of the lanes.
+
+The chip's tree must treat each clock pin as a sink with the subsystem's
+insertion delay behind it. The lane budgets count from the mean arrival at
+the subsystem's port registers, so the chip must deliver the edge to
+``core_clk`` early by that amount relative to the flops of the ingress
+pipelines (316.1 ps at SS in top run 09, closure run pending). The Liberty
+views carry the range as ``min_clock_tree_path`` and ``max_clock_tree_path``
+against the slew at the pin, for example 275 to 338 ps for a rising edge
+with 20 ps of slew at SS (top run 09, closure run pending). Drive the pin
+from one buffer close to it, with a slew no worse than that of
+``BUFx4_ASAP7_75t_R`` into the pin's 3.5 fF. The two clocks are
+asynchronous to each other and need no relation in the chip. Both run at
+100 MHz in shift mode.
+
+Port budgets
+------------
+
+Each budget is the part of the period that the chip may use outside the
+pin, counted from the mean clock arrival at the subsystem's port registers
+(*Policer subsystem specification*, section Timing budgets). The
+constraints name that arrival as a register chosen with ``-reference_pin``.
+Every minimum delay is 0, so data at an input must not change before that
+arrival, and an output never changes before it. Every input is timed as
+driven by a ``BUFx4_ASAP7_75t_R``, and every output with a 5 fF load.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Outside, most
+     - Left inside
+   * - lane inputs (``laneN_req_valid``, ``index``, ``profile``, ``length``,
+       ``color``)
+     - ``core_clk``
+     - 400 ps
+     - 535 ps to the queue register
+   * - lane outputs (``laneN_req_ready``, ``laneN_res_*``)
+     - ``core_clk``
+     - 450 ps
+     - 430 ps from the output register
+   * - register port inputs and outputs
+     - ``mgmt_clk``
+     - 1.8 ns
+     - 2,045 ps
+   * - ``scan_in``, ``scan_out`` in shift mode
+     - ``core_clk``, chain 7 on ``mgmt_clk``
+     - 2.0 ns
+     -
+   * - ``scan_in``, ``scan_out`` in functional mode
+     - none
+     - a 1.0 ns wire bound
+     -
+   * - ``core_rst_n``, ``mgmt_rst_n``
+     - none
+     - a 1.0 ns wire bound to the first synchronizer stage, no hold check
+     -
+
+In top run 09 the worst setup slack at SS was +76.6 ps, on an input path
+(``lane2_req_valid``), and the worst output setup slack +217.8 ps. The worst
+hold slack at FF was +12.6 ps inside the top, and the worst output hold
+slack +62.2 ps (sign-off, top run 09, closure run pending). Flat timing of
+both levels met setup at SS by +30.7 ps and hold at FF by +12.7 ps
+(top run 09 with bank run 04, closure run pending).
+
+The hand-off constraints choose one reference register for all three
+corners, where sign-off chose one for each corner, so the slack on port
+paths can differ from sign-off's by a few picoseconds. With the SS
+parasitics the same timer gave +78.2 ps with the hand-off constraints and
++76.2 ps with the source constraints on the same path.
+
+Reset
+-----
+
+Each reset pin is asserted asynchronously, may fall at any time, and passes
+a two-flop synchronizer in its own clock domain. Both clocks must run during
+reset. The sequence is:
+
+1. Start ``core_clk`` and ``mgmt_clk``, and hold ``scan_en`` at 0.
+2. Drive ``core_rst_n`` and ``mgmt_rst_n`` low.
+3. Hold ``core_rst_n`` low for at least 64 ``core_clk`` cycles and
+   ``mgmt_rst_n`` for at least 16 ``mgmt_clk`` cycles. Both are 64 ns.
+4. Release them, in either order.
+5. Wait for initialization. The lanes become ready within 1,200 ``core_clk``
+   cycles after ``core_rst_n`` rises, and bit 0 of ``STATUS`` shows that
+   initialization is done. The register port answers ``STATUS`` during core
+   reset and initialization.
+6. Write the profiles. Until then every profile is zero, and every request of
+   nonzero length is red.
+
+What each reset clears, and what a reset of one domain alone does, is given
+in *Interface of the policer subsystem*, section Resets.
+
+Register port
+-------------
+
+The register port is synchronous to ``mgmt_clk``, which is asynchronous to
+``core_clk``. The subsystem makes every crossing itself, with a four-phase
+handshake through two-flop synchronizers, so the chip connects the port to a
+master on ``mgmt_clk`` and adds no synchronizer of its own. The master must
+hold ``mgmt_write``, ``mgmt_addr`` and ``mgmt_wdata`` stable with
+``mgmt_req`` until it sees ``mgmt_ack``, and must not raise ``mgmt_req``
+again until it has seen ``mgmt_ack`` low (*Interface of the policer
+subsystem*, section Register port protocol). ``mgmt_clk`` may run at up to
+250 MHz. The chip's constraints need no path between the two clocks,
+because the subsystem's own crossings carry a 1.0 ns bound and no hold
+check.
+
+Scan
+----
+
+The subsystem is full scan, with eight chains from ``scan_in[i]`` to
+``scan_out[i]``. ``scan_en`` is active high. It selects shift in every scan
+flop and opens every clock gate through its test enable, so it must be 0 in
+functional mode. It drives its own buffer tree inside the block.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Flops
+     - Shift clock
+     - Contents
+   * - 0 to 5
+     - 1,626, then 1,627 each
+     - ``core_clk``
+     - one chain of a bank (985 flops), then top flops
+   * - 6
+     - 1,970
+     - ``core_clk``
+     - the second chains of ``u_bank2`` and ``u_bank3``
+   * - 7
+     - 84
+     - ``mgmt_clk``
+     - the management block's ``mgmt_clk`` flops
+
+The lengths are those of the routed netlists of top run 09 and bank run 04,
+counted by the scan shift simulation (11,815 flops in all). The kit's scan
+flop has only an inverted output, so every flop inverts the shifted bit, and
+a chain of odd length delivers the complement at its output. No chain
+crosses between the clocks, and the first stage of every synchronizer stays
+off the chains. Both clocks run at 100 MHz in shift mode, with the budgets
+above.
+
+Supply
+------
+
+``VDD`` and ``VSS`` are pins on M9 and M8. In top run 09 the M9 straps run
+the full height of the block, 1.6 um wide, 27 of each net, with ``VSS`` at
+x = 3.2 + 10.8k um and ``VDD`` at x = 6.4 + 10.8k um (k = 0 to 26), and the
+M8 straps run the full width, 1.0 um wide, with ``VSS`` at
+y = 4.03 + 4.118k um and ``VDD`` at y = 6.03 + 4.118k um. The grid of the
+closure run repeats every 4.0 um on M8 and every 6.4 um on M9 (closure run pending).
+The LEF gives every strap. The chip joins the subsystem on M9, by continuing
+its own M9 straps onto these at the north and south edges or by landing on
+them from above. The M1 and M2 rails end at the east and west
+edges but are no pins, and the chip must not join them there.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+     - Run
+   * - power in the sustained workload, TT, 0.7 V
+     - 300.8 mW (the four banks 66.1 mW each)
+     - sign-off, top run 09 and bank run 04, closure run pending
+   * - current per rail (``VDD`` in, ``VSS`` out)
+     - 430 mA
+     - from the power above, closure run pending
+   * - static drop inside the top, ideal supplies at its M9 straps
+     - ``VDD`` 3.18%, ``VSS`` 3.19% (22.3 mV), at the middle row of
+       ``u_bank1``
+     - sign-off, top run 09, closure run pending
+   * - static drop inside a bank, ideal supplies at its M5 straps
+     - ``VDD`` 0.44%, ``VSS`` 0.35%
+     - sign-off, bank run 04, closure run pending
+   * - drop of the subsystem, both levels added
+     - ``VDD`` 3.62%, ``VSS`` 3.54%
+     - top run 09 with bank run 04, closure run pending
+
+The 3% limit per rail is shared out between the levels, 2.0% to the top and
+1.0% to a bank (*Policer subsystem specification*, section Power). The
+specification thus gives the whole 3% to the subsystem, measured from ideal
+supplies at its M9 pins. With the figures of top run 09 the subsystem uses
+more than that, and the chip grid has no share of the 3% left (closure run pending).
+The trials of the closure run, top run 10 with bank run 05, which ran the
+layout and timing checks of the sign-off command but not yet a whole run,
+measured 0.80% in the top and 0.18% in a bank, 0.98% together, which
+would leave the chip grid 2.0% up to the M9 pins (closure run pending).
+
+Routing over the block
+----------------------
+
+The subsystem uses every metal layer over its whole area. Its signals run on
+M2 to M7, the banks' straps and the top's straps over the logic on M5, and
+the top's supply straps on M8 (1 um straps with 1 um spacing) and M9. The
+LEF obstructs M1 to M9 over the whole outline. The chip routes no signal
+over the block on any layer, and on M9 only continues its own supply straps
+onto the subsystem's M9 pins.
+
+Figures that rest on the memories' views
+-----------------------------------------
+
+``fakeram_256x128`` and ``fakeregfile_128x64`` have one Liberty view, at the
+typical corner, used at every corner. The constraints therefore give their
+cells twice the derate of the other cells (10%). These figures rest on those
+views and are estimates:
+
+* the clock tree paths of ``core_clk`` in the subsystem's Liberty views,
+  and the insertion delay and arrival window above, whose extremes are the
+  clock pins of a profile memory and of a bank's register file (the pins'
+  loads come from the typical views);
+* every path that starts or ends at a memory, in the top and in the banks,
+  at every corner;
+* the power, the current per rail and the supply drop, which take 2 mW for
+  each ``fakeregfile_128x64`` and 4 mW for each ``fakeram_256x128`` from the
+  specification.
+
+No arc of the subsystem's Liberty views passes through a memory, because
+every port meets a register first. The LEF rests on none of these views.
+
+Open items at hand-off
+----------------------
+
+* The top is not signed off. Its last whole sign-off run (top run 09) passes
+  every check but the static drop, 3.19% against the specification's 2.0%
+  for the top, at the middle row of ``u_bank1`` (closure run pending).
+* The subsystem's drop, both levels added, leaves the chip grid no share of
+  the 3% in top run 09. The closure run's trials leave it 2.0% (closure run pending).
+* The memories have no layout and typical-only timing views, so the GDS has
+  empty memory cells and the figures listed above are estimates.
+* The Liberty views describe functional mode only. Shift mode is timed with
+  the netlists, the SPEF and the shift-mode constraints.
+* The Liberty views leave out the exceptions that end at a pin (the reset
+  pins' wire bound to their synchronizers and the scan outputs' wire bound),
+  so they time ``core_rst_n`` and ``mgmt_rst_n`` against their clocks in one
+  cycle, which is tighter than the constraints.
+* The Liberty views and the constraints were written from the layout's own
+  extraction, so that they need no sign-off output, and the SPEF files are
+  sign-off's. On the worst setup path at SS the two extractions differ by
+  1.6 ps (top run 09).
