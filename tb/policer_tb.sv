@@ -1549,6 +1549,7 @@ module policer_tb;
                                             ADDR_ECC_INJECT_ARM};
     localparam bit [15:0] UNMAPPED[10] = '{16'h0C, 16'h2C, 16'h3C, 16'h48, 16'h4C, 16'h5C, 16'h6C, 16'h70, 16'h100,
                                            16'hFFFC};
+    localparam int DEEP_PROFILE = 8;
 
     task check_range_flag(string what);
       bit [31:0] data;
@@ -1584,19 +1585,15 @@ module policer_tb;
       end
     endtask
 
-    // Reads during traffic on the meter return its state after one of the operations around them. Two lanes keep
-    // the meter busy every other cycle, so that a read granted next to a lane operation would be seen.
-    task read_during_traffic(int meter);
-      meter_state_t initial_state;
-      longint raise_cycle[$];
-      longint ack_cycle[$];
-      bit [19:0] committed_read[$];
-      bit [19:0] peak_read[$];
-      bit [15:0] time_read[$];
-      bit [31:0] data;
-      bit found;
-      int count;
+    // Meter reads under lane traffic, kept raw and compared with the meter's history once the traffic is done
+    longint watch_raise[$];
+    longint watch_ack[$];
+    bit [19:0] watch_committed[$];
+    bit [19:0] watch_peak[$];
+    bit [15:0] watch_time[$];
 
+    function void watch_meter(int meter);
+      meter_state_t initial_state;
       model.watched[meter] = 1;
       initial_state.cycle = -1;
       initial_state.committed = model.committed[meter];
@@ -1604,50 +1601,104 @@ module policer_tb;
       initial_state.last = model.last[meter];
       model.history[meter].delete();
       model.history[meter].push_back(initial_state);
-      for (int request = 0; request < 150; request++) begin
-        plan_insert(2, make_request(meter, 2, random_range(64, 1500), random_below(4), cycle, 51));
-        plan_insert(3, make_request(meter, 3, random_range(64, 1500), random_below(4), cycle, 51));
-      end
-      wait_cycles(20);
+      watch_raise.delete();
+      watch_ack.delete();
+      watch_committed.delete();
+      watch_peak.delete();
+      watch_time.delete();
+    endfunction
 
-      // The model lags the meter by the pipeline here, so these reads are compared below
-      while (planned_outstanding > 40) begin
-        raise_cycle.push_back(cycle);
-        write_register(ADDR_METER_READ, meter);
-        ack_cycle.push_back(cycle);
-        raw_reads = 1;
-        read_register(ADDR_METER_COMMITTED, data);
-        committed_read.push_back(data[19:0]);
-        read_register(ADDR_METER_PEAK, data);
-        peak_read.push_back(data[19:0]);
-        read_register(ADDR_METER_TIME, data);
-        time_read.push_back(data[15:0]);
-        raw_reads = 0;
-      end
-      wait_results();
-      wait_cycles(20);
+    // The model lags the meter by the pipeline here, so the read data are only stored
+    task watched_read(int meter);
+      bit [31:0] data;
+      watch_raise.push_back(cycle);
+      write_register(ADDR_METER_READ, meter);
+      watch_ack.push_back(cycle);
+      raw_reads = 1;
+      read_register(ADDR_METER_COMMITTED, data);
+      watch_committed.push_back(data[19:0]);
+      read_register(ADDR_METER_PEAK, data);
+      watch_peak.push_back(data[19:0]);
+      read_register(ADDR_METER_TIME, data);
+      watch_time.push_back(data[15:0]);
+      raw_reads = 0;
+    endtask
 
+    // Each read returns the state after one of the operations around it, and the meter ends as the model does
+    task check_watched_reads(int meter);
+      bit found;
+      int count;
       count = model.history[meter].size();
-      foreach (raise_cycle[read]) begin
+      foreach (watch_raise[read]) begin
         found = 0;
         for (int position = 0; position < count; position++) begin
           meter_state_t state;
           longint valid_until;
           state = model.history[meter][position];
-          valid_until = (position + 1 < count) ? model.history[meter][position + 1].cycle : ack_cycle[read] + 100;
-          if (state.cycle <= ack_cycle[read] && valid_until >= raise_cycle[read] - 2
-              && state.committed == committed_read[read] && state.peak == peak_read[read]
-              && state.last[15:0] == time_read[read]) begin
+          valid_until = (position + 1 < count) ? model.history[meter][position + 1].cycle : watch_ack[read] + 100;
+          if (state.cycle <= watch_ack[read] && valid_until >= watch_raise[read] - 2
+              && state.committed == watch_committed[read] && state.peak == watch_peak[read]
+              && state.last[15:0] == watch_time[read]) begin
             found = 1;
           end
         end
         if (!found) begin
           report_error($sformatf("meter %0d read during traffic returned %0d %0d time %0d, a state it never had",
-                                 meter, committed_read[read], peak_read[read], time_read[read]));
+                                 meter, watch_committed[read], watch_peak[read], watch_time[read]));
         end
       end
-      $display("meter %0d read %0d times during traffic on it", meter, raise_cycle.size());
+      $display("meter %0d read %0d times during traffic on it", meter, watch_raise.size());
       model.watched[meter] = 0;
+      meter_check(meter);
+    endtask
+
+    // Reads during traffic on the meter. Two lanes keep the meter busy every other cycle, so that a read granted next
+    // to a lane operation would be seen.
+    task read_during_traffic(int meter);
+      watch_meter(meter);
+      for (int request = 0; request < 150; request++) begin
+        plan_insert(2, make_request(meter, 2, random_range(64, 1500), random_below(4), cycle, 51));
+        plan_insert(3, make_request(meter, 3, random_range(64, 1500), random_below(4), cycle, 51));
+      end
+      wait_cycles(20);
+      while (planned_outstanding > 40) begin
+        watched_read(meter);
+      end
+      wait_results();
+      wait_cycles(20);
+      check_watched_reads(meter);
+    endtask
+
+    // Reads during traffic that takes the meter every third cycle. The register port moves in steps of four core
+    // cycles, so idle steps of 0 to 2 between the reads bring each read to the arbiter in every phase of the traffic,
+    // the cycle right after a lane grant included. The meter starts with nearly full 20-bit buckets and a profile
+    // that refills about a kilobyte over the case, so every packet is green and debits both buckets, and a lane
+    // operation lost beside a read shows in the final state.
+    task read_beside_lane(int meter, int lane, int tag);
+      longint start;
+      int mode;
+      mode = auto_mode[lane];
+      auto_mode[lane] = AUTO_OFF;
+      meter_set(meter, 1000000, 1040000);
+      meter_check(meter);
+      watch_meter(meter);
+      start = cycle + 20;
+      for (int request = 0; request < 900; request++) begin
+        plan_insert(lane, make_request(meter, DEEP_PROFILE, random_range(64, 1500), random_below(4),
+                                       start + 3 * request, tag));
+      end
+      wait_cycles(40);
+      for (int read = 0; planned_outstanding > 60; read++) begin
+        mgmt_idle(read % 3);
+        watched_read(meter);
+      end
+      wait_results();
+      wait_cycles(20);
+      check_watched_reads(meter);
+      if (tag_green[tag] != 900) begin
+        report_error($sformatf("meter %0d: %0d of 900 packets green beside the reads", meter, tag_green[tag]));
+      end
+      auto_mode[lane] = mode;
     endtask
 
     task ecc_lane_case(int lane, int meter, bit [62:0] mask, string what);
@@ -1859,6 +1910,10 @@ module policer_tb;
         meter_check((600 + bank) * 4 + bank);
       end
       read_during_traffic(620 * 4 + 2);
+      load_profile(DEEP_PROFILE, build_profile(32, 0, 1000000, 64, 0, 20'hFFFFF, 0, 6'b011011));
+      for (int bank = 0; bank < 4; bank++) begin
+        read_beside_lane((630 + bank) * 4 + bank, bank, 52 + bank);
+      end
       check_register(ADDR_TIME);
 
       // Profile-range flag
@@ -2188,11 +2243,53 @@ module policer_tb;
       visit = model.unwrap(time_read, model.ticks_at(cycle) - CLAMP_TICKS) + CLAMP_TICKS;
     endtask
 
+    // A meter that no lane, initialize or read has touched since the core reset
+    function bit untouched(int meter);
+      return model.meter_known[meter] && model.last_known[meter] && model.last[meter] == 0
+             && model.committed[meter] == 0 && model.peak[meter] == 0 && model.inject[meter] == '0
+             && !model.watched[meter];
+    endfunction
+
+    // Sweep pace at tick select 0, with the lanes idle. Eight untouched meters of one memory row are visited in turn
+    // 16 ticks apart, and each visit past the clamp writes back last = now - 32,768, so their last times step by
+    // exactly 16. The row is taken ahead of the sweep and read once the sweep has passed it. Meters that only a read
+    // has touched are skipped by number: the calibration meters of the forced-slot case and the probes above.
+    task sweep_pace(int bank);
+      localparam int CALIBRATION = 99;
+      longint calibration_visit;
+      longint visit[8];
+      int first;
+      bit clear;
+      visit_time(4 * CALIBRATION + bank, calibration_visit);
+      first = (CALIBRATION + int'((model.ticks_at(cycle) - calibration_visit) / 16) + 24) & ~7;
+      do begin
+        first = (first + 8) % 1024;
+        clear = !(first inside {96, 192, 296, 1008});
+        for (int position = 0; position < 8; position++) begin
+          clear &= untouched(4 * (first + position) + bank);
+        end
+      end while (!clear);
+      wait_until_cycle(cycle_at_tick(calibration_visit + 16 * (((first + 8 - CALIBRATION) + 1024) % 1024) + 32));
+      for (int position = 0; position < 8; position++) begin
+        visit_time(4 * (first + position) + bank, visit[position]);
+      end
+      $display("sweep pace: bank %0d meters %0d to %0d visited at %0d to %0d", bank, first, first + 7, visit[0],
+               visit[7]);
+      for (int position = 1; position < 8; position++) begin
+        if (visit[position] - visit[position - 1] != 16) begin
+          report_error($sformatf("sweep pace: bank %0d meter %0d visited at %0d, meter %0d at %0d", bank,
+                                 first + position - 1, visit[position - 1], first + position, visit[position]));
+        end
+      end
+    endtask
+
     // Forced sweep slot at tick select 0. An idle meter's last time gives the sweep's pace; traffic then reads the
     // memory of idle meter P in every cycle from before the sweep reaches it. With the two visits before P 16 ticks
-    // apart, the visit of P needs 16 ticks and then 64 cycles without a free memory, and the top leaves its empty
-    // cycle within 8 cycles after the request.
-    task forced_slot_timing(int bank, int tag);
+    // apart, the visit of P needs 16 ticks and then 64 cycles without a free memory. The bank sees an arbitration
+    // 4 cycles later in B0, and the top leaves its empty B0 cycle within 8 cycles after the request, so the visit of
+    // P comes 84 to 88 ticks after the previous one. P lies in the given memory, since the sweep's test for a free
+    // memory must hold for all eight.
+    task forced_slot_timing(int bank, int memory, int tag);
       localparam int CALIBRATION = 100;
       longint calibration_visit;
       longint due;
@@ -2203,9 +2300,12 @@ module policer_tb;
       visit_time(4 * CALIBRATION + bank, calibration_visit);
       ahead = int'((model.ticks_at(cycle) + 300 - calibration_visit + 15) / 16);
       target = CALIBRATION + ahead;
-      if (target > 780) begin
+      if (target > 772) begin
         target = 520;
+      end else if (target < 8 * 17) begin
+        target += 8 * 16;
       end
+      target += (memory - target) & 7;
       due = calibration_visit + 16 * (target - CALIBRATION);
       while (due < model.ticks_at(cycle) + 200) begin
         due += 16384;
@@ -2224,14 +2324,15 @@ module policer_tb;
       $display("forced slot: meter %0d visits at %0d, %0d and %0d, traffic from %0d to %0d", 4 * target + bank,
                visit[0], visit[1], visit[2], model.ticks_at(tag_first_arbitration[tag]),
                model.ticks_at(tag_last_arbitration[tag]));
-      figure("forced_slot_visit_distance", real'(visit[2] - visit[1]));
+      figure($sformatf("forced_slot_visit_distance_bank%0d", bank), real'(visit[2] - visit[1]));
       if (visit[1] - visit[0] != 16 || model.ticks_at(tag_first_arbitration[tag]) > visit[1]
           || model.ticks_at(tag_last_arbitration[tag]) < visit[2]) begin
-        report_error("forced slot: the sweep was not at its pace, or the traffic did not cover its visit");
+        report_error($sformatf("forced slot in bank %0d: the sweep was off its pace, or the traffic missed its visit",
+                               bank));
       end
-      if (visit[2] - visit[1] < 16 + 64 || visit[2] - visit[1] > 16 + 64 + 1 + 8) begin
-        report_error($sformatf("forced slot: visit %0d ticks after the previous one, expected 80 to 89",
-                               visit[2] - visit[1]));
+      if (visit[2] - visit[1] < 16 + 64 + 4 || visit[2] - visit[1] > 16 + 64 + 8) begin
+        report_error($sformatf("forced slot in bank %0d memory %0d: visit %0d ticks after the last, expected 84 to 88",
+                               bank, memory, visit[2] - visit[1]));
       end
     endtask
 
@@ -2464,7 +2565,14 @@ module policer_tb;
         late_read_high_time(4 * 1010 + bank);
       end
 
-      forced_slot_timing(3, 93);
+      // Sweep pace, then a forced slot in every bank, with memories from both halves
+      for (int bank = 0; bank < 4; bank++) begin
+        sweep_pace(bank);
+      end
+      forced_slot_timing(0, 6, 94);
+      forced_slot_timing(1, 5, 95);
+      forced_slot_timing(2, 3, 96);
+      forced_slot_timing(3, 1, 93);
 
       // One-bit errors in every codeword position found by the sweep alone
       sweep_every_bit(0, 400, 92);
@@ -2552,15 +2660,43 @@ module policer_tb;
       end
     endtask
 
+    // Sweep after a core reset, with the lanes idle: a one-bit error in meter 0 of every bank, then the error
+    // registers half-way between the first visits at the reset tick. Every core register returns to its reset value,
+    // so these read the same after each core reset.
+    task sweep_after_reset(output bit [31:0] seen[4]);
+      model.ecc_known = 0;
+      write_register(ADDR_ECC_INJECT_LO, 32'h1);
+      for (int bank = 0; bank < 4; bank++) begin
+        write_register(ADDR_ECC_INJECT_ARM, 1);
+        write_register(ADDR_METER_INIT, bank);
+      end
+      if (cycle > first_ready_cycle + 900) begin
+        report_error($sformatf("errors injected only %0d cycles after the core was ready", cycle - first_ready_cycle));
+      end
+      for (int point = 0; point < 2; point++) begin
+        wait_until_cycle(first_ready_cycle + 1536 + 1024 * point);
+        read_register(ADDR_ECC_CORRECTED, seen[2 * point]);
+        read_register(ADDR_ECC_LAST, seen[2 * point + 1]);
+      end
+      $display("sweep after core reset: corrected %0d, last 0x%0h, then %0d, 0x%0h", seen[0], seen[1], seen[2],
+               seen[3]);
+      for (int bank = 0; bank < 4; bank++) begin
+        meter_check(bank);
+      end
+    endtask
+
     task test_reset_core();
       real duration;
       real delay;
       bit acknowledged;
       bit [31:0] data;
+      bit [31:0] first_seen[4];
+      bit [31:0] later_seen[4];
       int meter;
       longint release_cycle;
 
       start_up();
+      sweep_after_reset(first_seen);
       load_random_profiles(1, 3);
 
       // Core reset in mid-traffic, with register transfers under way
@@ -2644,6 +2780,19 @@ module policer_tb;
         end
       end
       after_reset_traffic();
+
+      // The sweep moved on at tick select 0, then a core reset with nothing in flight
+      write_register(ADDR_TICK, 0);
+      wait_cycles(400);
+      core_reset_pulse(0.37);
+      wait_ready();
+      sweep_after_reset(later_seen);
+      foreach (later_seen[position]) begin
+        if (later_seen[position] != first_seen[position]) begin
+          report_error($sformatf("sweep after a later core reset: read %0d gave 0x%0h, 0x%0h after the first reset",
+                                 position, later_seen[position], first_seen[position]));
+        end
+      end
     endtask
 
     task test_reset_mgmt();
