@@ -678,12 +678,12 @@ an 8 um channel are these.
      - Tracks
    * - M3 in the channel, half left after pin access
      - 8 / 0.036 / 2 = 111
-   * - M5 in the channel, less 35% for the bank's supply straps (see Power)
-     - 8 / 0.048 x 0.65 = 108
+   * - M5 in the channel, less 36% for the bank's supply straps (see Power)
+     - 8 / 0.048 x 0.64 = 107
    * - M5 over the two macros, same strap share
-     - 16.72 / 0.048 x 0.65 = 226
+     - 16.72 / 0.048 x 0.64 = 223
    * - total
-     - 445
+     - 441
 
 The 297 nets use 67% of them. Inside the channel alone they would need more
 than twice its tracks, so the routes near the mouth rely on M5 over the
@@ -765,11 +765,22 @@ each level, or 11.8 / 5 + 2 x 8.2 / 5 = 5.6 ohm, and the strap itself had
 middle of a strap, the two paths in parallel come to 6.2 ohm and 23.4 mV, or
 3.3% of the supply. Top run 09 measured 3.18%.
 
-The bank now has 0.504 um straps at the same 2.976 um pitch for each net, with
-VDD and VSS alternating every 1.488 um. A strap of this width has 0.92 ohm per
-um and takes five columns of cuts on V5 and four on V6 and V7, so a landing
-has 11.8 / 25 + 2 x 8.2 / 20 = 1.29 ohm. The straps take 35% of the M5 tracks
-(11 of every 31), which the bank's routing can spare (see Bank interior).
+The bank now has 0.504 um straps, 26 for VDD and 27 for VSS, with VDD and
+VSS alternating every 1.447 um. A strap of this width has 0.92 ohm per um
+and takes five columns of cuts on V5 and four on V6 and V7, so a landing has
+11.8 / 25 + 2 x 8.2 / 20 = 1.29 ohm. A VDD strap carries 94.5 / 26 = 3.6 mA.
+The straps take about 36% of the M5 tracks (11 of every 30), which the
+bank's routing can spare (see Bank interior).
+
+The pitch of 2.8944 um for each net is a tenth of the register file pairs'
+28.944 um, so every pair sees the straps at the same place. The straps are
+placed to stay at least 0.39 um from the files' pin edges. A strap across a
+pin edge puts the vias onto the files' supply bars 24 nm from the wires that
+reach the signal pins, which breaks the M4 spacing rule. The vias onto the
+supply bars, and those down to the rails, have two columns of cuts, because
+wider vias take the bar's full 0.096 um as their M4 pad, and a pad of an even
+multiple of the M4 width breaks the deck's width rule where the files have no
+layout of their own.
 
 Top straps
 ^^^^^^^^^^
@@ -779,8 +790,8 @@ deck allows for straps this long, and repeat every 4 um for each net. They
 cross every bank strap, so a bank strap is landed every 4 um along its length
 whatever the bank's position, and the middle of a strap is at most 2 um from
 a landing on each side. In that worst case both paths have
-2 x 0.92 + 1.29 = 3.13 ohm, 1.57 ohm in parallel, and the strap's 3.8 mA drops
-5.9 mV.
+2 x 0.92 + 1.29 = 3.13 ohm, 1.57 ohm in parallel, and the strap's 3.6 mA drops
+5.7 mV.
 
 The M8 straps nearest the middle row of a bank then carry that bank's
 current, in the worst case two straps with 47 mA each over the bank's 78 um
@@ -789,11 +800,12 @@ them and repeat every 6.4 um for each net. Between two M9 feeds an M8 strap
 with a load spread along it drops j r L² / 8 = 0.61 mA/um x 0.401 ohm/um x
 (6.4 um)² / 8 = 1.3 mV.
 
-The estimate for the top is 5.9 + 1.3 = 7.2 mV, or 1.0% of 0.7 V, against the
-top's 2.0%. With the bank's own drop of up to 1.0% the subsystem stays under
-2% of the 3%. The M5 to M8 stacks over the banks take 0.544 um of M7 every
-1.488 um and 0.544 um of M6 every 2 um, which leaves the top more than half
-of both layers over a bank for the request and result buses.
+The estimate for the top is 5.7 + 1.3 = 7.0 mV, or 1.0% of 0.7 V, against the
+top's 2.0%. With the bank's own limit of 1.0% the subsystem stays within 2.0%
+of the 3%, which leaves at least 1.0% to the chip's grid. The M5 to M8 stacks
+over the banks take 0.544 um of M7 every 1.447 um and 0.544 um of M6 every
+2 um, which leaves the top more than half of both layers over a bank for the
+request and result buses.
 
 The real current of a bank is spread along its straps, not drawn at their
 middles, so the analysis's figure is an upper bound.

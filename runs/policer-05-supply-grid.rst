@@ -89,3 +89,35 @@ drc and lvs of the top. The whole sign-off of both levels follows in the
 next run record. The bank's clock tree in run 05 was built by the clock
 scripts before their hookup check was added; the check does not change the
 tree.
+
+Whole sign-off from a clean checkout, and bank run 06
+------------------------------------------------------
+
+``make signoff`` on a clean checkout of commit ed564c8 rebuilt both levels
+(the same layouts as bank run 05 and top run 10, to the picosecond) and ran
+every check. The bank failed only on its record of figures, whose wire
+length moved with the wider straps (109,090 um against 99,749 um recorded).
+The top failed on the record, on levels (because the bank's run failed) and
+on DRC::
+
+    FAIL  drc  rule/M4.S.2: 22 of 'Min. horizontal spacing between M4 : 40nm' at (48.38, 159.47) ...
+               rule/M4.W.3: 82 of 'M4 vertical width may not be an even integer multiple of its minimum width'
+
+Every marker lay in ``u_bank0`` at the pin edge of the register file
+``u_store3``. One VDD strap covered that edge, and the vias from the strap
+onto the file's supply bars stood 24 nm from the wires that end on the
+file's signal pins. Those vias also took the bar's full 0.096 um as their M4
+pad, and since the register files have no layout of their own, the pad stood
+alone with an even multiple of the M4 width. The bank's own DRC had passed.
+Bank run 04 had no vias onto the bars at all, because the 0.12 um straps left
+no room for one; the analysis passed, and the new grid now makes the
+connection real.
+
+Bank run 06 sets the strap pitch to 2.8944 um for each net, a tenth of the
+register file pairs' pitch, so every pair sees the straps at the same place,
+and places them at least 0.39 um from every pin edge. The vias onto the bars
+and onto the rails keep to two columns of cuts, which keeps their M4 pads at
+0.024 um, and frees M3 and M4 under the straps: the bank's global route had
+440 edges over capacity against 463 (M3 27 against 111). In a check of the
+bank's GDS, no M4 edge of an even multiple of the minimum width is left, and
+detailed routing finished clean.
