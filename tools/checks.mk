@@ -199,13 +199,25 @@ flat-timing: $(FLAT_TOP_NETLIST) $(FLAT_BANK_NETLIST) scripts/flat_timing.tcl \
 	done; \
 	test $$failed = 0
 
+# Via names shared by the levels
+# The GDS merge keeps one cell for each via name, so a via that both levels
+# name must have one definition.
+VIA_NAME_DEFS ?= $(meter_bank_BUILD)/final/meter_bank.def $(policer_BUILD)/final/policer.def
+
+.PHONY: check-via-names fault-via-names
+check-via-names: $(VIA_NAME_DEFS) scripts/check_via_names.py
+	mkdir -p $(CHECKS_BUILD)/vias
+	python3 scripts/check_via_names.py $(VIA_NAME_DEFS) > $(CHECKS_BUILD)/vias/levels.log 2>&1; \
+	  status=$$?; grep -E '^(FAIL|VIA NAMES)' $(CHECKS_BUILD)/vias/levels.log; \
+	  test $$status = 0 && grep -q '^VIA NAMES PASS' $(CHECKS_BUILD)/vias/levels.log
+
 # Bad inputs that each check must reject
 RESET_X_FAULTS = $(basename $(notdir $(wildcard tests/faults/reset_x_*.patch)))
 
 # faults-early needs no sign-off outputs, so the landing check runs it too.
 .PHONY: faults-early
 faults-early: $(addprefix fault-,$(RESET_X_FAULTS)) fault-scan-cut fault-scan-cut-top \
-  fault-clock-hookup-open fault-clock-hookup-port
+  fault-clock-hookup-open fault-clock-hookup-port fault-via-names
 faults-own: faults-early fault-clock-report-leaf
 
 $(addprefix fault-,$(RESET_X_FAULTS)): fault-%: tests/faults/%.patch
@@ -238,6 +250,15 @@ fault-scan-cut-top: $(CELL_MODELS) $(SCAN_TOP_NETLIST) $(SCAN_BANK_NETLIST) test
 	  $(CHECKS_BUILD)/faults/scan_cut_top/meter_bank.v $(SCAN_TOP_NETLIST) scripts/scan_flush_tb.sv,\
 	  -D SCAN_TOP +scan_flops=$$flops +bank_flops=$$bank +banks=$$banks)
 	$(call expect_fail,faults/scan_cut_top/run,SCAN)
+
+# A second definition of the bank's first via, with one size changed
+fault-via-names: $(meter_bank_BUILD)/final/meter_bank.def scripts/check_via_names.py tests/faults/clash_via.py
+	mkdir -p $(CHECKS_BUILD)/faults/via_names
+	python3 tests/faults/clash_via.py $< $(CHECKS_BUILD)/faults/via_names/clash.def
+	python3 scripts/check_via_names.py $< $(CHECKS_BUILD)/faults/via_names/clash.def \
+	  > $(CHECKS_BUILD)/faults/via_names/run.log 2>&1; \
+	  status=$$?; grep -E '^(FAIL|VIA NAMES)' $(CHECKS_BUILD)/faults/via_names/run.log; \
+	  test $$status != 0 && grep -q '^VIA NAMES FAIL' $(CHECKS_BUILD)/faults/via_names/run.log
 
 # A register file clock pin of the bank, after the clock tree, left open or
 # moved onto the clock port's net
