@@ -34,7 +34,7 @@ top: policer-top
 signoff:
 	$(MAKE) policer-signoff; levels=$$?; \
 	$(MAKE) -k check-floorplan-bank check-floorplan-top check-reset-x check-scan-bank check-scan-top \
-	  check-clock-hookup-bank check-clock-hookup-top clock-report-bank clock-report-top flat-timing faults-own; checks=$$?; \
+	  check-clock-hookup-bank check-clock-hookup-top check-via-names clock-report-bank clock-report-top flat-timing faults-own; checks=$$?; \
 	test $$levels = 0 && test $$checks = 0
 
 # Own checks: floorplan and scan rules, reset, scan shift, clocks, flat timing

@@ -23,7 +23,10 @@ add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset
 add_pdn_stripe -grid top -layer M8 -width 1.0 -spacing 1.0 -pitch 4.0 -offset 1.0
 add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 1.6 -pitch 6.4 -offset 2.0
 add_pdn_connect -grid top -layers {M1 M2}
-add_pdn_connect -grid top -layers {M2 M5}
+# The banks' GDS defines vias of the default names with their own pads, and
+# the GDS merge keeps one cell for each name, so the top's stacks take a cut
+# pitch of their own and with it names that no bank via has.
+add_pdn_connect -grid top -layers {M2 M5} -cut_pitch 0.06
 add_pdn_connect -grid top -layers {M5 M8} -cut_pitch 0.114 -max_rows 5
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 
