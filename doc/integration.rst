@@ -11,11 +11,9 @@ shows (``policer_overview.png`` in the hand-off). What is seen at the pins
 is specified in *Interface of the policer subsystem*. These notes give what
 the chip needs to place, clock, time, power and test the block.
 
-Figures come from the runs named beside them. The top's last sign-off run
-is top run 09, and the bank's is bank run 04. A closure run of both levels
-was in progress at hand-off, and it will change the supply drop, the clock
-insertion and the slack. Every line that carries such a figure says
-"closure run pending", so that it can be found and updated.
+Figures come from release 1.0 (commit 0fcb424), whose sign-off run made
+top run 12 with bank run 06, unless a line names another run. Both levels
+gave SIGNOFF PASS in that run.
 
 Hand-off files
 --------------
@@ -141,30 +139,30 @@ top of the west edge and clocks only the management block's port side.
      - Measured
      - Limit
      - Run
-   * - ``core_clk`` insertion, latest sink (``u_bank1/u_store0.u_ram/rclk``)
-     - 372.7 ps
+   * - ``core_clk`` insertion, latest sink (``u_profile0.u_ram/clk``)
+     - 374.3 ps
      - 600 ps
-     - flat clock report, top run 09, closure run pending
-   * - ``core_clk`` earliest sink (``u_profile1.u_ram/clk``)
-     - 316.1 ps
+     - flat clock report, top run 12
+   * - ``core_clk`` earliest sink (a register of ``u_bank3``)
+     - 297.1 ps
      -
-     - flat clock report, top run 09, closure run pending
-   * - ``core_clk`` arrival window over 11,837 sinks of both levels
-     - 56.6 ps
+     - flat clock report, top run 12
+   * - ``core_clk`` arrival window over 11,801 sinks of both levels
+     - 77.2 ps
      - 100 ps
-     - flat clock report, top run 09, closure run pending
+     - flat clock report, top run 12
    * - ``mgmt_clk`` insertion (window)
-     - 117.7 to 134.3 ps (16.6 ps)
+     - 125.4 to 134.0 ps (8.5 ps)
      - 600 ps (100 ps)
-     - flat clock report, top run 09, closure run pending
+     - flat clock report, top run 12
    * - mean clock arrival at the port registers, ``core_clk``
-     - 316.1 ps (TT 223.3, FF 170.4)
+     - 316.3 ps (TT 222.0, FF 168.9)
      -
-     - sign-off, top run 09, closure run pending
+     - sign-off, top run 12
    * - mean clock arrival at the port registers, ``mgmt_clk``
-     - 117.7 ps (TT 80.1, FF 59.1)
+     - 117.6 ps (TT 79.6, FF 58.5)
      -
-     - sign-off, top run 09, closure run pending
+     - sign-off, top run 12
 
 These figures were measured with a ``BUFx4_ASAP7_75t_R`` driving each clock
 pin. The 600 ps limit on the insertion delay is set so that the subsystem
@@ -174,10 +172,10 @@ The chip's tree must treat each clock pin as a sink with the subsystem's
 insertion delay behind it. The lane budgets count from the mean arrival at
 the subsystem's port registers, so the chip must deliver the edge to
 ``core_clk`` early by that amount relative to the flops of the ingress
-pipelines (316.1 ps at SS in top run 09, closure run pending). The Liberty
-views carry the range as ``min_clock_tree_path`` and ``max_clock_tree_path``
-against the slew at the pin, for example 275 to 338 ps for a rising edge
-with 20 ps of slew at SS (top run 09, closure run pending). Drive the pin
+pipelines (316.3 ps at SS in top run 12). The Liberty views carry the range
+as ``min_clock_tree_path`` and ``max_clock_tree_path`` against the slew at
+the pin, for example 255 to 350 ps for a rising edge with 20 ps of slew at
+SS. Drive the pin
 from one buffer close to it, with a slew no worse than that of
 ``BUFx4_ASAP7_75t_R`` into the pin's 3.5 fF. The two clocks are
 asynchronous to each other and need no relation in the chip. Both run at
@@ -227,18 +225,18 @@ driven by a ``BUFx4_ASAP7_75t_R``, and every output with a 5 fF load.
      - a 1.0 ns wire bound to the first synchronizer stage, no hold check
      -
 
-In top run 09 the worst setup slack at SS was +76.6 ps, on an input path
-(``lane2_req_valid``), and the worst output setup slack +217.8 ps. The worst
-hold slack at FF was +12.6 ps inside the top, and the worst output hold
-slack +62.2 ps (sign-off, top run 09, closure run pending). Flat timing of
-both levels met setup at SS by +30.7 ps and hold at FF by +12.7 ps
-(top run 09 with bank run 04, closure run pending).
+In top run 12 the worst setup slack at SS was +59.6 ps, inside the top on
+the enable of a register-port clock gate, and the worst output setup slack
++238.0 ps. The worst hold slack at FF was +12.5 ps inside the top, and the
+worst output hold slack +62.5 ps (sign-off). Flat timing of both levels met
+setup at SS by +44.1 ps and hold at FF by +12.5 ps (top run 12 with bank
+run 06).
 
 The hand-off constraints choose one reference register for all three
 corners, where sign-off chose one for each corner, so the slack on port
-paths can differ from sign-off's by a few picoseconds. With the SS
-parasitics the same timer gave +78.2 ps with the hand-off constraints and
-+76.2 ps with the source constraints on the same path.
+paths can differ from sign-off's by a few picoseconds. In top run 09, on the
+worst input path at SS, the same timer gave +78.2 ps with the hand-off
+constraints and +76.2 ps with the source constraints.
 
 Reset
 -----
@@ -305,7 +303,7 @@ functional mode. It drives its own buffer tree inside the block.
      - ``mgmt_clk``
      - the management block's ``mgmt_clk`` flops
 
-The lengths are those of the routed netlists of top run 09 and bank run 04,
+The lengths are those of the routed netlists of top run 12 and bank run 06,
 counted by the scan shift simulation (11,815 flops in all). The kit's scan
 flop has only an inverted output, so every flop inverts the shifted bit, and
 a chain of odd length delivers the complement at its output. No chain
@@ -316,13 +314,12 @@ above.
 Supply
 ------
 
-``VDD`` and ``VSS`` are pins on M9 and M8. In top run 09 the M9 straps run
-the full height of the block, 1.6 um wide, 27 of each net, with ``VSS`` at
-x = 3.2 + 10.8k um and ``VDD`` at x = 6.4 + 10.8k um (k = 0 to 26), and the
-M8 straps run the full width, 1.0 um wide, with ``VSS`` at
-y = 4.03 + 4.118k um and ``VDD`` at y = 6.03 + 4.118k um. The grid of the
-closure run repeats every 4.0 um on M8 and every 6.4 um on M9 (closure run pending).
-The LEF gives every strap. The chip joins the subsystem on M9, by continuing
+``VDD`` and ``VSS`` are pins on M9 and M8. The M9 straps run the full height
+of the block, 1.6 um wide, 45 of each net, with ``VSS`` at x = 1.2 + 6.4k um
+and ``VDD`` at x = 4.4 + 6.4k um (k = 0 to 44). The M8 straps run the full
+width, 1.0 um wide, with ``VSS`` at y = 0.5 + 4k um (56 straps) and ``VDD``
+at y = 2.5 + 4k um (55 straps), giving each strap's lower edge. The LEF
+gives every strap. The chip joins the subsystem on M9, by continuing
 its own M9 straps onto these at the north and south edges or by landing on
 them from above. The M1 and M2 rails end at the east and west
 edges but are no pins, and the chip must not join them there.
@@ -334,31 +331,28 @@ edges but are no pins, and the chip must not join them there.
      - Value
      - Run
    * - power in the sustained workload, TT, 0.7 V
-     - 300.8 mW (the four banks 66.1 mW each)
-     - sign-off, top run 09 and bank run 04, closure run pending
+     - 301.1 mW (the four banks 66.1 mW each)
+     - sign-off, top run 12 and bank run 06
    * - current per rail (``VDD`` in, ``VSS`` out)
      - 430 mA
-     - from the power above, closure run pending
+     - from the power above
    * - static drop inside the top, ideal supplies at its M9 straps
-     - ``VDD`` 3.18%, ``VSS`` 3.19% (22.3 mV), at the middle row of
-       ``u_bank1``
-     - sign-off, top run 09, closure run pending
+     - ``VDD`` 0.77%, ``VSS`` 0.78% (5.4 mV), at the middle of a bank strap
+     - sign-off, top run 12
    * - static drop inside a bank, ideal supplies at its M5 straps
-     - ``VDD`` 0.44%, ``VSS`` 0.35%
-     - sign-off, bank run 04, closure run pending
+     - ``VDD`` 0.23%, ``VSS`` 0.47%
+     - sign-off, bank run 06
    * - drop of the subsystem, both levels added
-     - ``VDD`` 3.62%, ``VSS`` 3.54%
-     - top run 09 with bank run 04, closure run pending
+     - ``VDD`` 1.00%, ``VSS`` 1.24%
+     - top run 12 with bank run 06
 
 The 3% limit per rail is shared out between the levels, 2.0% to the top and
-1.0% to a bank (*Policer subsystem specification*, section Power). The
-specification thus gives the whole 3% to the subsystem, measured from ideal
-supplies at its M9 pins. With the figures of top run 09 the subsystem uses
-more than that, and the chip grid has no share of the 3% left (closure run pending).
-The trials of the closure run, top run 10 with bank run 05, which ran the
-layout and timing checks of the sign-off command but not yet a whole run,
-measured 0.80% in the top and 0.18% in a bank, 0.98% together, which
-would leave the chip grid 2.0% up to the M9 pins (closure run pending).
+1.0% to a bank (*Policer subsystem specification*, section Power), measured
+from ideal supplies at the subsystem's M9 pins. The subsystem uses 1.24% at
+most, so the chip's grid has 1.76% of the supply left for its own drop up to
+those pins. The analysis counts each register file's Liberty power plus the
+specification's 2 mW, so these figures are higher than the specification's
+memory power would give.
 
 Routing over the block
 ----------------------
@@ -379,14 +373,13 @@ cells twice the derate of the other cells (10%). These figures rest on those
 views and are estimates:
 
 * the clock tree paths of ``core_clk`` in the subsystem's Liberty views,
-  and the insertion delay and arrival window above, whose extremes are the
-  clock pins of a profile memory and of a bank's register file (the pins'
-  loads come from the typical views);
+  and the insertion delay and arrival window above, whose latest sink is a
+  profile memory's clock pin (the pins' loads come from the typical views);
 * every path that starts or ends at a memory, in the top and in the banks,
   at every corner;
-* the power, the current per rail and the supply drop, which take 2 mW for
-  each ``fakeregfile_128x64`` and 4 mW for each ``fakeram_256x128`` from the
-  specification.
+* the power, the current per rail and the supply drop, which take each
+  memory's Liberty power and add the specification's 2 mW for each
+  ``fakeregfile_128x64`` and 4 mW for each ``fakeram_256x128``.
 
 No arc of the subsystem's Liberty views passes through a memory, because
 every port meets a register first. The LEF rests on none of these views.
@@ -394,11 +387,10 @@ every port meets a register first. The LEF rests on none of these views.
 Open items at hand-off
 ----------------------
 
-* The top is not signed off. Its last whole sign-off run (top run 09) passes
-  every check but the static drop, 3.19% against the specification's 2.0%
-  for the top, at the middle row of ``u_bank1`` (closure run pending).
-* The subsystem's drop, both levels added, leaves the chip grid no share of
-  the 3% in top run 09. The closure run's trials leave it 2.0% (closure run pending).
+* Both levels are signed off (release 1.0). The flat ``core_clk`` arrival
+  window is 77.2 ps against the 100 ps limit, wider than the 56.6 ps of top
+  run 09, because the banks' register file clocks arrive up to 68 ps after
+  their earliest flops.
 * The memories have no layout and typical-only timing views, so the GDS has
   empty memory cells and the figures listed above are estimates.
 * The Liberty views describe functional mode only. Shift mode is timed with
@@ -410,4 +402,4 @@ Open items at hand-off
 * The Liberty views and the constraints were written from the layout's own
   extraction, so that they need no sign-off output, and the SPEF files are
   sign-off's. On the worst setup path at SS the two extractions differ by
-  1.6 ps (top run 09).
+  2.1 ps (+57.5 ps against +59.6 ps, top run 12).
