@@ -171,6 +171,39 @@ Area is the standard-cell area of the level.
      - 0
      - 2,657
      - policer-05-supply-grid
+   * - bank 06
+     - 0fcb424 (release 1.0)
+     - sign-off, PASS
+     - +44.2 (sign-off)
+     - 0
+     - +13.8 (sign-off)
+     - 440, none left after detailed route
+     - 0
+     - 1,635
+     - release-1.0
+   * - top 11
+     - 88b0ced
+     - sign-off, FAIL (LVS short from a shared via name)
+     - +77.2
+     - 0
+     - +13.1
+     - 19 in the reserve, none short
+     - 0
+     - not read
+     - release-1.0
+   * - top 12
+     - 0fcb424 (release 1.0)
+     - sign-off, PASS
+     - +59.6 (sign-off)
+     - 0
+     - +12.5 (sign-off)
+     - 19 in the reserve, none short
+     - 0
+     - 2,669
+     - release-1.0
 
 The RTL was frozen at commit 33be50a, after the bank run 04 change. Figures
-in the README name these runs.
+in the README name these runs. The flow repeats at its fixed thread count:
+bank run 05 gave the same sign-off slack in the working tree and in a clean
+checkout, and the views of top run 12 built in the working tree equal those
+of the clean release run, as its comparison of views shows.

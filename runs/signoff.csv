@@ -6,7 +6,10 @@ meter_bank,bench_dr3_yellow,20
 meter_bank,bench_dr4_green,18
 meter_bank,bench_dr4_yellow,18
 meter_bank,bench_dr5_corrected_errors,54
-meter_bank,bench_forced_slot_visit_distance,85
+meter_bank,bench_forced_slot_visit_distance_bank0,85
+meter_bank,bench_forced_slot_visit_distance_bank1,85
+meter_bank,bench_forced_slot_visit_distance_bank2,85
+meter_bank,bench_forced_slot_visit_distance_bank3,85
 meter_bank,bench_latency_max_cycles,12
 meter_bank,bench_mgmt_reset_abandoned_transfers,52
 meter_bank,bench_mgmt_reset_lane_stall_cycles,0
@@ -35,18 +38,18 @@ meter_bank,bench_sweep_every_bit_corrected,63
 meter_bank,bench_sweep_forced_slots_bank1,1
 meter_bank,bench_sweep_forced_slots_bank3,1
 meter_bank,bench_sweep_uncorrectable_errors,4
-meter_bank,cell_area_um2,1645.41
+meter_bank,cell_area_um2,1635.47
 meter_bank,core_area_um2,6938.68
 meter_bank,die_area_um2,7294.61
 meter_bank,excepted_endpoints,0
 meter_bank,exceptions,2
-meter_bank,hold_slack_ns,0.013201
+meter_bank,hold_slack_ns,0.013779
 meter_bank,period_ns,1
-meter_bank,power_mw,66.1235
-meter_bank,setup_slack_ns,0.030916
+meter_bank,power_mw,66.1307
+meter_bank,setup_slack_ns,0.04423
 meter_bank,synth_cells,8713
 meter_bank,timed_endpoints,9342
-meter_bank,wire_length_um,99749.4
+meter_bank,wire_length_um,101648
 policer,bench_cycles,13140
 policer,bench_dr3_green,1
 policer,bench_dr3_red,0
@@ -54,7 +57,10 @@ policer,bench_dr3_yellow,20
 policer,bench_dr4_green,18
 policer,bench_dr4_yellow,18
 policer,bench_dr5_corrected_errors,54
-policer,bench_forced_slot_visit_distance,85
+policer,bench_forced_slot_visit_distance_bank0,85
+policer,bench_forced_slot_visit_distance_bank1,85
+policer,bench_forced_slot_visit_distance_bank2,85
+policer,bench_forced_slot_visit_distance_bank3,85
 policer,bench_latency_max_cycles,12
 policer,bench_mgmt_reset_abandoned_transfers,52
 policer,bench_mgmt_reset_lane_stall_cycles,0
@@ -83,16 +89,16 @@ policer,bench_sweep_every_bit_corrected,63
 policer,bench_sweep_forced_slots_bank1,1
 policer,bench_sweep_forced_slots_bank3,1
 policer,bench_sweep_uncorrectable_errors,4
-policer,cell_area_um2,2673.49
+policer,cell_area_um2,2668.55
 policer,core_area_um2,64346.6
 policer,die_area_um2,64346.6
 policer,excepted_endpoints,352
 policer,exceptions,18
-policer,hold_slack_ns,0.012607
+policer,hold_slack_ns,0.012477
 policer,max_delays_ns,1
 policer,period_ns,1
-policer,power_mw,300.758
-policer,setup_slack_ns,0.076553
-policer,synth_cells,10904
+policer,power_mw,301.087
+policer,setup_slack_ns,0.059628
+policer,synth_cells,10892
 policer,timed_endpoints,19514
-policer,wire_length_um,415105
+policer,wire_length_um,432831
