@@ -19,10 +19,13 @@ of bank run 06 (`doc/meter_bank_placed.png`) are in `doc/`.
 
 ## Release 1.0
 
-Release 1.0 is commit 0fcb424. From a clean checkout of that commit,
-`make signoff` gave SIGNOFF PASS for both levels and passed every own check,
-`make handoff` built every hand-off view, and `signoff run --release` was run
-on both levels (see `runs/release-1.0.rst`). The figures below come from that
+Release 1.0 is commit 0fcb424 (tag `release-1.0`). From a clean checkout of
+that commit, `make signoff` gave SIGNOFF PASS for both levels and passed
+every own check, `make handoff` built every hand-off view, and
+`signoff run --release` gave SIGNOFF PASS on both levels (see
+`runs/release-1.0.rst`). Later commits add the recorded figures, the
+records, the pictures and the documents of that run, and change no input of
+the layout. The figures below come from that
 run: bank run 06 and top run 12, with the RTL frozen at commit 33be50a.
 Figures that involve the memories rest on their typical-only views and are
 estimates.
