@@ -493,10 +493,12 @@ Both clocks are asynchronous to each other. Every flop is rising-edge. In
 The design is full scan. There are eight chains at the top pins. Each bank
 carries two chains of its own, which the top stitches into its chains, and
 the ``mgmt_clk`` flops sit on a chain of their own so that no chain crosses
-between the clocks and none needs a lock-up latch. With about 1,100 flops a
-bank and 2,700 core flops in the top (estimates), one chain carries two bank
-chains and each of six others carries one bank chain and about 450 top flops,
-about 1,000 flops each. The eighth is the ``mgmt_clk`` chain. The first stage
+between the clocks and none needs a lock-up latch. A bank has 1,970 flops in
+two chains of 985, and the top has 3,851 ``core_clk`` flops of its own and 84
+``mgmt_clk`` flops. One chain carries two bank chains (1,970 flops), and each
+of six others carries one bank chain and about 642 top flops (1,626 or 1,627
+flops). The eighth is the ``mgmt_clk`` chain (84 flops). Together the chains
+hold 11,815 flops, and the longest takes 1,970 shift cycles. The first stage
 of every synchronizer is a plain flop and stays off the chains, because its
 input comes from the other clock and cannot be captured predictably in test.
 
@@ -509,25 +511,27 @@ Floorplan
 Top
 ^^^
 
-The top is about 274 x 210 um, wide side north. A north band about 30 um high
-runs the full width. It holds each lane's queue and output registers under
-that lane's pins (lanes 0 to 3 west to east), the arbiters and the time
-counter near the centre, and the management block at the west end. A spine
-60 um wide runs from the band to the south edge in the middle of the die. It
-holds the four profile SRAMs in two columns of two, with their pins facing
-outward. The copies of lanes 0 and 1 are in the west column and those of
-lanes 2 and 3 in the east column, below their lanes. On each side of the
-SRAMs the spine holds the crossbar selects and crossbar registers of the bank
-beside it.
+The top is 252.0 x 193.9 um, wide side north. A north band 16.16 um high runs
+the full width. It holds each lane's queue and output registers under that
+lane's pins (lanes 0 to 3 west to east), the arbiters and the time counter
+near the centre, and the management block at the west end. A spine runs from
+the band to the south edge in the middle of the die. It holds the four
+profile SRAMs in two columns of two, with their pins facing outward. The
+copies of lanes 0 and 1 are in the west column and those of lanes 2 and 3 in
+the east column, below their lanes. On each side of the SRAMs the spine holds
+the crossbar selects and crossbar registers of the bank beside it.
 
 The banks sit two either side of the spine. ``u_bank0`` (north-west) and
 ``u_bank2`` (south-west) are placed at R0, and ``u_bank1`` (north-east) and
 ``u_bank3`` (south-east) mirrored (MY), so that every bank's pin edge faces
 the spine. The plain channel between the north and south banks of a side is
-at most 12 um.
+2.2 um.
 
-The outline follows from the banks (bank size from the estimate below, SRAM
-sizes from the kit's LEF).
+The height is the sum of the parts stacked from south to north, and the
+width follows from the 1.3:1 ratio. Both are rounded up to whole rows
+(0.27 um) and sites (0.054 um). The layout settings give the band 16.2 um and
+the channel 2.16 um. The north banks are then set on the M4 tracks, 0.042 um
+higher, which moves that much from the band to the channel.
 
 .. list-table::
    :header-rows: 1
@@ -535,175 +539,192 @@ sizes from the kit's LEF).
    * - Direction
      - Parts
      - Sum
-   * - across
-     - bank 107 + spine 60 + bank 107
-     - 274 um
    * - down
-     - band 30 + bank 84 + channel 12 + bank 84
-     - 210 um
+     - band 16.16 + bank 87.75 + channel 2.20 + bank 87.75
+     - 193.86 um (718 rows)
+   * - across
+     - 1.3 x 193.86, that is bank 83.16 + spine 85.70 + bank 83.16
+     - 252.02 um (4,667 sites)
 
-The ratio is 1.305. The spine's width is two profile SRAMs (2 x 16.72 =
-33.44 um) plus about 13.3 um on each side for the crossbar of one bank. Its
-height below the band (180 um) holds two SRAMs of 84 um with 12 um to spare.
+This is 48,856 um², 24.1% less than the 289.2 x 222.5 um (64,347 um²) of
+release 1.0. Of the 28.62 um taken off the height, 14.08 come from the band
+(30.24 down to 16.16 um), 11.34 from the two banks (93.42 down to 87.75 um
+each) and 3.20 from the channel (5.4 down to 2.20 um). The width shrinks with
+the height by the ratio.
+
+The height is the part that decides. Its three terms are derived below. The
+width then leaves the spine 85.7 um, where it needs about 60, so the spine
+does not limit the outline. A bank that is wider and lower would use
+that spare width, but the bank's middle band sets its height (see Bank
+interior).
+
+Band
+^^^^
+
+The band holds 1,630 um² of cells at placement (1,494 um² of lanes, queues,
+arbiters and result return, and 136 um² of management block), and 1,808 um²
+after the clock tree and repair (top run 13). Over 252 um that is 44% of a
+16.16 um band. A 13.5 um band (top run 14, 1,797 um² at 54%) ran global
+routing into the
+reserve on 1,901 edges, most of them at the west end of the lanes beside the
+management block, against 924 at 16.16 um.
+
+The pins fit at that height. Each lane has a quarter of the north edge
+(63 um) for its 43 pins, which the pin script spreads over 59 um between
+2 um margins, 1.4 um apart on M7. The 102 pins of
+the register port and scan come in on the west edge within the band, which
+leaves 14.2 um for them, one every 0.14 um or about every other M6 track. A
+band lower than about 15 um would push them out over the bank below.
+
+Spine
+^^^^^
+
+The spine must hold two columns of profile SRAMs (2 x 16.72 = 33.44 um), a
+crossbar strip beside each bank with a 2 um halo, and a column of about 6 um
+in front of each SRAM's pins for its address logic, hold cells and the
+repeaters of the runs to the south banks. Each crossbar has 84 um² of cells
+at placement, which a strip of 4 um would hold, so the least spine is about
+33.44 + 2 x (4 + 2 + 6) = 57 um. The ratio gives it 85.7 um. We keep the
+16 um strips of release 1.0, which leaves 8.1 um in front of each SRAM.
+
+The spine's tracks are not short. At global route of top run 13, 1,305
+nets cross the spine's centre line, 418 of them the SRAMs' read data, which
+every crossbar needs. Over the SRAMs only M6 runs across (they block M1 to
+M4), and its 15.6 tracks per um over the spine's 177.7 um height give 2,770
+tracks, 47% used. Down the spine, 1,218 nets cross the channel's height. M5
+and M7 give 36.4 tracks per um, 3,120 over the spine alone (39%), and M7
+over the banks adds to that, since the banks route only up to M5.
+
+The SRAMs stand 84 um high in two rows, which needs at least 169 um of spine
+below the band. Two banks and their channel give 177.7 um, so each SRAM is
+centred on its bank with 1.9 um to spare at each end, and the SRAM rows are
+5.9 um apart.
+
+Channel
+^^^^^^^
+
+The banks have no pins on their north or south edges, and the top routes
+over them on M6 and M7, so the channel between them carries neither cells
+nor wires. We keep it at 8 rows (2.16 um) so that the two banks' outer
+shapes stay apart. It comes out at 2.20 um, because the north banks are set
+on the M4 tracks. Release 1.0 had 5.4 um.
 
 Pins
 ^^^^
 
 Every lane bus, ``core_clk`` and ``core_rst_n`` enter on the north edge, with
 ``core_clk`` at the centre. A lane has 43 pins (38 request and 5 result), so
-the edge carries 174 pins on 274 um, about one every 1.6 um. Within a lane the
-bits follow the ingress pipeline's pin order, which is kept in its own file
-under ``doc/`` and read by the pin script. The register port and scan go on
-the west edge, 102 pins on 210 um.
+the edge carries 174 pins on 252 um. Within a lane the bits follow the
+ingress pipeline's pin order, which is kept in its own file under ``doc/``
+and read by the pin script. The register port and scan go on the west edge
+of the band.
 
 A bank has 289 signal pins (193 inputs, 91 outputs and 5 scan pins), all on
-its 84 um spine edge. On M4 that is one pin every 0.29 um, or one track in
+its 87.75 um spine edge. On M4 that is one pin every 0.30 um, or one track in
 six.
 
 Bank outline
 ^^^^^^^^^^^^
 
 The bank's outline is set at 54% utilization, counting standard cells and
-macros over the core area. The standard-cell area below is an estimate, to be
-replaced by the first synthesis.
+macros over the core area at the floorplan, where the flops have already
+been swapped for scan flops and the tap cells are in.
 
 .. list-table::
    :header-rows: 1
 
-   * - Part
-     - Count
-     - Area each
-     - Area
-   * - meter SRAMs (kit LEF, 8.36 x 33.6 um)
-     - 8
-     - 280.9 um²
-     - 2,247 um²
-   * - scan flops (SDFHx1, 1.35 x 0.27 um), estimate
-     - 1,100
-     - 0.365 um²
-     - 401 um²
-   * - other cells, estimate
-     - 18,900
-     - 0.115 um²
-     - 2,174 um²
-   * - tap and end cells, estimate
-     - 1,900
-     - 0.029 um²
-     - 55 um²
-   * - total
-     -
-     -
-     - 4,877 um²
+   * - Quantity
+     - Value
+   * - Area at the floorplan: 8,713 cells with 1,970 scan flops, eight register files of 8.36 x 33.6 um, taps
+     - 3,748 um²
+   * - Core area at 54%
+     - 6,940 um²
+   * - Core height: two rows of register files and an 18.39 um middle band
+     - 2 x 33.6 + 18.39 = 85.59 um (317 rows)
+   * - Core width: 6,940 / 85.59, rounded up to sites
+     - 81.108 um (1,502 sites)
+   * - Die, with 1.026 um beside the core and 1.08 um above and below
+     - 83.16 x 87.75 um (7,297 um²)
 
-The flop count comes from the pipeline width. B0 alone holds 191 bits, and
-B1 to B6 carry about 120 bits of operation and profile fields each plus the
-meter word. For the other cells we took twelve cells that make up most of
-this logic (INVx1, NAND2xp5, NOR2xp33, AOI21xp5, OAI21xp5, AOI22xp5, AO22x1,
-XOR2xp5, XNOR2xp5, BUFx2, HAxp5 and FAx1). Their mean area at the smallest
-size is 0.100 um² in the kit's LEF, and we add 15% for the cells that timing
-repair upsizes at 1 GHz and SS.
-
-At 54% the core is 4,877 / 0.54 = 9,030 um². The pin edge is fixed at 84 um
-by two rows of meter SRAMs (2 x 33.6 = 67.2 um) and the 16.8 um middle band
-between them, so the bank is 9,030 / 84 = 107.5 um wide. We take 107 x 84 um
-(a ratio of 1.27), which is 54.3% on this estimate.
+The plan's estimate of 20,000 cells gave a 107 x 84 um bank (8,988 um²).
+Synthesis gave 8,713 cells, and the bank came out at 81% of that area, with
+its height, not its width, deciding the top. Release 1.0 had a 24.06 um middle band and a
+93.42 um high bank. The band was then lowered as far as routing allowed (see
+Bank interior), and the width grew to keep 54%.
 
 Bank interior
 ^^^^^^^^^^^^^
 
-The eight SRAMs sit in the half of the bank away from the pins as four
-face-to-face pairs, two pairs along the north edge and two along the south
-edge. In a pair one SRAM is placed at R0 and the other mirrored, so that both
-pin edges (all on M4) face a vertical channel between them. The north and
-south channels of a column line up and open onto the middle band, which runs
-from the back of the bank to the logic near the pins. No net has to pass the
-back of another macro on M1 to M4 (DR-9). The macros block only M1 to M4, so
-M5 runs over them.
+The eight register files sit in the west of the bank as four face-to-face
+pairs, two pairs along the north edge and two along the south edge. In a pair
+the west file is mirrored (MY) and the east one is not (R0), so that both pin
+edges (all on M4) face a 10 um vertical channel between them. The pairs
+repeat every 28.944 um, a common multiple of the M3, M4 and M5 pitches and
+the site, so every pair's pins meet the tracks as the first pair's do. The
+north and south channels of a column open onto the middle band, which runs
+east to the logic at the ports. No net has to pass the back of another macro
+on M1 to M4 (DR-9). The files block only M1 to M4, so M5 runs over them.
 
-The read select is split along this path. The first 2:1 level (between the
-two SRAMs of a pair) sits in the channel, the second (north pair against
-south pair) at the channel mouth in the band, and the third (west column
-against east column) at the east column's mouth. The band thus carries one
-read bus of each kind at any point.
+Everything from the west column of pairs to the logic at the ports passes
+the east column of pairs through the middle band, on M2 and M4, since M3
+and M5 run north to south. In the routed bank of run 10, 637 nets cross the
+east column's west edge, and 609 run past the west pairs' channel mouths. The
+plan had counted about 310, one read bus and one write word of each kind
+with the selects at each channel mouth. The placer does not keep the selects
+there, so the buses of several files run side by side. M2 and M4 give 48.6
+tracks per um. With about 70% of them left after the rails and the pins of
+the cells placed in the band, 637 nets need a band of about 18.7 um. Bank
+run 10 routes clean at 18.39 um, 2% under this estimate.
 
-The sweep needs its own read path and write word beside the lane's (see
-Sweep), so each channel carries two of each. The table counts the nets of one
-pair.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Nets
-     - At the SRAM pins
-     - Along the channel to the band
-   * - read data
-     - 2 x 64
-     - 64 lane + 64 sweep, after the first select
-   * - write data
-     - 2 x 64
-     - 64 lane + 64 sweep, selected per SRAM in the channel
-   * - read and write address
-     - 2 x 14
-     - 4 x 7 (lane and sweep, read and write), selected per SRAM
-   * - enables and selects
-     - 2 x 2
-     - about 12
-   * - clocks
-     - 2 x 2
-     - 1
-   * - write mask
-     - 2 x 64, tied high in the channel
-     - none
-   * - total
-     - 292 routed
-     - about 297
-
-The cells in one channel are the two first-level selects (128 AO22x1), the
-write-word selects (128 AO22x1), the address selects (28 AO22x1), the hold
-cells on the SRAM inputs (up to two on each of 160 inputs, see Clock tree)
-and a few tie cells and a clock buffer. That is about 64 um² (estimate). At
-60% placement density it needs 107 um², or 3.2 um of rows over the channel's
-33.6 um length. We keep 1.5 um free of cells along each macro face, so that
-the 210 pins of each SRAM (one every 0.144 um) can drop to M3 without meeting
-cell pins. This gives 3.2 + 2 x 1.5 = 6.2 um, and we take 8 um to cover the
-estimate.
-
-The vertical tracks (tech LEF pitches: M3 36 nm, M5 48 nm) at the mouth of
-an 8 um channel are these.
+We lowered the band in trial runs of the bank, each routed at the same
+settings.
 
 .. list-table::
    :header-rows: 1
 
-   * - Layer and place
-     - Tracks
-   * - M3 in the channel, half left after pin access
-     - 8 / 0.036 / 2 = 111
-   * - M5 in the channel, less 36% for the bank's supply straps (see Power)
-     - 8 / 0.048 x 0.64 = 107
-   * - M5 over the two macros, same strap share
-     - 16.72 / 0.048 x 0.64 = 223
-   * - total
-     - 441
+   * - Run
+     - Middle band
+     - Core height
+     - Global route, edges over capacity
+     - Router faults
+   * - bank 06 (release 1.0)
+     - 24.06 um
+     - 91.26 um
+     - 440
+     - 0
+   * - bank 10
+     - 18.39 um
+     - 85.59 um
+     - 1,166
+     - 0
+   * - bank 09
+     - 17.31 um
+     - 84.51 um
+     - 4,386
+     - 7
+   * - bank 08
+     - 16.23 um
+     - 83.43 um
+     - 4,071, stopped
+     - not routed
+   * - bank 07
+     - 14.07 um
+     - 81.27 um
+     - 5,823
+     - 5,440
 
-The 297 nets use 67% of them. Inside the channel alone they would need more
-than twice its tracks, so the routes near the mouth rely on M5 over the
-macros, which nothing else there uses. The first bank grid took about 10% of
-M5, which left 574 tracks and 52%. The built channel is 10 um wide, which
-adds a quarter to the channel's own tracks.
+Below 18.4 um the overflow rises fourfold and the router no longer finishes
+clean, so we take 18.39 um. The bank's outline is then 5.67 um lower than in
+release 1.0, which takes 11.3 um off the top's height.
 
-The middle band is 84 - 2 x 33.6 = 16.8 um high. Along it run the two read
-buses (128), the two write words (128), the four addresses (28), about 24
-enables and selects for the channels it serves, and the SRAM clocks, about
-310 nets in all. Its horizontal tracks are M2 (36 nm, counted at half because
-the rails and the select cells in the band use the rest) and M4 (48 nm), 233
-+ 350 = 583, so the band is at 53%. The plan's count of one read bus and one
-write bus would have been about 155 nets. The second read path and write word
-of the sweep double it, and the band still fits.
+The cells in the band and the channels are the read and write selects, the
+address selects, the hold cells on the register files' inputs and a clock
+buffer for each file. The placer leaves the pair channels almost empty (2 to
+5% of their rows), so they serve as routing space for the 420 signal pins of
+each pair (64 write-mask pins of each file are tied in the channel).
 
-The macro columns take 2 x (2 x 8.36 + 8) = 49.4 um, and with a 1 um gap
-between the backs of the inner SRAMs, a 1 um edge margin and a 2 um halo
-toward the logic, about 53 um. The remaining 54 um next to the pins hold the
-B0 register and the pipeline.
+The macro columns take 2 x 28.944 = 57.9 um from the west core edge, and the
+remaining 23.2 um next to the pins hold the B0 register and the pipeline.
 
 Power
 -----
@@ -728,7 +749,7 @@ requirements' 2 mW would give.
 Current and resistance
 ^^^^^^^^^^^^^^^^^^^^^^
 
-At 0.7 V a bank draws 66.1 / 0.7 = 94.5 mA on each rail. The analysis at the
+At 0.7 V a bank draws 66.1 / 0.7 = 94.4 mA on each rail. The analysis at the
 top sees a bank only through its LEF, so it draws each bank strap's share of
 that current at the middle of the strap. The drop at the top is then set by
 three resistances in series: the bank strap from its middle to the nearest
@@ -761,16 +782,19 @@ The first bank grid had 0.12 um M5 straps every 2.976 um for each net. A
 strap of that width takes one column of cuts, so a landing had five cuts on
 each level, or 11.8 / 5 + 2 x 8.2 / 5 = 5.6 ohm, and the strap itself had
 0.463 / 0.12 = 3.9 ohm per um. Each of the 25 straps of a net carried
-94.5 / 25 = 3.8 mA. With the top's M8 straps landing 1 um and 3.1 um from the
-middle of a strap, the two paths in parallel come to 6.2 ohm and 23.4 mV, or
+94.4 / 25 = 3.8 mA. With the top's M8 straps landing 1 um and 3 um from the
+middle of a strap, the two paths in parallel come to 6.1 ohm and 23.2 mV, or
 3.3% of the supply. Top run 09 measured 3.18%.
 
-The bank now has 0.504 um straps, 26 for VDD and 27 for VSS, with VDD and
-VSS alternating every 1.447 um. A strap of this width has 0.92 ohm per um
-and takes five columns of cuts on V5 and four on V6 and V7, so a landing has
-11.8 / 25 + 2 x 8.2 / 20 = 1.29 ohm. A VDD strap carries 94.5 / 26 = 3.6 mA.
-The straps take about 36% of the M5 tracks (11 of every 30), which the
-bank's routing can spare (see Bank interior).
+The bank now has 0.504 um straps, with VDD and VSS alternating every
+1.447 um. Over the 81.108 um core of release 1.1 that is 28 straps of each
+net, 85.6 um long (release 1.0 had 26 and 27 over 76.0 um, 91.3 um long). A
+strap of this width has 0.92 ohm per um and takes five columns of cuts on V5
+and four on V6 and V7, so a landing has 11.8 / 25 + 2 x 8.2 / 20 = 1.29 ohm.
+A VDD strap carries 94.4 / 28 = 3.4 mA.
+With the 0.072 um spacing that M5 needs beside a wide wire, a strap blocks
+14 of the 30 M5 tracks in each 1.447 um, about 46%. The bank's routing can
+spare them, since its buses run east on M2 and M4 (see Bank interior).
 
 The pitch of 2.8944 um for each net is a tenth of the register file pairs'
 28.944 um, so every pair sees the straps at the same place. The straps are
@@ -790,25 +814,40 @@ deck allows for straps this long, and repeat every 4 um for each net. They
 cross every bank strap, so a bank strap is landed every 4 um along its length
 whatever the bank's position, and the middle of a strap is at most 2 um from
 a landing on each side. In that worst case both paths have
-2 x 0.92 + 1.29 = 3.13 ohm, 1.57 ohm in parallel, and the strap's 3.6 mA drops
-5.7 mV.
+2 x 0.92 + 1.29 = 3.13 ohm, 1.57 ohm in parallel, and the strap's 3.4 mA drops
+5.3 mV. The lower bank changes none of this, since the landings are 4 um
+apart on any strap length.
 
 The M8 straps nearest the middle row of a bank then carry that bank's
-current, in the worst case two straps with 47 mA each over the bank's 78 um
-width, or 0.61 mA per um. The M9 straps are 1.6 um wide with 1.6 um between
+current, in the worst case two straps with 47 mA each over the bank's 83 um
+width, or 0.57 mA per um. The M9 straps are 1.6 um wide with 1.6 um between
 them and repeat every 6.4 um for each net. Between two M9 feeds an M8 strap
-with a load spread along it drops j r L² / 8 = 0.61 mA/um x 0.401 ohm/um x
-(6.4 um)² / 8 = 1.3 mV.
+with a load spread along it drops j r L² / 8 = 0.57 mA/um x 0.401 ohm/um x
+(6.4 um)² / 8 = 1.2 mV.
 
-The estimate for the top is 5.7 + 1.3 = 7.0 mV, or 1.0% of 0.7 V, against the
-top's 2.0%. With the bank's own limit of 1.0% the subsystem stays within 2.0%
-of the 3%, which leaves at least 1.0% to the chip's grid. The M5 to M8 stacks
+The estimate for the top is 5.3 + 1.2 = 6.5 mV, or 0.93% of 0.7 V, against
+the top's 2.0%. Release 1.0 had 7.0 mV (1.0%) by the same sum for a 78 um
+wide bank with 26 straps. With the bank's own limit of 1.0% the estimate for both levels is
+below 2.0% of the 3%. The M5 to M8 stacks
 over the banks take 0.544 um of M7 every 1.447 um and 0.544 um of M6 every
-2 um, which leaves the top more than half of both layers over a bank for the
-request and result buses.
+2 um. With the spacing beside them, that leaves the top about half of M7 and
+two thirds of M6 over a bank for the request and result buses.
 
 The real current of a bank is spread along its straps, not drawn at their
 middles, so the analysis's figure is an upper bound.
+
+Profile memories
+^^^^^^^^^^^^^^^^
+
+Each of the four profile SRAMs counts the requirements' 4 mW, and the
+analysis adds its Liberty power at 1 GHz (3.0 mW), so it draws about 7 mW,
+or 10 mA on each rail. Its supply pins are M4 bars across the macro, which
+the top's M1 and M2 rails do not reach. A macro grid crosses them with M5
+straps 0.216 um wide, six of each net over a memory's 16.72 um width, and
+the top's M8 straps land on every one of these every 4 um along the 84 um
+height. The 10 mA thus enter through about 120 landings of each net, under
+0.1 mA each against a bank strap's 3.4 mA, so the memories add little to the
+top's drop.
 
 Clock tree
 ----------
@@ -853,7 +892,7 @@ view's 50 ps hold time, derated by 10%, plus the 10 ps hold uncertainty and up
 to 40 ps of skew ask for about 105 ps of delay from the launching clock. A scan
 flop gives about 40 ps at FF (kit liberty), so each SRAM input needs about 65
 ps more, which is two hold cells (HB4xp67 and HB1xp67). On 640 inputs a bank
-that is about 100 um², or 4% of its standard-cell area (estimate). The write
+that is about 100 um², or 6% of its standard-cell area (estimate). The write
 data already pass the encoder and the word select, so the real share should be
 lower. The boundary paths between top and bank flops need hold cells only where
 their wire is short. Both stay well inside the 10% of cell area that the

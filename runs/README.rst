@@ -201,6 +201,76 @@ Area is the standard-cell area of the level.
      - 0
      - 2,669
      - release-1.0
+   * - bank 07
+     - 572e1f0 with a 81.27 um core
+     - detailed route, ended with faults
+     - not read
+     - not read
+     - not read
+     - 5,823
+     - 5,440
+     - not read
+     - bank-07-lower-outline
+   * - bank 08
+     - 572e1f0 with a 83.43 um core
+     - global route, stopped by congestion
+     - not read
+     - not read
+     - not read
+     - 4,071
+     - not run
+     - not read
+     - bank-07-lower-outline
+   * - bank 09
+     - 572e1f0 with a 84.51 um core
+     - detailed route, stopped (not converging)
+     - not read
+     - not read
+     - not read
+     - 4,386
+     - 2 to 49 a pass
+     - not read
+     - bank-07-lower-outline
+   * - bank 10
+     - 572e1f0 with a 85.59 um core
+     - GDS
+     - +33.5
+     - 0
+     - +14.4
+     - 1,166, none left after detailed route
+     - 0
+     - 1,658
+     - bank-07-lower-outline
+   * - top 13
+     - 572e1f0 with band 16.2 um, channel 2.16 um, bank run 10
+     - GDS
+     - +22.4
+     - 0
+     - +12.2
+     - 924 in the reserve
+     - 0
+     - 2,634
+     - policer-06-smaller-outline
+   * - top 14
+     - 572e1f0 with band 13.5 um, channel 2.16 um, bank run 10
+     - global route
+     - +50.6
+     - 0
+     - +12.2
+     - 1,901 in the reserve
+     - not run
+     - 2,639
+     - policer-06-smaller-outline
+   * - top 15
+     - top run 13 with a clock skew limit of 20 ps
+     - GDS
+     - +70.1
+     - 0
+     - +12.5
+     - 887 in the reserve
+     - 0
+     - 2,650
+     - policer-06-smaller-outline
 
 The RTL was frozen at commit 33be50a, after the bank run 04 change. Figures
 in the README name these runs. The flow repeats at its fixed thread count:

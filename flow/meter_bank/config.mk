@@ -23,8 +23,8 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
 # Floorplan
 # Outline derived in flow/meter_bank/README.rst
-export CORE_AREA = 1.026 1.08 77.058 92.34
-export DIE_AREA = 0 0 78.084 93.42
+export CORE_AREA = 1.026 1.08 82.134 86.67
+export DIE_AREA = 0 0 83.160 87.75
 export MACRO_PLACEMENT_TCL = $(BANK_DIR)/macros.tcl
 export MACRO_ROWS_HALO_X = 1
 export MACRO_ROWS_HALO_Y = 1

@@ -27,8 +27,8 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) $(BANK_LIB_FAST)
 # The height is two banks, their channel and the north band, the width
 # follows from the 1.3 aspect ratio, and the spine takes the rest
 # (outline.tcl).
-export POLICER_BAND_HEIGHT = 30.24
-export POLICER_CHANNEL_HEIGHT = 5.4
+export POLICER_BAND_HEIGHT = 16.2
+export POLICER_CHANNEL_HEIGHT = 2.16
 export POLICER_ASPECT = 1.3
 export DIE_AREA := $(shell tclsh $(POLICER_DIR)/outline.tcl $(BANK_LEF) $(POLICER_BAND_HEIGHT) $(POLICER_CHANNEL_HEIGHT) $(POLICER_ASPECT))
 export CORE_AREA := $(DIE_AREA)
@@ -65,7 +65,9 @@ export HOLD_SLACK_MARGIN = 15
 export PRE_CTS_TCL = $(FLOW_SCRIPTS)/clock_pre_top.tcl
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/clock_post_top.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
-export CTS_ARGS = -max_skew 40
+# The band is a strip 252 um long, and at 40 ps the tree left its lanes'
+# queues up to 33 ps apart on the paths between them (top run 15).
+export CTS_ARGS = -max_skew 20
 export POLICER_BANK_CLOCK_OFFSET = 200
 
 # Finishing

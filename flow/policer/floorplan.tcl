@@ -52,7 +52,14 @@ set memory_master [[lindex $memories 0] getMaster]
 set memory_width [ord::dbu_to_microns [$memory_master getWidth]]
 set memory_height [ord::dbu_to_microns [$memory_master getHeight]]
 set centre [expr {$die_width / 2}]
+# Each memory is centred on its bank's height. A bank lower than a memory
+# puts the south one on the die edge and the north one under the band.
 set inset [expr {($bank_height - $memory_height) / 2}]
+set south_memory_y [expr {max($inset, 0.0)}]
+set north_memory_y [expr {min($north_y + $inset, $north_y + $bank_height - $memory_height)}]
+if {$north_memory_y - $south_memory_y - $memory_height < 1.0} {
+    error "the spine below the band is too low for two profile memories"
+}
 
 foreach inst $memories {
     if {![regexp {u_profile([0-3])} [$inst getName] -> lane]} {
@@ -60,7 +67,7 @@ foreach inst $memories {
     }
     set west [expr {$lane < 2}]
     set x [expr {$west ? $centre - $memory_width : $centre}]
-    set y [expr {$lane == 0 || $lane == 3 ? $north_y + $inset : $inset}]
+    set y [expr {$lane == 0 || $lane == 3 ? $north_memory_y : $south_memory_y}]
     set orientation [expr {$west ? "R0" : "MY"}]
     place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation
 }
@@ -70,7 +77,7 @@ foreach inst $memories {
 # south profile memories, carry wires only. Their rows are cut, so no cell
 # or tap lands where the straps of the macro grids leave the rails unfed.
 set bank_gap [list $bank_height $north_y [list 0 $bank_width $east_x $die_width]]
-set memory_gap [list [expr {$inset + $memory_height}] [expr {$north_y + $inset}] \
+set memory_gap [list [expr {$south_memory_y + $memory_height}] $north_memory_y \
     [list [expr {$centre - $memory_width}] [expr {$centre + $memory_width}]]]
 set piece 0
 foreach row [$block getRows] {
