@@ -3,7 +3,8 @@ Design review
 
 The plan was reviewed twice. The first review (DR) worked concrete cases
 through the plan, and the second (SR) did the same on the plan as revised
-after the first. Each review was made from the plan and the requirements
+after the first. A third review (FR) worked through the Floorplan and Power
+sections as rewritten for the smaller outline of release 1.1. Each review was made from the plan and the requirements
 alone. Every finding below has its fix in the specification or the
 interface, and the last column names the testbench run (``+test=NAME``)
 or layout run that must show the fix.
@@ -153,3 +154,85 @@ or layout run that must show the fix.
      - A prescaler and a separate 16-bit time counter, so a change of the
        tick select affects only later ticks.
      - ``+test=management``
+
+Floorplan review for release 1.1
+--------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - FR-1
+     - The test section planned the chains on about 1,100 flops a bank and
+       1,000 a chain, where a bank has 1,970 flops and six chains hold about
+       1,627.
+     - medium
+     - The chain plan now gives the built counts.
+     - scan flush, ``make check-scan-top``
+   * - FR-2
+     - The Power section gave the top 2.0% and a bank 1.0% and then claimed
+       1.0% of the 3% left for the chip's grid, which the requirements do
+       not share with the chip.
+     - medium
+     - The claim is taken out. The integration notes state the drop from
+       ideal supplies at the pins and leave the chip's own grid apart.
+     - sign-off ``ir``, both levels
+   * - FR-3
+     - The four profile SRAMs (4 mW each by the requirements) had no supply
+       path or current in the Power section, and their M4 supply bars are
+       out of reach of the rails.
+     - medium
+     - A subsection gives their M5 macro grid, its landings and their
+       current.
+     - sign-off ``ir`` and ``lvs``, top
+   * - FR-4
+     - The height sum used a 2.16 um channel, but the north banks sit on
+       the M4 tracks at 89.952 um, so the channel is 2.20 um and the band
+       16.16 um.
+     - low
+     - The sum now gives 16.16 + 87.75 + 2.20 + 87.75.
+     - own floorplan rules
+   * - FR-5
+     - 637 nets at 48.6 tracks per um and 70% use need 18.7 um of middle
+       band, not about 18.
+     - low
+     - Stated as 18.7 um, with the built 18.39 um 2% under it.
+     - bank run 10
+   * - FR-6
+     - A 0.504 um M5 strap with its 0.072 um spacing blocks 14 of 30 tracks
+       in each 1.447 um (46%), not 11 (36%).
+     - low
+     - Corrected. The bank's buses run east on M2 and M4.
+     - bank run 11, routing
+   * - FR-7
+     - Over a bank the M5 to M8 stacks leave about half of M7, not more than
+       half.
+     - low
+     - Corrected.
+     - top run 16, routing
+   * - FR-8
+     - The band's area in a 13.5 um band was quoted at 51%, where the same
+       cells give 53% to 54%.
+     - low
+     - Run 14's own area (1,797 um², 54%) is quoted.
+     - top run 14
+   * - FR-9
+     - The bank was said to need two thirds of the plan's area (81% by the
+       figures), and hold cells were put at 4% of a bank's cell area
+       (about 6%).
+     - low
+     - Both corrected.
+     - bank run 11, clock report
+   * - FR-10
+     - 66.1 mW at 0.7 V is 94.4 mA, the old grid's landings at 1 and 3.1 um
+       did not fit a 4 um pitch, and a pair of register files has 420 pins,
+       not 288.
+     - low
+     - Corrected.
+     - none needed
+

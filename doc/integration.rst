@@ -1,7 +1,7 @@
 Integration notes for the policer subsystem
 ============================================
 
-The policer is a hard block of 289.224 x 222.48 um in ASAP7. It meters
+The policer is a hard block of 252.018 x 193.86 um in ASAP7. It meters
 packets for four ingress pipelines, whose lanes enter on its north edge, and
 is configured through a register port on the west edge. The die carries two
 copies. Inside, four hardened ``meter_bank`` partitions sit two either side
@@ -11,9 +11,21 @@ shows (``policer_overview.png`` in the hand-off). What is seen at the pins
 is specified in *Interface of the policer subsystem*. These notes give what
 the chip needs to place, clock, time, power and test the block.
 
-Figures come from release 1.0 (commit 0fcb424), whose sign-off run made
-top run 12 with bank run 06, unless a line names another run. Both levels
+Figures come from release 1.1 (commit 1e62524), whose sign-off run made
+top run 16 with bank run 11, unless a line names another run. Both levels
 gave SIGNOFF PASS in that run.
+
+Changes for the chip since release 1.0
+---------------------------------------
+
+Release 1.1 has a new outline and new pin positions. The block shrank from
+289.224 x 222.48 um to 252.018 x 193.86 um (64,346.6 to 48,856.2 um²), so
+every pin of the north and west edges moved, and the M8 and M9 straps are
+shorter and fewer. The pin order, the edges, the layers, the track grid and
+the strap pitches are unchanged, as are the ports, the budgets, the reset
+sequence, the register port and the scan chains. The clock's insertion delay
+at SS rose from 374.3 to 394.1 ps. The chip must take the new LEF, Liberty
+views and constraints of this release.
 
 Hand-off files
 --------------
@@ -65,7 +77,7 @@ level are one extraction, because one set of RC rules serves every corner.
 Outline and placement
 ---------------------
 
-The outline is 289.224 um wide and 222.48 um high, a whole number of the
+The outline is 252.018 um wide and 193.86 um high, a whole number of the
 subsystem's sites (0.054 um) and rows (0.27 um). The block may be placed at
 R0, MY, MX or R180. It must not be rotated by 90 degrees, because its pins
 (M6 and M7) and supply straps (M8 and M9) would then run against their
@@ -96,13 +108,13 @@ Pins
    * - north
      - M7
      - the four lanes (43 pins each), ``core_clk``, ``core_rst_n``
-     - lane 0 from x = 2.0 um to lane 3 at x = 287.2 um, ``core_clk`` at
-       x = 144.59 um, ``core_rst_n`` 1.0 um east of it
+     - lane 0 from x = 2.0 um to lane 3 at x = 250.0 um, ``core_clk`` at
+       x = 126.03 um, ``core_rst_n`` 0.96 um east of it
    * - west
      - M6
      - the register port, ``mgmt_clk``, ``mgmt_rst_n``, ``scan_en``,
        ``scan_in``, ``scan_out`` (102 pins)
-     - from y = 221.46 um (``mgmt_clk``) down to y = 193.23 um
+     - from y = 192.85 um (``mgmt_clk``) down to y = 178.64 um
        (``scan_out[7]``), beside the management block
    * - whole area
      - M8, M9
@@ -110,7 +122,7 @@ Pins
      - see Supply
 
 Each lane owns a quarter of the north edge, lanes 0 to 3 from west to east,
-and its 43 pins are spread evenly there (about 1.63 um apart). Within a lane
+and its 43 pins are spread evenly there (about 1.40 um apart). Within a lane
 the pins follow the ingress pipeline's pin order: ``valid``, ``ready``,
 ``index[0]`` to ``index[11]``, ``profile[0]`` to ``profile[7]``,
 ``length[0]`` to ``length[13]``, ``color[0]`` and ``color[1]`` of the
@@ -139,30 +151,30 @@ top of the west edge and clocks only the management block's port side.
      - Measured
      - Limit
      - Run
-   * - ``core_clk`` insertion, latest sink (``u_profile0.u_ram/clk``)
-     - 374.3 ps
+   * - ``core_clk`` insertion, latest sink (``u_bank0/u_store6.u_ram/rclk``)
+     - 394.1 ps
      - 600 ps
-     - flat clock report, top run 12
-   * - ``core_clk`` earliest sink (a register of ``u_bank3``)
-     - 297.1 ps
+     - flat clock report, top run 16
+   * - ``core_clk`` earliest sink (a register of ``u_bank1``)
+     - 325.1 ps
      -
-     - flat clock report, top run 12
+     - flat clock report, top run 16
    * - ``core_clk`` arrival window over 11,801 sinks of both levels
-     - 77.2 ps
+     - 68.9 ps
      - 100 ps
-     - flat clock report, top run 12
+     - flat clock report, top run 16
    * - ``mgmt_clk`` insertion (window)
-     - 125.4 to 134.0 ps (8.5 ps)
+     - 133.1 to 135.9 ps (2.9 ps)
      - 600 ps (100 ps)
-     - flat clock report, top run 12
+     - flat clock report, top run 16
    * - mean clock arrival at the port registers, ``core_clk``
-     - 316.3 ps (TT 222.0, FF 168.9)
+     - 320.1 ps (TT 226.6, FF 173.6)
      -
-     - sign-off, top run 12
+     - sign-off, top run 16
    * - mean clock arrival at the port registers, ``mgmt_clk``
-     - 117.6 ps (TT 79.6, FF 58.5)
+     - 121.7 ps (TT 82.9, FF 61.7)
      -
-     - sign-off, top run 12
+     - sign-off, top run 16
 
 These figures were measured with a ``BUFx4_ASAP7_75t_R`` driving each clock
 pin. The 600 ps limit on the insertion delay is set so that the subsystem
@@ -172,9 +184,9 @@ The chip's tree must treat each clock pin as a sink with the subsystem's
 insertion delay behind it. The lane budgets count from the mean arrival at
 the subsystem's port registers, so the chip must deliver the edge to
 ``core_clk`` early by that amount relative to the flops of the ingress
-pipelines (316.3 ps at SS in top run 12). The Liberty views carry the range
+pipelines (320.1 ps at SS in top run 16). The Liberty views carry the range
 as ``min_clock_tree_path`` and ``max_clock_tree_path`` against the slew at
-the pin, for example 255 to 350 ps for a rising edge with 20 ps of slew at
+the pin, for example 285 to 367 ps for a rising edge with 20 ps of slew at
 SS. Drive the pin
 from one buffer close to it, with a slew no worse than that of
 ``BUFx4_ASAP7_75t_R`` into the pin's 3.5 fF. The two clocks are
@@ -225,12 +237,12 @@ driven by a ``BUFx4_ASAP7_75t_R``, and every output with a 5 fF load.
      - a 1.0 ns wire bound to the first synchronizer stage, no hold check
      -
 
-In top run 12 the worst setup slack at SS was +59.6 ps, inside the top on
-the enable of a register-port clock gate, and the worst output setup slack
-+238.0 ps. The worst hold slack at FF was +12.5 ps inside the top, and the
-worst output hold slack +62.5 ps (sign-off). Flat timing of both levels met
-setup at SS by +44.1 ps and hold at FF by +12.5 ps (top run 12 with bank
-run 06).
+In top run 16 the worst setup slack at SS was +80.5 ps, inside the top
+from an arbiter into a lane queue, and the worst output setup slack
++213.5 ps. The worst hold slack at FF was +10.0 ps, on a lane input into its
+queue, and the worst output hold slack +65.4 ps (sign-off). Flat timing of
+both levels met setup at SS by +38.1 ps and hold at FF by +11.2 ps (top run
+16 with bank run 11).
 
 The hand-off constraints choose one reference register for all three
 corners, where sign-off chose one for each corner, so the slack on port
@@ -303,7 +315,7 @@ functional mode. It drives its own buffer tree inside the block.
      - ``mgmt_clk``
      - the management block's ``mgmt_clk`` flops
 
-The lengths are those of the routed netlists of top run 12 and bank run 06,
+The lengths are those of the routed netlists of top run 16 and bank run 11,
 counted by the scan shift simulation (11,815 flops in all). The kit's scan
 flop has only an inverted output, so every flop inverts the shifted bit, and
 a chain of odd length delivers the complement at its output. No chain
@@ -315,10 +327,10 @@ Supply
 ------
 
 ``VDD`` and ``VSS`` are pins on M9 and M8. The M9 straps run the full height
-of the block, 1.6 um wide, 45 of each net, with ``VSS`` at x = 1.2 + 6.4k um
-and ``VDD`` at x = 4.4 + 6.4k um (k = 0 to 44). The M8 straps run the full
-width, 1.0 um wide, with ``VSS`` at y = 0.5 + 4k um (56 straps) and ``VDD``
-at y = 2.5 + 4k um (55 straps), giving each strap's lower edge. The LEF
+of the block, 1.6 um wide, 39 of each net, with ``VSS`` at x = 1.2 + 6.4k um
+and ``VDD`` at x = 4.4 + 6.4k um (k = 0 to 38). The M8 straps run the full
+width, 1.0 um wide, with ``VSS`` at y = 0.5 + 4k um (49 straps) and ``VDD``
+at y = 2.5 + 4k um (48 straps), giving each strap's lower edge. The LEF
 gives every strap. The chip joins the subsystem on M9, by continuing
 its own M9 straps onto these at the north and south edges or by landing on
 them from above. The M1 and M2 rails end at the east and west
@@ -331,26 +343,26 @@ edges but are no pins, and the chip must not join them there.
      - Value
      - Run
    * - power in the sustained workload, TT, 0.7 V
-     - 301.1 mW (the four banks 66.1 mW each)
-     - sign-off, top run 12 and bank run 06
+     - 300.9 mW (the four banks 66.2 mW each)
+     - sign-off, top run 16 and bank run 11
    * - current per rail (``VDD`` in, ``VSS`` out)
      - 430 mA
      - from the power above
    * - static drop inside the top, ideal supplies at its M9 straps
-     - ``VDD`` 0.77%, ``VSS`` 0.78% (5.4 mV), at the middle of a bank strap
-     - sign-off, top run 12
+     - ``VDD`` 0.69%, ``VSS`` 0.69% (4.8 mV)
+     - sign-off, top run 16
    * - static drop inside a bank, ideal supplies at its M5 straps
-     - ``VDD`` 0.23%, ``VSS`` 0.47%
-     - sign-off, bank run 06
+     - ``VDD`` 0.23%, ``VSS`` 0.29%
+     - sign-off, bank run 11
    * - drop of the subsystem, both levels added
-     - ``VDD`` 1.00%, ``VSS`` 1.24%
-     - top run 12 with bank run 06
+     - ``VDD`` 0.92%, ``VSS`` 0.98%
+     - top run 16 with bank run 11
 
 The 3% limit per rail is shared out between the levels, 2.0% to the top and
 1.0% to a bank (*Policer subsystem specification*, section Power), measured
-from ideal supplies at the subsystem's M9 pins. The subsystem uses 1.24% at
-most, so the chip's grid has 1.76% of the supply left for its own drop up to
-those pins. The analysis counts each register file's Liberty power plus the
+from ideal supplies at the subsystem's M9 pins. The subsystem uses 0.98% at
+most. The drop of the chip's own grid up to those pins is not part of these
+figures. The analysis counts each register file's Liberty power plus the
 specification's 2 mW, so these figures are higher than the specification's
 memory power would give.
 
@@ -387,10 +399,11 @@ every port meets a register first. The LEF rests on none of these views.
 Open items at hand-off
 ----------------------
 
-* Both levels are signed off (release 1.0). The flat ``core_clk`` arrival
-  window is 77.2 ps against the 100 ps limit, wider than the 56.6 ps of top
-  run 09, because the banks' register file clocks arrive up to 68 ps after
-  their earliest flops.
+* Both levels are signed off (release 1.1). The flat ``core_clk`` arrival
+  window is 68.9 ps against the 100 ps limit, set by the banks' own window:
+  their register file clocks arrive up to 67 ps after their earliest flops.
+  The worst hold slack at the top is +10.0 ps, on a lane input, 2.5 ps less
+  than in release 1.0.
 * The memories have no layout and typical-only timing views, so the GDS has
   empty memory cells and the figures listed above are estimates.
 * The Liberty views describe functional mode only. Shift mode is timed with
@@ -401,5 +414,5 @@ Open items at hand-off
   cycle, which is tighter than the constraints.
 * The Liberty views and the constraints were written from the layout's own
   extraction, so that they need no sign-off output, and the SPEF files are
-  sign-off's. On the worst setup path at SS the two extractions differ by
-  2.1 ps (+57.5 ps against +59.6 ps, top run 12).
+  sign-off's. On the worst setup endpoint at SS the two timings differ by
+  10.4 ps (+70.1 ps against +80.5 ps, top run 16).

@@ -271,9 +271,36 @@ Area is the standard-cell area of the level.
      - 0
      - 2,650
      - policer-06-smaller-outline
+   * - bank 11
+     - 1e62524 (release 1.1)
+     - sign-off, PASS
+     - +38.1 (sign-off)
+     - 0
+     - +14.2 (sign-off)
+     - 1,166, none left after detailed route
+     - 0
+     - 1,658
+     - release-1.1
+   * - top 16
+     - 1e62524 (release 1.1)
+     - sign-off, PASS
+     - +80.5 (sign-off)
+     - 0
+     - +10.0 (sign-off)
+     - 887 in the reserve
+     - 0
+     - 2,650
+     - release-1.1
 
 The RTL was frozen at commit 33be50a, after the bank run 04 change. Figures
 in the README name these runs. The flow repeats at its fixed thread count:
 bank run 05 gave the same sign-off slack in the working tree and in a clean
 checkout, and the views of top run 12 built in the working tree equal those
 of the clean release run, as its comparison of views shows.
+
+Bank runs 10 and 11 and top runs 15 and 16 are the same layouts: the first
+of each pair was built in the working tree, the second from the clean
+checkout of release 1.1. The bank's sign-off figures in the working tree
+(setup +38.1 ps, hold +14.2 ps, 66.18 mW) equal those of the release run,
+and the views committed from top run 15 passed the release run's comparison
+with those built from top run 16.

@@ -68,7 +68,8 @@ of release 1.1 takes it: a die of 83.16 x 87.75 um (7,297 um², against
 7,295 um² in release 1.0), 5.67 um lower.
 
 Run 10 loses 3.9 ps of setup against run 06 in the flow's report. Its
-worst path is the same token sum into ``b6_tokens`` as before. The clock
+worst path is the token sum into ``b6_tokens``, where run 06 had the refill
+product of B4. The clock
 arrives at the register files 99 ps after the earliest flop at SS with the
 derates in (93 ps in run 06), which the clock report at sign-off measures
 without derates. Hold buffers rose from 4.4% to 4.7% of the cell area.

@@ -38,18 +38,18 @@ meter_bank,bench_sweep_every_bit_corrected,63
 meter_bank,bench_sweep_forced_slots_bank1,1
 meter_bank,bench_sweep_forced_slots_bank3,1
 meter_bank,bench_sweep_uncorrectable_errors,4
-meter_bank,cell_area_um2,1635.47
-meter_bank,core_area_um2,6938.68
-meter_bank,die_area_um2,7294.61
+meter_bank,cell_area_um2,1657.79
+meter_bank,core_area_um2,6942.03
+meter_bank,die_area_um2,7297.29
 meter_bank,excepted_endpoints,0
 meter_bank,exceptions,2
-meter_bank,hold_slack_ns,0.013779
+meter_bank,hold_slack_ns,0.01415
 meter_bank,period_ns,1
-meter_bank,power_mw,66.1307
-meter_bank,setup_slack_ns,0.04423
+meter_bank,power_mw,66.1843
+meter_bank,setup_slack_ns,0.038112
 meter_bank,synth_cells,8713
 meter_bank,timed_endpoints,9342
-meter_bank,wire_length_um,101648
+meter_bank,wire_length_um,105363
 policer,bench_cycles,13140
 policer,bench_dr3_green,1
 policer,bench_dr3_red,0
@@ -89,16 +89,16 @@ policer,bench_sweep_every_bit_corrected,63
 policer,bench_sweep_forced_slots_bank1,1
 policer,bench_sweep_forced_slots_bank3,1
 policer,bench_sweep_uncorrectable_errors,4
-policer,cell_area_um2,2668.55
-policer,core_area_um2,64346.6
-policer,die_area_um2,64346.6
+policer,cell_area_um2,2649.75
+policer,core_area_um2,48856.2
+policer,die_area_um2,48856.2
 policer,excepted_endpoints,352
 policer,exceptions,18
-policer,hold_slack_ns,0.012477
+policer,hold_slack_ns,0.009996
 policer,max_delays_ns,1
 policer,period_ns,1
-policer,power_mw,301.087
-policer,setup_slack_ns,0.059628
-policer,synth_cells,10892
+policer,power_mw,300.941
+policer,setup_slack_ns,0.080469
+policer,synth_cells,10928
 policer,timed_endpoints,19514
-policer,wire_length_um,432831
+policer,wire_length_um,370504

@@ -11,86 +11,112 @@ Software reaches profiles and meters through a register port on its own
 
 ![overview of the top](doc/policer_overview.png)
 
-The picture shows the routed top of top run 12: the four banks, the four
-profile memories in the spine, the spine's logic and the band along the north
-edge. The detailed placed and routed pictures of top run 12
+The picture shows the routed top of top run 16 (release 1.1): the four
+banks, the four profile memories in the spine, the spine's logic and the band
+along the north edge. The detailed placed and routed pictures of the top
 (`doc/policer_placement.png`, `doc/policer_routed.png`) and the placed bank
-of bank run 06 (`doc/meter_bank_placed.png`) are in `doc/`.
+(`doc/meter_bank_placed.png`) come from the same layout, which the working
+tree built before the release run (top run 15 and bank run 10 are the same
+layouts at the same settings).
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is commit 0fcb424 (tag `release-1.0`). From a clean checkout of
+Release 1.1 is commit 1e62524 (tag `release-1.1`). From a clean checkout of
 that commit, `make signoff` gave SIGNOFF PASS for both levels and passed
 every own check, `make handoff` built every hand-off view, and
 `signoff run --release` gave SIGNOFF PASS on both levels (see
-`runs/release-1.0.rst`). Later commits add the recorded figures, the
-records, the pictures and the documents of that run, and change no input of
-the layout. The figures below come from that
-run: bank run 06 and top run 12, with the RTL frozen at commit 33be50a.
-Figures that involve the memories rest on their typical-only views and are
-estimates.
+`runs/release-1.1.rst`). Later commits add the recorded figures, the
+records, the pictures and the documents of that run, and the hand-off
+picture's label, and change no input of the layout. The figures below come
+from that run: bank run 11 and top run 16, with the RTL frozen at commit
+33be50a. Figures that involve the memories rest on their typical-only views
+and are estimates.
+
+What changed since release 1.0 (commit 0fcb424, tag `release-1.0`, still
+rebuildable):
+
+- The top is 252.0 x 193.9 um instead of 289.2 x 222.5 um, 48,856 um2
+  instead of 64,347 um2 (24.1% less). The band along the north edge is
+  16.16 um high instead of 30.24 um, the plain channel between the banks
+  2.20 um instead of 5.4 um, and each bank 87.75 um high instead of
+  93.42 um, with a lower middle band and a wider core at the same 54%. The
+  specification's Floorplan section derives the outline as a sum of its
+  parts, and `runs/bank-07-lower-outline.rst` and
+  `runs/policer-06-smaller-outline.rst` give the trials.
+- Every pin of the top has moved with the outline. The pin order and edges
+  are unchanged.
+- The top's clock tree is built with a 20 ps skew limit instead of 40 ps.
+- The supply grids keep their pitches. The specification's Power section
+  derives them again for the new outline.
 
 ## Targets and measured results
 
 Figures come from the sign-off command unless a row names an own script.
 The run table and records are in `runs/`.
 
-| Target | Limit | Measured | Where |
-|---|---|---|---|
-| Core clock, setup at SS (5% OCV, 30 ps uncertainty) | >= 0 ps slack | bank +44.2 ps, top +59.6 ps | sign-off, both levels |
-| Hold at FF, both modes | >= 0 ps slack | bank +13.8 ps, top +12.5 ps | sign-off, both levels |
-| Flat timing across both levels with extracted parasitics, four bank contexts | >= 0 ps | func SS setup +44.1 ps, hold +32.3 ps; func FF setup +334.0 ps, hold +12.5 ps; shift SS setup +649.5 ps, FF hold +12.5 ps | own script `make flat-timing` |
-| Clock arrival window at SS, every flop and memory clock pin | <= 100 ps | flat core_clk 77.2 ps (297.1 to 374.3 ps), mgmt_clk 8.5 ps; bank alone 67.6 ps | own script `make clock-report-top`, `clock-report-bank` |
-| Clock insertion at SS | <= 600 ps | flat 374.3 ps; bank alone 206.7 ps | own script |
-| Hold buffers | <= 10% of cell area | flat 4.01% (4,493 buffers), bank 4.44% | own script |
-| SLVT cells | <= 25% | 0% | own script |
-| Spread throughput | >= 3.99 ops/cycle | 4.000 | `+test=workload` |
-| One bank / one meter | >= 0.99 / >= 0.49 | 1.000 / 0.500 | `+test=throughput` |
-| Latency, acceptance to result | <= 16 cycles | 12 (every request) | `+test=workload` |
-| Static IR drop | bank <= 1.0%, top <= 2.0%, together <= 3% | bank 0.47%, top 0.78% (5.4 mV), 1.25% together | sign-off |
-| Outline at RTL freeze | bank <= 7,370 um2, top <= 65,000 um2 | 7,294.6 um2 (78.1 x 93.4 um), 64,346.6 um2 (289.2 x 222.5 um) | sign-off goals |
-| Bank utilization at the floorplan | 54% | 54.1% | own floorplan rules |
-| Top aspect, plain bank channel | about 1.3:1, <= 12 um | 1.300, 5.41 um | own floorplan rules |
-| DRC, routing, LVS | no marker beyond a stock block's | 0 at both levels | sign-off |
-| Coverage (lines, branches) | >= 90% | top 99.7%, 99.3%; bank 100%, 100% | sign-off |
-| Mutants caught (all, control) | >= 85%, >= 70% | top 100%, 100%; bank 96.7%, 85% | sign-off |
-| Cells at synthesis | plan: bank about 20,000, top about 14,000 | bank 8,713, top 10,892 (QUEUE_DEPTH 16) | sign-off size check |
+| Target | Limit | Release 1.1 (bank run 11, top run 16) | Release 1.0 (bank run 06, top run 12) | Where |
+|---|---|---|---|---|
+| Core clock, setup at SS (5% OCV, 30 ps uncertainty) | >= 0 ps slack | bank +38.1 ps, top +80.5 ps | bank +44.2 ps, top +59.6 ps | sign-off, both levels |
+| Hold at FF, both modes | >= 0 ps slack | bank +14.2 ps, top +10.0 ps | bank +13.8 ps, top +12.5 ps | sign-off, both levels |
+| Flat timing across both levels with extracted parasitics, four bank contexts | >= 0 ps | func SS setup +38.1 ps, hold +19.8 ps; func FF setup +336.6 ps, hold +11.2 ps; shift SS setup +662.8 ps, FF hold +11.2 ps | func SS setup +44.1 ps; func FF hold +12.5 ps | own script `make flat-timing` |
+| Clock arrival window at SS, every flop and memory clock pin | <= 100 ps | flat core_clk 68.9 ps (325.1 to 394.1 ps), mgmt_clk 2.9 ps; bank alone 67.3 ps | flat 77.2 ps, bank 67.6 ps | own script `make clock-report-top`, `clock-report-bank` |
+| Clock insertion at SS | <= 600 ps | flat 394.1 ps; bank alone 267.7 ps | flat 374.3 ps, bank 206.7 ps | own script |
+| Hold buffers | <= 10% of cell area | flat 4.21% (4,802 buffers), bank 4.74% | flat 4.01%, bank 4.44% | own script |
+| SLVT cells | <= 25% | 0% | 0% | own script |
+| Spread throughput | >= 3.99 ops/cycle | 4.000 | 4.000 | `+test=workload` |
+| One bank / one meter | >= 0.99 / >= 0.49 | 1.000 / 0.500 | 1.000 / 0.500 | `+test=throughput` |
+| Latency, acceptance to result | <= 16 cycles | 12 (every request) | 12 | `+test=workload` |
+| Static IR drop | bank <= 1.0%, top <= 2.0%, together <= 3% | bank 0.29%, top 0.69%, 0.98% together | bank 0.47%, top 0.78% | sign-off |
+| Outline | bank <= 7,370 um2, top <= 65,000 um2; this release: top <= 54,700 um2 | 7,297.3 um2 (83.2 x 87.8 um), 48,856.2 um2 (252.0 x 193.9 um) | 7,294.6 um2, 64,346.6 um2 | sign-off goals |
+| Bank utilization at the floorplan | 54% | 54.0% | 54.0% | own floorplan rules |
+| Top aspect, plain bank channel | about 1.3:1, <= 12 um | 1.300, 2.20 um | 1.300, 5.41 um | own floorplan rules |
+| DRC, routing, LVS | no marker beyond a stock block's | 0 at both levels | 0 | sign-off |
+| Coverage (lines, branches) | >= 90% | top 99.7%, 99.3%; bank 100%, 100% | same | sign-off |
+| Mutants caught (all, control) | >= 85%, >= 70% | top 100%, 100%; bank 96.7%, 85% | same | sign-off |
+| Cells at synthesis | plan: bank about 20,000, top about 14,000 | bank 8,713, top 10,928 (QUEUE_DEPTH 16) | bank 8,713, top 10,892 | sign-off size check |
+
+The top's cell count at synthesis moved by 36 cells, because its synthesis
+reads the bank's timing view, which the new bank changed.
 
 ## Exit criteria
 
 1. Both levels signed off, with flat timing met in all four placed bank
-   contexts: SIGNOFF PASS for `meter_bank` (bank run 06) and `policer`
-   (top run 12), and `make flat-timing` passes in both modes at SS and FF
-   with each bank instance's own parasitics (worst setup +44.1 ps at SS, worst
-   hold +12.5 ps at FF). Met.
+   contexts: SIGNOFF PASS for `meter_bank` (bank run 11) and `policer`
+   (top run 16), and `make flat-timing` passes in both modes at SS and FF
+   with each bank instance's own parasitics (worst setup +38.1 ps at SS, worst
+   hold +11.2 ps at FF). Met.
 2. The clock report: window at most 100 ps, insertion at most 600 ps at SS,
    hold buffers at most 10% of cell area, SLVT at most 25%, per level and
-   flat. Flat core_clk window 77.2 ps, insertion 374.3 ps, hold buffers
-   4.01%, SLVT 0% (top run 12 with bank run 06, excerpt in
-   `runs/release-1.0.rst`). Met.
+   flat. Flat core_clk window 68.9 ps, insertion 394.1 ps, hold buffers
+   4.21%, SLVT 0% (top run 16 with bank run 11, excerpt in
+   `runs/release-1.1.rst`). Met.
 3. The sustained workload at four operations a cycle on spread meters, with
    results within 16 cycles: 4.000 operations a cycle over 10,240 cycles and
    40,960 results, with a largest latency of 12 cycles (`+test=workload`, in
    the release run's bench). Met.
 
+The area job of this release, a top of at most 54,700 um2, is met with
+48,856 um2.
+
 ## Status
 
-Both levels are signed off: release 1.0 gives SIGNOFF PASS for the meter
+Both levels are signed off: release 1.1 gives SIGNOFF PASS for the meter
 bank and the top, and every own check in `make signoff` passes (floorplan and
 scan rules of both placed levels, four-state reset check, scan flush of both
 routed levels through all 8 chains and 11,815 flops, macro clock hookup, via
 names, clock reports, flat timing, and each check's bad input).
-`signoff/pending` is empty and has been removed.
+`signoff/pending` does not exist, since no item is open against a limit.
 
 What stays open or weaker than before:
 
-- The flat core_clk arrival window grew from 56.6 ps (top run 09) to 77.2 ps,
-  and the bank's own from 49.8 to 67.6 ps, because the bank's register file
-  clock pins now arrive up to 68 ps after its earliest flops. It is inside the
-  100 ps limit, and no run was made to win it back.
-- The top's setup slack at SS fell from +76.6 ps (top run 09) to +59.6 ps,
-  while the bank's rose from +30.9 to +44.2 ps and flat setup from +30.7 to
-  +44.1 ps.
+- Against release 1.0, bank setup fell from +44.2 to +38.1 ps (and flat
+  setup with it), top hold from +12.5 to +10.0 ps and flat hold from +12.5
+  to +11.2 ps. Top setup rose from +59.6 to +80.5 ps, and the flat clock
+  window narrowed from 77.2 to 68.9 ps. `runs/release-1.1.rst` gives each
+  path, what limits it and what would win it back. No run was made to win
+  them back.
+- The bank's insertion delay rose from 206.7 to 267.7 ps, and the flat
+  insertion from 374.3 to 394.1 ps, inside the 600 ps limit.
 - Four mutants of the bank stand as equivalent by reasoning, not by proof
   (`runs/bench-01-surviving-mutants.rst`).
 - The memories have no layout and typical-only timing views, so the merged
@@ -101,7 +127,7 @@ What stays open or weaker than before:
   grid was sized for more current than the specification states.
 
 Both levels are smaller than the plan's estimates (8,713 against 20,000 cells
-for a bank, 10,892 against 14,000 for the top's own logic at the largest
+for a bank, 10,928 against 14,000 for the top's own logic at the largest
 accepted queue depth). Nothing was added to reach a size. The RTL is frozen at
 commit 33be50a.
 
