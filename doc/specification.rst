@@ -554,8 +554,8 @@ the height by the ratio.
 
 The height is the part that decides. Its three terms are derived below. The
 width then leaves the spine 85.7 um, where it needs about 60, so the spine
-does not limit the outline. A bank that is wider and lower would use
-that spare width, but the bank's middle band sets its height (see Bank
+does not limit the outline. A bank that is wider and lower would use that
+spare width, but the bank's middle band sets its height (see Bank
 interior).
 
 Band
@@ -565,16 +565,15 @@ The band holds 1,630 um² of cells at placement (1,494 um² of lanes, queues,
 arbiters and result return, and 136 um² of management block), and 1,808 um²
 after the clock tree and repair (top run 13). Over 252 um that is 44% of a
 16.16 um band. A 13.5 um band (top run 14, 1,797 um² at 54%) ran global
-routing into the
-reserve on 1,901 edges, most of them at the west end of the lanes beside the
-management block, against 924 at 16.16 um.
+routing into the reserve on 1,901 edges, most of them at the west end of the
+lanes beside the management block, against 924 at 16.16 um.
 
 The pins fit at that height. Each lane has a quarter of the north edge
 (63 um) for its 43 pins, which the pin script spreads over 59 um between
-2 um margins, 1.4 um apart on M7. The 102 pins of
-the register port and scan come in on the west edge within the band, which
-leaves 14.2 um for them, one every 0.14 um or about every other M6 track. A
-band lower than about 15 um would push them out over the bank below.
+2 um margins, 1.4 um apart on M7. The 102 pins of the register port and scan
+come in on the west edge within the band, which leaves 14.2 um for them, one
+every 0.14 um or about every other M6 track. A band lower than about 15 um
+would push them out over the bank below.
 
 Spine
 ^^^^^
