@@ -217,8 +217,8 @@ RESET_X_FAULTS = $(basename $(notdir $(wildcard tests/faults/reset_x_*.patch)))
 # faults-early needs no sign-off outputs, so the landing check runs it too.
 .PHONY: faults-early
 faults-early: $(addprefix fault-,$(RESET_X_FAULTS)) fault-scan-cut fault-scan-cut-top \
-  fault-clock-hookup-open fault-clock-hookup-port fault-via-names
-faults-own: faults-early fault-clock-report-leaf
+  fault-clock-hookup-open fault-clock-hookup-port fault-via-names fault-spare-map
+faults-own: faults-early fault-clock-report-leaf fault-scan-balance
 
 $(addprefix fault-,$(RESET_X_FAULTS)): fault-%: tests/faults/%.patch
 	rm -rf $(CHECKS_BUILD)/faults/$*
@@ -250,6 +250,41 @@ fault-scan-cut-top: $(CELL_MODELS) $(SCAN_TOP_NETLIST) $(SCAN_BANK_NETLIST) test
 	  $(CHECKS_BUILD)/faults/scan_cut_top/meter_bank.v $(SCAN_TOP_NETLIST) scripts/scan_flush_tb.sv,\
 	  -D SCAN_TOP +scan_flops=$$flops +bank_flops=$$bank +banks=$$banks)
 	$(call expect_fail,faults/scan_cut_top/run,SCAN)
+
+# u_bank1's short chain moved from chain 5 onto chain 4 of the top's final
+# database. Chain 4 grows by one bank chain and must fail the balance rule,
+# with no other error.
+.PHONY: fault-scan-balance
+SCAN_BALANCE_FAULT = $(CHECKS_BUILD)/faults/scan_balance
+
+$(SCAN_BALANCE_FAULT)/policer.v: $(LAYOUT_TOP_DB) tests/faults/unbalance_scan.tcl scripts/layout_netlist.tcl
+	mkdir -p $(@D)
+	FAULT_DB=$(LAYOUT_TOP_DB) FAULT_OUT=$(@D)/policer.odb $(LAYPNR) -exit -threads $(CHECKS_THREADS) \
+	  tests/faults/unbalance_scan.tcl > $(@D)/fault.log 2>&1 || (tail -20 $(@D)/fault.log; exit 1)
+	$(call layout_netlist,$(@D)/policer.odb)
+
+fault-scan-balance: $(CELL_MODELS) $(SCAN_BALANCE_FAULT)/policer.v $(SCAN_BANK_NETLIST)
+	top=$$($(call count_scan_flops,$(SCAN_BALANCE_FAULT)/policer.v)); \
+	bank=$$($(call count_scan_flops,$(SCAN_BANK_NETLIST))); \
+	banks=$$($(call count_banks,$(SCAN_BALANCE_FAULT)/policer.v)); \
+	flops=$$((top + banks * bank)); \
+	$(call simulate,faults/scan_balance/run,scan_flush_tb,$(CELL_MODELS) $(MEMORY_MODELS) $(SCAN_BANK_NETLIST) \
+	  $(SCAN_BALANCE_FAULT)/policer.v scripts/scan_flush_tb.sv,-D SCAN_TOP +scan_flops=$$flops +bank_flops=$$bank +banks=$$banks)
+	$(call expect_fail,faults/scan_balance/run,SCAN)
+	grep '^ERROR' $(SCAN_BALANCE_FAULT)/run.log
+	grep -q '^ERROR .*scan balance: chain 4 holds' $(SCAN_BALANCE_FAULT)/run.log
+	test "$$(grep -c '^ERROR' $(SCAN_BALANCE_FAULT)/run.log)" = 1
+
+# The bank's floorplan, saved before the spares, must get no spare map
+.PHONY: fault-spare-map
+fault-spare-map: $(meter_bank_RESULTS)/2_floorplan.odb flow/scripts/spare_map.tcl
+	mkdir -p $(CHECKS_BUILD)/faults/spare_map
+	rm -f $(CHECKS_BUILD)/faults/spare_map/spares.csv
+	SPARE_MAP_DB=$< SPARE_MAP_OUT=$(CHECKS_BUILD)/faults/spare_map/spares.csv \
+	  $(LAYPNR) -exit flow/scripts/spare_map.tcl > $(CHECKS_BUILD)/faults/spare_map/run.log 2>&1; \
+	  status=$$?; grep 'spare_map:' $(CHECKS_BUILD)/faults/spare_map/run.log; \
+	  test $$status != 0 && grep -q 'holds no spare cell' $(CHECKS_BUILD)/faults/spare_map/run.log \
+	  && test ! -e $(CHECKS_BUILD)/faults/spare_map/spares.csv
 
 # A second definition of the bank's first via, with one size changed
 fault-via-names: $(meter_bank_BUILD)/final/meter_bank.def scripts/check_via_names.py tests/faults/clash_via.py

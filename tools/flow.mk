@@ -76,7 +76,8 @@ $$($(1)_RESULTS)/2_floorplan.odb: $$($(1)_RESULTS)/1_2_yosys.v $$($(1)_RESULTS)/
 	$$($(1)_ORFS) do-1_synth
 	$$($(1)_ORFS) do-floorplan
 
-$$($(1)_RESULTS)/3_place.odb: $$($(1)_RESULTS)/2_floorplan.odb flow/scripts/scan_stitch.tcl
+$$($(1)_RESULTS)/3_place.odb: $$($(1)_RESULTS)/2_floorplan.odb flow/scripts/scan_stitch.tcl \
+  flow/scripts/spares.tcl flow/scripts/spares_scan.tcl
 	$$($(1)_ORFS) do-place
 
 $$($(1)_RESULTS)/4_cts.odb: $$($(1)_RESULTS)/3_place.odb flow/scripts/clock_pre.tcl flow/scripts/clock_post.tcl scripts/macro_clocks.tcl
@@ -146,6 +147,16 @@ $$($(1)_BUILD)/views/$(1)_fast.lib: $$($(1)_RESULTS)/6_final.gds $$($(1)_BUILD)/
 	  RESULTS_DIR=$$($(1)_RESULTS) ABSTRACT_SDC=$$($(1)_BUILD)/views/$(1).sdc \
 	  VIEW_OUT=$$@ $(LAYPNR) -exit flow/scripts/abstract.tcl > $$($(1)_BUILD)/views/fast.log 2>&1 \
 	  || (tail -20 $$($(1)_BUILD)/views/fast.log; exit 1)
+
+# Spare cell map, which fails on a level without spares
+$(1)_SPARE_MAP = $$($(1)_BUILD)/views/$(1)_spares.csv
+$(1)_ABSTRACT += $$($(1)_SPARE_MAP)
+$$($(1)_SPARE_MAP): $$($(1)_RESULTS)/6_final.gds flow/scripts/spare_map.tcl
+	mkdir -p $$(@D)
+	SPARE_MAP_DB=$$($(1)_RESULTS)/6_final.odb SPARE_MAP_OUT=$$@ \
+	  $(LAYPNR) -exit flow/scripts/spare_map.tcl > $$($(1)_BUILD)/views/spares.log 2>&1 \
+	  || (tail -20 $$($(1)_BUILD)/views/spares.log; exit 1)
+	tail -1 $$($(1)_BUILD)/views/spares.log
 
 # Placement check
 $(1)_PLACE_CHECK = $$($(1)_BUILD)/checks/place.rpt

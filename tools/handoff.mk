@@ -39,6 +39,8 @@ HANDOFF_PARTITION_VIEWS = $(addprefix $(HANDOFF_DIR)/partition/meter_bank,.lef $
 HANDOFF_PARTITION_SDCS = $(foreach mode,func shift,$(HANDOFF_DIR)/partition/meter_bank_$(mode).sdc)
 HANDOFF_PIN_ORDER = $(HANDOFF_DIR)/ingress_pin_order.csv
 HANDOFF_PICTURE = $(HANDOFF_DIR)/policer_overview.png
+HANDOFF_TOP_SPARES = $(HANDOFF_DIR)/spares/policer_spares.csv
+HANDOFF_BANK_SPARES = $(HANDOFF_DIR)/spares/meter_bank_spares.csv
 HANDOFF_MANIFEST = $(HANDOFF_DIR)/MANIFEST
 
 # Merged GDS
@@ -115,6 +117,17 @@ $(HANDOFF_PIN_ORDER): doc/ingress_pin_order.csv
 	mkdir -p $(@D)
 	cp $< $@
 
+# Spare cell maps of both levels
+$(HANDOFF_TOP_SPARES): $(HANDOFF_TOP_RESULTS)/6_final.odb flow/scripts/spare_map.tcl
+	mkdir -p $(@D) $(HANDOFF_LOGS)
+	SPARE_MAP_DB=$< SPARE_MAP_OUT=$@ $(LAYPNR) -exit flow/scripts/spare_map.tcl > $(HANDOFF_LOGS)/spares.log 2>&1 \
+	  || (tail -20 $(HANDOFF_LOGS)/spares.log; exit 1)
+	tail -1 $(HANDOFF_LOGS)/spares.log
+
+$(HANDOFF_BANK_SPARES): $(HANDOFF_BANK_VIEWS)/meter_bank_spares.csv
+	mkdir -p $(@D)
+	cp $< $@
+
 # Overview picture
 $(HANDOFF_PICTURE): $(HANDOFF_TOP_RESULTS)/6_final.def $(HANDOFF_BANK_VIEWS)/meter_bank.lef flow/scripts/handoff_overview.py
 	mkdir -p $(@D) $(HANDOFF_LOGS)
@@ -163,10 +176,11 @@ handoff-read-reject: $(HANDOFF_NETLISTS) $(HANDOFF_DIR)/spef/policer_slow.spef $
 
 # Committed text views
 # Sign-off compares views/ with HANDOFF_VIEW_FILES, which need no sign-off
-# output, so they can be built ahead of its run. This target refreshes the
-# committed copies after a new layout.
-HANDOFF_VIEW_FILES = $(HANDOFF_LEF) $(HANDOFF_LIBS) $(HANDOFF_SDCS)
-handoff-views: $(HANDOFF_VIEW_FILES)
+# output, so they can be built ahead of its run. The bank's spare map is
+# compared with the one in the bank's own views, which its flow builds. This
+# target refreshes the committed copies after a new layout.
+HANDOFF_VIEW_FILES = $(HANDOFF_LEF) $(HANDOFF_LIBS) $(HANDOFF_SDCS) $(HANDOFF_TOP_SPARES)
+handoff-views: $(HANDOFF_VIEW_FILES) $(HANDOFF_BANK_SPARES)
 	mkdir -p views
 	cp $^ views/
 
@@ -174,7 +188,8 @@ handoff-views: $(HANDOFF_VIEW_FILES)
 comma := ,
 handoff_entry = "$(patsubst $(HANDOFF_DIR)/%,%,$(1))|$(2)|$(3)"
 HANDOFF_FILES = $(HANDOFF_GDS) $(HANDOFF_LEF) $(HANDOFF_LIBS) $(HANDOFF_SDCS) $(HANDOFF_NETLISTS) $(HANDOFF_SPEFS) \
-  $(HANDOFF_PARTITION_VIEWS) $(HANDOFF_PARTITION_SDCS) $(HANDOFF_PIN_ORDER) $(HANDOFF_PICTURE)
+  $(HANDOFF_PARTITION_VIEWS) $(HANDOFF_PARTITION_SDCS) $(HANDOFF_PIN_ORDER) $(HANDOFF_PICTURE) \
+  $(HANDOFF_TOP_SPARES) $(HANDOFF_BANK_SPARES)
 LAYOUT_TOOL = $(notdir $(LAYPNR))
 
 $(HANDOFF_MANIFEST): $(HANDOFF_FILES) $(HANDOFF_READ_CHECKS) flow/scripts/handoff_manifest.tcl
@@ -195,5 +210,8 @@ $(HANDOFF_MANIFEST): $(HANDOFF_FILES) $(HANDOFF_READ_CHECKS) flow/scripts/handof
 	  $(foreach sdc,$(HANDOFF_PARTITION_SDCS),$(call handoff_entry,$(sdc),written by $(LAYOUT_TOOL) with flow/scripts/handoff_sdc.tcl$(comma) read back by $(STA) in a clean session,\
 	    constraints/$(notdir $(sdc)) $(HANDOFF_BANK_RESULTS)/6_final.odb $(HANDOFF_BANK_RESULTS)/6_final.spef)) \
 	  $(call handoff_entry,$(HANDOFF_PIN_ORDER),copied,doc/ingress_pin_order.csv) \
-	  $(call handoff_entry,$(HANDOFF_PICTURE),drawn by KLayout with flow/scripts/handoff_overview.py$(comma) labelled $(HANDOFF_RUN),$(HANDOFF_TOP_RESULTS)/6_final.def)
-	ls -l $(HANDOFF_DIR) $(addprefix $(HANDOFF_DIR)/,gds lef lib sdc verilog spef partition)
+	  $(call handoff_entry,$(HANDOFF_PICTURE),drawn by KLayout with flow/scripts/handoff_overview.py$(comma) labelled $(HANDOFF_RUN),$(HANDOFF_TOP_RESULTS)/6_final.def) \
+	  $(call handoff_entry,$(HANDOFF_TOP_SPARES),written by $(LAYOUT_TOOL) with flow/scripts/spare_map.tcl,$(HANDOFF_TOP_RESULTS)/6_final.odb) \
+	  $(call handoff_entry,$(HANDOFF_BANK_SPARES),copied from the bank's views$(comma) written by $(LAYOUT_TOOL) with flow/scripts/spare_map.tcl,\
+	    $(HANDOFF_BANK_VIEWS)/meter_bank_spares.csv $(HANDOFF_BANK_RESULTS)/6_final.odb)
+	ls -l $(HANDOFF_DIR) $(addprefix $(HANDOFF_DIR)/,gds lef lib sdc verilog spef partition spares)
