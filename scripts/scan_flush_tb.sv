@@ -5,6 +5,11 @@ module scan_flush_tb;
 
 `ifdef SCAN_TOP
   localparam int CHAINS = 8;
+
+  // Scan targets (specification, Clocks, modes and test)
+  localparam int CORE_CHAINS = 7;
+  localparam real BALANCE_MARGIN = 1.02;
+  localparam int LONGEST_LIMIT = 1710;
 `else
   localparam int CHAINS = 2;
 `endif
@@ -114,6 +119,9 @@ module scan_flush_tb;
     if (!$value$plusargs("scan_flops=%d", scan_flops)) begin
       scan_flops = 0;
     end
+    if (scan_flops <= 0) begin
+      report_error($sformatf("no scan flop count given (+scan_flops=%0d)", scan_flops));
+    end
     limit = scan_flops > 0 ? scan_flops + 8 : DEFAULT_LIMIT;
     @(negedge clk);
 
@@ -192,7 +200,12 @@ module scan_flush_tb;
     if (!$value$plusargs("bank_flops=%d", bank_flops)) begin
       bank_flops = 0;
     end
-    if ($value$plusargs("banks=%d", banks) && banks != BANKS) begin
+    if (bank_flops <= 0) begin
+      report_error($sformatf("no bank scan flop count given (+bank_flops=%0d)", bank_flops));
+    end
+    if (!$value$plusargs("banks=%d", banks)) begin
+      report_error("no bank instance count given (+banks)");
+    end else if (banks != BANKS) begin
       report_error($sformatf("the netlist has %0d bank instances, the bench watches %0d", banks, BANKS));
     end
     for (int bank = 0; bank < BANKS; bank++) begin
@@ -245,6 +258,50 @@ module scan_flush_tb;
         end
       end
     end
+
+`ifdef SCAN_TOP
+    // Chain balance. It runs after the pattern, so that a chain that is
+    // sound but too long fails on this rule alone. A broken chain leaves
+    // the ideal unknown, and the rule is then reported as not evaluated.
+    begin
+      int core_flops;
+      int core_longest;
+      int over;
+      int unmeasured;
+      real ideal;
+      int bound;
+      string lengths;
+
+      core_flops = 0;
+      core_longest = 0;
+      over = 0;
+      unmeasured = 0;
+      for (int chain = 0; chain < CORE_CHAINS; chain++) begin
+        unmeasured += length[chain] == 0;
+        core_flops += length[chain];
+        if (length[chain] > core_longest) begin
+          core_longest = length[chain];
+          over = chain;
+        end
+      end
+      ideal = real'(core_flops) / CORE_CHAINS;
+      bound = int'($floor(BALANCE_MARGIN * ideal));
+      bound = bound < LONGEST_LIMIT ? bound : LONGEST_LIMIT;
+      lengths = "";
+      for (int chain = 0; chain < CHAINS; chain++) begin
+        lengths = {lengths, $sformatf(" %0d", length[chain])};
+      end
+      $display("SCAN balance: chains 0 to %0d hold%s flops, ideal %0.1f, bound %0d, longest of 0 to %0d %0d",
+               CHAINS - 1, lengths, ideal, bound, CORE_CHAINS - 1, core_longest);
+      if (unmeasured > 0) begin
+        report_error($sformatf("scan balance not evaluated: %0d of chains 0 to %0d have no length", unmeasured,
+                               CORE_CHAINS - 1));
+      end else if (core_longest > bound) begin
+        report_error($sformatf("scan balance: chain %0d holds %0d flops, over the bound of %0d", over,
+                               core_longest, bound));
+      end
+    end
+`endif
 
     if (error_count == 0) begin
       $display("SCAN PASS: %0d chains, %0d flops, longest %0d", CHAINS, total, longest);

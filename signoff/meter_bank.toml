@@ -46,3 +46,8 @@ model = ["models/fakeregfile_128x64.sv"]
 [[macro]]
 name = "fakeram_256x128"
 model = ["models/fakeram_256x128.sv"]
+
+# Committed spare cell map against the one the bank's flow builds
+[[rebuilt]]
+committed = "views/meter_bank_spares.csv"
+built = "build/meter_bank/views/meter_bank_spares.csv"

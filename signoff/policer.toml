@@ -103,3 +103,7 @@ built = "build/handoff/sdc/policer_func.sdc"
 [[rebuilt]]
 committed = "views/policer_shift.sdc"
 built = "build/handoff/sdc/policer_shift.sdc"
+
+[[rebuilt]]
+committed = "views/policer_spares.csv"
+built = "build/handoff/spares/policer_spares.csv"

@@ -40,8 +40,15 @@ export MAX_ROUTING_LAYER = M5
 
 # Placement
 export PLACE_DENSITY = 0.62
-export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
+
+# Spare cells and scan chains, after global placement
+# Chain 0 holds 1,701 flops, which is one seventh of the core_clk flops of
+# the whole subsystem, so it fills a top chain alone; chain 1 takes the rest.
+export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/spares_scan.tcl
+export SPARE_GROUPS = core_clk 16
+export SCAN_STITCH_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
 export SCAN_CHAINS = 2
+export SCAN_CHAIN_LENGTHS = 1701
 
 # Timing repair
 export HOLD_SLACK_MARGIN = 15

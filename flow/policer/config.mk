@@ -53,8 +53,14 @@ export MAX_ROUTING_LAYER = M7
 # The router's own settings from here on stand in tools/hooks.
 export PLACE_DENSITY = 0.55
 export PRE_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/tools/hooks/router_top.tcl
-export POST_GLOBAL_PLACE_TCL = $(POLICER_DIR)/scan_stitch.tcl
 export POST_RESIZE_TCL = $(POLICER_DIR)/place_repair.tcl
+
+# Spare cells and scan chains, after global placement
+# The bank's chains hold 1,701 and 301 flops (flow/meter_bank/config.mk).
+export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/spares_scan.tcl
+export SPARE_GROUPS = core_clk 23 mgmt_clk 1
+export SCAN_STITCH_TCL = $(POLICER_DIR)/scan_stitch.tcl
+export BANK_SCAN_LENGTHS = 1701 301
 
 # Timing repair
 export HOLD_SLACK_MARGIN = 15

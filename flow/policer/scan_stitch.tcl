@@ -1,12 +1,13 @@
 # Scan chains of the top, stitched after global placement
 #
-# Chain 7 holds the mgmt_clk flops. The core flops are split into a west and
-# an east half of equal count, and each half into three runs from north to
-# south. Each of chains 0 to 5 passes one chain of a bank on its side (banks
-# 0 and 2 on the west, 1 and 3 on the east) and then one run, which ends at
-# its west end, so the chain leaves from a top flop near the scan pins. The
-# second chains of banks 3 and 2 share chain 6. SDFH has only QN, so every
-# top flop inverts the shifted data.
+# Chain 7 holds the mgmt_clk flops, and the core_clk flops of the whole
+# subsystem share chains 0 to 6 equally. Each bank has a long chain 0 that
+# fills one top chain alone (chains 0 to 3), and a short chain 1. Chains 4
+# to 6 take the short chains (two of them on chain 4) and then a run of top
+# flops each, sized so that the three come out equal. Each run ends at its
+# west end, so the chain leaves from a top flop near the scan pins. SDFH has
+# only QN, so every top flop inverts the shifted data. BANK_SCAN_LENGTHS
+# gives the bank's chain lengths, which the scan shift check confirms.
 
 set block [ord::get_db_block]
 set strip [expr {round(5.0 * [$block getDbUnitsPerMicron])}]
@@ -200,35 +201,57 @@ foreach inst [$block getInsts] {
 }
 
 # runs of core flops
-set core_flops [lsort -integer -index 1 $core_flops]
-set half [expr {[llength $core_flops] / 2}]
-set runs {}
-foreach side [list [lrange $core_flops 0 [expr {$half - 1}]] [lrange $core_flops $half end]] {
-    set order [serpentine $side $strip]
-    set count [llength $order]
-    for {set part 0} {$part < 3} {incr part} {
-        set run [lrange $order [expr {$part * $count / 3}] [expr {($part + 1) * $count / 3 - 1}]]
-        if {[lindex $run 0 1] < [lindex $run end 1]} {
-            set run [lreverse $run]
-        }
-        lappend runs $run
+lassign $::env(BANK_SCAN_LENGTHS) bank_long bank_short
+set short_chains {
+    4 {u_bank0 u_bank2}
+    5 {u_bank1}
+    6 {u_bank3}
+}
+set top_count [llength $core_flops]
+set total [expr {$top_count + 4 * $bank_short}]
+set lengths {}
+set used 0
+foreach {chain banks} $short_chains {
+    set share [expr {($total * ($chain - 3)) / 3 - ($total * ($chain - 4)) / 3}]
+    set length [expr {$share - [llength $banks] * $bank_short}]
+    if {$length < 0} {
+        error "scan chain $chain: the short bank chains alone exceed its share"
     }
+    lappend lengths $length
+    incr used $length
+}
+if {$used != $top_count} {
+    error "scan runs take $used of $top_count core flops"
+}
+set order [serpentine $core_flops $strip]
+set runs {}
+set first 0
+foreach length $lengths {
+    set run [lrange $order $first [expr {$first + $length - 1}]]
+    incr first $length
+    if {[lindex $run 0 1] < [lindex $run end 1]} {
+        set run [lreverse $run]
+    }
+    lappend runs $run
 }
 
-# chains 0 to 5: one bank chain, then a run
-foreach chain {0 1 2 3 4 5} bank {u_bank0 u_bank0 u_bank2 u_bank1 u_bank1 u_bank3} bank_chain {0 1 0 0 1 0} {
-    set run [lindex $runs $chain]
-    set net [through_bank $block [port_net $block "scan_in\[$chain\]"] $bank $bank_chain]
+# chains 0 to 3: the long chain of one bank each
+foreach chain {0 1 2 3} bank {u_bank0 u_bank1 u_bank2 u_bank3} {
+    set net [through_bank $block [port_net $block "scan_in\[$chain\]"] $bank 0]
+    drive_port $block "scan_out\[$chain\]" $net
+    puts "scan chain $chain: $bank chain 0"
+}
+
+# chains 4 to 6: short bank chains, then a run
+foreach {chain banks} $short_chains run $runs {
+    set net [port_net $block "scan_in\[$chain\]"]
+    foreach bank $banks {
+        set net [through_bank $block $net $bank 1]
+    }
     set net [link $block $net $run]
     drive_port $block "scan_out\[$chain\]" $net
-    puts "scan chain $chain: $bank chain $bank_chain, then [llength $run] top flops"
+    puts "scan chain $chain: [join $banks {, }] chain 1, then [llength $run] top flops"
 }
-
-# chain 6: the second chains of the south banks, ending at the west one
-set net [through_bank $block [port_net $block "scan_in\[6\]"] u_bank3 1]
-set net [through_bank $block $net u_bank2 1]
-drive_port $block "scan_out\[6\]" $net
-puts "scan chain 6: u_bank3 chain 1, then u_bank2 chain 1"
 
 # chain 7: management flops
 set net [link $block [port_net $block "scan_in\[7\]"] [serpentine $mgmt_flops $strip]]

@@ -67,15 +67,16 @@ foreach pin [all_registers -edge_triggered -clock_pins] {
 # Its 25 fF pin makes that buffer slow, so the buffer takes its input from
 # the level of the tree, one to three above the leaf, that brings the memory
 # nearest the flops' mean arrival.
-proc gated {net} {
+# The port net above a leaf, or NULL behind a clock gate
+proc clock_root {net} {
   while {$net ne "NULL" && [llength [$net getBTerms]] == 0} {
     set driver [$net getFirstOutput]
     if {$driver eq "NULL"} {
-      return 1
+      return "NULL"
     }
     set inst [$driver getInst]
     if {[string match ICG* [[$inst getMaster] getName]]} {
-      return 1
+      return "NULL"
     }
     set net "NULL"
     foreach input [$inst getITerms] {
@@ -84,9 +85,12 @@ proc gated {net} {
       }
     }
   }
-  return [expr {$net eq "NULL"}]
+  return $net
 }
 
+# Ungated leaves by the port net above them. The spare flops near the
+# management block hang on mgmt_clk, so a memory takes only its own clock's
+# leaves.
 set leaves {}
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
@@ -94,11 +98,12 @@ foreach inst [$block getInsts] {
     continue
   }
   set net [[$inst findITerm CLK] getNet]
-  if {[dict exists $leaves $net] || [gated $net]} {
+  set root [clock_root $net]
+  if {$root eq "NULL" || ([dict exists $leaves $root] && [dict exists [dict get $leaves $root] $net])} {
     continue
   }
   lassign [[[$net getFirstOutput] getInst] getLocation] x y
-  dict set leaves $net [list $x $y]
+  dict set leaves $root $net [list $x $y]
 }
 
 proc upper_net {net} {
@@ -120,9 +125,13 @@ foreach entry $::macro_clock_pins {
   lassign $entry inst mterm old_net
   set iterm [$inst findITerm [$mterm getName]]
   set box [$iterm getBBox]
+  set root [clock_root $old_net]
+  if {$root eq "NULL" || ![dict exists $leaves $root]} {
+    error "clock tree: no ungated leaf on the clock of [$inst getName]/[$mterm getName]"
+  }
   set best "NULL"
   set best_distance 0
-  dict for {net place} $leaves {
+  dict for {net place} [dict get $leaves $root] {
     lassign $place x y
     set distance [expr {abs($x - [$box xCenter]) + abs($y - [$box yCenter])}]
     if {$best eq "NULL" || $distance < $best_distance} {

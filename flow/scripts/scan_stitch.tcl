@@ -40,10 +40,33 @@ if {$count < $chains} {
   error "only $count scan flops for $chains chains"
 }
 
+# SCAN_CHAIN_LENGTHS, if set, gives the lengths of all chains but the last,
+# which takes the rest. Otherwise the chains are of equal length.
+set ends {}
+if {[info exists ::env(SCAN_CHAIN_LENGTHS)] && $::env(SCAN_CHAIN_LENGTHS) ne ""} {
+  if {[llength $::env(SCAN_CHAIN_LENGTHS)] != $chains - 1} {
+    error "SCAN_CHAIN_LENGTHS needs [expr {$chains - 1}] lengths"
+  }
+  set end 0
+  foreach length $::env(SCAN_CHAIN_LENGTHS) {
+    incr end $length
+    lappend ends $end
+  }
+  if {$end >= $count} {
+    error "SCAN_CHAIN_LENGTHS add up to $end, but there are only $count scan flops"
+  }
+  lappend ends $count
+} else {
+  for {set chain 0} {$chain < $chains} {incr chain} {
+    lappend ends [expr {($chain + 1) * $count / $chains}]
+  }
+}
+
+set first 0
 for {set chain 0} {$chain < $chains} {incr chain} {
-  set first [expr {$chain * $count / $chains}]
-  set last [expr {($chain + 1) * $count / $chains - 1}]
+  set last [expr {[lindex $ends $chain] - 1}]
   set band [lrange $flops $first $last]
+  set first [expr {$last + 1}]
 
   # Serpentine through 5 um strips
   set strips {}
@@ -68,28 +91,27 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     set previous [output_net $inst QN]
   }
 
-  # SDFH has only QN, so the chain inverts at every flop. The scan_out
-  # port drops the tie that the RTL gave it.
+  # SDFH has only QN, so the chain inverts at every flop. The scan_out port
+  # leaves the tie that the RTL gave it. Other constant inputs can share that
+  # tie net, so its tie cell goes only when nothing else reads the net.
   set bterm [$block findBTerm "scan_out\[$chain\]"]
   set old [$bterm getNet]
   if {$old ne "NULL"} {
     $bterm disconnect
+    set loads [llength [$old getBTerms]]
     foreach iterm [$old getITerms] {
-      set inst [$iterm getInst]
-      $iterm disconnect
-      if {[string match TIE* [[$inst getMaster] getName]]} {
-        set used 0
-        foreach other [$inst getITerms] {
-          if {[$other getNet] ne "NULL" && ![$other isSpecial]} {
-            set used 1
-          }
-        }
-        if {!$used} {
+      if {![$iterm isOutputSignal]} {
+        incr loads
+      }
+    }
+    if {$loads == 0} {
+      foreach iterm [$old getITerms] {
+        set inst [$iterm getInst]
+        $iterm disconnect
+        if {[string match TIE* [[$inst getMaster] getName]]} {
           odb::dbInst_destroy $inst
         }
       }
-    }
-    if {[llength [$old getITerms]] == 0 && [llength [$old getBTerms]] == 0} {
       odb::dbNet_destroy $old
     }
   }
