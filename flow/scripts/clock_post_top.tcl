@@ -19,8 +19,8 @@ proc spread {pins} {
   return [format "%.1f to %.1f ps" [lindex $arrivals 0] [lindex $arrivals end]]
 }
 
-proc delay_stage {load name x y} {
-  insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -load_pins [list $load] \
+proc delay_stage {loads name x y} {
+  insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -load_pins $loads \
     -location [list $x $y] -buffer_name $name -net_name $name
 }
 
@@ -29,7 +29,11 @@ set clock_net [lindex $::bank_clock_pins 0 2]
 set port_box [[lindex [$clock_net getBTerms] 0] getBBox]
 set port_x [ord::dbu_to_microns [$port_box xCenter]]
 set port_y [expr {[ord::dbu_to_microns [$port_box yMin]] - 3.0}]
-set flop_root [[lindex [$clock_net getITerms] 0] getInst]
+# The tree builder may hang more than one root buffer on the port.
+set flop_roots {}
+foreach iterm [$clock_net getITerms] {
+  lappend flop_roots [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+}
 
 # bank branch
 # One buffer beside the port drives the four bank pins, and the tree builder
@@ -200,9 +204,10 @@ while {1} {
   }
   incr stage
   if {$side eq "top"} {
-    delay_stage [get_pins [$flop_root getName]/A] top_clock_delay$stage $port_x $port_y
+    set buffer [delay_stage $flop_roots top_clock_delay$stage $port_x $port_y]
+    set flop_roots [list [get_pins [get_name $buffer]/A]]
   } else {
-    delay_stage [get_pins [$bank_root getName]/A] bank_clock_delay$stage [expr {$port_x - 3.0}] $port_y
+    delay_stage [list [get_pins [$bank_root getName]/A]] bank_clock_delay$stage [expr {$port_x - 3.0}] $port_y
   }
 }
 puts "clock tree: top flops [spread $flop_pins], bank pins [spread $bank_pins]"

@@ -27,6 +27,59 @@ proc output_net {inst pin} {
   return $net
 }
 
+# Drive a scan output from the end of its chain through the port's output
+# buffer, which sign-off wants at every output; placement gave it one on the
+# tie net that the RTL put there. That tie goes only when nothing else reads
+# its net, since other constant inputs can share it.
+proc drive_port {block name net} {
+  set bterm [$block findBTerm $name]
+  set old [$bterm getNet]
+  set buffer "NULL"
+  if {$old ne "NULL"} {
+    set driver [$old getFirstOutput]
+    if {$driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      set buffer [$driver getInst]
+    }
+  }
+  if {$buffer eq "NULL"} {
+    if {$old ne "NULL"} {
+      $bterm disconnect
+    }
+    set label [string map {[ _ ] {}} $name]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] ${label}_buffer]
+    set box [[lindex [$bterm getBPins] 0] getBBox]
+    $buffer setLocation [$box xMin] [$box yMin]
+    $buffer setPlacementStatus PLACED
+    set port_net [odb::dbNet_create $block ${label}_port]
+    [$buffer findITerm Y] connect $port_net
+    $bterm connect $port_net
+    set tied $old
+  } else {
+    set input [$buffer findITerm A]
+    set tied [$input getNet]
+    $input disconnect
+  }
+  [$buffer findITerm A] connect $net
+  if {$tied ne "NULL"} {
+    set loads [llength [$tied getBTerms]]
+    foreach iterm [$tied getITerms] {
+      if {![$iterm isOutputSignal]} {
+        incr loads
+      }
+    }
+    if {$loads == 0} {
+      foreach iterm [$tied getITerms] {
+        set inst [$iterm getInst]
+        $iterm disconnect
+        if {[string match TIE* [[$inst getMaster] getName]]} {
+          odb::dbInst_destroy $inst
+        }
+      }
+      odb::dbNet_destroy $tied
+    }
+  }
+}
+
 set flops {}
 foreach inst [$block getInsts] {
   if {[string match SDFH* [[$inst getMaster] getName]]} {
@@ -91,30 +144,7 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     set previous [output_net $inst QN]
   }
 
-  # SDFH has only QN, so the chain inverts at every flop. The scan_out port
-  # leaves the tie that the RTL gave it. Other constant inputs can share that
-  # tie net, so its tie cell goes only when nothing else reads the net.
-  set bterm [$block findBTerm "scan_out\[$chain\]"]
-  set old [$bterm getNet]
-  if {$old ne "NULL"} {
-    $bterm disconnect
-    set loads [llength [$old getBTerms]]
-    foreach iterm [$old getITerms] {
-      if {![$iterm isOutputSignal]} {
-        incr loads
-      }
-    }
-    if {$loads == 0} {
-      foreach iterm [$old getITerms] {
-        set inst [$iterm getInst]
-        $iterm disconnect
-        if {[string match TIE* [[$inst getMaster] getName]]} {
-          odb::dbInst_destroy $inst
-        }
-      }
-      odb::dbNet_destroy $old
-    }
-  }
-  $bterm connect $previous
+  # SDFH has only QN, so the chain inverts at every flop.
+  drive_port $block "scan_out\[$chain\]" $previous
   puts "scan chain $chain: [llength $order] flops"
 }
