@@ -42,10 +42,17 @@ proc drive_port {block name net} {
     }
   }
   if {$buffer eq "NULL"} {
-    if {$old ne "NULL"} {
-      $bterm disconnect
-    }
     set label [string map {[ _ ] {}} $name]
+    set tied $old
+    if {$old ne "NULL"} {
+      # The tie net can carry the port's name and other ports and loads. It
+      # is renamed, since under the port's name its tie cell reads as a
+      # second driver of the port.
+      $bterm disconnect
+      if {[$old getName] eq $name} {
+        $old rename ${label}_tied
+      }
+    }
     set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] ${label}_buffer]
     set box [[lindex [$bterm getBPins] 0] getBBox]
     $buffer setLocation [$box xMin] [$box yMin]
@@ -53,7 +60,6 @@ proc drive_port {block name net} {
     set port_net [odb::dbNet_create $block ${label}_port]
     [$buffer findITerm Y] connect $port_net
     $bterm connect $port_net
-    set tied $old
   } else {
     set input [$buffer findITerm A]
     set tied [$input getNet]
