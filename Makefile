@@ -50,3 +50,6 @@ policer-signoff: $(HANDOFF_VIEW_FILES)
 # Landing check, the test command of the README
 ci:
 	bash scripts/ci.sh
+
+# Metal-only changes on the routed databases, with their own sign-off
+include tools/eco.mk
