@@ -1,0 +1,147 @@
+Metal-only ECO
+==============
+
+Both levels carry spare cells, so a late change can be made in the metal
+layers alone. The ECO stage starts from the routed release database of a
+level, wires spare cells into the netlist, routes only the nets whose pins
+changed and hands the result to the stock flow's final report and GDS merge.
+No cell is added, moved or removed, and the fill stays as it is, so the base
+layers of the release stay valid.
+
+The release RTL and flow scripts are never touched. Make can still rebuild the
+release database from them, and the ECO is a change file in this folder that
+the stage applies to that database.
+
+Running it
+----------
+
+The bank is changed first, and the top is then changed with the ECO bank
+placed in it::
+
+    make eco-bank
+    make eco-top
+    make eco-signoff
+
+The folders are make variables, so the stage can run on any pair of routed
+builds:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Variable
+     - Default
+     - Holds
+   * - ``ECO_BANK_BASE``
+     - ``build/meter_bank``
+     - routed release bank
+   * - ``ECO_TOP_BASE``
+     - ``build/policer``
+     - routed release top
+   * - ``ECO_BANK_BUILD``
+     - ``build/eco/meter_bank``
+     - ECO bank
+   * - ``ECO_TOP_BUILD``
+     - ``build/eco/policer``
+     - ECO top
+   * - ``ECO_BANK_CHANGE``
+     - ``eco/rehearsal_bank.tcl``
+     - change file of the bank
+   * - ``ECO_TOP_CHANGE``
+     - ``eco/rehearsal_top.tcl``
+     - change file of the top
+
+How the stage works
+-------------------
+
+``flow/scripts/eco.tcl`` reads the release ``6_final.odb`` with its SDC and
+SPEF. We start there and not at ``5_route.odb`` because the release DEF, GDS
+and parasitics were all written from it, so the frozen comparison and the
+timing before the change refer to the very same layout. The script then opens
+an incremental global route, sources the change file, destroys the wires of
+every net whose pins changed, closes the incremental route and runs the
+detailed router. The router keeps every other wire loaded as it is.
+
+The result is written as ``6_1_fill.odb`` of a flow variant named ``eco``, and
+the stock flow's ``do-6_report`` and ``do-gds`` then write the final database,
+DEF, netlist, SPEF and the merged GDS, exactly as for the release. For the
+bank, the abstract and the Liberty views are written again, one corner per
+session. Before the top is changed, its stage checks that the ECO bank's
+abstract equals the release one, since the top's database holds the release
+abstract.
+
+``flow/scripts/eco_timing.tcl`` then times the changed pins on the new SPEF and
+writes ``reports/eco_timing.rpt`` in the ECO build. The stage fails if a
+changed pin misses setup or hold.
+
+Writing a change file
+---------------------
+
+A change file is a Tcl script that calls the procs of
+``flow/scripts/eco_spares.tcl``. Pins are named as the netlist names them, so
+a register's D pin keeps its name from one build to the next. The rehearsal
+puts a spare buffer in front of one register::
+
+    eco_buffer_pin {u_peak_bucket.burst_over_length_q[5]$_DFF_P_/D} buf
+
+.. list-table::
+   :header-rows: 1
+
+   * - Proc
+     - Does
+   * - ``eco_buffer_pin PIN buf``
+     - puts a spare BUFx2 of the nearest group in front of ``PIN``
+   * - ``eco_buffer_pin PIN inverter_pair``
+     - puts two spare inverters of the nearest group in front of ``PIN``
+   * - ``eco_nearest_spares FUNCTION COUNT X Y``
+     - finds ``COUNT`` free spares of one function (``inv``, ``nand``,
+       ``nor``, ``xor``, ``aoi``, ``oai``, ``andor``, ``buf``, ``flop``) in
+       the group nearest to a point
+   * - ``eco_take_spare INST``
+     - takes a spare's pins off its group's tie net
+   * - ``eco_connect ITERM NET``
+     - moves a pin to a net and marks both nets for routing
+   * - ``eco_new_net NAME``
+     - creates a net
+
+``eco_buffer_pin`` refuses a pin with less than 100 ps of setup slack at the
+slow corner (``::eco_setup_margin``) or with a hold miss, as timed on the
+release database. Every edit must go through ``eco_connect`` or
+``eco_take_spare``, because only the nets that these record get new wires.
+A spare in use keeps its dont_touch, except a flop, which the clock tree
+builder would refuse.
+
+Sign-off
+--------
+
+``signoff/meter_bank_eco.toml`` and ``signoff/policer_eco.toml`` include the
+same limits as the release configurations. Their DEF and GDS are the ECO
+outputs, the synthesized netlist stays the release one because the function
+is unchanged, and the top takes the ECO bank's views. The ``[frozen]`` table
+compares each level with its release DEF and keeps the ports, base layers,
+pins and outline. Its figures give the cells added, moved and removed and the
+number of nets routed again. The release paths are ``[vars]``, so another
+pair of builds is judged with ``-D``, for example::
+
+    signoff run signoff/meter_bank_eco.toml -D bank=build/bank_try -D eco_bank=build/eco/bank_try
+
+Neither configuration has ``[[rebuilt]]`` entries, since the committed views are
+those of the release.
+
+Limits
+------
+
+* The router may move wires of nets that were not edited to make room. The
+  stage does not stop that. The frozen figure ``nets_rerouted`` shows it, as
+  a count above the number of nets that the stage lists.
+* If the detailed router stops on DRT-1231 (a pin without access point) on a
+  net that was not edited, the stage destroys that net's wires too and routes
+  once more.
+* The stage runs the antenna check after routing and fails on any
+  violation, since a spare's input can lie at the end of a long new wire.
+* Timing before the change is read with the libraries of the ECO run, so at
+  the top the bank's paths are timed with the ECO bank's views in both
+  columns. A metal-only change inside the bank moves its views by rounding
+  only.
+* A functional change would also need its RTL and bench change as a patch in
+  this folder, applied by make to a copy of the sources. The stage has no
+  rule for that yet, since the rehearsal keeps the function.
