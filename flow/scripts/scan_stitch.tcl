@@ -154,3 +154,6 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   drive_port $block "scan_out\[$chain\]" $previous
   puts "scan chain $chain: [llength $order] flops"
 }
+
+# The new scan output buffers join the supply nets
+global_connect
