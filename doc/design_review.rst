@@ -236,3 +236,57 @@ Floorplan review for release 1.1
      - Corrected.
      - none needed
 
+
+Spare cells and scan chains review for release 1.2
+--------------------------------------------------
+
+The Engineering changes section and the new chain plan were reviewed against
+the requirements, the scripts that build them and the built spare maps. The
+chain arithmetic, a two-bit counter with enable and compare built from one
+group, the use of a clocked spare flop without breaking its chain, the load
+of one tie cell on 30 inputs, the spares' survival to the routed layout and
+the utilization figures were worked through and hold.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - ER-1
+     - The east half of the spine has one of the nine spine groups for a
+       third of the spine's logic, and its cells near ``u_bank3`` lie up to
+       99 um from a group (median 41 um).
+     - medium
+     - Not fixed in release 1.2, whose layout was built first. Stated in
+       the specification (Engineering changes). The fix is to spread each
+       region's groups within the region.
+     - none yet
+   * - ER-2
+     - The region counts in the specification did not match the spare map
+       (band 14 not 15, bank middle band 4 not 6).
+     - low
+     - Corrected from the map.
+     - spare map
+   * - ER-3
+     - The reason given for fixing the spares said the band is full after
+       global placement, which the Floorplan section's 44% contradicts.
+     - low
+     - Reworded: the legalizer moves cells out of the crowded lane clusters.
+     - none needed
+   * - ER-4
+     - The text said each clock's cells spread its groups, while the script
+       counts every combinational cell with ``core_clk``.
+     - low
+     - The text states the script's rule.
+     - none needed
+   * - ER-5
+     - Chain 6 passes 1,710 flops once the top gains 29 flops, and the bank's
+       chain length is repeated by hand in the top's settings.
+     - low
+     - The margin is stated. The scan shift check fails on any chain over
+       the bound.
+     - scan shift check, its balance fault

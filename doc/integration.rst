@@ -302,26 +302,30 @@ functional mode. It drives its own buffer tree inside the block.
      - Flops
      - Shift clock
      - Contents
-   * - 0 to 5
-     - 1,626, then 1,627 each
+   * - 0 to 3
+     - 1,701
      - ``core_clk``
-     - one chain of a bank (985 flops), then top flops
-   * - 6
-     - 1,970
+     - chain 0 of ``u_bank0`` to ``u_bank3``, one bank each
+   * - 4
+     - 1,700
      - ``core_clk``
-     - the second chains of ``u_bank2`` and ``u_bank3``
+     - chain 1 of ``u_bank0`` and ``u_bank2`` (301 flops each), then top flops
+   * - 5, 6
+     - 1,700, 1,701
+     - ``core_clk``
+     - chain 1 of ``u_bank1`` or ``u_bank3``, then top flops
    * - 7
-     - 84
+     - 86
      - ``mgmt_clk``
-     - the management block's ``mgmt_clk`` flops
+     - the ``mgmt_clk`` flops
 
-The lengths are those of the routed netlists of top run 16 and bank run 11,
-counted by the scan shift simulation (11,815 flops in all). The kit's scan
-flop has only an inverted output, so every flop inverts the shifted bit, and
-a chain of odd length delivers the complement at its output. No chain
-crosses between the clocks, and the first stage of every synchronizer stays
-off the chains. Both clocks run at 100 MHz in shift mode, with the budgets
-above.
+The chains hold 11,991 flops, the spare flops included, as counted by the
+scan shift simulation on the routed netlists of release 1.2 (bank run 16 and top run 20). A pattern takes
+1,701 shift cycles, 17.0 us at 100 MHz. The kit's scan flop has only an
+inverted output, so every flop inverts the shifted bit, and a chain of odd
+length delivers the complement at its output. No chain crosses between the
+clocks, and the first stage of every synchronizer stays off the chains. Both
+clocks run at 100 MHz in shift mode, with the budgets above.
 
 Supply
 ------

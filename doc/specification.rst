@@ -490,17 +490,58 @@ Both clocks are asynchronous to each other. Every flop is rising-edge. In
 ``func`` mode ``scan_en`` is held at 0. In ``shift`` mode both clocks run at
 100 MHz and the chains shift.
 
-The design is full scan. There are eight chains at the top pins. Each bank
-carries two chains of its own, which the top stitches into its chains, and
-the ``mgmt_clk`` flops sit on a chain of their own so that no chain crosses
-between the clocks and none needs a lock-up latch. A bank has 1,970 flops in
-two chains of 985, and the top has 3,851 ``core_clk`` flops of its own and 84
-``mgmt_clk`` flops. One chain carries two bank chains (1,970 flops), and each
-of six others carries one bank chain and about 642 top flops (1,626 or 1,627
-flops). The eighth is the ``mgmt_clk`` chain (84 flops). Together the chains
-hold 11,815 flops, and the longest takes 1,970 shift cycles. The first stage
-of every synchronizer is a plain flop and stays off the chains, because its
-input comes from the other clock and cannot be captured predictably in test.
+The design is full scan, with eight chains at the top pins. The ``mgmt_clk``
+flops sit on chain 7 alone, so no chain crosses between the clocks and none
+needs a lock-up latch. The ``core_clk`` flops of the whole subsystem share
+chains 0 to 6 equally. A bank has 2,002 scan flops (1,970 of its own and 32
+spare flops, see Engineering changes) in two chains that the top stitches:
+chain 0 of 1,701 flops and chain 1 of 301. The top has 3,897 ``core_clk``
+flops (46 of them spare) and 86 ``mgmt_clk`` flops (2 spare).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Top chain
+     - Holds
+     - Flops
+   * - 0 to 3
+     - chain 0 of ``u_bank0`` to ``u_bank3``, one each
+     - 1,701
+   * - 4
+     - chain 1 of ``u_bank0`` and ``u_bank2``, then top flops
+     - 1,700
+   * - 5
+     - chain 1 of ``u_bank1``, then top flops
+     - 1,700
+   * - 6
+     - chain 1 of ``u_bank3``, then top flops
+     - 1,701
+   * - 7
+     - the ``mgmt_clk`` flops
+     - 86
+
+The chains hold 11,991 flops. The ideal for chains 0 to 6 is 11,905 / 7 =
+1,700.7 flops, and the target allows the longest 2% over it and never more
+than 1,710. The longest holds 1,701, so a pattern takes 1,701 shift cycles,
+17.0 us at 100 MHz. Chain 6 takes a third of the top's ``core_clk`` flops
+and the short bank chains, so the top can gain only 29 flops before it
+passes 1,710, and then the bank's chain 0 must be sized again. Release 1.1 had a bank in two chains of 985 and one top
+chain of two bank chains, which took 1,970 cycles.
+
+The other plan that meets the target joins the ``mgmt_clk`` flops to a
+``core_clk`` chain through a lock-up latch, with all eight chains near 1,499
+flops. We did not take it. In ``shift`` mode the ``mgmt_clk`` tree arrives
+some 250 ps before the ``core_clk`` tree, so that crossing would need its own
+timing in ``shift`` mode and a listed crossing, while chain 7 keeps both
+clocks apart for 13% more shift cycles. The bank's RTL is frozen with two
+scan ports, so the bank keeps two chains and only their lengths change. Its
+chain 0 is sized to fill a top chain alone, which leaves chain 1 short
+enough to share a chain with top flops. The scan shift check measures every
+chain and holds the longest to the target.
+
+The first stage of every synchronizer is a plain flop and stays off the
+chains, because its input comes from the other clock and cannot be captured
+predictably in test.
 
 Clock gating uses the kit's integrated clock gate. Its test enable is tied to
 ``scan_en``, so every gated flop shifts in ``shift`` mode.
@@ -1034,3 +1075,164 @@ planned depth. The first synthesis counts both levels. ``QUEUE_DEPTH`` is
 then set within that range to come nearest the top's planned size, the
 bank's area replaces the estimate above and sets its outline at 54%, and the
 top's outline follows from the four banks, the spine and the band.
+
+Engineering changes
+-------------------
+
+Both levels carry spare cells, so that a logic fix found after the base
+layers are made needs new metal and via masks only. A metal-only change
+takes new logic from a spare group within reach of the logic that it
+patches, rewires its inputs and outputs, and reroutes the touched nets.
+Nothing in the base layers moves.
+
+Spare group
+^^^^^^^^^^^
+
+A group holds enough for a small state machine with its decode, such as a
+two-bit counter with an enable and a compare, or for a few gates put into an
+existing path:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Number
+     - Use
+   * - ``SDFHx1``
+     - 2
+     - state, on ``scan_en`` and the chains like every flop
+   * - ``INVx1``
+     - 4
+     - inversion, delay, a mux select
+   * - ``NAND2x1``, ``NOR2x1``
+     - 2 each
+     - any two-input function with the inverters
+   * - ``XOR2x1``
+     - 1
+     - compare, parity, a counter's next state
+   * - ``AOI22x1``, ``OAI22x1``
+     - 1 each
+     - and-or decode
+   * - ``AO22x1``
+     - 1
+     - a 2:1 mux, with one inverter on its select (the kit has no mux cell)
+   * - ``BUFx2``
+     - 2
+     - a buffer or a delay in an existing net
+   * - ``TIELOx1``
+     - 1
+     - drives every input of the group
+   * - ``TIEHIx1``
+     - 1
+     - a constant one for a change, output open
+
+The group has 18 cells and 2.085 um2 of area. All cells are RVT, which is
+the flavour of most of the logic, and the smallest drive that can still
+drive a local net.
+
+Every input of the group is tied low by the group's own ``TIELOx1``, and
+every output is open. The combinational spares, both tie cells and the tie
+net are dont_touch, so that repair and the tree builder leave them as they
+are, and every spare is fixed where it is made, so that no later placement
+moves it. The legalizer, the tree builder's placement and fill go around
+them. A change disconnects a spare's input from the tie net and connects it
+to its new net.
+
+The spare flops are clocked from their clock port through the tree, take
+``scan_en`` as their scan enable and have their data input tied low. The
+tree builder balances them like every other sink, so a change that uses a
+spare flop needs no new clock wire and gets the skew of its neighbours. They
+are not dont_touch, because the tree builder stops on a dont_touch flop. They
+are stitched into the chains like every flop, so that the shift test
+covers them, and a flop that a change uses stays on its chain and is tested
+as before. The kit's scan flop has no reset pin, so a change that needs a
+reset builds it synchronously from a spare gate and the local reset
+register, as the design does everywhere.
+
+Number and place
+^^^^^^^^^^^^^^^^
+
+We give each level about 2% of its standard-cell area in spares, which is a
+common figure. It allows one or two small fixes in each part of a level.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Groups
+     - Spare area
+     - Standard-cell area at release 1.1's routing
+     - Share
+   * - ``meter_bank``
+     - 16, all on ``core_clk``
+     - 33.4 um2
+     - 1,658 um2
+     - 2.0%
+   * - ``policer``
+     - 23 on ``core_clk``, 1 on ``mgmt_clk``
+     - 50.0 um2
+     - 2,650 um2
+     - 1.9%
+
+A spare only serves logic within a short wire of it, so the groups are
+spread by the logic's own area. Right after global placement, the placed
+logic cells are walked in strips 5 um high, west to east and back, and cut
+into as many shares of equal area as there are ``core_clk`` groups. Every
+cell counts except the ``mgmt_clk`` flops. A group is made at the middle cell
+of each share, on the free sites nearest it. The ``mgmt_clk`` group is
+spread over the ``mgmt_clk`` flops alone, which puts it in the management
+block. The spares are fixed before the legalizer runs. Left movable in a
+first trial, the groups in the top's band were pushed up to 100 um into the
+spine by the legalizer, which moves cells out of the crowded lane clusters
+under the pins (up to 136 um in release 1.1 as well).
+
+In the bank, four groups sit in the middle band and twelve in the logic east
+of the register files, north and south. At the top, fourteen ``core_clk``
+groups sit in the band (three, three, five and three over lanes 0 to 3),
+nine in the spine from the band down to the south banks, and the
+``mgmt_clk`` group at the west end of the band in the management block. The
+spare maps in the hand-off give every spare's place.
+
+The strips run the full width of the top, so the two halves of the spine
+share their groups by the order of the walk rather than by their area. The
+east half, with a third of the spine's logic, got one group of the nine,
+and its logic near ``u_bank3`` lies up to 99 um from the nearest group
+(median 41 um), against at most 29 um in the band. Spreading each region's
+groups within the region would cure it. It was found after the layout of
+release 1.2 was built and is not fixed there.
+
+The bank is hardened once, so its spares serve all four instances. A bank
+change is made once in the bank's database and appears in all four
+instances, through the bank's new GDS and views. The top then only reroutes
+what its own change touches.
+
+The requirements start each partition at 54% utilization. The bank's
+outline is derived from the area at the floorplan, 3,748 um2 on a core of
+6,942 um2 (54.0%). The spares are made after global placement, like the
+clock tree and the repair buffers, which that figure does not count either,
+and they add 33.4 um2. Counted with them, the bank starts at 54.5%. We keep
+the outline of release 1.1, because the spares take less room than the
+tree's and repair's buffers, which the 46% of free area is for, and the
+bank's die, at 7,297 um2, has only 1% left under its outline target of
+7,370 um2.
+
+Making a change
+^^^^^^^^^^^^^^^
+
+A change is a file in ``eco/`` that names the pins to patch and the spares to
+use, and ``make eco-bank`` or ``make eco-top`` applies it to the routed
+release database of its level. The stage wires the spares in, routes again
+only the nets whose pins changed, and writes the final database, DEF, GDS,
+netlist and parasitics of the changed level. The bank's stage also writes its
+timing views again, one corner a session, and the top's stage places the
+changed bank. No cell is added, removed, resized or moved, and fill stays,
+so the base layers of the release hold. The router may still move a wire of
+a neighbouring net that no pin change touched, which the frozen check of
+sign-off then counts as a rerouted net.
+
+Each level's change has a sign-off configuration of its own with the same
+limits and a frozen table, whose start is the release layout and which
+keeps ports, base layers, pins and outline. The function must not change in
+such a rehearsal, so both configurations compare with the release's
+synthesized netlist. A change of function would also bring an RTL patch in
+``eco/``, applied to a copy, and its synthesized netlist.

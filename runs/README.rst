@@ -291,6 +291,96 @@ Area is the standard-cell area of the level.
      - 0
      - 2,650
      - release-1.1
+   * - bank 12
+     - e066cf1 with movable spares
+     - GDS
+     - +43.0
+     - 0
+     - +9.1
+     - 1,880
+     - 0
+     - 1,680
+     - bank-12-spares-and-chains
+   * - top 17
+     - e066cf1 with movable spares, bank run 12, 8 threads
+     - GDS
+     - +53.1
+     - 0
+     - +9.8
+     - 973 in the reserve
+     - 0
+     - 2,706
+     - bank-12-spares-and-chains
+   * - bank 13
+     - d8aedfd before the tie fix, spares fixed
+     - GDS, equivalence fails
+     - +35.8
+     - 0
+     - +12.5
+     - 1,768
+     - 0
+     - 1,689
+     - bank-12-spares-and-chains
+   * - bank 14
+     - d8aedfd
+     - sign-off, structure fails
+     - +30.1
+     - 0
+     - +13.4
+     - not read
+     - 0
+     - 1,689
+     - bank-12-spares-and-chains
+   * - top 18
+     - d8aedfd, bank run 14
+     - GDS
+     - +64.5
+     - 0
+     - +9.9
+     - 960 in the reserve
+     - 0
+     - 2,709
+     - bank-12-spares-and-chains
+   * - bank 15
+     - da7958c
+     - sign-off, structure, equiv and rtl fail
+     - +21.0
+     - 0
+     - +12.9
+     - 1,600
+     - 0
+     - 1,689
+     - bank-12-spares-and-chains
+   * - top 19
+     - da7958c before the clock offset fix, bank run 15
+     - GDS
+     - +12.8
+     - 0
+     - +13.3
+     - not read
+     - 0
+     - 2,854
+     - bank-12-spares-and-chains
+   * - bank 16
+     - 9af3726
+     - sign-off, all pass but record (see README)
+     - +33.4 (sign-off)
+     - 0
+     - +10.5 (sign-off)
+     - 1,600
+     - 0
+     - 1,689
+     - bank-12-spares-and-chains
+   * - top 20
+     - 9af3726, bank run 16
+     - sign-off, all pass but record and levels (see README)
+     - +79.0 (sign-off)
+     - 0
+     - +13.2 (sign-off)
+     - 965 in the reserve
+     - 0
+     - 2,706
+     - bank-12-spares-and-chains
 
 The RTL was frozen at commit 33be50a, after the bank run 04 change. Figures
 in the README name these runs. The flow repeats at its fixed thread count:
