@@ -38,18 +38,18 @@ meter_bank,bench_sweep_every_bit_corrected,63
 meter_bank,bench_sweep_forced_slots_bank1,1
 meter_bank,bench_sweep_forced_slots_bank3,1
 meter_bank,bench_sweep_uncorrectable_errors,4
-meter_bank,cell_area_um2,1657.79
+meter_bank,cell_area_um2,1688.93
 meter_bank,core_area_um2,6942.03
 meter_bank,die_area_um2,7297.29
 meter_bank,excepted_endpoints,0
 meter_bank,exceptions,2
-meter_bank,hold_slack_ns,0.01415
+meter_bank,hold_slack_ns,0.010469
 meter_bank,period_ns,1
-meter_bank,power_mw,66.1843
-meter_bank,setup_slack_ns,0.038112
+meter_bank,power_mw,66.29
+meter_bank,setup_slack_ns,0.033375
 meter_bank,synth_cells,8713
-meter_bank,timed_endpoints,9342
-meter_bank,wire_length_um,105363
+meter_bank,timed_endpoints,9406
+meter_bank,wire_length_um,107958
 policer,bench_cycles,13140
 policer,bench_dr3_green,1
 policer,bench_dr3_red,0
@@ -89,16 +89,16 @@ policer,bench_sweep_every_bit_corrected,63
 policer,bench_sweep_forced_slots_bank1,1
 policer,bench_sweep_forced_slots_bank3,1
 policer,bench_sweep_uncorrectable_errors,4
-policer,cell_area_um2,2649.75
+policer,cell_area_um2,2705.64
 policer,core_area_um2,48856.2
 policer,die_area_um2,48856.2
 policer,excepted_endpoints,352
 policer,exceptions,18
-policer,hold_slack_ns,0.009996
+policer,hold_slack_ns,0.013152
 policer,max_delays_ns,1
 policer,period_ns,1
-policer,power_mw,300.941
-policer,setup_slack_ns,0.080469
-policer,synth_cells,10928
-policer,timed_endpoints,19514
-policer,wire_length_um,370504
+policer,power_mw,36.4031
+policer,setup_slack_ns,0.078977
+policer,synth_cells,10891
+policer,timed_endpoints,19610
+policer,wire_length_um,375889

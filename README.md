@@ -19,6 +19,73 @@ along the north edge. The detailed placed and routed pictures of the top
 tree built before the release run (top run 15 and bank run 10 are the same
 layouts at the same settings).
 
+## Working tree: spare cells and balanced scan chains (release 1.2 candidate)
+
+The main branch after release 1.1 adds spare cells to both levels and
+balances the scan chains, with the RTL still at commit 33be50a and the
+outline of release 1.1. It is not released yet: no clean-checkout run, no
+`--record` and no tag have been made for it.
+
+- Spares: 16 groups of 18 cells in the bank (33.4 um2, 2.0% of its cell area)
+  and 24 at the top (50.0 um2, 1.9%), fixed among the logic right after
+  global placement, inputs tied low, flops clocked and on the chains. The
+  specification's Engineering changes section gives the plan. The spare map
+  of each level is a hand-off view (`views/*_spares.csv`). The east half of
+  the top's spine has fewer spares than its logic calls for (review finding
+  ER-1 in `doc/design_review.rst`).
+- Scan: chains 0 to 6 hold 1,701, 1,701, 1,701, 1,701, 1,700, 1,700 and
+  1,701 flops and chain 7 the 86 `mgmt_clk` flops. The ideal is 1,700.7,
+  and a pattern takes 1,701 shift cycles (17.0 us at 100 MHz) instead of
+  1,970 (19.7 us).
+- A metal-only change stage (`make eco-bank eco-top`, `eco/`) with its own
+  sign-off configurations. A rehearsal put one spare buffer into a register
+  input of each level.
+
+Sign-off of the working tree (bank run 16, top run 20, layout inputs as of commit 9af3726):
+
+| Figure | Release 1.2 candidate | Release 1.1 |
+|---|---|---|
+| Setup at SS: bank, top, flat | +33.4, +79.0, +32.5 ps | +38.1, +80.5, +38.1 ps |
+| Hold at FF: bank, top, flat | +10.5, +13.2, +13.2 ps | +14.2, +10.0, +11.2 ps |
+| Flat shift mode: setup SS, hold FF | +666.0, +13.2 ps | +662.8, +11.2 ps |
+| core_clk window and insertion, flat | 67.2 ps (299.7 to 366.9 ps) | 68.9 ps (325.1 to 394.1 ps) |
+| core_clk window and insertion, bank | 64.2 ps, 236.0 ps | 67.3 ps, 267.7 ps |
+| mgmt_clk window and insertion | 3.0 ps, 163.5 ps | 2.9 ps, 135.9 ps |
+| Hold buffers: flat, bank | 4.00%, 4.44% | 4.21%, 4.74% |
+| SLVT | 0% | 0% |
+| IR drop: bank, top | 0.48%, 0.69% | 0.29%, 0.69% |
+| Power | 301.6 mW (bank 66.29 mW) | 300.9 mW (bank 66.18 mW) |
+| Cells at synthesis: bank, top | 8,713, 10,891 | 8,713, 10,928 |
+| Standard-cell area: bank, top | 1,688.9, 2,705.6 um2 | 1,657.8, 2,649.8 um2 |
+| Spare area: bank, top | 33.4, 50.0 um2 | none |
+| Longest scan chain | 1,701 | 1,970 |
+
+Sign-off gave 29 passed checks at each level and failed only `record`,
+because `runs/signoff.csv` held release 1.1's figures, and the top's
+`levels`, which follows the bank's verdict. Every own check in
+`make signoff` passed, including the scan balance rule and each bad input.
+The runs were then repeated with `--record`, which wrote these figures into
+`runs/signoff.csv`: the bank's gave SIGNOFF PASS (29 passed). The top's
+passed 29 checks and failed `levels` alone (`no run of its own has judged
+this GDS`), because it was started while the bank's run was still in
+progress, so the bank's verdict was not there yet; the bank's GDS is the one
+that its passing run judged. The top's run was not repeated, so the top is
+not yet signed off in the working tree. The metal-only rehearsal's
+configurations fail only `record` and `levels` for the same kind of reason
+(`runs/eco-01-rehearsal.rst`).
+
+Four figures fell against release 1.1 and were not won back. Bank setup,
+and flat setup with it, is limited by the refill product
+(`b3_elapsed[2]` to `u_committed_refill.elapsed_product_q[23]`). Bank hold is
+limited by `scan_in[1]` into the first flop of the short chain, timed from a
+reference register 20 ps before the flop's clock. The bank's drop rose from
+0.29% to 0.48% and the management tree's insertion from 135.9 to 163.5 ps,
+both well inside their limits; their causes were not traced. Top hold rose
+from +10.0 to +13.2 ps and the flat insertion fell by 27 ps.
+
+`runs/bank-12-spares-and-chains.rst` records the runs that led here and
+`runs/eco-01-rehearsal.rst` the metal-only rehearsal.
+
 ## Release 1.1
 
 Release 1.1 is commit 1e62524 (tag `release-1.1`). From a clean checkout of
