@@ -91,38 +91,62 @@ foreach inst [$block getInsts] {
   dict lappend cells $clock [list $inst $x $y [expr {[$master getWidth] * [$master getHeight]}]]
 }
 
-# Anchors: the cells in a serpentine through 5 um strips, cut into equal
-# shares of area, with a group at the middle cell of each share
-proc anchors {entries count strip} {
-  set strips {}
-  foreach entry $entries {
-    dict lappend strips [expr {[lindex $entry 2] / $strip}] $entry
-  }
-  set order {}
-  set eastward 1
-  foreach key [lsort -integer [dict keys $strips]] {
-    set row [lsort -integer -index 1 [dict get $strips $key]]
-    if {!$eastward} {
-      set row [lreverse $row]
-    }
-    lappend order {*}$row
-    set eastward [expr {!$eastward}]
+# Anchors: the cells are cut in two across the longer side of their bounding
+# box, at the point that gives each side area in proportion to the groups it
+# gets, and each side again, until a share holds one group. The group sits
+# at the cell nearest the share's area-weighted median point. Each region of
+# logic so gets groups by its own area, whatever its shape.
+proc anchors {entries count} {
+  if {$count <= 0 || [llength $entries] == 0} {
+    return {}
   }
   set total 0.0
-  foreach entry $order {
+  foreach entry $entries {
     set total [expr {$total + [lindex $entry 3]}]
   }
-  set points {}
+  if {$count == 1 || [llength $entries] == 1} {
+    set point {}
+    foreach index {1 2} {
+      set sum 0.0
+      foreach entry [lsort -integer -index $index $entries] {
+        set sum [expr {$sum + [lindex $entry 3]}]
+        if {$sum >= 0.5 * $total} {
+          lappend point [lindex $entry $index]
+          break
+        }
+      }
+    }
+    lassign $point median_x median_y
+    set best {}
+    set best_distance 0
+    foreach entry $entries {
+      set distance [expr {abs([lindex $entry 1] - $median_x) + abs([lindex $entry 2] - $median_y)}]
+      if {$best eq {} || $distance < $best_distance} {
+        set best [list [lindex $entry 1] [lindex $entry 2]]
+        set best_distance $distance
+      }
+    }
+    return [lrepeat $count $best]
+  }
+  set xs [lsort -integer [lmap entry $entries {lindex $entry 1}]]
+  set ys [lsort -integer [lmap entry $entries {lindex $entry 2}]]
+  set index [expr {[lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0] ? 1 : 2}]
+  set sorted [lsort -integer -index $index $entries]
+  set first [expr {$count / 2}]
+  set target [expr {$total * $first / $count}]
   set sum 0.0
-  set group 0
-  foreach entry $order {
+  set cut 0
+  foreach entry $sorted {
     set sum [expr {$sum + [lindex $entry 3]}]
-    while {$group < $count && $sum >= ($group + 0.5) * $total / $count} {
-      lappend points [list [lindex $entry 1] [lindex $entry 2]]
-      incr group
+    incr cut
+    if {$sum >= $target} {
+      break
     }
   }
-  return $points
+  set cut [expr {min(max($cut, 1), [llength $sorted] - 1)}]
+  return [concat \
+    [anchors [lrange $sorted 0 [expr {$cut - 1}]] $first] \
+    [anchors [lrange $sorted $cut end] [expr {$count - $first}]]]
 }
 
 # Free sites
@@ -219,7 +243,6 @@ proc nearest_site {segments x y width} {
 # logic around them. Left movable, the groups in the top's band were pushed
 # up to 100 um into the spine, because the band is full after placement.
 set scan_en [port_net $block scan_en]
-set strip [expr {round(5.0 * $units)}]
 set group 0
 set spares 0
 foreach {clock count} $::env(SPARE_GROUPS) {
@@ -227,7 +250,7 @@ foreach {clock count} $::env(SPARE_GROUPS) {
     error "spares: no placed cells on $clock"
   }
   set clock_net [port_net $block $clock]
-  foreach point [anchors [dict get $cells $clock] $count $strip] {
+  foreach point [anchors [dict get $cells $clock] $count] {
     lassign $point anchor_x anchor_y
     set prefix [format "spare_g%02d" $group]
     set low [odb::dbNet_create $block ${prefix}_low]
