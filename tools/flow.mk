@@ -158,6 +158,18 @@ $$($(1)_SPARE_MAP): $$($(1)_RESULTS)/6_final.gds flow/scripts/spare_map.tcl
 	  || (tail -20 $$($(1)_BUILD)/views/spares.log; exit 1)
 	tail -1 $$($(1)_BUILD)/views/spares.log
 
+# Reach of the spare groups over the regions of logic that
+# flow/LEVEL/spare_regions.txt names
+$(1)_SPARE_REACH = $$($(1)_BUILD)/reports/spare_reach.rpt
+$(1)_REPORTS += $$($(1)_SPARE_REACH)
+$$($(1)_SPARE_REACH): $$($(1)_RESULTS)/6_final.gds flow/scripts/spare_reach.tcl flow/$(1)/spare_regions.txt
+	mkdir -p $$(@D)
+	SPARE_REACH_DB=$$($(1)_RESULTS)/6_final.odb SPARE_REACH_OUT=$$@ \
+	  SPARE_REACH_REGIONS="$$$$(grep -v '^#' flow/$(1)/spare_regions.txt)" \
+	  $(LAYPNR) -exit flow/scripts/spare_reach.tcl > $$($(1)_BUILD)/reports/spare_reach.log 2>&1 \
+	  || (tail -20 $$($(1)_BUILD)/reports/spare_reach.log; exit 1)
+	cat $$@
+
 # Placement check
 $(1)_PLACE_CHECK = $$($(1)_BUILD)/checks/place.rpt
 $$($(1)_PLACE_CHECK): $$($(1)_PLACED) flow/scripts/check_place.tcl

@@ -6,7 +6,7 @@
 HANDOFF_DIR ?= build/handoff
 HANDOFF_LOGS ?= build/handoff-logs
 HANDOFF_THREADS ?= 4
-HANDOFF_RUN ?= top run 16 of release 1.1
+HANDOFF_RUN ?= top run 22 of release 1.2
 KLAYOUT ?= klayout
 STA ?= sta
 
