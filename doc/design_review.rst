@@ -259,12 +259,14 @@ the utilization figures were worked through and hold.
    * - ER-1
      - The east half of the spine has one of the nine spine groups for a
        third of the spine's logic, and its cells near ``u_bank3`` lie up to
-       99 um from a group (median 41 um).
+       99.5 um from a group (median 29.6 um; top run 20).
      - medium
-     - Not fixed in release 1.2, whose layout was built first. Stated in
-       the specification (Engineering changes). The fix is to spread each
-       region's groups within the region.
-     - none yet
+     - Fixed in bank run 17 and top run 21: the groups are spread by
+       cutting the logic in two, in proportion to area, until a share holds
+       one group. The spine's east half now has three groups, a median of
+       15.3 um and a farthest cell at 76.7 um, at the spine's south end
+       where its logic is thinnest (Engineering changes).
+     - spare reach report of each level's flow
    * - ER-2
      - The region counts in the specification did not match the spare map
        (band 14 not 15, bank middle band 4 not 6).

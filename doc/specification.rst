@@ -1176,30 +1176,77 @@ common figure. It allows one or two small fixes in each part of a level.
 
 A spare only serves logic within a short wire of it, so the groups are
 spread by the logic's own area. Right after global placement, the placed
-logic cells are walked in strips 5 um high, west to east and back, and cut
-into as many shares of equal area as there are ``core_clk`` groups. Every
-cell counts except the ``mgmt_clk`` flops. A group is made at the middle cell
-of each share, on the free sites nearest it. The ``mgmt_clk`` group is
-spread over the ``mgmt_clk`` flops alone, which puts it in the management
-block. The spares are fixed before the legalizer runs. Left movable in a
-first trial, the groups in the top's band were pushed up to 100 um into the
-spine by the legalizer, which moves cells out of the crowded lane clusters
-under the pins (up to 136 um in release 1.1 as well).
+logic cells (every cell except the ``mgmt_clk`` flops) are cut in two across
+the longer side of their bounding box, at the point where each side holds
+area in proportion to the groups it gets, and each side is cut again in the
+same way until a share holds one group. A group is made at the cell nearest
+its share's area-weighted median point, on the free sites nearest it. Each
+region of logic so gets groups by its own area, whatever its shape. The
+``mgmt_clk`` group is spread over the ``mgmt_clk`` flops alone, which puts it
+in the management block. The spares are fixed before the legalizer runs.
+Left movable in a first trial, the groups in the top's band were pushed up
+to 100 um into the spine by the legalizer, which moves cells out of the
+crowded lane clusters under the pins (up to 136 um in release 1.1 as well).
 
-In the bank, four groups sit in the middle band and twelve in the logic east
-of the register files, north and south. At the top, fourteen ``core_clk``
-groups sit in the band (three, three, five and three over lanes 0 to 3),
-nine in the spine from the band down to the south banks, and the
-``mgmt_clk`` group at the west end of the band in the management block. The
-spare maps in the hand-off give every spare's place.
+In the bank, four groups sit in the middle band and six in each of the
+north and south halves of the logic east of the register files. At the top,
+fifteen ``core_clk`` groups sit in the band (three, four, four and four over
+lanes 0 to 3), eight in the spine (five west of the SRAMs' middle and three
+east of it), and the ``mgmt_clk`` group at the west end of the band in the
+management block. The spare maps in the hand-off give every spare's place.
 
-The strips run the full width of the top, so the two halves of the spine
-share their groups by the order of the walk rather than by their area. The
-east half, with a third of the spine's logic, got one group of the nine,
-and its logic near ``u_bank3`` lies up to 99 um from the nearest group
-(median 41 um), against at most 29 um in the band. Spreading each region's
-groups within the region would cure it. It was found after the layout of
-release 1.2 was built and is not fixed there.
+The reach report of each level's flow (``spare_reach.rpt``, from
+``flow/scripts/spare_reach.tcl`` over the regions that
+``flow/LEVEL/spare_regions.txt`` names) gives the Manhattan distance from
+every logic cell to the centre of the nearest group. In bank run 17 and top
+run 21:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Logic cells
+     - Median (um)
+     - 95th percentile (um)
+     - Farthest (um)
+   * - bank, middle band
+     - 2,621
+     - 7.6
+     - 18.5
+     - 22.4
+   * - bank, east of the files, north and south
+     - 7,987
+     - 6.7 and 6.6
+     - 11.5 and 11.1
+     - 17.4 and 14.0
+   * - bank, clock buffers between the files
+     - 172
+     - 25.2 and 21.6
+     - 41.2 and 30.3
+     - 42.6 and 38.8
+   * - top, band, lanes 0 to 3
+     - 9,116
+     - 8.1 to 9.0
+     - 13.8 to 16.0
+     - 17.5 to 20.9
+   * - top, spine west of the SRAMs' middle
+     - 4,182
+     - 12.0
+     - 25.4
+     - 61.1
+   * - top, spine east of it
+     - 2,279
+     - 15.3
+     - 33.9
+     - 76.7
+
+The farthest cells of the spine lie at its south end, next to the south
+banks' pins, where the spine's logic is thinnest, and the groups sit where
+most of it is. The first layout of release 1.2 (top run 20) walked the
+cells in strips 5 um high across the full width instead. The east half of
+the spine then shared its groups with the west half by the order of the walk
+and got one of nine, with its logic up to 99.5 um from a group (median
+29.6 um, 95th percentile 60.5 um).
 
 The bank is hardened once, so its spares serve all four instances. A bank
 change is made once in the bank's database and appears in all four

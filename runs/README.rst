@@ -381,6 +381,26 @@ Area is the standard-cell area of the level.
      - 0
      - 2,706
      - bank-12-spares-and-chains
+   * - bank 17
+     - ae0a74e
+     - GDS
+     - +31.4
+     - 0
+     - +10.2
+     - 1,539 in the reserve, none short
+     - 0
+     - 1,694
+     - bank-12-spares-and-chains
+   * - top 21
+     - ae0a74e, bank run 17
+     - GDS
+     - +42.6
+     - 0
+     - +13.4
+     - 825 in the reserve, none short
+     - 0
+     - 2,724
+     - bank-12-spares-and-chains
 
 The RTL was frozen at commit 33be50a, after the bank run 04 change. Figures
 in the README name these runs. The flow repeats at its fixed thread count:

@@ -135,16 +135,90 @@ Runs
      - +12.9
      - 4.4%
      - 1,689
-     - RESULT16
+     - sign-off PASS (recorded)
    * - top 20
      - every root buffer delayed
      - +78.0
      - +13.7
      - 2.9%
      - 2,706
-     - RESULT20
+     - sign-off, all but levels pass
 
 Slack and hold buffers are the flow's own figures after routing. Bank run 16
 lost 9 to 12 ps of setup against runs 13 and 14, on the path from
 ``b6_write_syndrome[0]`` into register file ``u_store4``. Its cause was not
 traced, and it was not won back.
+
+Spares spread by area (bank run 17, top run 21)
+-----------------------------------------------
+
+Review finding ER-1 (Spare cells and scan chains review for release 1.2,
+in the design review) found that the top's spine east of the SRAMs' middle
+held one of the nine spine groups. The strips of the first placement ran the
+full width of the top, so the walk gave the two halves of the spine their
+groups by order rather than by area. Commit ae0a74e cuts the placed logic in
+two across the longer side of its bounding box, in proportion to the groups
+each side gets, until a share holds one group (Engineering changes, in the
+specification). Both levels were built again at 4 threads; the spare reach
+report of each flow measured the result, and the same script read top run
+20's routed database before it was replaced:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region of the top
+     - Groups, run 20
+     - Groups, run 21
+     - Median, run 20 to 21 (um)
+     - Farthest, run 20 to 21 (um)
+   * - band, lanes 0 to 3
+     - 3, 3, 5, 3 and the ``mgmt_clk`` group
+     - 3, 4, 4, 4 and the ``mgmt_clk`` group
+     - 9.1 to 11.4, to 8.1 to 9.0
+     - 19.4 to 29.0, to 17.5 to 20.9
+   * - spine, west of the SRAMs' middle
+     - 8
+     - 5
+     - 9.6 to 12.0
+     - 52.6 to 61.1
+   * - spine, east of it
+     - 1
+     - 3
+     - 29.6 to 15.3
+     - 99.5 to 76.7
+
+In the bank the middle band keeps four groups and the logic east of the
+register files six in each half, as before; its median reach went from 7.4
+to 6.9 um and its farthest logic cell, a clock buffer between the files,
+from 45.6 to 42.6 um.
+
+The flow's figures after routing:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Setup (ps)
+     - Hold (ps)
+     - Hold buffers
+     - Area (um2)
+   * - bank 17
+     - +31.4
+     - +10.2
+     - 4.9%
+     - 1,694
+   * - top 21
+     - +42.6
+     - +13.4
+     - 3.5%
+     - 2,724
+
+The bank gained 10.4 ps of setup and lost 2.7 ps of hold against run 16. The
+top lost 35.4 ps of setup. Its worst path now runs from
+``u_arbiter1.last_meter[7]$_DFF_P_`` to ``u_queue1.head_index[7]$_DFFE_PP_``
+in the band: the capture flop hangs on clock gate ``clockgate$_471`` under a
+level-four buffer and its clock arrives 57 ps before the launch flop's, which
+is seven buffers deep, and two hold buffers (64 ps at SS) sit in front of
+its data input for the hold of the lane input ``lane1_req_index[7]``, which
+after routing has +30.5 ps at FF. The tree builder and hold repair placed
+these from the new placement; the path was not changed by hand.
