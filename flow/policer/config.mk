@@ -74,7 +74,14 @@ export SKIP_CTS_REPAIR_TIMING = 1
 # The band is a strip 252 um long, and at 40 ps the tree left its lanes'
 # queues up to 33 ps apart on the paths between them (top run 15).
 export CTS_ARGS = -max_skew 20
-export POLICER_BANK_CLOCK_OFFSET = 200
+# The top's flops trail the bank pins by the bank's own median register
+# arrival at SS: 163 ps in bank run 17, whose registers see the clock 150 to
+# 173 ps after the pin (5th to 95th percentile 154 to 173) and its register
+# files at 233 ps. At 200 ps, with a 63 ps delay stage that overshot to
+# 225 ps, the top's profile memories arrived 117 ps after the bank's earliest
+# register and the lane inputs, timed flat from the mean arrival, kept 1.8 ps
+# of hold (top run 22).
+export POLICER_BANK_CLOCK_OFFSET = 165
 
 # Finishing
 # The banks are merged from their own GDS, and the profile memories have none.

@@ -181,9 +181,10 @@ foreach entry $::macro_clock_pins {
 }
 
 # offset
-# Inside a routed bank the registers and register files see the clock some
-# 165 to 215 ps after its pin at SS, so the top's flops and memories aim at
-# POLICER_BANK_CLOCK_OFFSET behind the bank pins, inside that range. The
+# Inside a routed bank the registers see the clock some 150 to 175 ps after
+# its pin at SS and the register files about 230 ps, so the top's flops and
+# memories aim at POLICER_BANK_CLOCK_OFFSET behind the bank pins, the bank
+# registers' median, and the window is the bank's own. The
 # branch that is early gets buffers at its root until the offset is met to
 # within half a stage.
 set offset $::env(POLICER_BANK_CLOCK_OFFSET)
