@@ -6,7 +6,7 @@
 HANDOFF_DIR ?= build/handoff
 HANDOFF_LOGS ?= build/handoff-logs
 HANDOFF_THREADS ?= 4
-HANDOFF_RUN ?= top run 22 of release 1.2
+HANDOFF_RUN ?= top run 24 of release 1.2
 KLAYOUT ?= klayout
 STA ?= sta
 
