@@ -1199,7 +1199,7 @@ The reach report of each level's flow (``spare_reach.rpt``, from
 ``flow/scripts/spare_reach.tcl`` over the regions that
 ``flow/LEVEL/spare_regions.txt`` names) gives the Manhattan distance from
 every logic cell to the centre of the nearest group. In bank run 17 and top
-run 21:
+run 23, the layouts of release 1.2:
 
 .. list-table::
    :header-rows: 1
@@ -1225,19 +1225,19 @@ run 21:
      - 41.2 and 30.3
      - 42.6 and 38.8
    * - top, band, lanes 0 to 3
-     - 9,116
-     - 8.1 to 9.0
-     - 13.8 to 16.0
-     - 17.5 to 20.9
+     - 9,056
+     - 8.0 to 8.9
+     - 13.7 to 15.9
+     - 17.6 to 20.9
    * - top, spine west of the SRAMs' middle
-     - 4,182
+     - 4,169
      - 12.0
      - 25.4
      - 61.1
    * - top, spine east of it
-     - 2,279
+     - 2,290
      - 15.3
-     - 33.9
+     - 34.0
      - 76.7
 
 The farthest cells of the spine lie at its south end, next to the south

@@ -401,6 +401,36 @@ Area is the standard-cell area of the level.
      - 0
      - 2,724
      - bank-12-spares-and-chains
+   * - bank 18
+     - da61d2d, clean checkout
+     - sign-off PASS (recorded)
+     - +41.1 (sign-off)
+     - 0
+     - +10.2 (sign-off)
+     - 1,539 in the reserve, none short
+     - 0
+     - 1,694
+     - release-1.2
+   * - top 22
+     - da61d2d, clean checkout, bank run 18
+     - sign-off PASS; flat clock window 117.4 ps over its 100 ps limit, flat hold +1.8 ps
+     - +52.3 (sign-off)
+     - 0
+     - +12.9 (sign-off)
+     - 825 in the reserve, none short
+     - 0
+     - 2,724
+     - release-1.2
+   * - top 23
+     - the top's flops 165 ps behind the bank pins, bank run 17
+     - GDS; flat clock window 85.0 ps and flat hold +13.5 ps on the flow's parasitics
+     - +40.7
+     - 0
+     - +13.6
+     - 801 in the reserve, none short
+     - 0
+     - 2,715
+     - release-1.2
 
 The RTL was frozen at commit 33be50a, after the bank run 04 change. Figures
 in the README name these runs. The flow repeats at its fixed thread count:
