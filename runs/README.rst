@@ -422,11 +422,31 @@ Area is the standard-cell area of the level.
      - 2,724
      - release-1.2
    * - top 23
-     - the top's flops 165 ps behind the bank pins, bank run 17
+     - dc79e49, bank run 17
      - GDS; flat clock window 85.0 ps and flat hold +13.5 ps on the flow's parasitics
      - +40.7
      - 0
      - +13.6
+     - 801 in the reserve, none short
+     - 0
+     - 2,715
+     - release-1.2
+   * - bank 19
+     - 93368d9, clean checkout (release 1.2)
+     - sign-off PASS (recorded, release)
+     - +41.1 (sign-off)
+     - 0
+     - +10.2 (sign-off)
+     - 1,539 in the reserve, none short
+     - 0
+     - 1,694
+     - release-1.2
+   * - top 24
+     - 93368d9, clean checkout, bank run 19 (release 1.2)
+     - sign-off PASS (recorded, release), every own check passes
+     - +49.0 (sign-off)
+     - 0
+     - +12.9 (sign-off)
      - 801 in the reserve, none short
      - 0
      - 2,715
@@ -437,6 +457,10 @@ in the README name these runs. The flow repeats at its fixed thread count:
 bank run 05 gave the same sign-off slack in the working tree and in a clean
 checkout, and the views of top run 12 built in the working tree equal those
 of the clean release run, as its comparison of views shows.
+
+Bank runs 17, 18 and 19 are the same layout, as are top runs 23 and 24:
+the last of each was built from the clean checkout of release 1.2, and the
+views committed from top run 23 passed its comparison of views.
 
 Bank runs 10 and 11 and top runs 15 and 16 are the same layouts: the first
 of each pair was built in the working tree, the second from the clean

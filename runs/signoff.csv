@@ -38,18 +38,69 @@ meter_bank,bench_sweep_every_bit_corrected,63
 meter_bank,bench_sweep_forced_slots_bank1,1
 meter_bank,bench_sweep_forced_slots_bank3,1
 meter_bank,bench_sweep_uncorrectable_errors,4
-meter_bank,cell_area_um2,1688.93
+meter_bank,cell_area_um2,1694.34
 meter_bank,core_area_um2,6942.03
 meter_bank,die_area_um2,7297.29
 meter_bank,excepted_endpoints,0
 meter_bank,exceptions,2
-meter_bank,hold_slack_ns,0.010469
+meter_bank,hold_slack_ns,0.010242
 meter_bank,period_ns,1
-meter_bank,power_mw,66.29
-meter_bank,setup_slack_ns,0.033375
+meter_bank,power_mw,66.2263
+meter_bank,setup_slack_ns,0.041097
 meter_bank,synth_cells,8713
 meter_bank,timed_endpoints,9406
-meter_bank,wire_length_um,107958
+meter_bank,wire_length_um,109193
+meter_bank_eco,bench_cycles,13140
+meter_bank_eco,bench_dr3_green,1
+meter_bank_eco,bench_dr3_red,0
+meter_bank_eco,bench_dr3_yellow,20
+meter_bank_eco,bench_dr4_green,18
+meter_bank_eco,bench_dr4_yellow,18
+meter_bank_eco,bench_dr5_corrected_errors,54
+meter_bank_eco,bench_forced_slot_visit_distance_bank0,85
+meter_bank_eco,bench_forced_slot_visit_distance_bank1,85
+meter_bank_eco,bench_forced_slot_visit_distance_bank2,85
+meter_bank_eco,bench_forced_slot_visit_distance_bank3,85
+meter_bank_eco,bench_latency_max_cycles,12
+meter_bank_eco,bench_mgmt_reset_abandoned_transfers,52
+meter_bank_eco,bench_mgmt_reset_lane_stall_cycles,0
+meter_bank_eco,bench_one_bank_ops_per_cycle,1
+meter_bank_eco,bench_one_meter_ops_per_cycle,0.5
+meter_bank_eco,bench_queue_occupancy_max,1
+meter_bank_eco,bench_random_ops_per_cycle,2.607
+meter_bank_eco,bench_results,40960
+meter_bank_eco,bench_review_pass_bytes_per_tick,11.062
+meter_bank_eco,bench_run_head_wait_max_cycles,0
+meter_bank_eco,bench_run_latency_max_cycles,12
+meter_bank_eco,bench_spread_ops_per_cycle,4
+meter_bank_eco,bench_spread_results,40960
+meter_bank_eco,bench_spread_stall_cycles,0
+meter_bank_eco,bench_spread_window_cycles,10240
+meter_bank_eco,bench_starvation_lane0_idle_bank0_head_wait_max_cycles,3
+meter_bank_eco,bench_starvation_lane0_idle_bank1_head_wait_max_cycles,3
+meter_bank_eco,bench_starvation_lane0_idle_bank2_head_wait_max_cycles,3
+meter_bank_eco,bench_starvation_lane0_idle_bank3_head_wait_max_cycles,3
+meter_bank_eco,bench_starvation_two_on_one_bank0_head_wait_max_cycles,3
+meter_bank_eco,bench_starvation_two_on_one_bank1_head_wait_max_cycles,3
+meter_bank_eco,bench_starvation_two_on_one_bank2_head_wait_max_cycles,3
+meter_bank_eco,bench_starvation_two_on_one_bank3_head_wait_max_cycles,3
+meter_bank_eco,bench_sweep_corrected_errors,4
+meter_bank_eco,bench_sweep_every_bit_corrected,63
+meter_bank_eco,bench_sweep_forced_slots_bank1,1
+meter_bank_eco,bench_sweep_forced_slots_bank3,1
+meter_bank_eco,bench_sweep_uncorrectable_errors,4
+meter_bank_eco,cell_area_um2,1694.34
+meter_bank_eco,core_area_um2,6942.03
+meter_bank_eco,die_area_um2,7297.29
+meter_bank_eco,excepted_endpoints,0
+meter_bank_eco,exceptions,2
+meter_bank_eco,hold_slack_ns,0.009786
+meter_bank_eco,period_ns,1
+meter_bank_eco,power_mw,66.2269
+meter_bank_eco,setup_slack_ns,0.041054
+meter_bank_eco,synth_cells,8713
+meter_bank_eco,timed_endpoints,9406
+meter_bank_eco,wire_length_um,109203
 policer,bench_cycles,13140
 policer,bench_dr3_green,1
 policer,bench_dr3_red,0
@@ -89,16 +140,68 @@ policer,bench_sweep_every_bit_corrected,63
 policer,bench_sweep_forced_slots_bank1,1
 policer,bench_sweep_forced_slots_bank3,1
 policer,bench_sweep_uncorrectable_errors,4
-policer,cell_area_um2,2705.64
+policer,cell_area_um2,2715.06
 policer,core_area_um2,48856.2
 policer,die_area_um2,48856.2
-policer,excepted_endpoints,352
+policer,excepted_endpoints,353
 policer,exceptions,18
-policer,hold_slack_ns,0.013152
+policer,hold_slack_ns,0.012891
 policer,max_delays_ns,1
 policer,period_ns,1
-policer,power_mw,36.4031
-policer,setup_slack_ns,0.078977
-policer,synth_cells,10891
-policer,timed_endpoints,19610
-policer,wire_length_um,375889
+policer,power_mw,301.271
+policer,setup_slack_ns,0.049049
+policer,synth_cells,10948
+policer,timed_endpoints,19611
+policer,wire_length_um,375398
+policer_eco,bench_cycles,13140
+policer_eco,bench_dr3_green,1
+policer_eco,bench_dr3_red,0
+policer_eco,bench_dr3_yellow,20
+policer_eco,bench_dr4_green,18
+policer_eco,bench_dr4_yellow,18
+policer_eco,bench_dr5_corrected_errors,54
+policer_eco,bench_forced_slot_visit_distance_bank0,85
+policer_eco,bench_forced_slot_visit_distance_bank1,85
+policer_eco,bench_forced_slot_visit_distance_bank2,85
+policer_eco,bench_forced_slot_visit_distance_bank3,85
+policer_eco,bench_latency_max_cycles,12
+policer_eco,bench_mgmt_reset_abandoned_transfers,52
+policer_eco,bench_mgmt_reset_lane_stall_cycles,0
+policer_eco,bench_one_bank_ops_per_cycle,1
+policer_eco,bench_one_meter_ops_per_cycle,0.5
+policer_eco,bench_queue_occupancy_max,1
+policer_eco,bench_random_ops_per_cycle,2.607
+policer_eco,bench_results,40960
+policer_eco,bench_review_pass_bytes_per_tick,11.062
+policer_eco,bench_run_head_wait_max_cycles,0
+policer_eco,bench_run_latency_max_cycles,12
+policer_eco,bench_spread_ops_per_cycle,4
+policer_eco,bench_spread_results,40960
+policer_eco,bench_spread_stall_cycles,0
+policer_eco,bench_spread_window_cycles,10240
+policer_eco,bench_starvation_lane0_idle_bank0_head_wait_max_cycles,3
+policer_eco,bench_starvation_lane0_idle_bank1_head_wait_max_cycles,3
+policer_eco,bench_starvation_lane0_idle_bank2_head_wait_max_cycles,3
+policer_eco,bench_starvation_lane0_idle_bank3_head_wait_max_cycles,3
+policer_eco,bench_starvation_two_on_one_bank0_head_wait_max_cycles,3
+policer_eco,bench_starvation_two_on_one_bank1_head_wait_max_cycles,3
+policer_eco,bench_starvation_two_on_one_bank2_head_wait_max_cycles,3
+policer_eco,bench_starvation_two_on_one_bank3_head_wait_max_cycles,3
+policer_eco,bench_sweep_corrected_errors,4
+policer_eco,bench_sweep_every_bit_corrected,63
+policer_eco,bench_sweep_forced_slots_bank1,1
+policer_eco,bench_sweep_forced_slots_bank3,1
+policer_eco,bench_sweep_uncorrectable_errors,4
+policer_eco,cell_area_um2,2715.06
+policer_eco,core_area_um2,48856.2
+policer_eco,die_area_um2,48856.2
+policer_eco,excepted_endpoints,353
+policer_eco,exceptions,18
+policer_eco,hold_slack_ns,0.012891
+policer_eco,max_delays_ns,1
+policer_eco,period_ns,1
+policer_eco,power_mw,301.274
+policer_eco,setup_slack_ns,0.049057
+policer_eco,synth_cells,10948
+policer_eco,timed_endpoints,19611
+policer_eco,wire_length_um,375438
