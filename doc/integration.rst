@@ -11,12 +11,23 @@ shows (``policer_overview.png`` in the hand-off). What is seen at the pins
 is specified in *Interface of the policer subsystem*. These notes give what
 the chip needs to place, clock, time, power and test the block.
 
-Figures come from release 1.1 (commit 1e62524), whose sign-off run made
-top run 16 with bank run 11, unless a line names another run. Both levels
+Figures come from release 1.2 (commit 93368d9), whose sign-off run made
+top run 24 with bank run 19, unless a line names another run. Both levels
 gave SIGNOFF PASS in that run.
 
-Changes for the chip since release 1.0
+Changes for the chip since release 1.1
 ---------------------------------------
+
+Release 1.2 keeps the outline, the pins, the supply straps, the ports and
+the budgets of release 1.1. It adds spare cells to both levels for
+metal-only changes (a spare map of each level is in the hand-off), and
+balances the eight scan chains to 1,701 flops at most (below). The clock's
+insertion delay at SS fell from 394.1 to 382.4 ps, and the Liberty views'
+clock tree paths changed with it. The chip must take the new Liberty views,
+constraints and scan chain lengths of this release; the LEF is unchanged.
+
+Changes in release 1.1 against release 1.0
+------------------------------------------
 
 Release 1.1 has a new outline and new pin positions. The block shrank from
 289.224 x 222.48 um to 252.018 x 193.86 um (64,346.6 to 48,856.2 um²), so
@@ -152,29 +163,26 @@ top of the west edge and clocks only the management block's port side.
      - Limit
      - Run
    * - ``core_clk`` insertion, latest sink (``u_bank0/u_store6.u_ram/rclk``)
-     - 394.1 ps
+     - 382.4 ps
      - 600 ps
-     - flat clock report, top run 16
+     - flat clock report, top run 24
    * - ``core_clk`` earliest sink (a register of ``u_bank1``)
-     - 325.1 ps
+     - 297.3 ps
      -
-     - flat clock report, top run 16
-   * - ``core_clk`` arrival window over 11,801 sinks of both levels
-     - 68.9 ps
+     - flat clock report, top run 24
+   * - ``core_clk`` arrival window over 11,975 sinks of both levels
+     - 85.0 ps
      - 100 ps
-     - flat clock report, top run 16
+     - flat clock report, top run 24
    * - ``mgmt_clk`` insertion (window)
-     - 133.1 to 135.9 ps (2.9 ps)
+     - 169.6 to 172.4 ps (2.9 ps)
      - 600 ps (100 ps)
-     - flat clock report, top run 16
-   * - mean clock arrival at the port registers, ``core_clk``
-     - 320.1 ps (TT 226.6, FF 173.6)
+     - flat clock report, top run 24
+   * - ``core_clk`` clock tree paths in the Liberty view, rising edge with
+       20 ps of slew
+     - 239.6 to 334.5 ps (TT 176.2 to 240.2, FF 134.8 to 189.1)
      -
-     - sign-off, top run 16
-   * - mean clock arrival at the port registers, ``mgmt_clk``
-     - 121.7 ps (TT 82.9, FF 61.7)
-     -
-     - sign-off, top run 16
+     - hand-off views, top run 24
 
 These figures were measured with a ``BUFx4_ASAP7_75t_R`` driving each clock
 pin. The 600 ps limit on the insertion delay is set so that the subsystem
@@ -184,10 +192,13 @@ The chip's tree must treat each clock pin as a sink with the subsystem's
 insertion delay behind it. The lane budgets count from the mean arrival at
 the subsystem's port registers, so the chip must deliver the edge to
 ``core_clk`` early by that amount relative to the flops of the ingress
-pipelines (320.1 ps at SS in top run 16). The Liberty views carry the range
-as ``min_clock_tree_path`` and ``max_clock_tree_path`` against the slew at
-the pin, for example 285 to 367 ps for a rising edge with 20 ps of slew at
-SS. Drive the pin
+pipelines. The hand-off constraints name the register at that mean
+(``u_queue3.grant_valid`` for ``core_clk``, ``u_mgmt_port.held_wdata[20]``
+for ``mgmt_clk``); its arrival was not extracted as a figure for release
+1.2 (release 1.1: 320.1 ps at SS). The Liberty views carry the range as
+``min_clock_tree_path`` and ``max_clock_tree_path`` against the slew at the
+pin, for example 239.6 to 334.5 ps for a rising edge with 20 ps of slew at
+SS (release 1.1: 285 to 367 ps). Drive the pin
 from one buffer close to it, with a slew no worse than that of
 ``BUFx4_ASAP7_75t_R`` into the pin's 3.5 fF. The two clocks are
 asynchronous to each other and need no relation in the chip. Both run at
@@ -237,12 +248,13 @@ driven by a ``BUFx4_ASAP7_75t_R``, and every output with a 5 fF load.
      - a 1.0 ns wire bound to the first synchronizer stage, no hold check
      -
 
-In top run 16 the worst setup slack at SS was +80.5 ps, inside the top
-from an arbiter into a lane queue, and the worst output setup slack
-+213.5 ps. The worst hold slack at FF was +10.0 ps, on a lane input into its
-queue, and the worst output hold slack +65.4 ps (sign-off). Flat timing of
-both levels met setup at SS by +38.1 ps and hold at FF by +11.2 ps (top run
-16 with bank run 11).
+In top run 24 the worst setup slack at SS was +49.0 ps, inside the top
+from an arbiter into a lane queue, and the worst hold slack at FF +12.9 ps,
+between two scan neighbours in a crossbar (sign-off). Flat timing of both
+levels met setup at SS by +37.3 ps and hold at FF by +12.9 ps, on a lane
+input into its queue (top run 24 with bank run 19). The worst output slacks
+were not read for release 1.2 (release 1.1: +213.5 ps setup, +65.4 ps
+hold).
 
 The hand-off constraints choose one reference register for all three
 corners, where sign-off chose one for each corner, so the slack on port
@@ -347,24 +359,24 @@ edges but are no pins, and the chip must not join them there.
      - Value
      - Run
    * - power in the sustained workload, TT, 0.7 V
-     - 300.9 mW (the four banks 66.2 mW each)
-     - sign-off, top run 16 and bank run 11
+     - 301.3 mW (the four banks 66.2 mW each)
+     - sign-off, top run 24 and bank run 19
    * - current per rail (``VDD`` in, ``VSS`` out)
      - 430 mA
      - from the power above
    * - static drop inside the top, ideal supplies at its M9 straps
-     - ``VDD`` 0.69%, ``VSS`` 0.69% (4.8 mV)
-     - sign-off, top run 16
+     - 0.69% on the worse rail (4.9 mV)
+     - sign-off, top run 24
    * - static drop inside a bank, ideal supplies at its M5 straps
-     - ``VDD`` 0.23%, ``VSS`` 0.29%
-     - sign-off, bank run 11
+     - 0.48% on the worse rail
+     - sign-off, bank run 19
    * - drop of the subsystem, both levels added
-     - ``VDD`` 0.92%, ``VSS`` 0.98%
-     - top run 16 with bank run 11
+     - 1.17% on the worse rail
+     - top run 24 with bank run 19
 
 The 3% limit per rail is shared out between the levels, 2.0% to the top and
 1.0% to a bank (*Policer subsystem specification*, section Power), measured
-from ideal supplies at the subsystem's M9 pins. The subsystem uses 0.98% at
+from ideal supplies at the subsystem's M9 pins. The subsystem uses 1.17% at
 most. The drop of the chip's own grid up to those pins is not part of these
 figures. The analysis counts each register file's Liberty power plus the
 specification's 2 mW, so these figures are higher than the specification's
@@ -403,11 +415,11 @@ every port meets a register first. The LEF rests on none of these views.
 Open items at hand-off
 ----------------------
 
-* Both levels are signed off (release 1.1). The flat ``core_clk`` arrival
-  window is 68.9 ps against the 100 ps limit, set by the banks' own window:
-  their register file clocks arrive up to 67 ps after their earliest flops.
-  The worst hold slack at the top is +10.0 ps, on a lane input, 2.5 ps less
-  than in release 1.0.
+* Both levels are signed off (release 1.2). The flat ``core_clk`` arrival
+  window is 85.0 ps against the 100 ps limit, set by the banks' own window:
+  their register file clocks arrive up to 83 ps after their earliest flops.
+  The worst setup slack at the top is +49.0 ps, 31.5 ps less than in
+  release 1.1 (``runs/release-1.2.rst`` gives the path).
 * The memories have no layout and typical-only timing views, so the GDS has
   empty memory cells and the figures listed above are estimates.
 * The Liberty views describe functional mode only. Shift mode is timed with
@@ -418,5 +430,6 @@ Open items at hand-off
   cycle, which is tighter than the constraints.
 * The Liberty views and the constraints were written from the layout's own
   extraction, so that they need no sign-off output, and the SPEF files are
-  sign-off's. On the worst setup endpoint at SS the two timings differ by
-  10.4 ps (+70.1 ps against +80.5 ps, top run 16).
+  sign-off's. On the worst setup endpoint at SS of release 1.1 the two
+  timings differed by 10.4 ps (+70.1 ps against +80.5 ps, top run 16); this
+  was not measured again for release 1.2.
