@@ -61,10 +61,11 @@ endef
 # none is given, the bank RTL.
 RESET_X_BANK_NETLIST ?=
 RESET_X_TOP_NETLIST ?=
-RESET_X_BENCH = $(MEMORY_MODELS) tb/reset_x_tb.sv
+RESET_X_BENCH ?= $(MEMORY_MODELS) tb/reset_x_tb.sv
+RESET_X_SOURCES ?= $(meter_bank_SOURCES) $(policer_SOURCES)
 
 check-reset-x: $(CELL_MODELS) $(RESET_X_BANK_NETLIST) $(RESET_X_TOP_NETLIST)
-	$(call simulate,reset_x/rtl,reset_x_tb,$(meter_bank_SOURCES) $(policer_SOURCES) $(RESET_X_BENCH))
+	$(call simulate,reset_x/rtl,reset_x_tb,$(RESET_X_SOURCES) $(RESET_X_BENCH))
 	$(call expect_pass,reset_x/rtl,RESET-X)
 ifneq ($(RESET_X_BANK_NETLIST),)
 	$(call simulate,reset_x/bank_netlist,reset_x_tb,$(CELL_MODELS) $(RESET_X_BANK_NETLIST) \
