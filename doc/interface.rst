@@ -7,6 +7,10 @@ accepted request, in request order. Software configures profiles and meters
 through a register port on its own clock. This document gives what is seen at
 the pins and in the registers, with every number that a testbench needs.
 
+It describes revision 1 (release 1.3), a metal-only change of release 1.2.
+Software reads the revision in ``STATUS``, and the section Revisions gives
+what revision 0 (release 1.2 and earlier) does differently.
+
 Ports
 -----
 
@@ -60,7 +64,7 @@ their clock. Bit 0 is the least significant bit of every bus.
      - in
      - 2
      - core
-     - pre-color: 0 green, 1 yellow, 2 red, 3 red
+     - pre-color: 0 green, 1 yellow, 2 red, 3 dropped upstream
    * - ``laneN_res_valid``
      - out
      - 1
@@ -244,7 +248,10 @@ With ``B`` the packet length and the buckets after refill:
    * - Condition, tested in this order
      - Color
      - Debit
-   * - color-aware and pre-color red (2 or 3), or ``Tp < B``
+   * - pre-color 3, in either mode
+     - red (2)
+     - none
+   * - color-aware and pre-color red (2), or ``Tp < B``
      - red (2)
      - none
    * - color-aware and pre-color yellow (1), or ``Tc < B``
@@ -254,8 +261,12 @@ With ``B`` the packet length and the buckets after refill:
      - green (0)
      - ``Tc = Tc - B`` and ``Tp = Tp - B``
 
-In color-blind mode the pre-color is ignored. The result's mark and drop bits
-are the profile's actions for the result color.
+In color-blind mode pre-colors 0 to 2 are ignored. The result's mark and drop
+bits are the profile's actions for the result color, except that pre-color 3
+always gives drop 1. The ingress pipeline uses pre-color 3 for a packet that
+it has already decided to drop, and sends it through the meter only to keep
+its lane's result order, so such a packet never uses up the meter's rate. The
+meter is still refilled and its ``last`` set to ``now``.
 
 Profile rule
 ^^^^^^^^^^^^
@@ -270,7 +281,8 @@ Uncorrectable errors
 
 If a lane request reads a meter word with an uncorrectable error, the packet
 is red with the red actions, whatever the pre-color, and the meter is written
-back with both buckets empty and ``last = now``. The error is counted.
+back with both buckets empty and ``last = now``. The error is counted. With
+pre-color 3 the drop bit is 1 here too.
 
 Sweep
 ^^^^^
@@ -292,7 +304,8 @@ Initialization
 After ``core_rst_n`` rises the core initializes every profile copy to all
 zeros and every meter to empty buckets with ``last = 0``. The lanes become
 ready within 1,200 core cycles after ``core_rst_n`` rises. With zero profiles
-every request of nonzero length is red, and a request of length 0 is green.
+every request of nonzero length is red, and a request of length 0 is green
+unless its pre-color is 3, which is red with drop 1.
 
 Registers
 ---------
@@ -311,7 +324,7 @@ and reads return 0. Write-only registers read 0.
    * - 0x00
      - ``STATUS``
      - RO
-     - [0] initialization done; answered by the port itself, so it can be read during core reset and initialization
+     - [0] initialization done, [7:4] ``REVISION`` (1); answered by the port itself, so it can be read during core reset and initialization
    * - 0x04
      - ``TICK``
      - RW
@@ -455,7 +468,8 @@ sees ``mgmt_ack`` low. ``mgmt_rdata`` is valid while ``mgmt_ack`` is high.
 
 Every command except a read of ``STATUS`` is executed in the core clock
 domain. The port answers a read of ``STATUS`` from its own synchronized copy
-of the initialization-done bit, without waiting for the core. ``mgmt_ack`` rises only
+of the initialization-done bit and the constant revision, without waiting for
+the core. ``mgmt_ack`` rises only
 once the command has taken effect: a profile write is in all four copies, a
 meter initialize is in the meter's memory, a meter read's data is in the
 registers. A command that reaches a bank waits for its bank slot, which it
@@ -520,3 +534,27 @@ In functional mode ``scan_en`` is 0. In shift mode both clocks run at 100 MHz
 and each of the eight chains shifts from ``scan_in[i]`` to ``scan_out[i]``.
 The chain lengths are given in the integration notes once the chains are
 stitched.
+
+Revisions
+---------
+
+``STATUS[7:4]`` gives the revision. Drivers that must run on both read it once
+after initialization.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision
+     - Release
+     - ``STATUS[7:4]``
+     - Pre-color 3
+   * - 0
+     - 1.2 and earlier
+     - 0
+     - the same as 2 in color-aware mode, and ignored in color-blind mode, so the packet is metered and debits the buckets like any other
+   * - 1
+     - 1.3
+     - 1
+     - red in both modes, no debit, drop 1
+
+Nothing else differs between the two revisions.

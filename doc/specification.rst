@@ -1281,5 +1281,62 @@ Each level's change has a sign-off configuration of its own with the same
 limits and a frozen table, whose start is the release layout and which
 keeps ports, base layers, pins and outline. The function must not change in
 such a rehearsal, so both configurations compare with the release's
-synthesized netlist. A change of function would also bring an RTL patch in
-``eco/``, applied to a copy, and its synthesized netlist.
+synthesized netlist. A change of function also brings an RTL patch in
+``eco/``, applied to a copy, and its synthesized netlist, as revision 1 does.
+
+Revision 1
+^^^^^^^^^^
+
+Revision 1 makes pre-color 3 a packet that the ingress pipeline has already
+dropped: it is red in both modes, debits neither bucket and gives drop 1
+(Interface of the policer subsystem, Marking). It also puts the revision into
+``STATUS[7:4]``. Both are made in metal on release 1.2, and
+``eco/revision1/`` holds the patches to copies of the RTL, the model and both
+benches, and the change files of both levels. Make applies the patches in the
+build folder, so that ``rtl/`` and ``tb/`` still rebuild release 1.2.
+
+In the bank the change sits on the marker's early inputs, the B5 registers
+of the pre-color, the mode and the red drop action, which arrive about
+100 ps after the clock and feed only the marker. The token comparisons, which
+set the bank's worst path into the B6 token registers, are not touched. The
+registers keep QN only, so the gates work on inverted values:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Spare
+     - Function
+     - Replaces
+   * - AO22 of the group beside the color registers
+     - ``mode_n = aware_n & (color1_n | color0_n)``
+     - ``b5_color_aware`` at both marker gates that read it
+   * - NOR2 of the same group
+     - ``condemned = !(color1_n | color0_n)``, one wire to the result registers
+     -
+   * - INV and NOR2 of the group beside the result registers
+     - ``red_drop_n = !(actions[5] | condemned)``
+     - ``b5_actions[5]`` at the drop select
+
+The RTL patch is the exact function of these gates on every cycle, lane
+operation or not: ``color == 3`` is ORed into the mode term of the red
+condition and into the red drop action, without ``lane_op``. A register-port
+operation in a bank slot carries the last lane's pre-color, since the
+crossbar keeps the selected lane's fields, and the bank loads its result
+registers on every cycle, so on such a cycle the result registers take red
+with drop 1. That is harmless because a result is read only with its valid,
+and reads and initializations keep their tokens through the debit select,
+which is gated by ``lane_op``. A patch gated by ``lane_op`` would differ from
+the gates on exactly those cycles, and the equivalence check compares the
+result registers on every cycle.
+
+At the top, bit 4 of the register port's read data gets the status-read
+term of bit 0 with a constant 1 in place of initialization done. One AO22 of
+the ``mgmt_clk`` group does it: ``d4 = (status_read & reset_released) | d4_old``.
+No spare flop is used at either level, since the change needs no state.
+
+``signoff/meter_bank_rev1.toml`` and ``signoff/policer_rev1.toml`` sign the
+change. Their design files name the patched copies, their reference for
+equivalence is the patched RTL synthesized again, their frozen table starts
+at the release layout and keeps ports, base layers, pins and outline, and
+their goals allow no cell added, removed or moved. The change has its own
+hand-off folder and committed views in ``eco/revision1/views/``.

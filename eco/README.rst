@@ -102,6 +102,19 @@ puts a spare buffer in front of one register::
      - moves a pin to a net and marks both nets for routing
    * - ``eco_new_net NAME``
      - creates a net
+   * - ``eco_functional_loads PIN``
+     - the loads of a register output, the next flop's scan input aside
+   * - ``eco_check_pins PINS``
+     - times load pins before any edit, with the margins of
+       ``eco_buffer_pin``
+   * - ``eco_gate FUNCTION PINS NEAR NAME``
+     - wires a free spare of the group nearest to pin ``NEAR``, its inputs
+       on the nets that ``PINS`` names, and its output on a new net
+   * - ``eco_move_loads PINS NET SLACKS SPARES``
+     - moves load pins onto a new net and records them for the timing
+       report
+   * - ``eco_watch_path FROM TO``
+     - a path that the change must not lengthen, timed before and after
 
 ``eco_buffer_pin`` refuses a pin with less than 100 ps of setup slack at the
 slow corner (``::eco_setup_margin``) or with a hold miss, as timed on the
@@ -142,6 +155,41 @@ Limits
   the top the bank's paths are timed with the ECO bank's views in both
   columns. A metal-only change inside the bank moves its views by rounding
   only.
-* A functional change would also need its RTL and bench change as a patch in
-  this folder, applied by make to a copy of the sources. The stage has no
-  rule for that yet, since the rehearsal keeps the function.
+* New wires add coupling to their neighbours in the extraction, so a path
+  that the change does not touch can move by a fraction of a picosecond.
+
+Revision 1
+----------
+
+``revision1/`` holds the first change of function: pre-color 3 red with
+drop 1 and no debit, and ``STATUS[7:4]`` reading 1 (Policer subsystem
+specification, Revision 1). The patches ``rtl.patch``, ``model.patch``,
+``bench.patch`` and ``reset_bench.patch`` apply to copies of ``rtl/`` and
+``tb/`` in ``build/rev1/src``, and ``bank.tcl`` and ``top.tcl`` are the
+change files of the two levels. ``views/`` holds the change's committed
+hand-off views, which its sign-off compares with its own hand-off build.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Does
+   * - ``make rev1-layout``
+     - the change of both levels in ``build/rev1``
+   * - ``make rev1-signoff``
+     - sign-off of ``signoff/meter_bank_rev1.toml`` and
+       ``signoff/policer_rev1.toml``
+   * - ``make rev1-checks``
+     - reset, scan flush, clock reports and flat timing on the changed
+       netlists and parasitics, and the patched benches on release 1.2's RTL
+   * - ``make rev1-handoff``
+     - the change's hand-off folder, ``build/rev1/handoff``
+   * - ``make rev1-handoff-views``
+     - refreshes ``revision1/views/`` after a new layout
+   * - ``make rev1-function``, ``make rev1-mutants``
+     - the function checks of the patched RTL, and mutants of its new logic
+
+``make signoff`` runs the release 1.2 sign-off and own checks, then
+``rev1-signoff`` and ``rev1-checks``. The rehearsal's configurations
+(``*_eco.toml``) stay as they were and judge a change that keeps the
+function.

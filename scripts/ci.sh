@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Landing checks: function, the bank's flow with its floorplan rules and
+# Landing checks: function of release 1.2 and of revision 1, the bank's flow with its floorplan rules and
 # equivalence, the top through placement, the early constraint checks of both
 # placed levels, and the own checks that need no sign-off outputs
 set -u
@@ -26,6 +26,12 @@ step() {
 # Sign-off verdicts: PARTIAL or OPEN exit 0, FAIL or ERROR do not
 step function-top signoff run signoff/policer.toml --only lock,design,bench,coverage,mutants --out "$log_dir/signoff-policer"
 step function-bank signoff run signoff/meter_bank.toml --only lock,design --out "$log_dir/signoff-meter_bank"
+
+# Revision 1 on the patched copies: the same function checks, the patched
+# benches failing on release 1.2's RTL, and mutants of the new logic
+step function-rev1 make rev1-function
+step bench-reject-rev1 make rev1-bench-reject
+step mutants-rev1 make rev1-mutants
 
 # Bank flow through placement, its rules and its equivalence with the RTL
 step place-bank make place-bank

@@ -24,6 +24,12 @@ foreach corner $::env(CORNERS) {
   dict set before hold $corner [worst_slack -min -corner $corner]
 }
 
+# Worst setup path of the level, to be timed again after the change
+set setup_corner [lindex $::env(CORNERS) 0]
+set worst_path [lindex [find_timing_paths -path_delay max -corner $setup_corner -group_path_count 1 -sort_by_slack] 0]
+set worst_before [list [get_full_name [get_property $worst_path startpoint]] \
+  [get_full_name [get_property $worst_path endpoint]] [get_property $worst_path slack]]
+
 # Edits
 global_route -start_incremental
 source $::env(ECO_CHANGE)
@@ -97,6 +103,9 @@ set record [open $::env(REPORTS_DIR)/eco_changes.tcl w]
 puts $record [list set eco_changes $::eco_changes]
 puts $record [list set eco_before $before]
 puts $record [list set eco_nets [dict keys $::eco_touched]]
+puts $record [list set eco_gates $::eco_gates]
+puts $record [list set eco_watched $::eco_watched]
+puts $record [list set eco_worst_before $worst_before]
 puts $record [list set eco_seconds [expr {[clock seconds] - $start_time}]]
 close $record
 puts "eco: done in [expr {[clock seconds] - $start_time}] s"

@@ -6,6 +6,8 @@ set ::eco_touched [dict create]
 set ::eco_changes {}
 set ::eco_spares_taken {}
 set ::eco_setup_margin 100.0
+set ::eco_gates {}
+set ::eco_watched {}
 
 proc eco_block {} {
   return [ord::get_db_block]
@@ -190,6 +192,133 @@ proc eco_buffer_pin {pin_name {function buf}} {
   lappend ::eco_changes [dict create pin $pin_name net [$net getName] spares $names \
     setup $setup hold $hold]
   puts "eco: $pin_name takes [join $names { and }] from net [$net getName]"
+}
+
+# Functional changes
+# A change file names the registers and gates of the start database whose
+# nets it takes, puts spare gates between them and moves the old loads onto
+# the new output. Load pins must have setup to spare and meet hold, as for a
+# buffer, and are all checked before the first edit.
+proc eco_iterm {pin_name} {
+  if {![regexp {^(.+)/([^/]+)$} $pin_name -> inst_name mterm]} {
+    error "eco: $pin_name is not INSTANCE/PIN"
+  }
+  set inst [[eco_block] findInst $inst_name]
+  if {$inst eq "NULL"} {
+    set inst [[eco_block] findInst [string map {[ \\[ ] \\]} $inst_name]]
+  }
+  if {$inst eq "NULL" || [$inst findITerm $mterm] eq "NULL"} {
+    error "eco: no pin $pin_name"
+  }
+  return [$inst findITerm $mterm]
+}
+
+proc eco_pin_net {pin_name} {
+  set net [[eco_iterm $pin_name] getNet]
+  if {$net eq "NULL"} {
+    error "eco: $pin_name is open"
+  }
+  return $net
+}
+
+# Loads of a register output other than the next scan flop's SI
+proc eco_functional_loads {pin_name} {
+  set loads {}
+  foreach iterm [[eco_pin_net $pin_name] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    if {[string match SDF* [[[$iterm getInst] getMaster] getName]] && [[$iterm getMTerm] getName] eq "SI"} {
+      continue
+    }
+    lappend loads "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  return $loads
+}
+
+proc eco_pin_slack {pin_name} {
+  set pin [get_pins -quiet $pin_name]
+  if {[llength $pin] != 1} {
+    error "eco: the timer finds no single pin $pin_name"
+  }
+  set setup [get_property $pin slack_max]
+  set hold [get_property $pin slack_min]
+  if {![string is double -strict $setup] || ![string is double -strict $hold] || $setup > 1e20 || $hold > 1e20} {
+    error "eco: $pin_name is not timed (setup $setup, hold $hold)"
+  }
+  if {$setup < $::eco_setup_margin} {
+    error "eco: $pin_name has [format %.1f $setup] ps of setup slack, below the $::eco_setup_margin ps asked for"
+  }
+  if {$hold < 0} {
+    error "eco: $pin_name misses hold by [format %.1f [expr {-$hold}]] ps"
+  }
+  return [list $setup $hold]
+}
+
+proc eco_check_pins {pin_names} {
+  set slacks [dict create]
+  foreach pin_name $pin_names {
+    dict set slacks $pin_name [eco_pin_slack $pin_name]
+  }
+  return $slacks
+}
+
+# Wires a spare of one function from the group nearest to the instance of
+# pin NEAR, with its inputs on the nets that PINS names (pin and net pairs,
+# a net given by name or as INSTANCE/PIN), and returns its new output net's
+# name.
+proc eco_gate {function pins near net_name} {
+  lassign [eco_center [[eco_iterm $near] getInst]] x y
+  set inst [lindex [eco_nearest_spares $function 1 $x $y] 0]
+  set nets {}
+  foreach {pin source} $pins {
+    if {[string first / $source] >= 0} {
+      set net [eco_pin_net $source]
+    } else {
+      set net [[eco_block] findNet $source]
+    }
+    if {$net eq "NULL"} {
+      error "eco: no net $source"
+    }
+    lappend nets $pin $net
+  }
+  eco_take_spare $inst
+  foreach {pin net} $nets {
+    eco_connect [$inst findITerm $pin] $net
+  }
+  set output [eco_new_net $net_name]
+  eco_connect [$inst findITerm Y] $output
+  set units [[eco_block] getDbUnitsPerMicron]
+  lassign [eco_center $inst] spare_x spare_y
+  set distance [expr {(abs($spare_x - $x) + abs($spare_y - $y)) / double($units)}]
+  lappend ::eco_gates [list [$inst getName] $function $near [format %.1f $distance]]
+  puts "eco: [$inst getName] drives $net_name, [format %.1f $distance] um from [[[eco_iterm $near] getInst] getName]"
+  return $net_name
+}
+
+# A path that the change must not lengthen, timed before the first edit
+# and again after routing
+proc eco_watch_path {from to} {
+  set corner [lindex $::env(CORNERS) 0]
+  set path [lindex [find_timing_paths -from [get_pins $from] -to [get_pins $to] -path_delay max -corner $corner] 0]
+  if {$path eq ""} {
+    error "eco: no path from $from to $to"
+  }
+  lappend ::eco_watched [list $from $to [get_property $path slack]]
+}
+
+# Moves load pins onto a new net; SLACKS comes from eco_check_pins
+proc eco_move_loads {pin_names net_name slacks spares} {
+  set net [[eco_block] findNet $net_name]
+  foreach pin_name $pin_names {
+    set iterm [eco_iterm $pin_name]
+    set old [$iterm getNet]
+    eco_connect $iterm $net
+    lassign [dict get $slacks $pin_name] setup hold
+    lappend ::eco_changes [dict create pin $pin_name net [$old getName] spares $spares \
+      setup $setup hold $hold]
+    puts "eco: $pin_name moves from [$old getName] to [$net getName]"
+  }
 }
 
 # Spares in use keep their dont_touch, and the tie nets get theirs back.

@@ -41,6 +41,45 @@ foreach change $eco_changes {
 }
 puts $report ""
 
+# Spares and their distance to the logic they serve
+if {[info exists eco_gates] && [llength $eco_gates] > 0} {
+  line $report "spare" "function" "placed for" "distance (um)"
+  foreach gate $eco_gates {
+    lassign $gate spare function near distance
+    line $report $spare $function $near $distance
+  }
+  puts $report ""
+}
+
+# The start's worst setup path and the paths that the change file watches
+proc path_slack {from to corner} {
+  set start [get_pins -quiet $from]
+  if {[llength $start] == 0} {
+    set start [get_ports -quiet $from]
+  }
+  set path [lindex [find_timing_paths -from $start -to [get_pins -quiet $to] -path_delay max -corner $corner] 0]
+  if {$path eq ""} {
+    error "eco: the path from $from to $to is not found after the change"
+  }
+  return [slack_text [get_property $path slack]]
+}
+
+set watched {}
+if {[info exists eco_worst_before]} {
+  lappend watched $eco_worst_before
+}
+if {[info exists eco_watched]} {
+  lappend watched {*}$eco_watched
+}
+if {[llength $watched] > 0} {
+  line $report "setup path, $setup_corner" "before (ps)" "after (ps)"
+  foreach path $watched {
+    lassign $path from to slack_before
+    line $report "$from to $to" [format %.1f $slack_before] [path_slack $from $to $setup_corner]
+  }
+  puts $report ""
+}
+
 # Whole level
 line $report "worst slack" "before (ps)" "after (ps)"
 foreach corner $::env(CORNERS) {
