@@ -292,3 +292,77 @@ the utilization figures were worked through and hold.
      - The margin is stated. The scan shift check fails on any chain over
        the bound.
      - scan shift check, its balance fault
+
+Revision 1 review
+-----------------
+
+The plan's Revision 1 section was reviewed against the requirements and the
+built project before the change was made. The review found that the marker's
+mode, pre-color and action inputs are B5 registers feeding only the marker,
+that the bank's worst path does not pass through the patched inputs, that
+hold from the B5 registers only gains delay, and that scan and reset are
+unchanged with combinational spares alone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - RV-1
+     - With ``REVISION`` at 1, ``STATUS`` reads 0x11, so the bench's start-up
+       compare, its check that bits [31:1] read 0 and the reset bench's
+       compares of 0 and 1 fail on every run.
+     - high
+     - The bench patch expects bits [7:4] at 1 in the start-up compare and
+       in every ``STATUS`` read, and the reset bench patch expects 0x10
+       during initialization and 0x11 after. ``REVISION`` is in the
+       interface's register table.
+     - every run of the patched bench, the patched reset bench, and
+       ``make rev1-bench-reject`` (both fail on release 1.2's RTL at the
+       revision read)
+   * - RV-2
+     - The read-beside-lane test sends color-blind requests with pre-colors
+       0 to 3 and expects 900 green results; the reset bench expects drop 0
+       for pre-color 3 on zero profiles; the interface says a request of
+       length 0 is green with zero profiles.
+     - medium
+     - The read-beside-lane test keeps to pre-colors 0 to 2, the reset bench
+       expects red with drop 1 for pre-color 3, and the interface's sentence
+       names pre-color 3.
+     - ``+test=management`` and the reset check of revision 1
+   * - RV-3
+     - The rehearsal's sign-off configurations compare with the release's
+       synthesized netlist and run the frozen RTL and bench, so they cannot
+       judge a change of function, and ``make signoff`` never signs one.
+     - high
+     - ``signoff/meter_bank_rev1.toml`` and ``signoff/policer_rev1.toml``
+       name the patched copies and the patched RTL synthesized again, and
+       ``make signoff`` runs them and the own checks on the changed
+       netlists.
+     - sign-off of revision 1 at both levels (``equiv``, ``rtl``, ``bench``,
+       ``gatesim``)
+   * - RV-4
+     - A register-port operation in a bank slot carries the last lane's
+       pre-color, and the bank loads its result registers on every cycle.
+       Gates on the mode and action inputs make that cycle red with drop 1,
+       and an RTL patch for lane operations only would not, so the
+       register-by-register comparison fails.
+     - medium
+     - The RTL patch takes the gates' form, with ``color == 3`` ORed into
+       the mode term and the red drop without ``lane_op`` (Policer subsystem
+       specification, Revision 1).
+     - ``equiv`` and ``rtl`` of revision 1, and the register operations
+       beside pre-color 3 in ``+test=precolor3``
+   * - RV-5
+     - The release configurations compare the committed views with the
+       release build, and the change needs its own netlist, parasitics and
+       spare map, so one set of committed views fails one of them.
+     - medium
+     - The change has its own hand-off folder and committed views in
+       ``eco/revision1/views/``, compared by its own configurations; the
+       release 1.2 configurations keep ``views/``.
+     - ``signoff run --release`` on the revision 1 configurations

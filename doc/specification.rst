@@ -1299,7 +1299,8 @@ In the bank the change sits on the marker's early inputs, the B5 registers
 of the pre-color, the mode and the red drop action, which arrive about
 100 ps after the clock and feed only the marker. The token comparisons, which
 set the bank's worst path into the B6 token registers, are not touched. The
-registers keep QN only, so the gates work on inverted values:
+registers keep QN only, so the gates work on inverted values, and
+``color[1]`` is taken in true polarity from the marker's own inverter:
 
 .. list-table::
    :header-rows: 1
@@ -1307,15 +1308,22 @@ registers keep QN only, so the gates work on inverted values:
    * - Spare
      - Function
      - Replaces
-   * - AO22 of the group beside the color registers
-     - ``mode_n = aware_n & (color1_n | color0_n)``
-     - ``b5_color_aware`` at both marker gates that read it
-   * - NOR2 of the same group
-     - ``condemned = !(color1_n | color0_n)``, one wire to the result registers
+   * - INV and NAND2 of the group beside the marker
+     - ``condemned_n = !(color[1] & color[0])``
      -
-   * - INV and NOR2 of the group beside the result registers
-     - ``red_drop_n = !(actions[5] | condemned)``
+   * - AO22 of the same group
+     - ``mode_n = aware_n & condemned_n``
+     - ``b5_color_aware`` at both marker gates that read it
+   * - AO22 of the group beside the result registers
+     - ``red_drop_n = actions5_n & condemned_n``, with ``condemned_n`` on one
+       wire from the marker
      - ``b5_actions[5]`` at the drop select
+
+The gates leave the wires of the ``color[1]`` register alone. The first form
+tried took both color registers' outputs directly, and the rerouted
+``color[1]`` net then ran beside the last stage of the bank's worst path,
+whose slack fell by 0.3 ps from coupling alone. With this form the router
+changes no wire near that path, and its slack is unchanged.
 
 The RTL patch is the exact function of these gates on every cycle, lane
 operation or not: ``color == 3`` is ORed into the mode term of the red
