@@ -11,8 +11,8 @@ REV1_SRC = $(REV1_BUILD)/src
 REV1_PATCHES = $(addprefix $(REV1_DIR)/,rtl.patch model.patch bench.patch reset_bench.patch)
 REV1_BANK_SOURCES = $(addprefix $(REV1_SRC)/,$(meter_bank_SOURCES))
 REV1_TOP_SOURCES = $(addprefix $(REV1_SRC)/,$(policer_SOURCES))
-REV1_BANK_SIGNOFF = build/signoff/meter_bank_rev1
-REV1_TOP_SIGNOFF = build/signoff/policer_rev1
+REV1_BANK_SIGNOFF ?= build/signoff/meter_bank_rev1
+REV1_TOP_SIGNOFF ?= build/signoff/policer_rev1
 
 # Patched copies of the RTL, the reference model and both benches
 REV1_APPLIED = $(REV1_SRC)/applied
@@ -99,7 +99,7 @@ REV1_CHECKS = CHECKS_BUILD=$(REV1_BUILD)/checks SIGNOFF_TOP_OUT=$(REV1_TOP_SIGNO
   RESET_X_BENCH="$(MEMORY_MODELS) $(REV1_SRC)/tb/reset_x_tb.sv"
 rev1-checks: rev1-sources
 	$(MAKE) -k $(REV1_CHECKS) check-reset-x check-scan-bank check-scan-top clock-report-bank clock-report-top \
-	  flat-timing rev1-bench-reject
+	  flat-timing rev1-bench-reject rev1-pin-slack
 
 # The patched benches on release 1.2's RTL must fail at the pre-color 3 and
 # revision checks. The bench reports through its BENCH line, and the
@@ -131,3 +131,42 @@ rev1-function: rev1-sources
 # Mutants of the new logic against the patched bench
 rev1-mutants: rev1-sources $(REV1_DIR)/mutants.sh
 	bash $(REV1_DIR)/mutants.sh $(REV1_SRC)
+
+# Setup at SS and hold at FF on the changed pins, with sign-off's netlists and
+# parasitics of release 1.2 before and of revision 1 after; one session a
+# corner
+REV1_BANK_PINS = _11512_/B3 _11432_/A2 _16176_/C2
+REV1_TOP_PINS = u_mgmt_port.mgmt_rdata[4]$$_DFFE_PP_/D
+REV1_PIN_SLACK = $(REV1_BUILD)/checks/pin_slack.rpt
+REV1_BASE_BANK_SIGNOFF ?= build/signoff/meter_bank
+REV1_BASE_TOP_SIGNOFF ?= build/signoff/policer
+REV1_BASE_BANK_VIEWS ?= $(BANK_VIEWS)
+REV1_BANK_VIEWS ?= $(REV1_BUILD)/meter_bank/views
+rev1_bank_view_libs = $(if $(filter SS,$(1)),$(2)/meter_bank_slow.lib,$(2)/meter_bank_fast.lib)
+
+# rev1_pin_slack LABEL, DESIGN, SIGNOFF_OUT, PINS, SDC, BANK_VIEWS
+define rev1_pin_slack
+for corner in SS FF; do \
+  check=$$( [ $$corner = SS ] && echo setup || echo hold ); \
+  libs="$(call checks_libs,SS)"; [ $$corner = FF ] && libs="$(call checks_libs,FF)"; \
+  if [ -n "$(6)" ]; then libs="$$libs $(6)/meter_bank_$$( [ $$corner = SS ] && echo slow || echo fast ).lib"; fi; \
+  log=$(REV1_BUILD)/checks/pin_slack/$(1)-$$corner.log; \
+  DESIGN=$(2) NETLIST=$(3)/layout/final.v SPEF_FILE=$(3)/parasitics/$$corner.spef LIB_FILES="$$libs" \
+    LEF_FILES="$(CHECKS_LEFS) $(if $(6),$(6)/meter_bank.lef)" SDC_FILE=$(5) CHECK=$$check PINS='$(4)' \
+    $(LAYPNR) -exit -threads $(CHECKS_THREADS) scripts/pin_slack.tcl > $$log 2>&1 || { tail -5 $$log; exit 1; }; \
+  grep '^SLACK' $$log | sed 's/^SLACK/$(1)/' >> $@.new || exit 1; \
+done
+endef
+
+$(REV1_PIN_SLACK): scripts/pin_slack.tcl
+	mkdir -p $(@D)/pin_slack
+	rm -f $@.new
+	$(call rev1_pin_slack,before,meter_bank,$(REV1_BASE_BANK_SIGNOFF),$(REV1_BANK_PINS),constraints/meter_bank_func.sdc)
+	$(call rev1_pin_slack,after,meter_bank,$(REV1_BANK_SIGNOFF),$(REV1_BANK_PINS),constraints/meter_bank_func.sdc)
+	$(call rev1_pin_slack,before,policer,$(REV1_BASE_TOP_SIGNOFF),$(REV1_TOP_PINS),constraints/policer_func.sdc,$(REV1_BASE_BANK_VIEWS))
+	$(call rev1_pin_slack,after,policer,$(REV1_TOP_SIGNOFF),$(REV1_TOP_PINS),constraints/policer_func.sdc,$(REV1_BANK_VIEWS))
+	mv $@.new $@
+	cat $@
+rev1-pin-slack:
+	rm -f $(REV1_PIN_SLACK)
+	$(MAKE) $(REV1_PIN_SLACK)
