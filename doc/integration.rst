@@ -13,7 +13,37 @@ the chip needs to place, clock, time, power and test the block.
 
 Figures come from release 1.2 (commit 93368d9), whose sign-off run made
 top run 24 with bank run 19, unless a line names another run. Both levels
-gave SIGNOFF PASS in that run.
+gave SIGNOFF PASS in that run. Release 1.3 (commit 5760908, top run 26 with
+bank run 21) changes only metal and vias, and its figures equal these but
+where the next section says otherwise.
+
+Changes for the chip in release 1.3
+-----------------------------------
+
+Release 1.3 is revision 1 of the subsystem, made in metal and via layers on
+release 1.2's base layers. Every cell, the fill, the outline, the pins, the
+ports, the supply straps and the budgets stay as they are.
+
+* Function: a lane request with pre-color 3 comes back red with drop 1 and
+  debits neither bucket, in both modes. The ingress pipeline should use
+  pre-color 3 only for packets that it drops anyway.
+* ``STATUS[7:4]`` reads the revision, 1, so ``STATUS`` reads 0x11 once
+  initialization is done. Driver software that must run on both releases
+  reads it (*Interface of the policer subsystem*, Revisions).
+* Views: the LEF and both constraint files are those of release 1.2. In
+  the Liberty views the setup constraints of ``mgmt_addr`` and
+  ``mgmt_write`` against ``mgmt_clk`` grow by up to 18.4 ps at SS (10.7 ps
+  typical, 7.4 ps fast), because the status-read decode now also drives the
+  revision gate; the port's 4 ns period leaves them far from binding. Every
+  other arc of the 483 timing groups moves by 0.5 ps or less. The netlists,
+  SPEF, GDS and spare maps are new. The hand-off folder of release 1.3 is built by ``make handoff``
+  in ``build/rev1/handoff`` and has the same layout as release 1.2's.
+* Timing: the bank's hold at FF is +9.8 ps instead of +10.2 ps; every other
+  slack, clock figure, power and drop figure is within 0.1 ps, 0.1 mW or
+  0.01 points of release 1.2 (``runs/release-1.3.rst``).
+* Spares: four of the bank's spare cells (groups 06 and 14, in every bank
+  instance) and one of the top's (group 23) are used; the spare maps mark
+  them.
 
 Changes for the chip since release 1.1
 ---------------------------------------
@@ -415,7 +445,7 @@ every port meets a register first. The LEF rests on none of these views.
 Open items at hand-off
 ----------------------
 
-* Both levels are signed off (release 1.2). The flat ``core_clk`` arrival
+* Both levels are signed off in release 1.2 and in release 1.3. The flat ``core_clk`` arrival
   window is 85.0 ps against the 100 ps limit, set by the banks' own window:
   their register file clocks arrive up to 83 ps after their earliest flops.
   The worst setup slack at the top is +49.0 ps, 31.5 ps less than in

@@ -1322,8 +1322,8 @@ registers keep QN only, so the gates work on inverted values, and
 The gates leave the wires of the ``color[1]`` register alone. The first form
 tried took both color registers' outputs directly, and the rerouted
 ``color[1]`` net then ran beside the last stage of the bank's worst path,
-whose slack fell by 0.3 ps from coupling alone. With this form the router
-changes no wire near that path, and its slack is unchanged.
+whose slack fell by 0.3 ps from coupling alone. With this form the path
+keeps its slack (+41.1 ps at sign-off, bank run 21).
 
 The RTL patch is the exact function of these gates on every cycle, lane
 operation or not: ``color == 3`` is ORed into the mode term of the red

@@ -188,6 +188,9 @@ hand-off views, which its sign-off compares with its own hand-off build.
      - refreshes ``revision1/views/`` after a new layout
    * - ``make rev1-function``, ``make rev1-mutants``
      - the function checks of the patched RTL, and mutants of its new logic
+   * - ``make rev1-pin-slack``
+     - setup and hold at the changed pins before and after, on sign-off's
+       netlists and parasitics (part of ``rev1-checks``)
 
 ``make signoff`` runs the release 1.2 sign-off and own checks, then
 ``rev1-signoff`` and ``rev1-checks``. The rehearsal's configurations

@@ -451,6 +451,56 @@ Area is the standard-cell area of the level.
      - 0
      - 2,715
      - release-1.2
+   * - bank rev1 01
+     - 55a9d6e, working tree, on bank run 17 (the release 1.2 layout)
+     - metal-only change, first form; sign-off all pass but record
+     - +40.8 (sign-off)
+     - 0
+     - +9.8 (sign-off)
+     - none (no global route)
+     - 0
+     - 1,694
+     - eco-02-revision1
+   * - top rev1 01
+     - 55a9d6e, working tree, on bank rev1 01 and top run 23
+     - metal-only change; sign-off all pass but levels and record
+     - +49.0 (sign-off)
+     - 0
+     - +12.9 (sign-off)
+     - none (no global route)
+     - 0
+     - 2,715
+     - eco-02-revision1
+   * - bank 20, top 25
+     - 5760908, clean checkout
+     - release 1.2 rebuilt and signed again, sign-off PASS and every own check; the same layouts as bank run 19 and top run 24
+     - +41.1, +49.0 (sign-off)
+     - 0
+     - +10.2, +12.9 (sign-off)
+     - as runs 19 and 24
+     - 0
+     - 1,694, 2,715
+     - release-1.3
+   * - bank 21
+     - 5760908, clean checkout, change of bank run 20 (release 1.3)
+     - sign-off PASS (recorded, release); 0 cells added, removed or moved, 11 nets rerouted
+     - +41.15 (sign-off)
+     - 0
+     - +9.8 (sign-off)
+     - none (no global route)
+     - 0
+     - 1,694
+     - release-1.3
+   * - top 26
+     - 5760908, clean checkout, change of top run 25 on bank run 21 (release 1.3)
+     - sign-off PASS (recorded, release), every own check passes; 0 cells added, removed or moved, 5 nets rerouted
+     - +49.0 (sign-off)
+     - 0
+     - +12.9 (sign-off)
+     - none (no global route)
+     - 0
+     - 2,715
+     - release-1.3
 
 The RTL was frozen at commit 33be50a, after the bank run 04 change. Figures
 in the README name these runs. The flow repeats at its fixed thread count:
@@ -468,3 +518,8 @@ checkout of release 1.1. The bank's sign-off figures in the working tree
 (setup +38.1 ps, hold +14.2 ps, 66.18 mW) equal those of the release run,
 and the views committed from top run 15 passed the release run's comparison
 with those built from top run 16.
+
+Bank runs 20 and 21 and top runs 25 and 26 come from one clean checkout of
+release 1.3: runs 20 and 25 rebuild release 1.2, and runs 21 and 26 are
+revision 1 made on them in metal. The change's runs start from the routed
+database and run no global route, so they have no overflow figure.

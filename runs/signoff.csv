@@ -101,6 +101,62 @@ meter_bank_eco,setup_slack_ns,0.041054
 meter_bank_eco,synth_cells,8713
 meter_bank_eco,timed_endpoints,9406
 meter_bank_eco,wire_length_um,109203
+meter_bank_rev1,bench_cycles,13140
+meter_bank_rev1,bench_dr3_green,1
+meter_bank_rev1,bench_dr3_red,0
+meter_bank_rev1,bench_dr3_yellow,20
+meter_bank_rev1,bench_dr4_green,18
+meter_bank_rev1,bench_dr4_yellow,18
+meter_bank_rev1,bench_dr5_corrected_errors,54
+meter_bank_rev1,bench_forced_slot_visit_distance_bank0,85
+meter_bank_rev1,bench_forced_slot_visit_distance_bank1,85
+meter_bank_rev1,bench_forced_slot_visit_distance_bank2,85
+meter_bank_rev1,bench_forced_slot_visit_distance_bank3,85
+meter_bank_rev1,bench_latency_max_cycles,12
+meter_bank_rev1,bench_mgmt_reset_abandoned_transfers,52
+meter_bank_rev1,bench_mgmt_reset_lane_stall_cycles,0
+meter_bank_rev1,bench_one_bank_ops_per_cycle,1
+meter_bank_rev1,bench_one_meter_ops_per_cycle,0.5
+meter_bank_rev1,bench_precolor3_management_operations_bank0,21
+meter_bank_rev1,bench_precolor3_management_operations_bank1,21
+meter_bank_rev1,bench_precolor3_management_operations_bank2,21
+meter_bank_rev1,bench_precolor3_management_operations_bank3,21
+meter_bank_rev1,bench_precolor3_random_results,3948
+meter_bank_rev1,bench_queue_occupancy_max,1
+meter_bank_rev1,bench_random_ops_per_cycle,2.607
+meter_bank_rev1,bench_results,40960
+meter_bank_rev1,bench_review_pass_bytes_per_tick,11.062
+meter_bank_rev1,bench_run_head_wait_max_cycles,0
+meter_bank_rev1,bench_run_latency_max_cycles,12
+meter_bank_rev1,bench_spread_ops_per_cycle,4
+meter_bank_rev1,bench_spread_results,40960
+meter_bank_rev1,bench_spread_stall_cycles,0
+meter_bank_rev1,bench_spread_window_cycles,10240
+meter_bank_rev1,bench_starvation_lane0_idle_bank0_head_wait_max_cycles,3
+meter_bank_rev1,bench_starvation_lane0_idle_bank1_head_wait_max_cycles,3
+meter_bank_rev1,bench_starvation_lane0_idle_bank2_head_wait_max_cycles,3
+meter_bank_rev1,bench_starvation_lane0_idle_bank3_head_wait_max_cycles,3
+meter_bank_rev1,bench_starvation_two_on_one_bank0_head_wait_max_cycles,3
+meter_bank_rev1,bench_starvation_two_on_one_bank1_head_wait_max_cycles,3
+meter_bank_rev1,bench_starvation_two_on_one_bank2_head_wait_max_cycles,3
+meter_bank_rev1,bench_starvation_two_on_one_bank3_head_wait_max_cycles,3
+meter_bank_rev1,bench_sweep_corrected_errors,4
+meter_bank_rev1,bench_sweep_every_bit_corrected,63
+meter_bank_rev1,bench_sweep_forced_slots_bank1,1
+meter_bank_rev1,bench_sweep_forced_slots_bank3,1
+meter_bank_rev1,bench_sweep_uncorrectable_errors,4
+meter_bank_rev1,cell_area_um2,1694.34
+meter_bank_rev1,core_area_um2,6942.03
+meter_bank_rev1,die_area_um2,7297.29
+meter_bank_rev1,excepted_endpoints,0
+meter_bank_rev1,exceptions,2
+meter_bank_rev1,hold_slack_ns,0.009778
+meter_bank_rev1,period_ns,1
+meter_bank_rev1,power_mw,66.2306
+meter_bank_rev1,setup_slack_ns,0.04115
+meter_bank_rev1,synth_cells,8663
+meter_bank_rev1,timed_endpoints,9406
+meter_bank_rev1,wire_length_um,109277
 policer,bench_cycles,13140
 policer,bench_dr3_green,1
 policer,bench_dr3_red,0
@@ -205,3 +261,60 @@ policer_eco,setup_slack_ns,0.049057
 policer_eco,synth_cells,10948
 policer_eco,timed_endpoints,19611
 policer_eco,wire_length_um,375438
+policer_rev1,bench_cycles,13140
+policer_rev1,bench_dr3_green,1
+policer_rev1,bench_dr3_red,0
+policer_rev1,bench_dr3_yellow,20
+policer_rev1,bench_dr4_green,18
+policer_rev1,bench_dr4_yellow,18
+policer_rev1,bench_dr5_corrected_errors,54
+policer_rev1,bench_forced_slot_visit_distance_bank0,85
+policer_rev1,bench_forced_slot_visit_distance_bank1,85
+policer_rev1,bench_forced_slot_visit_distance_bank2,85
+policer_rev1,bench_forced_slot_visit_distance_bank3,85
+policer_rev1,bench_latency_max_cycles,12
+policer_rev1,bench_mgmt_reset_abandoned_transfers,52
+policer_rev1,bench_mgmt_reset_lane_stall_cycles,0
+policer_rev1,bench_one_bank_ops_per_cycle,1
+policer_rev1,bench_one_meter_ops_per_cycle,0.5
+policer_rev1,bench_precolor3_management_operations_bank0,21
+policer_rev1,bench_precolor3_management_operations_bank1,21
+policer_rev1,bench_precolor3_management_operations_bank2,21
+policer_rev1,bench_precolor3_management_operations_bank3,21
+policer_rev1,bench_precolor3_random_results,3948
+policer_rev1,bench_queue_occupancy_max,1
+policer_rev1,bench_random_ops_per_cycle,2.607
+policer_rev1,bench_results,40960
+policer_rev1,bench_review_pass_bytes_per_tick,11.062
+policer_rev1,bench_run_head_wait_max_cycles,0
+policer_rev1,bench_run_latency_max_cycles,12
+policer_rev1,bench_spread_ops_per_cycle,4
+policer_rev1,bench_spread_results,40960
+policer_rev1,bench_spread_stall_cycles,0
+policer_rev1,bench_spread_window_cycles,10240
+policer_rev1,bench_starvation_lane0_idle_bank0_head_wait_max_cycles,3
+policer_rev1,bench_starvation_lane0_idle_bank1_head_wait_max_cycles,3
+policer_rev1,bench_starvation_lane0_idle_bank2_head_wait_max_cycles,3
+policer_rev1,bench_starvation_lane0_idle_bank3_head_wait_max_cycles,3
+policer_rev1,bench_starvation_two_on_one_bank0_head_wait_max_cycles,3
+policer_rev1,bench_starvation_two_on_one_bank1_head_wait_max_cycles,3
+policer_rev1,bench_starvation_two_on_one_bank2_head_wait_max_cycles,3
+policer_rev1,bench_starvation_two_on_one_bank3_head_wait_max_cycles,3
+policer_rev1,bench_sweep_corrected_errors,4
+policer_rev1,bench_sweep_every_bit_corrected,63
+policer_rev1,bench_sweep_forced_slots_bank1,1
+policer_rev1,bench_sweep_forced_slots_bank3,1
+policer_rev1,bench_sweep_uncorrectable_errors,4
+policer_rev1,cell_area_um2,2715.06
+policer_rev1,core_area_um2,48856.2
+policer_rev1,die_area_um2,48856.2
+policer_rev1,excepted_endpoints,353
+policer_rev1,exceptions,18
+policer_rev1,hold_slack_ns,0.012891
+policer_rev1,max_delays_ns,1
+policer_rev1,period_ns,1
+policer_rev1,power_mw,301.293
+policer_rev1,setup_slack_ns,0.049049
+policer_rev1,synth_cells,10931
+policer_rev1,timed_endpoints,19611
+policer_rev1,wire_length_um,375425

@@ -11,13 +11,67 @@ Software reaches profiles and meters through a register port on its own
 
 ![overview of the top](doc/policer_overview.png)
 
-The picture shows the routed top of top run 24 (release 1.2): the four
+The picture shows the routed top of top run 24 (release 1.2), whose base
+layers release 1.3 keeps: the four
 banks, the four profile memories in the spine, the spine's logic and the band
 along the north edge. The detailed placed and routed pictures of the top
 (`doc/policer_placement.png`, `doc/policer_routed.png`) and the placed bank
 (`doc/meter_bank_placed.png`, spare cells in magenta) come from the same
 layouts, which the working tree built before the release run (top runs 21
 and 23 have the placement of top run 24, and bank run 17 is bank run 19).
+
+## Release 1.3
+
+Release 1.3 is commit 5760908 (tag `release-1.3`): revision 1, a change of
+function made in metal and via layers on release 1.2's base layers.
+
+- Function: a lane request with pre-color 3, which the ingress pipeline uses
+  for a packet that it has already decided to drop, is red in both modes,
+  debits neither bucket and returns drop 1 with the red action's mark. The
+  meter is still refilled and its `last` set. Everything else is as before
+  (*Interface of the policer subsystem*, Marking and Revisions).
+- Revision field: `STATUS[7:4]` reads 1 (0 in release 1.2), so driver
+  software can tell the two apart. `STATUS` reads 0x11 once initialization
+  is done.
+- Layers: only metal and vias change. Every cell, the fill, the ports, the
+  pins and the outline are release 1.2's: sign-off's frozen check counts 0
+  cells added, removed, resized or moved at both levels, and 11 nets
+  rerouted in the bank and 5 at the top. Four spare gates of the bank and
+  one of the top are used (`eco/revision1/`, the specification's Revision 1
+  section).
+- Views: the LEF and both constraint files equal release 1.2's. In the
+  Liberty views the setup constraints of `mgmt_addr` and `mgmt_write`
+  against `mgmt_clk` grow by up to 18.4 ps at SS (the status-read decode now
+  also drives the revision gate, in a 4 ns period), and every other arc
+  moves by 0.5 ps or less. The spare maps mark the used spares. The netlists, SPEF and GDS are new. The change's
+  committed views are in `eco/revision1/views/`, and its hand-off folder is
+  `build/rev1/handoff`.
+
+From a clean checkout of that commit, `make signoff SIGNOFF_ARGS=--record`
+exited 0 (52 minutes): it rebuilt and signed release 1.2 again (bank run 20,
+top run 25, every figure equal to release 1.2's run), made the change of
+both levels (bank run 21, top run 26), gave SIGNOFF PASS on
+`signoff/meter_bank_rev1.toml` and `signoff/policer_rev1.toml`, and passed
+every own check on the changed design. `make handoff` then built both
+hand-off folders, and `signoff run --release` on the change's two
+configurations gave SIGNOFF PASS. Equivalence of the changed netlists with
+the patched RTL synthesized again, the RTL check against the patched
+Verilog and the patched bench on both netlists all pass at both levels.
+`runs/release-1.3.rst` is the release record and `runs/eco-02-revision1.rst`
+the change record (the gates, the three forms tried, every old check that
+was patched, the new tests and the mutants).
+
+| Figure | Release 1.3 | Release 1.2 |
+|---|---|---|
+| Setup at SS: bank, top, flat | +41.15, +49.05, +37.4 ps | +41.10, +49.05, +37.3 ps |
+| Hold at FF: bank, top, flat | +9.78, +12.89, +12.9 ps | +10.24, +12.89, +12.9 ps |
+| Clock windows: flat core_clk, bank, mgmt_clk | 85.0, 82.8, 2.8 ps | 85.0, 82.8, 2.9 ps |
+| Power | 301.29 mW | 301.27 mW |
+| Slack at the changed pins, setup SS / hold FF (sign-off's extraction) | bank >= +362.8 / +47.8 ps, top +774.9 / +63.3 ps | bank >= +524.6 / +33.4 ps, top +840.9 / +84.7 ps |
+
+The bank's hold fell by 0.46 ps on the `scan_in[1]` path, which the change
+does not touch, because sign-off counts that input's delay from another
+reference register after the change (the rehearsal moved it the same way).
 
 ## Release 1.2
 
@@ -125,28 +179,28 @@ Figures come from the sign-off command unless a row names an own script.
 The run table and records are in `runs/`. Figures that involve the memories
 rest on their typical-only views and are estimates.
 
-| Target | Limit | Release 1.2 (bank run 19, top run 24) | Release 1.1 (bank run 11, top run 16) | Where |
+| Target | Limit | Release 1.3 (bank run 21, top run 26) | Release 1.2 (bank run 19, top run 24) | Where |
 |---|---|---|---|---|
-| Core clock, setup at SS (5% OCV, 30 ps uncertainty) | >= 0 ps slack | bank +41.1 ps, top +49.0 ps | bank +38.1 ps, top +80.5 ps | sign-off, both levels |
-| Hold at FF, both modes | >= 0 ps slack | bank +10.2 ps, top +12.9 ps | bank +14.2 ps, top +10.0 ps | sign-off, both levels |
-| Flat timing across both levels with extracted parasitics, four bank contexts | >= 0 ps | func SS setup +37.3 ps, hold +39.4 ps; func FF setup +316.0 ps, hold +12.9 ps; shift SS setup +600.9 ps, FF hold +12.9 ps | func SS setup +38.1 ps, FF hold +11.2 ps; shift SS setup +662.8 ps, FF hold +11.2 ps | own script `make flat-timing` |
-| Clock arrival window at SS, every flop and memory clock pin | <= 100 ps | flat core_clk 85.0 ps (297.3 to 382.4 ps), mgmt_clk 2.9 ps; bank alone 82.8 ps | flat 68.9 ps, mgmt_clk 2.9 ps; bank 67.3 ps | own script `make clock-report-top`, `clock-report-bank` |
-| Clock insertion at SS | <= 600 ps | flat 382.4 ps; bank alone 231.7 ps; mgmt_clk 172.4 ps | flat 394.1 ps, bank 267.7 ps, mgmt_clk 135.9 ps | own script |
-| Hold buffers | <= 10% of cell area | flat 4.42% (5,022 buffers), bank 4.90% | flat 4.21%, bank 4.74% | own script |
+| Core clock, setup at SS (5% OCV, 30 ps uncertainty) | >= 0 ps slack | bank +41.1 ps, top +49.0 ps | bank +41.1 ps, top +49.0 ps | sign-off, both levels |
+| Hold at FF, both modes | >= 0 ps slack | bank +9.8 ps, top +12.9 ps | bank +10.2 ps, top +12.9 ps | sign-off, both levels |
+| Flat timing across both levels with extracted parasitics, four bank contexts | >= 0 ps | func SS setup +37.4 ps, hold +39.4 ps; func FF setup +315.8 ps, hold +12.9 ps; shift SS setup +600.9 ps, FF hold +12.9 ps | func SS setup +37.3 ps, hold +39.4 ps; func FF setup +316.0 ps, hold +12.9 ps; shift SS setup +600.9 ps, FF hold +12.9 ps | own script `make flat-timing` |
+| Clock arrival window at SS, every flop and memory clock pin | <= 100 ps | flat core_clk 85.0 ps (297.3 to 382.4 ps), mgmt_clk 2.8 ps; bank alone 82.8 ps | flat core_clk 85.0 ps (297.3 to 382.4 ps), mgmt_clk 2.9 ps; bank alone 82.8 ps | own script `make clock-report-top`, `clock-report-bank` |
+| Clock insertion at SS | <= 600 ps | flat 382.4 ps; bank alone 231.8 ps; mgmt_clk 172.4 ps | flat 382.4 ps; bank alone 231.7 ps; mgmt_clk 172.4 ps | own script |
+| Hold buffers | <= 10% of cell area | flat 4.42% (5,022 buffers), bank 4.90% | flat 4.42% (5,022 buffers), bank 4.90% | own script |
 | SLVT cells | <= 25% | 0% | 0% | own script |
-| Spread throughput | >= 3.99 ops/cycle | 4.000 | 4.000 | `+test=workload` |
+| Spread throughput | >= 3.99 ops/cycle | 4.000 (a quarter of the requests with pre-color 3) | 4.000 | `+test=workload` |
 | One bank / one meter | >= 0.99 / >= 0.49 | 1.000 / 0.500 | 1.000 / 0.500 | `+test=throughput` |
-| Latency, acceptance to result | <= 16 cycles | 12 (every request) | 12 | `+test=workload` |
-| Static IR drop | bank <= 1.0%, top <= 2.0%, together <= 3% | bank 0.48%, top 0.69%, 1.17% together | bank 0.29%, top 0.69%, 0.98% together | sign-off |
-| Outline | bank <= 7,370 um2, top <= 54,700 um2 | 7,297.3 um2 (83.2 x 87.8 um), 48,856.2 um2 (252.0 x 193.9 um) | same | sign-off goals |
-| Bank utilization at the floorplan | 54% | 54.0% (54.5% with the spares) | 54.0% | own floorplan rules, Engineering changes |
-| Top aspect, plain bank channel | about 1.3:1, <= 12 um | 1.300, 2.20 um | same | own floorplan rules |
-| Spare cells | about 2% of each level's cell area, spread over its logic | bank 33.4 um2 (2.0%), top 50.0 um2 (1.9%) | none | spare maps, spare reach reports |
-| Longest scan chain | <= 2% over the ideal (1,700.7), <= 1,710 | 1,701 (1,701 shift cycles, 17.0 us at 100 MHz) | 1,970 | own scan shift check |
-| DRC, routing, LVS | no marker beyond a stock block's | 0 at both levels | 0 | sign-off |
-| Coverage (lines, branches) | >= 90% | top 99.7%, 99.3%; bank 100%, 100% | same | sign-off |
-| Mutants caught (all, control) | >= 85%, >= 70% | top 100%, 100%; bank 96.7%, 85% | same | sign-off |
-| Cells at synthesis | plan: bank about 20,000, top about 14,000 | bank 8,713, top 10,948 (QUEUE_DEPTH 16) | bank 8,713, top 10,928 | sign-off size check |
+| Latency, acceptance to result | <= 16 cycles | 12 (every request) | 12 (every request) | `+test=workload` |
+| Static IR drop | bank <= 1.0%, top <= 2.0%, together <= 3% | bank 0.48%, top 0.69%, 1.17% together | bank 0.48%, top 0.69%, 1.17% together | sign-off |
+| Outline | bank <= 7,370 um2, top <= 54,700 um2 | unchanged (metal-only) | 7,297.3 um2 (83.2 x 87.8 um), 48,856.2 um2 (252.0 x 193.9 um) | sign-off goals |
+| Bank utilization at the floorplan | 54% | unchanged | 54.0% (54.5% with the spares) | own floorplan rules, Engineering changes |
+| Top aspect, plain bank channel | about 1.3:1, <= 12 um | unchanged | 1.300, 2.20 um | own floorplan rules |
+| Spare cells | about 2% of each level's cell area, spread over its logic | as release 1.2; bank 4 used, top 1 used | bank 33.4 um2 (2.0%), top 50.0 um2 (1.9%) | spare maps, spare reach reports |
+| Longest scan chain | <= 2% over the ideal (1,700.7), <= 1,710 | 1,701, chains unchanged | 1,701 (1,701 shift cycles, 17.0 us at 100 MHz) | own scan shift check |
+| DRC, routing, LVS | no marker beyond a stock block's | 0 at both levels | 0 at both levels | sign-off |
+| Coverage (lines, branches) | >= 90% | top 99.7%, 99.3%; bank 100%, 100% | top 99.7%, 99.3%; bank 100%, 100% | sign-off |
+| Mutants caught (all, control) | >= 85%, >= 70% | top 100%, 100%; bank 96.7%, 85% | top 100%, 100%; bank 96.7%, 85% | sign-off |
+| Cells at synthesis | plan: bank about 20,000, top about 14,000 | bank 8,663, top 10,931 (the patched RTL, reference of equivalence; the layout keeps release 1.2's cells) | bank 8,713, top 10,948 (QUEUE_DEPTH 16) | sign-off size check |
 
 The top's cell count at synthesis moves with the bank's timing view, which
 its synthesis reads.
@@ -172,10 +226,21 @@ The ECO readiness job of release 1.2 (spares in both levels, balanced
 chains, a rehearsed metal-only change) is met as above and in
 `runs/eco-01-rehearsal.rst`.
 
+Release 1.3 meets all three again on its changed layouts (bank run 21, top
+run 26): SIGNOFF PASS at both levels, flat timing +37.4 ps setup and +12.9 ps
+hold, flat window 85.0 ps and insertion 382.4 ps, and 4.000 operations a
+cycle with every result after 12 cycles, now with pre-color 3 in a quarter
+of the workload's requests.
+
 ## Status
 
-Both levels are signed off: release 1.2 gives SIGNOFF PASS for the meter
-bank and the top, and every own check in `make signoff` passes (floorplan and
+Both levels are signed off in release 1.3 (revision 1) and in release 1.2:
+from one clean checkout of commit 5760908, the configurations of both give
+SIGNOFF PASS at both levels, and every own check in `make signoff` passes on
+both, the change's own checks included (reset with the patched reset bench,
+scan flush, clock reports and flat timing on the changed netlists, the
+patched benches failing on release 1.2's RTL, and the slack at the changed
+pins). For release 1.2 the own checks are (floorplan and
 scan rules of both placed levels, four-state reset check, scan flush of both
 routed levels through all 8 chains and 11,991 flops with the balance rule,
 macro clock hookup, via names, clock reports, flat timing, and each check's
@@ -183,6 +248,17 @@ bad input). `signoff/pending` does not exist, since no item is open against
 a limit.
 
 What stays open or weaker than before:
+
+- Revision 1's bank hold fell by 0.46 ps (+10.24 to +9.78 ps) on a path
+  that the change does not touch, and the router moved one untouched net
+  of the bank, whose path lost 0.5 ps (+43.8 to +43.3 ps, the bank's third
+  worst). The first form of the bank's gates cost its worst path 0.3 ps
+  through coupling and was replaced (`runs/eco-02-revision1.rst`).
+- One mutant of revision 1's new logic survives; it is equivalent, which a
+  proof in a scratch run showed, outside the make targets.
+- The release runs (`--release`) of release 1.3 cover the change's two
+  configurations; release 1.2's were signed again but not with `--release`
+  in that run.
 
 - Against release 1.1, top setup fell from +80.5 to +49.0 ps, bank hold
   from +14.2 to +10.2 ps, and the bank and flat clock windows grew to 82.8
@@ -217,7 +293,9 @@ The test command, run by CI on every landing, is
     make ci
 
 It runs the sign-off command's function checks (lock, design, bench, coverage
-and mutants) on the top, the bank's flow to GDS with the floorplan and scan
+and mutants) on the top, the same on revision 1's patched copies with the
+patched benches failing on release 1.2's RTL and the mutants of the new
+logic, the bank's flow to GDS with the floorplan and scan
 rules and the equivalence proof, the top through placement and its clock
 tree, the early constraint checks of both placed levels, and the own reset,
 scan, clock hookup and fault checks that need no sign-off output. It prints
@@ -227,8 +305,9 @@ one line a step and ends with `N passed, M failed`.
 |---|---|
 | `make bank` | the meter bank to GDS, with its reports, picture and abstract views |
 | `make place-top`, `make top` | the top through placement, and to GDS |
-| `make signoff` | both levels to GDS, the sign-off command on each level (`SIGNOFF_ARGS=--record` records the figures), and every own check below |
-| `make handoff` | the hand-off folder `build/handoff/` for chip integration, after `make signoff` (see `doc/integration.rst`) |
+| `make signoff` | both levels of release 1.2 to GDS, the sign-off command on each level (`SIGNOFF_ARGS=--record` records the figures) and every own check below, then revision 1 on those databases with its own sign-off and checks |
+| `make handoff` | the hand-off folders `build/handoff/` (release 1.2) and `build/rev1/handoff/` (release 1.3) for chip integration, after `make signoff` (see `doc/integration.rst`) |
+| `make rev1-layout`, `rev1-signoff`, `rev1-checks`, `rev1-function`, `rev1-mutants` | revision 1 alone: its metal-only change of both levels, its sign-off, its own checks, its function checks and the mutants of its new logic (`eco/README.rst`) |
 | `make model` | the protocol models (outside CI; needs Debian's rumur) |
 | `make check-floorplan-bank`, `check-floorplan-top` | floorplan and scan rules of a placed level |
 | `make check-reset-x`, `check-scan-bank`, `check-scan-top` | four-state reset check and scan flush of the routed netlists |
@@ -254,7 +333,9 @@ one runs. `build/` is not part of the repository.
 | `flow/` | layout settings and hook scripts of each level |
 | `scripts/` | own checks: floorplan rules, scan flush, clock hookup, via names, clock report, flat timing, landing checks |
 | `signoff/` | sign-off configurations and the specification's limits |
-| `views/` | the committed hand-off abstract, timing views and constraints, which sign-off compares with those that `make handoff` builds |
+| `views/` | the committed hand-off abstract, timing views and constraints of release 1.2, which sign-off compares with those that `make handoff` builds |
+| `eco/` | the metal-only change stage's notes and change files: the rehearsal, and in `eco/revision1/` the patches, change files, mutants script and committed views of revision 1 |
+| `designs/` | the sign-off command's design descriptions of both levels, and of revision 1 on the patched copies |
 | `doc/` | specification, interface, partition, integration notes, design review, models, pin order, pictures |
 | `runs/` | the table of layout and sign-off runs and a record of each deciding run |
 | `tests/` | bad inputs for the own checks |
