@@ -28,17 +28,14 @@ equivalence-bank: $(meter_bank_EQUIVALENCE)
 
 top: policer-top
 
-# Sign-off of both levels and the own checks, for release 1.2 and then for
-# revision 1 on its databases. The own checks run even when a level's verdict
-# fails, and the target fails at the end if anything did.
+# Sign-off of both levels and the own checks. The own checks run even when a
+# level's verdict fails, and the target fails at the end if anything did.
 signoff:
 	$(MAKE) policer-signoff; levels=$$?; \
 	$(MAKE) -k check-floorplan-bank check-floorplan-top check-reset-x check-scan-bank check-scan-top \
 	  check-clock-hookup-bank check-clock-hookup-top check-via-names clock-report-bank clock-report-top flat-timing faults-own; checks=$$?; \
-	$(MAKE) rev1-signoff; change=$$?; \
-	$(MAKE) rev1-checks; change_checks=$$?; \
-	echo "release 1.2: levels $$levels, own checks $$checks; revision 1: levels $$change, own checks $$change_checks"; \
-	test $$levels = 0 && test $$checks = 0 && test $$change = 0 && test $$change_checks = 0
+	echo "levels $$levels, own checks $$checks"; \
+	test $$levels = 0 && test $$checks = 0
 
 # Own checks: floorplan and scan rules, reset, scan shift, clocks, flat timing
 include tools/checks.mk
@@ -48,8 +45,18 @@ include tools/checks.mk
 include tools/handoff.mk
 .PHONY: handoff handoff-release
 handoff-release: $(HANDOFF_MANIFEST)
-handoff: handoff-release rev1-handoff
+handoff: handoff-release
 policer-signoff: $(HANDOFF_VIEW_FILES)
+
+# Own mutants of the pre-color 3 logic and the revision field, on a copy of
+# the RTL and bench; the script is the one that revision 1 ran on its patched
+# copies
+.PHONY: mutants-precolor3
+mutants-precolor3:
+	rm -rf build/mutants-precolor3
+	mkdir -p build/mutants-precolor3/tree
+	cp -r rtl tb models build/mutants-precolor3/tree/
+	bash eco/revision1/mutants.sh build/mutants-precolor3/tree
 
 # Landing check, the test command of the README
 ci:
@@ -57,7 +64,3 @@ ci:
 
 # Metal-only changes on the routed databases, with their own sign-off
 include tools/eco.mk
-
-# Revision 1: pre-color 3 and the revision field as a metal-only change of
-# release 1.2, with its own sign-off, checks and hand-off
-include tools/revision.mk

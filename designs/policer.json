@@ -66,7 +66,8 @@
       "+test=reset_core",
       "+test=reset_mgmt",
       "+test=reset_both",
-      "+test=starvation"
+      "+test=starvation",
+      "+test=precolor3"
     ]
   },
   "macros": [

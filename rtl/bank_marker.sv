@@ -20,16 +20,25 @@ module bank_marker (
 
   logic red;
   logic yellow;
+  logic condemned;
+  logic mode;
+
+  // Revision 1: pre-color 3 marks a packet that the ingress pipeline drops anyway. It joins
+  // the mode term, so such a packet is red in both modes and debits neither bucket, and it
+  // forces the red drop. Neither term is gated by lane_op: the gates take the pre-color, mode
+  // and actions as they stand on every cycle, and a result is read only with its valid.
+  assign condemned = color == 2'd3;
+  assign mode = color_aware || condemned;
 
   // Color
-  assign red = uncorrectable || (color_aware && color[1]) || peak_below;
-  assign yellow = !red && ((color_aware && color == 2'd1) || committed_below);
+  assign red = uncorrectable || (mode && color[1]) || peak_below;
+  assign yellow = !red && ((mode && color == 2'd1) || committed_below);
 
   always_comb begin
     if (red) begin
       result_color = 2'd2;
       result_mark = actions[4];
-      result_drop = actions[5];
+      result_drop = actions[5] || condemned;
     end else if (yellow) begin
       result_color = 2'd1;
       result_mark = actions[2];

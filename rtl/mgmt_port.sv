@@ -2,7 +2,8 @@
 // handshake levels are low, and we hold its direction, address and data and raise the
 // request level to the core. The core's completion level comes back through a synchronizer,
 // and the read data that the core holds is registered as the completion is seen. A read of
-// STATUS never goes to the core and is answered here from a synchronized copy of init done.
+// STATUS never goes to the core and is answered here from a synchronized copy of init done
+// and the revision.
 module mgmt_port (
   input  logic        clk,
   input  logic        rst_n,
@@ -25,6 +26,9 @@ module mgmt_port (
   logic init_done_seen;
   logic begin_transfer;
   logic status_read;
+
+  // STATUS[7:4]: revision 1, a metal-only change of release 1.2
+  localparam logic [3:0] REVISION = 4'd1;
 
   sync_2ff u_done_sync (
     .clk (clk),
@@ -49,7 +53,7 @@ module mgmt_port (
       mgmt_rdata <= '0;
     end else if (begin_transfer && status_read) begin
       mgmt_ack <= 1'b1;
-      mgmt_rdata <= {31'd0, init_done_seen};
+      mgmt_rdata <= {24'd0, REVISION, 3'd0, init_done_seen};
     end else if (begin_transfer) begin
       request <= 1'b1;
     end else if (request && done_seen) begin

@@ -23,7 +23,10 @@ and 23 have the placement of top run 24, and bank run 17 is bank run 19).
 ## Release 1.3
 
 Release 1.3 is commit 5760908 (tag `release-1.3`): revision 1, a change of
-function made in metal and via layers on release 1.2's base layers.
+function made in metal and via layers on release 1.2's base layers. It is
+rebuilt from that commit. Since then revision 1 is folded into `rtl/` and
+`tb/`, so the patches of `eco/revision1/` no longer apply on main, and
+`eco/revision1/` stays as the record of the change.
 
 - Function: a lane request with pre-color 3, which the ingress pipeline uses
   for a packet that it has already decided to drop, is red in both modes,
