@@ -1,4 +1,12 @@
 # Policer top, scan shift mode (ps, fF)
+#
+# Scan shifts at 100 MHz in both grades; the crossings and the resets keep the
+# bound of the grade's functional mode, one core period. The sign-off
+# constraints of the 1.25 GHz grade set core_period to 800 before they read
+# this file.
+if {![info exists core_period]} {
+  set core_period 1000
+}
 
 # clocks
 create_clock -name core_clk -period 10000 [get_ports core_clk]
@@ -43,8 +51,8 @@ set_output_delay {*}$mgmt_outside -min 0 $mgmt_outputs
 
 # The management chain shifts on mgmt_clk alone, and the two clocks still meet
 # at the crossings, which keep the same bound as in functional mode.
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks mgmt_clk]
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks mgmt_clk] -to [get_clocks core_clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks mgmt_clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks mgmt_clk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks mgmt_clk]
 set_false_path -hold -from [get_clocks mgmt_clk] -to [get_clocks core_clk]
 
@@ -52,6 +60,6 @@ set_false_path -hold -from [get_clocks mgmt_clk] -to [get_clocks core_clk]
 # their synchronizers, so they get a wire bound and no hold check.
 set_input_delay 0 -clock core_clk [get_ports core_rst_n]
 set_input_delay 0 -clock mgmt_clk [get_ports mgmt_rst_n]
-set_max_delay 1000 -ignore_clock_latency -from [get_ports core_rst_n] -to [get_pins {u_core_reset?u_sync?first_stage*/D}]
-set_max_delay 1000 -ignore_clock_latency -from [get_ports mgmt_rst_n] -to [get_pins {u_mgmt_reset?u_sync?first_stage*/D}]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports core_rst_n] -to [get_pins {u_core_reset?u_sync?first_stage*/D}]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports mgmt_rst_n] -to [get_pins {u_mgmt_reset?u_sync?first_stage*/D}]
 set_false_path -hold -from [get_ports {core_rst_n mgmt_rst_n}]

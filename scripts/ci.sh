@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Landing checks: function of release 1.2 and of revision 1, the bank's flow with its floorplan rules and
+# Landing checks: function at both clocks, the bank's flow with its floorplan rules and
 # equivalence, the top through placement, the early constraint checks of both
 # placed levels, and the own checks that need no sign-off outputs
 set -u
@@ -23,15 +23,14 @@ step() {
   fi
 }
 
-# Sign-off verdicts: PARTIAL or OPEN exit 0, FAIL or ERROR do not
-step function-top signoff run signoff/policer.toml --only lock,design,bench,coverage,mutants --out "$log_dir/signoff-policer"
-step function-bank signoff run signoff/meter_bank.toml --only lock,design --out "$log_dir/signoff-meter_bank"
+# Sign-off verdicts: PARTIAL or OPEN exit 0, FAIL or ERROR do not. The bench
+# runs at 0.8 ns with coverage and mutants, and again at 1.0 ns.
+step function-top signoff run signoff/policer_1g25.toml --only lock,design,bench,coverage,mutants --out "$log_dir/signoff-policer_1g25"
+step function-top-1g0 signoff run signoff/policer.toml --only lock,design,bench --out "$log_dir/signoff-policer"
+step function-bank signoff run signoff/meter_bank_1g25.toml --only lock,design --out "$log_dir/signoff-meter_bank_1g25"
 
-# Revision 1 on the patched copies: the same function checks, the patched
-# benches failing on release 1.2's RTL, and mutants of the new logic
-step function-rev1 make rev1-function
-step bench-reject-rev1 make rev1-bench-reject
-step mutants-rev1 make rev1-mutants
+# Own mutants of the pre-color 3 logic
+step mutants-precolor3 make mutants-precolor3
 
 # Bank flow through placement, its rules and its equivalence with the RTL
 step place-bank make place-bank
@@ -45,8 +44,8 @@ step place-top make place-top
 step floorplan-top make check-floorplan-top
 
 # Early constraint checks of both placed levels
-step early-bank bash -c "make build/meter_bank/pictures/3_place.def && signoff run signoff/meter_bank.toml --early build/meter_bank/pictures/3_place.def"
-step early-top bash -c "make build/policer/pictures/3_place.def && signoff run signoff/policer.toml --early build/policer/pictures/3_place.def"
+step early-bank bash -c "make build/meter_bank/pictures/3_place.def && signoff run signoff/meter_bank_1g25.toml --early build/meter_bank/pictures/3_place.def"
+step early-top bash -c "make build/policer/pictures/3_place.def && signoff run signoff/policer_1g25.toml --early build/policer/pictures/3_place.def"
 
 # Own checks that need no sign-off outputs, and the bad inputs they must
 # reject. The scan flush takes the bank's routed netlist and the top's placed

@@ -11,7 +11,7 @@ export PLATFORM = asap7
 # Design inputs
 # The banks are hard macros. Their views come from the bank's flow and are
 # passed in by the make include as BANK_LEF, BANK_LIB_SLOW and BANK_LIB_FAST.
-export SDC_FILE = $(PROJECT_ROOT)/constraints/policer_func.sdc
+export SDC_FILE = $(PROJECT_ROOT)/constraints/policer_flow.sdc
 export FLOW_SDC = $(SDC_FILE)
 export ADDITIONAL_LEFS = $(BANK_LEF) $(PLATFORM_DIR)/lef/fakeram_256x128.lef
 export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib

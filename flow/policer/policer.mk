@@ -3,7 +3,7 @@
 .PHONY: synth-top place-top route-top policer-top
 
 policer_SOURCES = $(filter-out $(meter_bank_SOURCES),$(sort $(wildcard rtl/*.sv)))
-policer_SDC = constraints/policer_func.sdc
+policer_SDC = constraints/policer_flow.sdc
 policer_MACROS = fakeram_256x128
 $(eval $(call flow_level,policer))
 

@@ -1,0 +1,3 @@
+# Policer top, functional mode of the 1.25 GHz grade (the policer_1g25 sign-off)
+set core_period 800
+source [file join [file dirname [info script]] policer_flow.sdc]

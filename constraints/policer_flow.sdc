@@ -1,0 +1,87 @@
+# Policer top, functional mode (ps, fF), for synthesis and layout
+#
+# The layout is built for the 1.25 GHz grade: a 0.8 ns core clock. The
+# sign-off constraints of each grade set core_period before they read this
+# file; read alone, as the flow reads it, it takes the grade's 800 ps. The
+# lane and register port budgets are the same in both grades (the
+# specification's Port budgets of the grade), and the crossings, the scan
+# chain ends and the resets are bounded by one core period.
+if {![info exists core_period]} {
+  set core_period 800
+}
+
+# core clock
+create_clock -name core_clk -period $core_period [get_ports core_clk]
+set_clock_uncertainty -setup 30 [get_clocks core_clk]
+set_clock_uncertainty -hold 10 [get_clocks core_clk]
+
+# management clock
+create_clock -name mgmt_clk -period 4000 [get_ports mgmt_clk]
+set_clock_uncertainty -setup 120 [get_clocks mgmt_clk]
+set_clock_uncertainty -hold 10 [get_clocks mgmt_clk]
+
+# scan_en is tied low by the chip in functional mode, which also keeps every
+# clock gate's test enable off, so the gates follow their functional enables.
+set_case_analysis 0 [get_ports scan_en]
+
+# port drive and load
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 5 [all_outputs]
+
+# on-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# The profile memories have a typical view only, so they take twice the derate.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x128]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x128]
+
+# lane requests and results
+source /opt/signoff/sdc.tcl
+set core_outside [at_mean_arrival core_clk]
+set lane_inputs [get_ports {lane*_req_valid lane*_req_index[*] lane*_req_profile[*] lane*_req_length[*] lane*_req_color[*]}]
+set lane_outputs [get_ports {lane*_req_ready lane*_res_*}]
+set_input_delay {*}$core_outside -max 400 $lane_inputs
+set_input_delay {*}$core_outside -min 0 $lane_inputs
+set_output_delay {*}$core_outside -max 450 $lane_outputs
+set_output_delay {*}$core_outside -min 0 $lane_outputs
+
+# register port
+set mgmt_outside [at_mean_arrival mgmt_clk]
+set mgmt_inputs [get_ports {mgmt_req mgmt_write mgmt_addr[*] mgmt_wdata[*]}]
+set mgmt_outputs [get_ports {mgmt_ack mgmt_rdata[*]}]
+set_input_delay {*}$mgmt_outside -max 1800 $mgmt_inputs
+set_input_delay {*}$mgmt_outside -min 0 $mgmt_inputs
+set_output_delay {*}$mgmt_outside -max 1800 $mgmt_outputs
+set_output_delay {*}$mgmt_outside -min 0 $mgmt_outputs
+
+# scan chain ends
+# The chains only shift in shift mode. In functional mode their end ports are
+# at rest, so they keep a wire bound in place of a pin budget. Chain 7 holds
+# the management flops and counts from mgmt_clk.
+set core_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
+set_input_delay {*}$core_outside 0 $core_scan_in
+set_output_delay {*}$core_outside 0 $core_scan_out
+set_input_delay {*}$mgmt_outside 0 [get_ports {scan_in[7]}]
+set_output_delay {*}$mgmt_outside 0 [get_ports {scan_out[7]}]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports {scan_in[*]}]
+set_max_delay $core_period -ignore_clock_latency -to [get_ports {scan_out[*]}]
+
+# The clocks are asynchronous. Every crossing goes through a synchronizer or
+# is sampled under a synchronized handshake, so only its wire delay is bounded
+# and its hold check is dropped.
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks mgmt_clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks mgmt_clk] -to [get_clocks core_clk]
+set_false_path -hold -from [get_clocks core_clk] -to [get_clocks mgmt_clk]
+set_false_path -hold -from [get_clocks mgmt_clk] -to [get_clocks core_clk]
+
+# The resets are asserted asynchronously and reach only the first stage of
+# their synchronizers, so they get a wire bound and no hold check.
+set_input_delay 0 -clock core_clk [get_ports core_rst_n]
+set_input_delay 0 -clock mgmt_clk [get_ports mgmt_rst_n]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports core_rst_n] -to [get_pins {u_core_reset?u_sync?first_stage*/D}]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports mgmt_rst_n] -to [get_pins {u_mgmt_reset?u_sync?first_stage*/D}]
+set_false_path -hold -from [get_ports {core_rst_n mgmt_rst_n}]
