@@ -108,6 +108,15 @@ $$($(1)_BUILD)/reports/%.rpt: $$($(1)_RESULTS)/%.odb flow/scripts/report_stage.t
 	  $(LAYPNR) -exit -threads $(FLOW_THREADS) flow/scripts/report_stage.tcl > $$@.log 2>&1 || (tail -20 $$@.log; exit 1)
 	grep -v -e '^read ' -e '^generated-by' $$@.log > $$@
 
+# Worst path of each class of flow/L/path_classes.txt at the slow corner
+$$($(1)_BUILD)/reports/%.classes: $$($(1)_RESULTS)/%.odb flow/scripts/path_classes.tcl flow/$(1)/path_classes.txt
+	mkdir -p $$(@D)
+	STAGE=$$* RESULTS_DIR=$$($(1)_RESULTS) STAGE_SPEF=$$($(1)_RESULTS)/$$*.spef PLATFORM_DIR=$(PLATFORM_DIR) \
+	  SLOW_LIBS="$$($(1)_LIBS)" LEF_FILES="$$($(1)_LEFS)" PATH_CLASSES=flow/$(1)/path_classes.txt \
+	  $(LAYPNR) -exit -threads $(FLOW_THREADS) flow/scripts/path_classes.tcl > $$@.log 2>&1 || (tail -20 $$@.log; exit 1)
+	sed -n '/^class /,/^period /p' $$@.log > $$@
+	cat $$@
+
 $$($(1)_BUILD)/pictures/%.def: $$($(1)_RESULTS)/%.odb flow/scripts/write_def.tcl
 	mkdir -p $$(@D)
 	STAGE_DB=$$< DEF_OUT=$$@ LEF_FILES="$$($(1)_LEFS)" $(LAYPNR) -exit flow/scripts/write_def.tcl > $$@.log 2>&1 \
