@@ -43,6 +43,13 @@ module arbiter #(
   logic       lane_wins;
   logic       slot_next;
   logic [9:0] slot_meter;
+  logic [3:0][3:0] ahead;
+  logic [3:0] first_hot;
+  logic [3:0] winner_hot;
+
+  function automatic logic [1:0] lane_number(input logic [3:0] hot);
+    return {hot[3] || hot[2], hot[3] || hot[1]};
+  endfunction
 
   // requests and the same-meter rule
   always_comb begin
@@ -57,30 +64,34 @@ module arbiter #(
   assign manage_refused = slot_valid && manage_index[11:2] == last_meter;
 
   // round-robin search from the pointer
+  // The pointer is a register, so the lanes that come before each lane in the search are
+  // known early. A lane then wins when it is eligible and no lane before it is, which keeps
+  // the late same-meter refusal two gates from the grant.
   always_comb begin
-    logic [1:0] lane;
-    first_found = 1'b0;
-    first_lane = pointer;
-    winner_found = 1'b0;
-    winner_lane = pointer;
-    for (int offset = 0; offset < 4; offset++) begin
-      lane = pointer + 2'(offset);
-      if (request[lane] && !first_found) begin
-        first_found = 1'b1;
-        first_lane = lane;
-      end
-      if (eligible[lane] && !winner_found) begin
-        winner_found = 1'b1;
-        winner_lane = lane;
+    for (int lane = 0; lane < 4; lane++) begin
+      for (int other = 0; other < 4; other++) begin
+        ahead[lane][other] = 2'(other - pointer) < 2'(lane - pointer);
       end
     end
   end
+
+  always_comb begin
+    for (int lane = 0; lane < 4; lane++) begin
+      first_hot[lane] = request[lane] && !(|(request & ahead[lane]));
+      winner_hot[lane] = eligible[lane] && !(|(eligible & ahead[lane]));
+    end
+  end
+
+  assign first_found = |request;
+  assign winner_found = |eligible;
+  assign first_lane = first_found ? lane_number(first_hot) : pointer;
+  assign winner_lane = winner_found ? lane_number(winner_hot) : pointer;
 
   // grants
   assign bubble = sweep_pending && holdoff == '0;
   assign manage_grant = manage_request && !manage_refused && !bubble;
   assign lane_wins = winner_found && !manage_grant && !bubble;
-  assign lane_grant = lane_wins ? 4'(1) << winner_lane : '0;
+  assign lane_grant = winner_hot & {4{!manage_grant && !bubble}};
   assign slot_next = manage_grant || lane_wins;
   assign slot_meter = manage_grant ? manage_index[11:2] : head_index[winner_lane][11:2];
 
@@ -92,7 +103,7 @@ module arbiter #(
     end else begin
       slot_valid <= slot_next;
       slot_manage <= manage_grant;
-      if (first_found && refused[first_lane]) begin
+      if (|(first_hot & refused)) begin
         pointer <= first_lane;
       end else if (lane_wins) begin
         pointer <= winner_lane + 2'd1;

@@ -30,13 +30,25 @@ module lane_queue #(
 
   logic [ENTRY_WIDTH-1:0]   entries [QUEUE_DEPTH];
   logic [11:0]              following_index;
+  logic [11:0]              head_popped;
+  logic [11:0]              head_held;
   logic                     several;
   logic [POINTER_WIDTH-1:0] write_pointer;
   logic [POINTER_WIDTH-1:0] read_pointer;
   logic [COUNT_WIDTH-1:0]   count;
   logic [COUNT_WIDTH-1:0]   count_next;
+  logic [COUNT_WIDTH-1:0]   count_less;
+  logic [COUNT_WIDTH-1:0]   count_more;
+  logic [COUNT_WIDTH-1:0]   count_kept;
+  logic [COUNT_WIDTH-1:0]   count_pushed;
   logic                     push;
   logic                     pop;
+  logic                     head_kept;
+  logic                     head_pushed;
+  logic                     several_kept;
+  logic                     several_pushed;
+  logic                     ready_kept;
+  logic                     ready_pushed;
 
   logic [7:0]  head_profile;
   logic [13:0] head_length;
@@ -54,7 +66,21 @@ module lane_queue #(
 
   assign push = req_valid && req_ready;
   assign pop = |head_grant;
-  assign count_next = count + COUNT_WIDTH'(push) - COUNT_WIDTH'(pop);
+
+  // The lane's valid input and the grant both arrive late in the cycle, so the count and
+  // its flags are worked out from the count register for every outcome, and the pop and
+  // then the push only pick one of them.
+  assign count_less = count - 1'b1;
+  assign count_more = count + 1'b1;
+  assign count_kept = pop ? count_less : count;
+  assign count_pushed = pop ? count : count_more;
+  assign head_kept = pop ? count_less != '0 : count != '0;
+  assign head_pushed = pop ? count != '0 : count_more != '0;
+  assign several_kept = pop ? count_less > COUNT_WIDTH'(1) : count > COUNT_WIDTH'(1);
+  assign several_pushed = pop ? count > COUNT_WIDTH'(1) : count_more > COUNT_WIDTH'(1);
+  assign ready_kept = start && (pop ? count_less != COUNT_WIDTH'(QUEUE_DEPTH) : count != COUNT_WIDTH'(QUEUE_DEPTH));
+  assign ready_pushed = start && (pop ? count != COUNT_WIDTH'(QUEUE_DEPTH) : count_more != COUNT_WIDTH'(QUEUE_DEPTH));
+  assign count_next = push ? count_pushed : count_kept;
 
   // The free entry at the write pointer takes the pins in every ready cycle, so its enable
   // does not wait for the late valid input. Only the pointer moves on a push.
@@ -81,9 +107,9 @@ module lane_queue #(
         read_pointer <= advance(read_pointer);
       end
       count <= count_next;
-      head_valid <= count_next != '0;
-      several <= count_next > COUNT_WIDTH'(1);
-      req_ready <= start && count_next != COUNT_WIDTH'(QUEUE_DEPTH);
+      head_valid <= push ? head_pushed : head_kept;
+      several <= push ? several_pushed : several_kept;
+      req_ready <= push ? ready_pushed : ready_kept;
     end
   end
 
@@ -91,12 +117,12 @@ module lane_queue #(
   // a flop and not from the entry select.
   assign following_index = entries[advance(read_pointer)][35:24];
 
+  // A grant comes late in the cycle, so the next head is chosen for both outcomes first.
+  assign head_popped = several ? following_index : req_index;
+  assign head_held = head_valid ? head_index : req_index;
+
   always_ff @(posedge clk) begin
-    if (pop && several) begin
-      head_index <= following_index;
-    end else if (pop || !head_valid) begin
-      head_index <= req_index;
-    end
+    head_index <= pop ? head_popped : head_held;
   end
 
   assign head_profile = entries[read_pointer][23:16];
