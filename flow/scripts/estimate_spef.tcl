@@ -1,0 +1,14 @@
+# Netlist and placement-estimated parasitics of a saved stage, for flat timing before routing
+
+foreach lib $::env(SLOW_LIBS) {
+  read_liberty $lib
+}
+foreach lef $::env(LEF_FILES) {
+  read_lef $lef
+}
+read_db $::env(STAGE_DB)
+read_sdc $::env(STAGE_SDC)
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_wire_rc -clock -layer M5
+estimate_parasitics -placement -spef_file $::env(SPEF_OUT)
+write_verilog $::env(NETLIST_OUT)
