@@ -87,6 +87,31 @@ FLAT_BANK_NETLIST ?= $(SIGNOFF_BANK_OUT)/layout/final.v
 FLAT_BANK_INSTANCES = u_bank0 u_bank1 u_bank2 u_bank3
 FLAT_MODES = func shift
 FLAT_CORNERS = SS FF
+FLAT_SDC ?= policer
+
+# Flat timing after the top's clock tree
+# The top's wires are estimated from its placement and the bank takes its
+# routed netlist and the flow's extraction, at the 1.25 GHz grade's
+# constraints, so the boundary is judged before the top is routed.
+FLAT_CTS_BUILD = $(CHECKS_BUILD)/flat_cts
+$(FLAT_CTS_BUILD)/top/parasitics/SS.spef: $(policer_CTS) flow/scripts/estimate_spef.tcl
+	mkdir -p $(@D)
+	STAGE_DB=$(policer_CTS) STAGE_SDC=$(policer_RESULTS)/4_cts.sdc SPEF_OUT=$@ NETLIST_OUT=$(FLAT_CTS_BUILD)/top/policer.v \
+	  SLOW_LIBS="$(policer_LIBS)" LEF_FILES="$(policer_LEFS)" PLATFORM_DIR=$(PLATFORM_DIR) \
+	  $(LAYPNR) -exit -threads $(CHECKS_THREADS) flow/scripts/estimate_spef.tcl > $(FLAT_CTS_BUILD)/top/estimate.log 2>&1 \
+	  || (tail -20 $(FLAT_CTS_BUILD)/top/estimate.log; exit 1)
+	cp $@ $(@D)/FF.spef
+
+$(FLAT_CTS_BUILD)/bank/parasitics/SS.spef: $(meter_bank_HANDOFF)
+	mkdir -p $(@D)
+	cp $(meter_bank_BUILD)/final/meter_bank.spef $@
+	cp $(meter_bank_BUILD)/final/meter_bank.spef $(@D)/FF.spef
+
+.PHONY: flat-timing-cts
+flat-timing-cts: $(FLAT_CTS_BUILD)/top/parasitics/SS.spef $(FLAT_CTS_BUILD)/bank/parasitics/SS.spef
+	$(MAKE) flat-timing CHECKS_BUILD=$(FLAT_CTS_BUILD) FLAT_SDC=policer_1g25 \
+	  SIGNOFF_TOP_OUT=$(FLAT_CTS_BUILD)/top SIGNOFF_BANK_OUT=$(FLAT_CTS_BUILD)/bank \
+	  FLAT_TOP_NETLIST=$(FLAT_CTS_BUILD)/top/policer.v FLAT_BANK_NETLIST=$(meter_bank_BUILD)/final/meter_bank.v
 
 # Scan shift check
 # Both levels run on their final routed netlists, with the clock tree, the
@@ -191,7 +216,7 @@ flat-timing: $(FLAT_TOP_NETLIST) $(FLAT_BANK_NETLIST) scripts/flat_timing.tcl \
 	    MODE=$$mode CORNER=$$corner DESIGN=policer LEF_FILES="$(CHECKS_LEFS)" LIB_FILES="$$libs" \
 	      TOP_NETLIST=$(FLAT_TOP_NETLIST) BANK_NETLIST=$(FLAT_BANK_NETLIST) \
 	      TOP_SPEF=$(SIGNOFF_TOP_OUT)/parasitics/$$corner.spef BANK_SPEF=$(SIGNOFF_BANK_OUT)/parasitics/$$corner.spef \
-	      BANK_INSTANCES="$(FLAT_BANK_INSTANCES)" SDC_FILE=constraints/policer_$$mode.sdc \
+	      BANK_INSTANCES="$(FLAT_BANK_INSTANCES)" SDC_FILE=constraints/$(FLAT_SDC)_$$mode.sdc \
 	      $(LAYPNR) -exit -threads $(CHECKS_THREADS) scripts/flat_timing.tcl > $$log 2>&1; \
 	    status=$$?; \
 	    grep -E '^(PASS|FAIL|FLAT TIMING)' $$log || tail -20 $$log; \
