@@ -297,7 +297,9 @@ Revision 1 review
 -----------------
 
 The plan's Revision 1 section was reviewed against the requirements and the
-built project before the change was made. The review found that the marker's
+built project before the change was made. The configurations and make rules
+named below belong to release 1.3 (commit 5760908); revision 1 has since been
+folded into the RTL. The review found that the marker's
 mode, pre-color and action inputs are B5 registers feeding only the marker,
 that the bank's worst path does not pass through the patched inputs, that
 hold from the B5 registers only gains delay, and that scan and reset are
@@ -366,3 +368,68 @@ unchanged with combinational spares alone.
        ``eco/revision1/views/``, compared by its own configurations; the
        release 1.2 configurations keep ``views/``.
      - ``signoff run --release`` on the revision 1 configurations
+
+1.25 GHz grade review
+---------------------
+
+The plan's section on the 1.25 GHz grade was reviewed against the
+requirements and release 1.3 before any RTL or constraint changed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - SG-1
+     - The held testbench was release 1.2's. It reads ``STATUS`` as 0x01 and
+       expects pre-color 3 to be metered, so it fails on the folded RTL at
+       its first ``STATUS`` read, and a revision 1 bench in ``tb/`` would
+       differ from the held copy.
+     - high
+     - The held bench, model and reset bench are revision 1's, exactly as
+       release 1.3 ran them, and ``tb/`` takes them unchanged.
+     - sign-off's ``lock`` check, and the bench on the folded RTL at both
+       clocks (``make ci``)
+   * - SG-2
+     - Moving the register files' clock earlier narrows the clock window but
+       takes the time from the B7 write (write syndrome, encoder, lane or
+       sweep select, the bus to eight files and 55 ps of setup).
+     - high
+     - Only the read clock may move earlier. The write clock stays late for
+       the B7 write, and no B7 logic is on the lane's path at 0.8 ns (B7 has
+       +20.0 ps after the tree in bank run 22).
+     - the B7 class of every run record of the grade, and its signed-off
+       paths
+   * - SG-3
+     - Scaling the lane budgets to the period (320 ps in, 360 ps out) would
+       grant 80 and 90 ps that the requirements do not, because the
+       ingress pipelines' wires keep their length.
+     - high
+     - The grade keeps 400 ps in and 450 ps out, which leaves 335 ps to the
+       lane logic for an input. The late lane valid only selects between
+       counts and flags worked out ahead (``lane_queue``).
+     - the grade's port budgets in sign-off, flat timing in all four
+       contexts
+   * - SG-4
+     - The bank's 1.0 GHz port split (550 ps in, 650 ps out) leaves an output
+       120 ps at 0.8 ns for about 157 ps of clock to pin.
+     - medium
+     - The split is derived again for 0.8 ns (the top keeps 520 ps in and
+       580 ps out; Policer subsystem specification, Port budgets of the
+       grade) against the run from a south bank to the return registers.
+     - the bank's sign-off at the new budgets, flat boundary paths
+   * - SG-5
+     - The bank keeps the 1.0 GHz freeze outline, whose utilization band
+       leaves about 140 to 180 um² of standard-cell growth, while closing
+       0.8 ns usually grows cells.
+     - medium
+     - Timing comes from restructured logic and the synthesis target before
+       any upsizing, and threshold-voltage swaps only where a path still
+       misses. The grade's bank netlist is 54.6% at the floorplan (band 52
+       to 56%).
+     - the floorplan rule's utilization in ``make ci``, the die-area goals
+       at both clocks

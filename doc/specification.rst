@@ -1076,6 +1076,127 @@ then set within that range to come nearest the top's planned size, the
 bank's area replaces the estimate above and sets its outline at 54%, and the
 top's outline follows from the four banks, the spine and the band.
 
+The 1.25 GHz grade
+------------------
+
+Release 2.0 is a new layout of both levels for ingress pipelines that run at
+1.25 GHz. The function is revision 1's, cycle for cycle, so results still
+come 12 cycles after acceptance and the meter loop still takes two cycles.
+The top keeps release 1.2's outline, pins and supply pins, and the bank keeps
+its outline. The layout is built at a 0.8 ns ``core_clk``. The same layout is
+signed at 1.0 GHz with the 1.0 GHz constraints, so the grade replaces release
+1.3 at either speed. Each level has one constraint set per grade
+(``constraints/LEVEL_1g25_func.sdc`` and ``_shift.sdc`` for 0.8 ns,
+``LEVEL_func.sdc`` and ``_shift.sdc`` for 1.0 GHz), and both read the same
+body, which the layout flow reads alone.
+
+Port budgets of the grade
+^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The lane budgets stay at 400 ps in and 450 ps out, because the ingress
+pipelines' wires to our pins keep their length in the same die slot. The
+register port keeps 1.8 ns each way on its 4 ns clock, and the crossings,
+the scan chain ends and the resets are bounded by one core period (0.8 ns).
+Uncertainty stays at 30 ps for setup and 10 ps for hold.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Budget outside
+     - Left inside at 0.8 ns, before derating
+   * - lane inputs
+     - 400 ps
+     - 800 - 400 - 30 - 35 (setup) = 335 ps to the queue register
+   * - lane outputs
+     - 450 ps
+     - 800 - 450 - 30 - 90 (clock to output) = 230 ps from the output register
+   * - register port, both ways
+     - 1.8 ns
+     - 4000 - 1800 - 120 - 35 = 2,045 ps
+   * - bank inputs
+     - 520 ps
+     - 800 - 520 - 30 = 250 ps from the pin to a register, setup included
+   * - bank outputs
+     - 580 ps
+     - 800 - 580 - 30 = 190 ps from the clock to the pin
+
+The bank split was derived again from the signed-off netlists of release 1.3
+in flat timing at SS. A bank output takes 157 to 161 ps from the bank's
+register clock to its pin (about 70 ps of clock to output, an inverter and
+the port buffer of about 68 ps), so 190 ps leaves about 30 ps for the port
+buffer's load and variation. A bank input needs about 175 ps inside (the
+input buffer, up to 98 ps of hold buffers against the fast corner, and the
+setup), and 250 ps leaves room for more hold cells. The top's longest input
+run, from the crossbar's inject enable of bank 3 to the bank pin, took 567
+ps counted from the bank's registers' clock in release 1.3, and its longest
+output run, from a bank's read strobe to the clock gate of the read data
+registers in the management block, took 635 ps with that gate's 86 ps of
+setup and its earlier clock. The run from a south bank to the return
+registers in the band took 394 ps with setup and skew. So the top's shares
+of 520 and 580 ps cover the return run with room, and the two longest runs
+had to lose about 50 ps each at 0.8 ns. In the first placement of the grade
+(top run 27), after the tree, the bank inputs had +85.5 ps, the bank outputs
++94.4 ps and the return +241.6 ps against these budgets.
+
+The bank's budgets at 1.0 GHz stay at 550 and 650 ps, so that the same
+layout signs the 1.0 GHz limits with the 1.0 GHz constraints.
+
+Size of the grade
+^^^^^^^^^^^^^^^^^
+
+Synthesis at the 0.8 ns target counts, in its own terms:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Release 1.2 (1.0 GHz)
+     - Grade, unchanged RTL
+     - Grade, RTL frozen
+   * - bank: cells, registers
+     - 8,713, 1,970
+     - 9,029, 1,970
+     - 9,029, 1,970
+   * - top: cells, registers
+     - 10,948, 3,940
+     - 11,006, 3,940
+     - 11,027, 3,940
+
+The bank's netlist at the grade fills 54.6% of its core at the floorplan,
+with scan flops and taps, against 54.0% in release 1.2. That is inside the
+floorplan rule's band of 52 to 56%, so the bank keeps the 1.0 GHz freeze
+outline (7,297 um² against the goal of 7,370 um²). No register was
+duplicated, so the scan chains keep their lengths (1,701 and 301 flops in a
+bank).
+
+Path classes of the grade
+^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Each run of the grade records the worst path of each class of
+``flow/LEVEL/path_classes.txt`` at SS, from the flow's timer (bank stages B1
+to B7, the bypass history, the sweep and the ports; the top's arbiters,
+queues, crossbars, lanes, bank boundary, return registers, profile memories
+and management). With synthesis at the 0.8 ns target and the flow's repair,
+the first placement left no bank class over the period. The tightest were the B4 refill products (+19.6 ps placed, +22.7 ps
+after the tree), the B6 token sum (+20.6 and +34.9 ps) and the B7 write
+(+8.0 and +20.0 ps). The bank's RTL is therefore unchanged. At the top the
+lane's valid into the queue count (+3.4 ps after the tree) and the arbiter's
+grant into the queue's next head (+4.3 ps) were the thinnest. Both were
+restructured without moving a register:
+
+* ``lane_queue`` works out the next count, its flags and the next head for
+  every outcome from the count register, and the late push and pop only
+  select among them.
+* ``arbiter`` finds the winner from the lanes ahead of each lane in the
+  search, which the pointer register gives early, so the late same-meter
+  refusal is two gates from the grant.
+
+After the tree the top's worst path then had +16.5 ps and the arbiter class
++64.5 ps (top run 29). No path missed, so no SLVT cell is used. The run
+records *Grade run 01: baseline at 0.8 ns* and *Grade run 02: lane queue and
+arbiter* give the classes of each run.
+
 Engineering changes
 -------------------
 

@@ -501,9 +501,50 @@ Area is the standard-cell area of the level.
      - 0
      - 2,715
      - release-1.3
+   * - bank 22
+     - a0f71ae
+     - GDS
+     - +27.5
+     - 0
+     - +10.1
+     - 1,125 in the reserve, none short
+     - 0
+     - 1,736
+     - grade-01-baseline
+   * - top 27
+     - a0f71ae, on bank run 22
+     - clock tree
+     - +3.4
+     - 0
+     - +15.0
+     - not routed
+     - not routed
+     - 2,695
+     - grade-01-baseline
+   * - top 28
+     - before 35547d8 (queue count only), on bank run 22
+     - clock tree
+     - +4.3
+     - 0
+     - +15.0
+     - not routed
+     - not routed
+     - 2,681
+     - grade-02-top-restructure
+   * - top 29
+     - 35547d8, on bank run 22
+     - GDS
+     - +21.7
+     - 0
+     - +14.2
+     - 955 in the reserve, none short
+     - 0
+     - 2,729
+     - grade-02-top-restructure
 
-The RTL was frozen at commit 33be50a, after the bank run 04 change. Figures
-in the README name these runs. The flow repeats at its fixed thread count:
+The RTL was frozen at commit 33be50a, after the bank run 04 change, and for
+the 1.25 GHz grade at commit 35547d8 (bank run 22, top run 29). Figures in
+the README name these runs. The flow repeats at its fixed thread count:
 bank run 05 gave the same sign-off slack in the working tree and in a clean
 checkout, and the views of top run 12 built in the working tree equal those
 of the clean release run, as its comparison of views shows.
