@@ -78,16 +78,25 @@ ifneq ($(RESET_X_TOP_NETLIST),)
 	$(call expect_pass,reset_x/top_netlist,RESET-X)
 endif
 
+# The grade whose constraints the own checks use: _1g25 for 0.8 ns, empty
+# for the 1.0 GHz set. The layouts are the same.
+CHECKS_GRADE ?= _1g25
+
 # Sign-off outputs of both levels: final netlists without physical cells,
 # and parasitics by corner
-SIGNOFF_TOP_OUT ?= build/signoff/policer
-SIGNOFF_BANK_OUT ?= build/signoff/meter_bank
+SIGNOFF_TOP_OUT ?= build/signoff/policer$(CHECKS_GRADE)
+SIGNOFF_BANK_OUT ?= build/signoff/meter_bank$(CHECKS_GRADE)
 FLAT_TOP_NETLIST ?= $(SIGNOFF_TOP_OUT)/layout/final.v
 FLAT_BANK_NETLIST ?= $(SIGNOFF_BANK_OUT)/layout/final.v
 FLAT_BANK_INSTANCES = u_bank0 u_bank1 u_bank2 u_bank3
 FLAT_MODES = func shift
 FLAT_CORNERS = SS FF
-FLAT_SDC ?= policer
+FLAT_SDC ?= policer$(CHECKS_GRADE)
+
+# Flat timing of the same layouts and extraction at the 1.0 GHz constraints
+.PHONY: flat-timing-1g0
+flat-timing-1g0:
+	$(MAKE) flat-timing CHECKS_BUILD=$(CHECKS_BUILD)/1g0 FLAT_SDC=policer
 
 # Flat timing after the top's clock tree
 # The top's wires are estimated from its placement and the bank takes its
@@ -166,14 +175,14 @@ endef
 clock-report-bank: $(FLAT_BANK_NETLIST) $(SIGNOFF_BANK_OUT)/parasitics/SS.spef \
   scripts/clock_report.tcl scripts/annotation.tcl
 	$(call clock_report,DESIGN=meter_bank TOP_NETLIST=$(FLAT_BANK_NETLIST) \
-	  SPEF_FILE=$(SIGNOFF_BANK_OUT)/parasitics/SS.spef SDC_FILE=constraints/meter_bank_func.sdc,clock/meter_bank)
+	  SPEF_FILE=$(SIGNOFF_BANK_OUT)/parasitics/SS.spef SDC_FILE=constraints/meter_bank$(CHECKS_GRADE)_func.sdc,clock/meter_bank)
 	$(call expect_pass,clock/meter_bank,CLOCK REPORT)
 
 clock-report-top: $(FLAT_TOP_NETLIST) $(FLAT_BANK_NETLIST) $(SIGNOFF_TOP_OUT)/parasitics/SS.spef \
   $(SIGNOFF_BANK_OUT)/parasitics/SS.spef scripts/clock_report.tcl scripts/annotation.tcl
 	$(call clock_report,DESIGN=policer TOP_NETLIST=$(FLAT_TOP_NETLIST) BANK_NETLIST=$(FLAT_BANK_NETLIST) \
 	  SPEF_FILE=$(SIGNOFF_TOP_OUT)/parasitics/SS.spef BANK_SPEF_FILE=$(SIGNOFF_BANK_OUT)/parasitics/SS.spef \
-	  BANK_INSTANCES="$(FLAT_BANK_INSTANCES)" SDC_FILE=constraints/policer_func.sdc,clock/policer)
+	  BANK_INSTANCES="$(FLAT_BANK_INSTANCES)" SDC_FILE=constraints/policer$(CHECKS_GRADE)_func.sdc,clock/policer)
 	$(call expect_pass,clock/policer,CLOCK REPORT)
 
 # Macro clock hookup
@@ -193,12 +202,12 @@ $(1) LIB_FILES="$(call checks_libs,SS) $(HOOKUP_BANK_LIB)" \
 endef
 
 check-clock-hookup-bank: $(HOOKUP_BANK_DB) scripts/check_macro_clocks.tcl scripts/macro_clocks.tcl
-	$(call clock_hookup,LAYOUT_DB=$(HOOKUP_BANK_DB) SDC_FILE=constraints/meter_bank_func.sdc \
+	$(call clock_hookup,LAYOUT_DB=$(HOOKUP_BANK_DB) SDC_FILE=constraints/meter_bank$(CHECKS_GRADE)_func.sdc \
 	  MACRO_CLOCK_PINS=$(HOOKUP_BANK_PINS),hookup/meter_bank)
 	$(call expect_pass,hookup/meter_bank,MACRO CLOCKS)
 
 check-clock-hookup-top: $(HOOKUP_TOP_DB) $(HOOKUP_BANK_LIB) scripts/check_macro_clocks.tcl scripts/macro_clocks.tcl
-	$(call clock_hookup,LAYOUT_DB=$(HOOKUP_TOP_DB) SDC_FILE=constraints/policer_func.sdc \
+	$(call clock_hookup,LAYOUT_DB=$(HOOKUP_TOP_DB) SDC_FILE=constraints/policer$(CHECKS_GRADE)_func.sdc \
 	  BRANCH_MASTERS=meter_bank BRANCH_NET=bank_clock MACRO_CLOCK_PINS=$(HOOKUP_TOP_PINS),hookup/policer)
 	$(call expect_pass,hookup/policer,MACRO CLOCKS)
 
@@ -333,7 +342,7 @@ fault-clock-hookup-open fault-clock-hookup-port: fault-clock-hookup-%: $(HOOKUP_
 	  tests/faults/macro_clock_pin.tcl \
 	  > $(CHECKS_BUILD)/faults/hookup_$*/fault.log 2>&1 || (tail -20 $(CHECKS_BUILD)/faults/hookup_$*/fault.log; exit 1)
 	$(call clock_hookup,LAYOUT_DB=$(CHECKS_BUILD)/faults/hookup_$*/4_cts.odb \
-	  SDC_FILE=constraints/meter_bank_func.sdc MACRO_CLOCK_PINS=$(HOOKUP_BANK_PINS),faults/hookup_$*/run)
+	  SDC_FILE=constraints/meter_bank$(CHECKS_GRADE)_func.sdc MACRO_CLOCK_PINS=$(HOOKUP_BANK_PINS),faults/hookup_$*/run)
 	$(call expect_fail,faults/hookup_$*/run,MACRO CLOCKS)
 	grep -q '^FAIL macro clock $(HOOKUP_FAULT_PIN) ' $(CHECKS_BUILD)/faults/hookup_$*/run.log
 
@@ -346,7 +355,7 @@ fault-clock-report-leaf: $(FLAT_BANK_NETLIST) $(SIGNOFF_BANK_OUT)/parasitics/SS.
 	tclsh tests/faults/move_macro_clock.tcl $(FLAT_BANK_NETLIST) $(CHECKS_BUILD)/faults/clock_leaf/meter_bank.v \
 	  u_store4.u_ram rclk core_clk
 	$(call clock_report,DESIGN=meter_bank TOP_NETLIST=$(CHECKS_BUILD)/faults/clock_leaf/meter_bank.v \
-	  SPEF_FILE=$(SIGNOFF_BANK_OUT)/parasitics/SS.spef SDC_FILE=constraints/meter_bank_func.sdc,faults/clock_leaf/run)
+	  SPEF_FILE=$(SIGNOFF_BANK_OUT)/parasitics/SS.spef SDC_FILE=constraints/meter_bank$(CHECKS_GRADE)_func.sdc,faults/clock_leaf/run)
 	$(call expect_fail,faults/clock_leaf/run,CLOCK REPORT)
 	grep -q '^FAIL core_clk arrival window' $(CHECKS_BUILD)/faults/clock_leaf/run.log
 
