@@ -6,7 +6,7 @@
 HANDOFF_DIR ?= build/handoff
 HANDOFF_LOGS ?= build/handoff-logs
 HANDOFF_THREADS ?= 4
-HANDOFF_RUN ?= top run 24 of release 1.2
+HANDOFF_RUN ?= the working tree
 KLAYOUT ?= klayout
 STA ?= sta
 
@@ -14,8 +14,8 @@ STA ?= sta
 HANDOFF_TOP_RESULTS ?= $(policer_RESULTS)
 HANDOFF_BANK_RESULTS ?= $(meter_bank_RESULTS)
 HANDOFF_BANK_VIEWS ?= $(BANK_VIEWS)
-HANDOFF_TOP_SIGNOFF ?= build/signoff/policer
-HANDOFF_BANK_SIGNOFF ?= build/signoff/meter_bank
+HANDOFF_TOP_SIGNOFF ?= build/signoff/policer_1g25
+HANDOFF_BANK_SIGNOFF ?= build/signoff/meter_bank_1g25
 
 HANDOFF_CORNERS = slow typical fast
 handoff_signoff_corner = $(if $(filter slow,$(1)),SS,$(if $(filter typical,$(1)),TT,FF))
@@ -29,14 +29,18 @@ HANDOFF_TOP_LAYOUT = $(HANDOFF_TOP_RESULTS)/6_final.odb $(HANDOFF_TOP_RESULTS)/6
 HANDOFF_BANK_LAYOUT = $(HANDOFF_BANK_RESULTS)/6_final.odb $(HANDOFF_BANK_RESULTS)/6_final.spef
 
 # Files handed off
+# Constraints of both grades are handed off, and the timing views are written
+# at the 1.25 GHz grade's.
+HANDOFF_GRADES = _1g25 _1g0
+handoff_grade = $(subst _1g0,,$(1))
 HANDOFF_GDS = $(HANDOFF_DIR)/gds/policer.gds
 HANDOFF_LEF = $(HANDOFF_DIR)/lef/policer.lef
 HANDOFF_LIBS = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/lib/policer_$(corner).lib)
-HANDOFF_SDCS = $(foreach mode,func shift,$(HANDOFF_DIR)/sdc/policer_$(mode).sdc)
+HANDOFF_SDCS = $(foreach grade,$(HANDOFF_GRADES),$(foreach mode,func shift,$(HANDOFF_DIR)/sdc/policer$(call handoff_grade,$(grade))_$(mode).sdc))
 HANDOFF_NETLISTS = $(HANDOFF_DIR)/verilog/policer.v $(HANDOFF_DIR)/verilog/meter_bank.v
 HANDOFF_SPEFS = $(foreach level,policer meter_bank,$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/spef/$(level)_$(corner).spef))
 HANDOFF_PARTITION_VIEWS = $(addprefix $(HANDOFF_DIR)/partition/meter_bank,.lef $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib))
-HANDOFF_PARTITION_SDCS = $(foreach mode,func shift,$(HANDOFF_DIR)/partition/meter_bank_$(mode).sdc)
+HANDOFF_PARTITION_SDCS = $(foreach grade,$(HANDOFF_GRADES),$(foreach mode,func shift,$(HANDOFF_DIR)/partition/meter_bank$(call handoff_grade,$(grade))_$(mode).sdc))
 HANDOFF_PIN_ORDER = $(HANDOFF_DIR)/ingress_pin_order.csv
 HANDOFF_PICTURE = $(HANDOFF_DIR)/policer_overview.png
 HANDOFF_TOP_SPARES = $(HANDOFF_DIR)/spares/policer_spares.csv
@@ -80,7 +84,7 @@ $(HANDOFF_PARTITION_SDCS): $(HANDOFF_DIR)/partition/%.sdc: constraints/%.sdc $(H
 	  Estimates: fakeregfile_128x64 has one typical Liberty view used at every corner$(comma) so its cells carry a 10% derate and paths through the register files are estimates.)
 
 # Timing views, one session a corner
-$(HANDOFF_LOGS)/policer_func_timing.sdc: $(HANDOFF_DIR)/sdc/policer_func.sdc
+$(HANDOFF_LOGS)/policer_func_timing.sdc: $(HANDOFF_DIR)/sdc/policer_1g25_func.sdc
 	mkdir -p $(@D)
 	grep -v '^set_driving_cell' $< > $@
 
@@ -197,7 +201,7 @@ $(HANDOFF_MANIFEST): $(HANDOFF_FILES) $(HANDOFF_READ_CHECKS) flow/scripts/handof
 	  $(call handoff_entry,$(HANDOFF_GDS),merged by KLayout with flow/scripts/handoff_gds.py,$(HANDOFF_TOP_RESULTS)/6_final.gds $(HANDOFF_BANK_RESULTS)/6_final.gds) \
 	  $(call handoff_entry,$(HANDOFF_LEF),written by $(LAYOUT_TOOL) with flow/scripts/handoff_lef.tcl,$(HANDOFF_TOP_RESULTS)/6_final.odb) \
 	  $(foreach lib,$(HANDOFF_LIBS),$(call handoff_entry,$(lib),written by $(LAYOUT_TOOL) with flow/scripts/handoff_lib.tcl in a session of its own$(comma) functional mode,\
-	    $(HANDOFF_TOP_RESULTS)/6_final.odb $(HANDOFF_TOP_RESULTS)/6_final.spef $(HANDOFF_DIR)/sdc/policer_func.sdc)) \
+	    $(HANDOFF_TOP_RESULTS)/6_final.odb $(HANDOFF_TOP_RESULTS)/6_final.spef $(HANDOFF_DIR)/sdc/policer_1g25_func.sdc)) \
 	  $(foreach sdc,$(HANDOFF_SDCS),$(call handoff_entry,$(sdc),written by $(LAYOUT_TOOL) with flow/scripts/handoff_sdc.tcl$(comma) read back by $(STA) in a clean session,\
 	    constraints/$(notdir $(sdc)) $(HANDOFF_TOP_RESULTS)/6_final.odb $(HANDOFF_TOP_RESULTS)/6_final.spef)) \
 	  $(call handoff_entry,$(HANDOFF_DIR)/verilog/policer.v,copied from the sign-off netlist,$(HANDOFF_TOP_SIGNOFF)/layout/final.v) \
