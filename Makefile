@@ -33,7 +33,8 @@ top: policer-top
 signoff:
 	$(MAKE) policer-signoff; levels=$$?; \
 	$(MAKE) -k check-floorplan-bank check-floorplan-top check-reset-x check-scan-bank check-scan-top \
-	  check-clock-hookup-bank check-clock-hookup-top check-via-names clock-report-bank clock-report-top flat-timing faults-own; checks=$$?; \
+	  check-clock-hookup-bank check-clock-hookup-top check-via-names clock-report-bank clock-report-top flat-timing \
+	  flat-timing-1g0 check-outline-top faults-own; checks=$$?; \
 	echo "levels $$levels, own checks $$checks"; \
 	test $$levels = 0 && test $$checks = 0
 

@@ -105,5 +105,13 @@ committed = "views/policer_shift.sdc"
 built = "build/handoff/sdc/policer_shift.sdc"
 
 [[rebuilt]]
+committed = "views/policer_1g25_func.sdc"
+built = "build/handoff/sdc/policer_1g25_func.sdc"
+
+[[rebuilt]]
+committed = "views/policer_1g25_shift.sdc"
+built = "build/handoff/sdc/policer_1g25_shift.sdc"
+
+[[rebuilt]]
 committed = "views/policer_spares.csv"
 built = "build/handoff/spares/policer_spares.csv"
