@@ -57,7 +57,11 @@ proc path_slack {from to corner} {
   if {[llength $start] == 0} {
     set start [get_ports -quiet $from]
   }
-  set path [lindex [find_timing_paths -from $start -to [get_pins -quiet $to] -path_delay max -corner $corner] 0]
+  set end [get_pins -quiet $to]
+  if {[llength $end] == 0} {
+    set end [get_ports -quiet $to]
+  }
+  set path [lindex [find_timing_paths -from $start -to $end -path_delay max -corner $corner] 0]
   if {$path eq ""} {
     error "eco: the path from $from to $to is not found after the change"
   }
