@@ -126,8 +126,8 @@ builder would refuse.
 Sign-off
 --------
 
-``signoff/meter_bank_eco.toml`` and ``signoff/policer_eco.toml`` include the
-same limits as the release configurations. Their DEF and GDS are the ECO
+``signoff/meter_bank_1g25_eco.toml`` and ``signoff/policer_1g25_eco.toml`` include the
+1.25 GHz grade's limits, as the grade's release configurations do. Their DEF and GDS are the ECO
 outputs, the synthesized netlist stays the release one because the function
 is unchanged, and the top takes the ECO bank's views. The ``[frozen]`` table
 compares each level with its release DEF and keeps the ports, base layers,
@@ -135,7 +135,7 @@ pins and outline. Its figures give the cells added, moved and removed and the
 number of nets routed again. The release paths are ``[vars]``, so another
 pair of builds is judged with ``-D``, for example::
 
-    signoff run signoff/meter_bank_eco.toml -D bank=build/bank_try -D eco_bank=build/eco/bank_try
+    signoff run signoff/meter_bank_1g25_eco.toml -D bank=build/bank_try -D eco_bank=build/eco/bank_try
 
 Neither configuration has ``[[rebuilt]]`` entries, since the committed views are
 those of the release.

@@ -1,6 +1,6 @@
-# Top after a metal-only ECO on spare cells, with the ECO bank placed in it
-include = "signoff/policer.limits.toml"
-design = "designs/policer.json"
+# Top of the 1.25 GHz grade after a metal-only ECO on spare cells, with the ECO bank placed in it
+include = "signoff/policer_1g25.limits.toml"
+design = "designs/policer_1g25.json"
 
 # top: the release build; eco_bank and eco_top: the ECO builds of tools/eco.mk
 [vars]
@@ -21,11 +21,11 @@ reason = "metal-only ECO: new logic comes from spare cells placed at global plac
 
 [[mode]]
 name = "func"
-sdc = ["constraints/policer_func.sdc"]
+sdc = ["constraints/policer_1g25_func.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/policer_shift.sdc"]
+sdc = ["constraints/policer_1g25_shift.sdc"]
 
 [[inserted]]
 hold = { scan_en = 0, "u_bank*/scan_in*" = 0 }

@@ -1,6 +1,6 @@
-# Meter bank after a metal-only ECO on spare cells
-include = "signoff/meter_bank.limits.toml"
-design = "designs/meter_bank.json"
+# Meter bank of the 1.25 GHz grade after a metal-only ECO on spare cells
+include = "signoff/meter_bank_1g25.limits.toml"
+design = "designs/meter_bank_1g25.json"
 
 # bank: the release build; eco_bank: the ECO build of tools/eco.mk
 [vars]
@@ -20,19 +20,18 @@ reason = "metal-only ECO: new logic comes from spare cells placed at global plac
 
 [[mode]]
 name = "func"
-sdc = ["constraints/meter_bank_func.sdc"]
+sdc = ["constraints/meter_bank_1g25_func.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/meter_bank_shift.sdc"]
+sdc = ["constraints/meter_bank_1g25_shift.sdc"]
 
-# Port budgets of the partition: the top keeps about 450 ps of the period for
-# an input's launch and wire and 350 ps for an output's wire and capture
+# Port budgets of the partition at 0.8 ns, as in signoff/meter_bank_1g25.toml
 [[timing.port]]
 name = "*"
 modes = ["func"]
-input_ns = [0.0, 0.55]
-output_ns = [0.0, 0.65]
+input_ns = [0.0, 0.52]
+output_ns = [0.0, 0.58]
 
 [[timing.port]]
 name = "*"
