@@ -91,7 +91,7 @@ eco-top: $(policer_ECO)
 
 # Sign-off of both ECO levels; the top gives its verdict even when the bank fails
 eco-signoff: eco-bank eco-top
-	signoff run signoff/meter_bank_eco.toml -D bank=$(ECO_BANK_BASE) -D eco_bank=$(ECO_BANK_BUILD) $(SIGNOFF_ARGS); bank=$$?; \
-	signoff run signoff/policer_eco.toml -D top=$(ECO_TOP_BASE) -D eco_bank=$(ECO_BANK_BUILD) -D eco_top=$(ECO_TOP_BUILD) \
+	signoff run signoff/meter_bank_1g25_eco.toml -D bank=$(ECO_BANK_BASE) -D eco_bank=$(ECO_BANK_BUILD) $(SIGNOFF_ARGS); bank=$$?; \
+	signoff run signoff/policer_1g25_eco.toml -D top=$(ECO_TOP_BASE) -D eco_bank=$(ECO_BANK_BUILD) -D eco_top=$(ECO_TOP_BUILD) \
 	  $(SIGNOFF_ARGS); top=$$?; \
 	test $$bank = 0 && test $$top = 0
