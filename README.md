@@ -20,6 +20,43 @@ along the north edge. The detailed placed and routed pictures of the top
 layouts, which the working tree built before the release run (top runs 21
 and 23 have the placement of top run 24, and bank run 17 is bank run 19).
 
+## Release 2.0, in progress: the 1.25 GHz grade
+
+Main now builds release 2.0, a new layout of both levels that closes
+`core_clk` at 0.8 ns for ingress pipelines at 1.25 GHz, with revision 1's
+function cycle for cycle, and drops into release 1.2's place on the die (the
+top's outline, pins, lane bit order and supply pins unchanged). The same
+layouts are also to be signed at 1.0 GHz with the 1.0 GHz constraints, so
+that release 2.0 replaces release 1.3 at either speed. The specification's
+section on the 1.25 GHz grade gives the grade's port budgets, the cell counts
+and the path classes.
+
+**RTL freeze: commit 35547d8.** Revision 1 is folded into `rtl/` and `tb/`
+(commit cef500e; `tb/` equals the specification's held bench), and the lane
+queue and the arbiter were restructured cycle for cycle after the first
+placement at 0.8 ns. Later RTL changes need a reason from a report, a review
+or a failing test.
+
+Trial at 0.8 ns (the flow's timer at SS, hold at FF, after the clock tree):
+
+| Figure | Bank (run 22) | Top (run 29) |
+|---|---|---|
+| Cells at synthesis (registers) | 9,029 (1,970) | 11,027 (3,940) |
+| Setup after the tree, within 5% of 0.8 ns means >= -40 ps | +20.0 ps | +16.5 ps |
+| Hold after the tree | +15.0 ps | +15.0 ps |
+| Routed setup, hold | +27.5, +10.1 ps | +21.7, +14.2 ps |
+| Utilization at the floorplan (rule band 52 to 56%) | 54.6% | unchanged outline, pins as release 1.2 (`make check-outline-top`) |
+| SLVT cells | 0 | 0 |
+
+Flat timing after the top's tree, with the top's wires estimated from its
+placement and the routed bank (`make flat-timing-cts`), reads +4.6 ps of
+setup at SS and +12.7 ps of hold at FF, and -3.5 ps of hold at SS on a lane
+input into an empty queue's head register. The records are
+`runs/grade-01-baseline.rst` and `runs/grade-02-top-restructure.rst`. The
+bank's logic is unchanged, because no bank path class had an excess at
+placement. Routing, closure, the sign-off of both grades and the hand-off
+of release 2.0 are not done yet.
+
 ## Release 1.3
 
 Release 1.3 is commit 5760908 (tag `release-1.3`): revision 1, a change of
@@ -295,27 +332,33 @@ The test command, run by CI on every landing, is
 
     make ci
 
-It runs the sign-off command's function checks (lock, design, bench, coverage
-and mutants) on the top, the same on revision 1's patched copies with the
-patched benches failing on release 1.2's RTL and the mutants of the new
-logic, the bank's flow to GDS with the floorplan and scan
-rules and the equivalence proof, the top through placement and its clock
-tree, the early constraint checks of both placed levels, and the own reset,
-scan, clock hookup and fault checks that need no sign-off output. It prints
-one line a step and ends with `N passed, M failed`.
+It runs the sign-off command's function checks on the top (lock, design and
+bench at 0.8 ns with coverage and mutants, and the bench again at 1.0 ns),
+the own mutants of the pre-color 3 logic, the equivalence proofs of the
+restructured units and of the mutants called equivalent, the bank's flow to
+GDS with the floorplan and scan rules and the equivalence proof, the top
+through placement and its clock tree with the floorplan rules and the outline
+and pin check against release 1.2, the early constraint checks of both placed
+levels, and the own reset, scan, clock hookup and fault checks that need no
+sign-off output. It prints one line a step and ends with
+`N passed, M failed`.
 
 | Target | What it builds or checks |
 |---|---|
 | `make bank` | the meter bank to GDS, with its reports, picture and abstract views |
 | `make place-top`, `make top` | the top through placement, and to GDS |
-| `make signoff` | both levels of release 1.2 to GDS, the sign-off command on each level (`SIGNOFF_ARGS=--record` records the figures) and every own check below, then revision 1 on those databases with its own sign-off and checks |
-| `make handoff` | the hand-off folders `build/handoff/` (release 1.2) and `build/rev1/handoff/` (release 1.3) for chip integration, after `make signoff` (see `doc/integration.rst`) |
-| `make rev1-layout`, `rev1-signoff`, `rev1-checks`, `rev1-function`, `rev1-mutants` | revision 1 alone: its metal-only change of both levels, its sign-off, its own checks, its function checks and the mutants of its new logic (`eco/README.rst`) |
+| `make signoff` | both levels to GDS at 0.8 ns, the sign-off command on each level with the grade's configurations (`signoff/*_1g25.toml`) and the 1.0 GHz ones (`SIGNOFF_ARGS=--record` records the figures), and every own check below |
+| `make handoff` | the hand-off folder `build/handoff/` for chip integration, after `make signoff` (see `doc/integration.rst`) |
+| `make eco-bank`, `eco-top`, `eco-signoff` | the metal-only change stage's rehearsal on the routed databases, with its own sign-off (`eco/README.rst`) |
+| `make build/LEVEL/reports/STAGE.classes` | the worst path of each path class of a saved stage at SS |
+| `make flat-timing-cts` | flat timing after the top's clock tree, with its wires estimated from the placement |
+| `make check-outline-top` | the top's outline and pins against release 1.2's LEF (`check-outline-top-reject` shows it refuses bad inputs) |
+| `make mutants-precolor3` | the own mutants of the pre-color 3 logic and the revision field |
 | `make model` | the protocol models (outside CI; needs Debian's rumur) |
 | `make check-floorplan-bank`, `check-floorplan-top` | floorplan and scan rules of a placed level |
 | `make check-reset-x`, `check-scan-bank`, `check-scan-top` | four-state reset check and scan flush of the routed netlists |
 | `make check-clock-hookup-bank`, `check-clock-hookup-top`, `check-via-names` | macro clock pins on the register tree, and via definitions shared by the levels |
-| `make clock-report-bank`, `clock-report-top`, `flat-timing` | clock reports of the bank and of both levels flat, and flat timing |
+| `make clock-report-bank`, `clock-report-top`, `flat-timing`, `flat-timing-1g0` | clock reports of the bank and of both levels flat, and flat timing at the grade's and at the 1.0 GHz constraints |
 | `make faults-own` | the bad input of every own check, each of which must fail |
 
 The project needs the machine's sign-off command `signoff` (configurations in
@@ -332,14 +375,14 @@ one runs. `build/` is not part of the repository.
 | `models/` | simulation models of the two memory macros with their views' pins |
 | `tb/` | the self-checking top-level testbench and its reference model, the four-state reset bench |
 | `model/` | Murphi models of the lane and register-port protocols and of the bank pipeline |
-| `constraints/` | SDC of each level by mode |
+| `constraints/` | SDC of each level by grade and mode, and the body that the layout flow reads |
 | `flow/` | layout settings and hook scripts of each level |
 | `scripts/` | own checks: floorplan rules, scan flush, clock hookup, via names, clock report, flat timing, landing checks |
 | `signoff/` | sign-off configurations and the specification's limits |
 | `views/` | the committed hand-off abstract, timing views and constraints of release 1.2, which sign-off compares with those that `make handoff` builds |
 | `eco/` | the metal-only change stage's notes and change files: the rehearsal, and in `eco/revision1/` the patches, change files, mutants script and committed views of revision 1 |
-| `designs/` | the sign-off command's design descriptions of both levels, and of revision 1 on the patched copies |
+| `designs/` | the sign-off command's design descriptions of both levels at each clock |
 | `doc/` | specification, interface, partition, integration notes, design review, models, pin order, pictures |
 | `runs/` | the table of layout and sign-off runs and a record of each deciding run |
-| `tests/` | bad inputs for the own checks |
+| `tests/` | bad inputs for the own checks, the extra arbitration bench, and the lists of equivalence proofs |
 | `tools/` | everything that names the team's tools |
