@@ -34,6 +34,12 @@ model = ["models/fakeram_256x128.sv"]
 name = "fakeregfile_128x64"
 model = ["models/fakeregfile_128x64.sv"]
 
+# Round-robin order of every bank's arbiter after idle cycles and management slots
+[[extra_bench]]
+top = "arbitration_order_tb"
+files = ["tests/arbitration_order_tb.sv"]
+plusargs = ["+seed=1"]
+
 # The register port ignores the byte offset of its word addresses
 [[allow]]
 what = "unread_input"
