@@ -541,6 +541,16 @@ Area is the standard-cell area of the level.
      - 0
      - 2,729
      - grade-02-top-restructure
+   * - top 30
+     - 35547d8, on bank run 22, the default 4 threads
+     - GDS; signed in the working tree at 0.8 ns as top run 29 (grade-03)
+     - +21.7 (+20.4 sign-off)
+     - 0
+     - +14.2 (+13.3 sign-off)
+     - 955 in the reserve, none short
+     - 0
+     - 2,729
+     - grade-03-first-pass
 
 The RTL was frozen at commit 33be50a, after the bank run 04 change, and for
 the 1.25 GHz grade at commit 35547d8 (bank run 22, top run 29). Figures in
@@ -548,6 +558,9 @@ the README name these runs. The flow repeats at its fixed thread count:
 bank run 05 gave the same sign-off slack in the working tree and in a clean
 checkout, and the views of top run 12 built in the working tree equal those
 of the clean release run, as its comparison of views shows.
+
+Top runs 29 and 30 are the same layout: run 29 was placed with 8 threads and
+routed with 6, run 30 with the default 4, and their DEFs are equal.
 
 Bank runs 17, 18 and 19 are the same layout, as are top runs 23 and 24:
 the last of each was built from the clean checkout of release 1.2, and the

@@ -42,6 +42,8 @@ step equivalence-bank make equivalence-bank
 step bank make bank
 step place-top make place-top
 step floorplan-top make check-floorplan-top
+step outline-top make check-outline-top
+step outline-reject make check-outline-top-reject
 
 # Early constraint checks of both placed levels
 step early-bank bash -c "make build/meter_bank/pictures/3_place.def && signoff run signoff/meter_bank_1g25.toml --early build/meter_bank/pictures/3_place.def"

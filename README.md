@@ -379,7 +379,7 @@ one runs. `build/` is not part of the repository.
 | `flow/` | layout settings and hook scripts of each level |
 | `scripts/` | own checks: floorplan rules, scan flush, clock hookup, via names, clock report, flat timing, landing checks |
 | `signoff/` | sign-off configurations and the specification's limits |
-| `views/` | the committed hand-off abstract, timing views and constraints of release 1.2, which sign-off compares with those that `make handoff` builds |
+| `views/` | the committed hand-off abstract, timing views, constraints and spare maps of the 1.25 GHz grade's layouts, which sign-off compares with those that `make handoff` builds (release 1.2's are in its commit) |
 | `eco/` | the metal-only change stage's notes and change files: the rehearsal, and in `eco/revision1/` the patches, change files, mutants script and committed views of revision 1 |
 | `designs/` | the sign-off command's design descriptions of both levels at each clock |
 | `doc/` | specification, interface, partition, integration notes, design review, models, pin order, pictures |
