@@ -41,6 +41,7 @@ signoff:
 # Own checks: floorplan and scan rules, reset, scan shift, clocks, flat timing
 include tools/checks.mk
 include tools/outline.mk
+include tools/equivalence.mk
 
 # Hand-off to chip integration: merged GDS, abstract, views, netlists, parasitics, constraints
 # The top's sign-off compares the committed views with those built here.
