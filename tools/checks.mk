@@ -82,6 +82,14 @@ endif
 # for the 1.0 GHz set. The layouts are the same.
 CHECKS_GRADE ?= _1g25
 
+# ECC bench of the top: one- and two-bit inject masks in every bank, read
+# back and met by a lane request, at 0.8 ns, on the RTL
+.PHONY: check-ecc-bench
+check-ecc-bench:
+	$(call simulate,ecc/rtl,ecc_double_error_tb,$(meter_bank_SOURCES) $(policer_SOURCES) $(MEMORY_MODELS) \
+	  tests/ecc_double_error_tb.sv,+period_ns=0.8)
+	$(call expect_pass,ecc/rtl,BENCH)
+
 # Sign-off outputs of both levels: final netlists without physical cells,
 # and parasitics by corner
 SIGNOFF_TOP_OUT ?= build/signoff/policer$(CHECKS_GRADE)
