@@ -32,6 +32,7 @@ step function-bank signoff run signoff/meter_bank_1g25.toml --only lock,design -
 # Own mutants of the pre-color 3 logic, the equivalence checker on the
 # surviving mutants and on the restructured units, and their bad inputs
 step mutants-precolor3 make mutants-precolor3
+step ecc-bench make check-ecc-bench
 step equivalent-mutants make equivalent-mutants
 step unit-equivalence make unit-equivalence
 step equivalence-reject make equivalence-reject
