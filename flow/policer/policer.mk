@@ -53,14 +53,15 @@ route-top: $(policer_ROUTED_PICTURE)
 # passes options such as --record.
 .PHONY: policer-signoff
 SIGNOFF_ARGS ?=
-# The same layouts are signed at 0.8 ns and at 1.0 GHz. Each bank run goes
-# beside the top run of the other grade, and the top runs one at a time.
+# The same layouts are signed at 0.8 ns and at 1.0 GHz. A top's levels check
+# reads its bank's verdict from the bank's finished run, so each bank runs
+# ahead of its top, the 1.0 GHz bank beside the 0.8 ns top. No two runs end
+# together, since each writes its figures into runs/signoff.csv.
 policer-signoff: $(meter_bank_HANDOFF) $(meter_bank_ABSTRACT) $(policer_HANDOFF)
-	signoff run signoff/meter_bank_1g25.toml $(SIGNOFF_ARGS) > build/signoff-meter_bank_1g25.log 2>&1 & bank_job=$$!; \
+	signoff run signoff/meter_bank_1g25.toml $(SIGNOFF_ARGS); bank=$$?; \
+	signoff run signoff/meter_bank.toml $(SIGNOFF_ARGS) > build/signoff-meter_bank.log 2>&1 & bank_job=$$!; \
 	signoff run signoff/policer_1g25.toml $(SIGNOFF_ARGS); top=$$?; \
-	wait $$bank_job; bank=$$?; tail -1 build/signoff-meter_bank_1g25.log; \
-	signoff run signoff/meter_bank.toml $(SIGNOFF_ARGS) > build/signoff-meter_bank.log 2>&1 & bank_1g0_job=$$!; \
+	wait $$bank_job; bank_1g0=$$?; tail -1 build/signoff-meter_bank.log; \
 	signoff run signoff/policer.toml $(SIGNOFF_ARGS); top_1g0=$$?; \
-	wait $$bank_1g0_job; bank_1g0=$$?; tail -1 build/signoff-meter_bank.log; \
 	echo "meter_bank_1g25 $$bank, policer_1g25 $$top, meter_bank $$bank_1g0, policer $$top_1g0"; \
 	test $$bank = 0 && test $$top = 0 && test $$bank_1g0 = 0 && test $$top_1g0 = 0
