@@ -11,11 +11,43 @@ shows (``policer_overview.png`` in the hand-off). What is seen at the pins
 is specified in *Interface of the policer subsystem*. These notes give what
 the chip needs to place, clock, time, power and test the block.
 
-Figures come from release 1.2 (commit 93368d9), whose sign-off run made
-top run 24 with bank run 19, unless a line names another run. Both levels
-gave SIGNOFF PASS in that run. Release 1.3 (commit 5760908, top run 26 with
-bank run 21) changes only metal and vias, and its figures equal these but
-where the next section says otherwise.
+Figures come from release 2.0 (commit fab2c56), whose sign-off run made
+top run 31 with bank run 23, unless a line names another run. Both levels
+gave SIGNOFF PASS in that run at 0.8 ns and at 1.0 ns.
+
+Changes for the chip in release 2.0
+-----------------------------------
+
+Release 2.0 is a new layout of the subsystem that runs ``core_clk`` at up to
+1.25 GHz (0.8 ns). It drops into release 1.2's place: the outline, every
+pin, the lane bit order, the supply straps and the LEF are unchanged (the
+LEF is byte for byte release 1.2's). The function is revision 1's, as in
+release 1.3, so ``STATUS`` reads 0x11 and pre-color 3 comes back red with
+drop 1. Latency, readiness and throughput are counted in cycles and do not
+change.
+
+* Clock: the same layout signs at 0.8 ns with the 1.25 GHz constraints and
+  at 1.0 ns with the 1.0 GHz constraints, so it replaces release 1.3 at
+  either speed. ``mgmt_clk`` stays at 4 ns and shift at 100 MHz.
+* Port budgets: the lane budgets stay at 400 ps in and 450 ps out at both
+  speeds, because the ingress pipelines' wires keep their length. The
+  register port keeps 1.8 ns. In the 1.25 GHz constraints the crossings, the
+  scan chain ends and the resets are bounded by 0.8 ns instead of 1.0 ns.
+* Constraints: ``sdc/policer_1g25_{func,shift}.sdc`` are the 1.25 GHz
+  constraints and ``sdc/policer_{func,shift}.sdc`` the 1.0 GHz ones. The
+  Liberty views are written at the 1.25 GHz constraints. Their
+  ``minimum_period`` of ``core_clk`` at SS is 773.0 ps (release 1.3: 959.3
+  ps).
+* Timing views: at SS with 20 ps of slew, the lanes' setup constraints are
+  -85.6 to +34.5 ps (release 1.3: -79.7 to +203.9 ps) and their hold
+  constraints +114.8 to +209.9 ps (+37.0 to +178.9 ps), because the lane
+  inputs now carry more hold cells on their own branch. The lane outputs
+  come 535.8 to 809.2 ps after the clock pin (534.4 to 825.1 ps). The
+  ``core_clk`` clock tree paths are 241.5 to 327.6 ps (239.6 to 334.5 ps).
+* Power: 375.3 mW in the sustained workload at 1.25 GHz (TT), against 301.3
+  mW at 1.0 GHz, so 536 mA per rail. The static drop is 0.87% inside the top
+  and 0.60% inside a bank at the memories' scaled power.
+* Scan: the chains, their lengths and their order are unchanged.
 
 Changes for the chip in release 1.3
 -----------------------------------
@@ -40,7 +72,7 @@ ports, the supply straps and the budgets stay as they are.
   in ``build/rev1/handoff`` and has the same layout as release 1.2's.
 * Timing: the bank's hold at FF is +9.8 ps instead of +10.2 ps; every other
   slack, clock figure, power and drop figure is within 0.1 ps, 0.1 mW or
-  0.01 points of release 1.2 (``runs/release-1.3.rst``).
+  0.01 points of release 1.2 (the release record *Release 1.3*).
 * Spares: four of the bank's spare cells (groups 06 and 14, in every bank
   instance) and one of the top's (group 23) are used; the spare maps mark
   them.
@@ -88,17 +120,19 @@ under ``views/``, and sign-off compares the committed copies with those that
      - abstract: pins with their layer and edge, the M8 and M9 supply
        straps, obstructions by layer
    * - ``lib/policer_{slow,typical,fast}.lib``
-     - timing views at SS, TT and FF, functional mode
-   * - ``sdc/policer_{func,shift}.sdc``
-     - constraints of each mode with every value written out
+     - timing views at SS, TT and FF, functional mode at 1.25 GHz
+   * - ``sdc/policer_1g25_{func,shift}.sdc``, ``sdc/policer_{func,shift}.sdc``
+     - constraints of each mode at 1.25 GHz and at 1.0 GHz, with every
+       value written out
    * - ``verilog/policer.v``, ``verilog/meter_bank.v``
      - routed netlists of both levels, as signed off
    * - ``spef/{policer,meter_bank}_{slow,typical,fast}.spef``
      - parasitics of both levels, as signed off
    * - ``partition/meter_bank.lef``, ``partition/meter_bank_*.lib``
      - the bank's abstract and its views at three corners
-   * - ``partition/meter_bank_{func,shift}.sdc``
-     - the bank's port budgets as its own constraints
+   * - ``partition/meter_bank_1g25_{func,shift}.sdc``,
+       ``partition/meter_bank_{func,shift}.sdc``
+     - the bank's port budgets as its own constraints at each speed
    * - ``ingress_pin_order.csv``
      - the order of the lane pins along the north edge
    * - ``policer_overview.png``
@@ -192,27 +226,27 @@ top of the west edge and clocks only the management block's port side.
      - Measured
      - Limit
      - Run
-   * - ``core_clk`` insertion, latest sink (``u_bank0/u_store6.u_ram/rclk``)
-     - 382.4 ps
+   * - ``core_clk`` insertion, latest sink (``u_bank1/u_store1.u_ram/rclk``)
+     - 356.9 ps
      - 600 ps
-     - flat clock report, top run 24
-   * - ``core_clk`` earliest sink (a register of ``u_bank1``)
-     - 297.3 ps
+     - flat clock report, top run 31
+   * - ``core_clk`` earliest sink (a register of ``u_bank0``)
+     - 281.4 ps
      -
-     - flat clock report, top run 24
+     - flat clock report, top run 31
    * - ``core_clk`` arrival window over 11,975 sinks of both levels
-     - 85.0 ps
+     - 75.5 ps
      - 100 ps
-     - flat clock report, top run 24
+     - flat clock report, top run 31
    * - ``mgmt_clk`` insertion (window)
-     - 169.6 to 172.4 ps (2.9 ps)
+     - 144.8 to 147.8 ps (3.0 ps)
      - 600 ps (100 ps)
-     - flat clock report, top run 24
+     - flat clock report, top run 31
    * - ``core_clk`` clock tree paths in the Liberty view, rising edge with
        20 ps of slew
-     - 239.6 to 334.5 ps (TT 176.2 to 240.2, FF 134.8 to 189.1)
+     - 241.5 to 327.6 ps (TT 180.5 to 241.8, FF 145.1 to 192.9)
      -
-     - hand-off views, top run 24
+     - hand-off views, top run 31
 
 These figures were measured with a ``BUFx4_ASAP7_75t_R`` driving each clock
 pin. The 600 ps limit on the insertion delay is set so that the subsystem
@@ -223,12 +257,12 @@ insertion delay behind it. The lane budgets count from the mean arrival at
 the subsystem's port registers, so the chip must deliver the edge to
 ``core_clk`` early by that amount relative to the flops of the ingress
 pipelines. The hand-off constraints name the register at that mean
-(``u_queue3.grant_valid`` for ``core_clk``, ``u_mgmt_port.held_wdata[20]``
+(``u_queue0.grant_length[1]`` for ``core_clk``, ``u_mgmt_port.held_wdata[3]``
 for ``mgmt_clk``); its arrival was not extracted as a figure for release
-1.2 (release 1.1: 320.1 ps at SS). The Liberty views carry the range as
+2.0 (release 1.1: 320.1 ps at SS). The Liberty views carry the range as
 ``min_clock_tree_path`` and ``max_clock_tree_path`` against the slew at the
-pin, for example 239.6 to 334.5 ps for a rising edge with 20 ps of slew at
-SS (release 1.1: 285 to 367 ps). Drive the pin
+pin, for example 241.5 to 327.6 ps for a rising edge with 20 ps of slew at
+SS (release 1.2: 239.6 to 334.5 ps). Drive the pin
 from one buffer close to it, with a slew no worse than that of
 ``BUFx4_ASAP7_75t_R`` into the pin's 3.5 fF. The two clocks are
 asynchronous to each other and need no relation in the chip. Both run at
@@ -256,11 +290,11 @@ driven by a ``BUFx4_ASAP7_75t_R``, and every output with a 5 fF load.
        ``color``)
      - ``core_clk``
      - 400 ps
-     - 535 ps to the queue register
+     - 335 ps to the queue register at 0.8 ns, 535 ps at 1.0 ns
    * - lane outputs (``laneN_req_ready``, ``laneN_res_*``)
      - ``core_clk``
      - 450 ps
-     - 430 ps from the output register
+     - 230 ps from the output register at 0.8 ns, 430 ps at 1.0 ns
    * - register port inputs and outputs
      - ``mgmt_clk``
      - 1.8 ns
@@ -271,20 +305,22 @@ driven by a ``BUFx4_ASAP7_75t_R``, and every output with a 5 fF load.
      -
    * - ``scan_in``, ``scan_out`` in functional mode
      - none
-     - a 1.0 ns wire bound
+     - a wire bound of one core period (0.8 ns, or 1.0 ns in the 1.0 GHz
+       constraints)
      -
    * - ``core_rst_n``, ``mgmt_rst_n``
      - none
-     - a 1.0 ns wire bound to the first synchronizer stage, no hold check
+     - a wire bound of one core period to the first synchronizer stage, no
+       hold check
      -
 
-In top run 24 the worst setup slack at SS was +49.0 ps, inside the top
-from an arbiter into a lane queue, and the worst hold slack at FF +12.9 ps,
-between two scan neighbours in a crossbar (sign-off). Flat timing of both
-levels met setup at SS by +37.3 ps and hold at FF by +12.9 ps, on a lane
-input into its queue (top run 24 with bank run 19). The worst output slacks
-were not read for release 1.2 (release 1.1: +213.5 ps setup, +65.4 ps
-hold).
+In top run 31 at 0.8 ns the worst setup slack at SS was +20.4 ps, on a lane
+input into its queue's entry through its hold cells, and the worst hold
+slack at FF +13.3 ps, inside a lane queue (sign-off). Flat timing of both
+levels met setup at SS by +29.2 ps and hold at FF by +13.4 ps (top run 31
+with bank run 23). At 1.0 ns the same layouts met flat setup by +229.2 ps.
+The worst output slacks were not read for release 2.0 (release 1.1: +213.5
+ps setup, +65.4 ps hold).
 
 The hand-off constraints choose one reference register for all three
 corners, where sign-off chose one for each corner, so the slack on port
@@ -362,7 +398,7 @@ functional mode. It drives its own buffer tree inside the block.
      - the ``mgmt_clk`` flops
 
 The chains hold 11,991 flops, the spare flops included, as counted by the
-scan shift simulation on the routed netlists of release 1.2 (bank run 16 and top run 20). A pattern takes
+scan shift simulation on the routed netlists of release 2.0 (bank run 23 and top run 31). A pattern takes
 1,701 shift cycles, 17.0 us at 100 MHz. The kit's scan flop has only an
 inverted output, so every flop inverts the shifted bit, and a chain of odd
 length delivers the complement at its output. No chain crosses between the
@@ -388,26 +424,28 @@ edges but are no pins, and the chip must not join them there.
    * - Figure
      - Value
      - Run
-   * - power in the sustained workload, TT, 0.7 V
-     - 301.3 mW (the four banks 66.2 mW each)
-     - sign-off, top run 24 and bank run 19
+   * - power in the sustained workload at 1.25 GHz, TT, 0.7 V
+     - 375.3 mW (the four banks 82.5 mW each; release 1.3: 301.3 mW at
+       1.0 GHz)
+     - sign-off, top run 31 and bank run 23
    * - current per rail (``VDD`` in, ``VSS`` out)
-     - 430 mA
+     - 536 mA
      - from the power above
    * - static drop inside the top, ideal supplies at its M9 straps
-     - 0.69% on the worse rail (4.9 mV)
-     - sign-off, top run 24
+     - 0.87% on the worse rail (6.1 mV)
+     - sign-off, top run 31
    * - static drop inside a bank, ideal supplies at its M5 straps
-     - 0.48% on the worse rail
-     - sign-off, bank run 19
+     - 0.60% on the worse rail
+     - sign-off, bank run 23
    * - drop of the subsystem, both levels added
-     - 1.17% on the worse rail
-     - top run 24 with bank run 19
+     - 1.47% on the worse rail
+     - top run 31 with bank run 23
 
 The 3% limit per rail is shared out between the levels, 2.0% to the top and
 1.0% to a bank (*Policer subsystem specification*, section Power), measured
-from ideal supplies at the subsystem's M9 pins. The subsystem uses 1.17% at
-most. The drop of the chip's own grid up to those pins is not part of these
+from ideal supplies at the subsystem's M9 pins. The subsystem uses 1.47% at
+most, with the memories' power scaled to 1.25 GHz (2.5 mW for each register
+file and 5.0 mW for each profile memory). The drop of the chip's own grid up to those pins is not part of these
 figures. The analysis counts each register file's Liberty power plus the
 specification's 2 mW, so these figures are higher than the specification's
 memory power would give.
@@ -436,8 +474,9 @@ views and are estimates:
 * every path that starts or ends at a memory, in the top and in the banks,
   at every corner;
 * the power, the current per rail and the supply drop, which take each
-  memory's Liberty power and add the specification's 2 mW for each
-  ``fakeregfile_128x64`` and 4 mW for each ``fakeram_256x128``.
+  memory's Liberty power and add the specification's 2.5 mW for each
+  ``fakeregfile_128x64`` and 5.0 mW for each ``fakeram_256x128`` at
+  1.25 GHz (2 and 4 mW at 1.0 GHz).
 
 No arc of the subsystem's Liberty views passes through a memory, because
 every port meets a register first. The LEF rests on none of these views.
@@ -445,11 +484,10 @@ every port meets a register first. The LEF rests on none of these views.
 Open items at hand-off
 ----------------------
 
-* Both levels are signed off in release 1.2 and in release 1.3. The flat ``core_clk`` arrival
-  window is 85.0 ps against the 100 ps limit, set by the banks' own window:
-  their register file clocks arrive up to 83 ps after their earliest flops.
-  The worst setup slack at the top is +49.0 ps, 31.5 ps less than in
-  release 1.1 (``runs/release-1.2.rst`` gives the path).
+* Release 2.0 is signed off at both levels at 0.8 ns and at 1.0 ns. At
+  0.8 ns the worst setup slack is +20.4 ps at the top and +31.6 ps in a
+  bank, and the flat ``core_clk`` arrival window is 75.5 ps against the 100
+  ps limit (the release record *Release 2.0* gives the paths).
 * The memories have no layout and typical-only timing views, so the GDS has
   empty memory cells and the figures listed above are estimates.
 * The Liberty views describe functional mode only. Shift mode is timed with

@@ -1197,6 +1197,24 @@ After the tree the top's worst path then had +16.5 ps and the arbiter class
 records *Grade run 01: baseline at 0.8 ns* and *Grade run 02: lane queue and
 arbiter* give the classes of each run.
 
+Closure and the highest clock
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The first routed layouts of the grade (bank run 22, top run 29) met 0.8 ns
+at sign-off with nothing left to mend: setup +31.6 ps in the bank and +20.4
+ps at the top at SS, hold +9.6 and +13.3 ps at FF, and flat timing +29.2 ps
+of setup at SS and +13.4 ps of hold at FF. The scripted ECO stage therefore
+had no violation to fix, and no cell is SLVT. The same layouts give +229.2
+ps of flat setup at 1.0 ns.
+
+With the grade's port budgets and uncertainty kept, a level signs at the
+period less its worst setup slack at SS, since its worst paths scale one for
+one with the period. That puts the bank at about 768 ps (1.30 GHz), the top
+at about 780 ps (1.28 GHz) and the two levels flat at about 771 ps (1.30
+GHz). These are estimates from the slack, not runs at those periods. The
+timing views agree: their ``minimum_period`` of ``core_clk`` at SS is 778.0
+ps for the bank and 773.0 ps for the top's own paths.
+
 Engineering changes
 -------------------
 

@@ -551,6 +551,26 @@ Area is the standard-cell area of the level.
      - 0
      - 2,729
      - grade-03-first-pass
+   * - bank 23
+     - db9295b, clean checkout (release 2.0)
+     - sign-off PASS at 0.8 ns and at 1.0 GHz (recorded, release), every own check passes
+     - +31.6 (sign-off, 0.8 ns); +179.7 at 1.0 ns
+     - 0
+     - +9.6 (sign-off)
+     - 1,125 in the reserve, none short
+     - 0
+     - 1,736
+     - release-2.0
+   * - top 31
+     - db9295b, clean checkout, on bank run 23 (release 2.0)
+     - sign-off PASS at 0.8 ns and at 1.0 GHz (recorded, release), every own check passes
+     - +20.4 (sign-off, 0.8 ns); +220.4 at 1.0 ns
+     - 0
+     - +13.3 (sign-off)
+     - 955 in the reserve, none short
+     - 0
+     - 2,729
+     - release-2.0
 
 The RTL was frozen at commit 33be50a, after the bank run 04 change, and for
 the 1.25 GHz grade at commit 35547d8 (bank run 22, top run 29). Figures in
@@ -560,7 +580,10 @@ checkout, and the views of top run 12 built in the working tree equal those
 of the clean release run, as its comparison of views shows.
 
 Top runs 29 and 30 are the same layout: run 29 was placed with 8 threads and
-routed with 6, run 30 with the default 4, and their DEFs are equal.
+routed with 6, run 30 with the default 4, and their DEFs are equal. Bank run
+23 and top run 31, from the clean checkout of release 2.0, are bank run 22
+and top run 30 again: every sign-off figure is equal, and the views
+committed from the working tree passed the release run's comparison.
 
 Bank runs 17, 18 and 19 are the same layout, as are top runs 23 and 24:
 the last of each was built from the clean checkout of release 1.2, and the
