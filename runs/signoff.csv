@@ -111,6 +111,62 @@ meter_bank_1g25,setup_slack_ns,0.031574
 meter_bank_1g25,synth_cells,9021
 meter_bank_1g25,timed_endpoints,9406
 meter_bank_1g25,wire_length_um,105485
+meter_bank_1g25_eco,bench_cycles,13761
+meter_bank_1g25_eco,bench_dr3_green,1
+meter_bank_1g25_eco,bench_dr3_red,0
+meter_bank_1g25_eco,bench_dr3_yellow,20
+meter_bank_1g25_eco,bench_dr4_green,18
+meter_bank_1g25_eco,bench_dr4_yellow,18
+meter_bank_1g25_eco,bench_dr5_corrected_errors,54
+meter_bank_1g25_eco,bench_forced_slot_visit_distance_bank0,85
+meter_bank_1g25_eco,bench_forced_slot_visit_distance_bank1,85
+meter_bank_1g25_eco,bench_forced_slot_visit_distance_bank2,85
+meter_bank_1g25_eco,bench_forced_slot_visit_distance_bank3,85
+meter_bank_1g25_eco,bench_latency_max_cycles,12
+meter_bank_1g25_eco,bench_mgmt_reset_abandoned_transfers,48
+meter_bank_1g25_eco,bench_mgmt_reset_lane_stall_cycles,0
+meter_bank_1g25_eco,bench_one_bank_ops_per_cycle,1
+meter_bank_1g25_eco,bench_one_meter_ops_per_cycle,0.5
+meter_bank_1g25_eco,bench_precolor3_management_operations_bank0,18
+meter_bank_1g25_eco,bench_precolor3_management_operations_bank1,18
+meter_bank_1g25_eco,bench_precolor3_management_operations_bank2,18
+meter_bank_1g25_eco,bench_precolor3_management_operations_bank3,18
+meter_bank_1g25_eco,bench_precolor3_random_results,3975
+meter_bank_1g25_eco,bench_queue_occupancy_max,1
+meter_bank_1g25_eco,bench_random_ops_per_cycle,2.664
+meter_bank_1g25_eco,bench_results,40960
+meter_bank_1g25_eco,bench_review_pass_bytes_per_tick,11.062
+meter_bank_1g25_eco,bench_run_head_wait_max_cycles,0
+meter_bank_1g25_eco,bench_run_latency_max_cycles,12
+meter_bank_1g25_eco,bench_spread_ops_per_cycle,4
+meter_bank_1g25_eco,bench_spread_results,40960
+meter_bank_1g25_eco,bench_spread_stall_cycles,0
+meter_bank_1g25_eco,bench_spread_window_cycles,10240
+meter_bank_1g25_eco,bench_starvation_lane0_idle_bank0_head_wait_max_cycles,3
+meter_bank_1g25_eco,bench_starvation_lane0_idle_bank1_head_wait_max_cycles,3
+meter_bank_1g25_eco,bench_starvation_lane0_idle_bank2_head_wait_max_cycles,3
+meter_bank_1g25_eco,bench_starvation_lane0_idle_bank3_head_wait_max_cycles,3
+meter_bank_1g25_eco,bench_starvation_two_on_one_bank0_head_wait_max_cycles,3
+meter_bank_1g25_eco,bench_starvation_two_on_one_bank1_head_wait_max_cycles,3
+meter_bank_1g25_eco,bench_starvation_two_on_one_bank2_head_wait_max_cycles,3
+meter_bank_1g25_eco,bench_starvation_two_on_one_bank3_head_wait_max_cycles,3
+meter_bank_1g25_eco,bench_sweep_corrected_errors,4
+meter_bank_1g25_eco,bench_sweep_every_bit_corrected,63
+meter_bank_1g25_eco,bench_sweep_forced_slots_bank1,1
+meter_bank_1g25_eco,bench_sweep_forced_slots_bank3,1
+meter_bank_1g25_eco,bench_sweep_uncorrectable_errors,4
+meter_bank_1g25_eco,cell_area_um2,1736.22
+meter_bank_1g25_eco,core_area_um2,6942.03
+meter_bank_1g25_eco,die_area_um2,7297.29
+meter_bank_1g25_eco,excepted_endpoints,0
+meter_bank_1g25_eco,exceptions,2
+meter_bank_1g25_eco,hold_slack_ns,0.009556
+meter_bank_1g25_eco,period_ns,0.8
+meter_bank_1g25_eco,power_mw,82.5364
+meter_bank_1g25_eco,setup_slack_ns,0.031574
+meter_bank_1g25_eco,synth_cells,9021
+meter_bank_1g25_eco,timed_endpoints,9406
+meter_bank_1g25_eco,wire_length_um,105494
 meter_bank_eco,bench_cycles,13140
 meter_bank_eco,bench_dr3_green,1
 meter_bank_eco,bench_dr3_red,0
@@ -332,6 +388,63 @@ policer_1g25,setup_slack_ns,0.020417
 policer_1g25,synth_cells,11019
 policer_1g25,timed_endpoints,19618
 policer_1g25,wire_length_um,369953
+policer_1g25_eco,bench_cycles,13761
+policer_1g25_eco,bench_dr3_green,1
+policer_1g25_eco,bench_dr3_red,0
+policer_1g25_eco,bench_dr3_yellow,20
+policer_1g25_eco,bench_dr4_green,18
+policer_1g25_eco,bench_dr4_yellow,18
+policer_1g25_eco,bench_dr5_corrected_errors,54
+policer_1g25_eco,bench_forced_slot_visit_distance_bank0,85
+policer_1g25_eco,bench_forced_slot_visit_distance_bank1,85
+policer_1g25_eco,bench_forced_slot_visit_distance_bank2,85
+policer_1g25_eco,bench_forced_slot_visit_distance_bank3,85
+policer_1g25_eco,bench_latency_max_cycles,12
+policer_1g25_eco,bench_mgmt_reset_abandoned_transfers,48
+policer_1g25_eco,bench_mgmt_reset_lane_stall_cycles,0
+policer_1g25_eco,bench_one_bank_ops_per_cycle,1
+policer_1g25_eco,bench_one_meter_ops_per_cycle,0.5
+policer_1g25_eco,bench_precolor3_management_operations_bank0,18
+policer_1g25_eco,bench_precolor3_management_operations_bank1,18
+policer_1g25_eco,bench_precolor3_management_operations_bank2,18
+policer_1g25_eco,bench_precolor3_management_operations_bank3,18
+policer_1g25_eco,bench_precolor3_random_results,3975
+policer_1g25_eco,bench_queue_occupancy_max,1
+policer_1g25_eco,bench_random_ops_per_cycle,2.664
+policer_1g25_eco,bench_results,40960
+policer_1g25_eco,bench_review_pass_bytes_per_tick,11.062
+policer_1g25_eco,bench_run_head_wait_max_cycles,0
+policer_1g25_eco,bench_run_latency_max_cycles,12
+policer_1g25_eco,bench_spread_ops_per_cycle,4
+policer_1g25_eco,bench_spread_results,40960
+policer_1g25_eco,bench_spread_stall_cycles,0
+policer_1g25_eco,bench_spread_window_cycles,10240
+policer_1g25_eco,bench_starvation_lane0_idle_bank0_head_wait_max_cycles,3
+policer_1g25_eco,bench_starvation_lane0_idle_bank1_head_wait_max_cycles,3
+policer_1g25_eco,bench_starvation_lane0_idle_bank2_head_wait_max_cycles,3
+policer_1g25_eco,bench_starvation_lane0_idle_bank3_head_wait_max_cycles,3
+policer_1g25_eco,bench_starvation_two_on_one_bank0_head_wait_max_cycles,3
+policer_1g25_eco,bench_starvation_two_on_one_bank1_head_wait_max_cycles,3
+policer_1g25_eco,bench_starvation_two_on_one_bank2_head_wait_max_cycles,3
+policer_1g25_eco,bench_starvation_two_on_one_bank3_head_wait_max_cycles,3
+policer_1g25_eco,bench_sweep_corrected_errors,4
+policer_1g25_eco,bench_sweep_every_bit_corrected,63
+policer_1g25_eco,bench_sweep_forced_slots_bank1,1
+policer_1g25_eco,bench_sweep_forced_slots_bank3,1
+policer_1g25_eco,bench_sweep_uncorrectable_errors,4
+policer_1g25_eco,cell_area_um2,2728.94
+policer_1g25_eco,core_area_um2,48856.2
+policer_1g25_eco,die_area_um2,48856.2
+policer_1g25_eco,excepted_endpoints,352
+policer_1g25_eco,exceptions,18
+policer_1g25_eco,hold_slack_ns,0.01334
+policer_1g25_eco,max_delays_ns,0.8
+policer_1g25_eco,period_ns,0.8
+policer_1g25_eco,power_mw,375.292
+policer_1g25_eco,setup_slack_ns,0.020416
+policer_1g25_eco,synth_cells,11019
+policer_1g25_eco,timed_endpoints,19618
+policer_1g25_eco,wire_length_um,369991
 policer_eco,bench_cycles,13140
 policer_eco,bench_dr3_green,1
 policer_eco,bench_dr3_red,0

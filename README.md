@@ -1,61 +1,73 @@
 # Weiser-MTR traffic meter and policer
 
 `policer` meters packets for four ingress pipelines of a switch in ASAP7 at
-1.0 GHz. Each lane sends a request naming a meter, a profile, a length and a
-pre-color. The request is queued, arbitrated to one of four meter banks,
-metered there as a two-rate three-color marker (RFC 2698) by a
-read-modify-write of the meter's SRAM word, and answered on its lane with a
-4-bit result, in order. The meter bank `meter_bank` is a hardened partition, placed four times.
-Software reaches profiles and meters through a register port on its own
-250 MHz clock.
+1.25 GHz, and at 1.0 GHz in the slower model of the switch. Each lane sends
+a request naming a meter, a profile, a length and a pre-color. The request
+is queued, arbitrated to one of four meter banks, metered there as a
+two-rate three-color marker (RFC 2698) by a read-modify-write of the meter's
+SRAM word, and answered on its lane with a 4-bit result, in order. The meter
+bank `meter_bank` is a hardened partition, placed four times. Software
+reaches profiles and meters through a register port on its own 250 MHz
+clock.
 
 ![overview of the top](doc/policer_overview.png)
 
-The picture shows the routed top of top run 24 (release 1.2), whose base
-layers release 1.3 keeps: the four
-banks, the four profile memories in the spine, the spine's logic and the band
-along the north edge. The detailed placed and routed pictures of the top
-(`doc/policer_placement.png`, `doc/policer_routed.png`) and the placed bank
-(`doc/meter_bank_placed.png`, spare cells in magenta) come from the same
-layouts, which the working tree built before the release run (top runs 21
-and 23 have the placement of top run 24, and bank run 17 is bank run 19).
+The picture shows the routed top of top run 31 (release 2.0): the four
+banks, the four profile memories in the spine, the spine's logic and the
+band along the north edge. The detailed placed and routed pictures of the
+top (`doc/policer_placement.png`, `doc/policer_routed.png`) and the placed
+bank (`doc/meter_bank_placed.png`, spare cells in magenta) come from the
+same release run's layouts.
 
-## Release 2.0, in progress: the 1.25 GHz grade
+## Release 2.0
 
-Main now builds release 2.0, a new layout of both levels that closes
-`core_clk` at 0.8 ns for ingress pipelines at 1.25 GHz, with revision 1's
-function cycle for cycle, and drops into release 1.2's place on the die (the
-top's outline, pins, lane bit order and supply pins unchanged). The same
-layouts are also to be signed at 1.0 GHz with the 1.0 GHz constraints, so
-that release 2.0 replaces release 1.3 at either speed. The specification's
-section on the 1.25 GHz grade gives the grade's port budgets, the cell counts
-and the path classes.
+Release 2.0 is commit db9295b (tag `release-2.0`): a new layout of both
+levels that closes `core_clk` at 0.8 ns for ingress pipelines at 1.25 GHz,
+and signs the same layouts at 1.0 GHz with the 1.0 GHz constraints, so that
+it replaces release 1.3 at either speed. It drops into release 1.2's place
+on the die: the top's outline, pins, lane bit order and supply pins are
+unchanged, and its LEF is byte for byte release 1.2's. The function is
+revision 1's, cycle for cycle: pre-color 3 is red with drop 1 and
+`STATUS[7:4]` reads 1, results come 12 cycles after acceptance, and the
+throughput in operations a cycle is unchanged.
 
-**RTL freeze: commit 35547d8.** Revision 1 is folded into `rtl/` and `tb/`
-(commit cef500e; `tb/` equals the specification's held bench), and the lane
-queue and the arbiter were restructured cycle for cycle after the first
-placement at 0.8 ns. Later RTL changes need a reason from a report, a review
-or a failing test.
+From a clean checkout of that commit, `make signoff SIGNOFF_ARGS=--record`
+exited 0 (52 minutes): SIGNOFF PASS on `meter_bank_1g25`,
+`policer_1g25`, `meter_bank` and `policer` (bank run 23, top run 31), and
+every own check passing at the grade's constraints. `make handoff` then
+built the hand-off folder, and `signoff run --release` gave SIGNOFF PASS on
+all four configurations. `runs/release-2.0.rst` is the release record.
 
-Trial at 0.8 ns (the flow's timer at SS, hold at FF, after the clock tree):
+- RTL: revision 1 is folded into `rtl/` and `tb/` (`tb/` equals the
+  specification's held bench). The RTL froze at commit 35547d8 after the
+  lane queue and the arbiter were restructured cycle for cycle (proved equal
+  to their revision 1 form by `make unit-equivalence`). The bank's RTL is
+  unchanged. Later RTL changes need a reason from a report, a review or a
+  failing test.
+- Constraints: one set per level and grade, `constraints/LEVEL_1g25_*.sdc`
+  at 0.8 ns and `constraints/LEVEL_{func,shift}.sdc` at 1.0 GHz. The lane
+  budgets stay 400 and 450 ps, and the bank's port budgets are split again
+  for 0.8 ns (the top keeps 520 ps in and 580 ps out), as the specification's
+  section on the grade derives.
+- Closure: the first routed layouts met 0.8 ns with nothing to mend, so the
+  scripted ECO stage had no violation to fix and no cell is SLVT. The
+  metal-only change stage was rehearsed again on the grade's databases.
+- Highest clock, from the worst slack with the grade's budgets (estimates):
+  bank about 768 ps (1.30 GHz), top about 780 ps (1.28 GHz), flat about
+  771 ps.
 
-| Figure | Bank (run 22) | Top (run 29) |
-|---|---|---|
-| Cells at synthesis (registers) | 9,029 (1,970) | 11,027 (3,940) |
-| Setup after the tree, within 5% of 0.8 ns means >= -40 ps | +20.0 ps | +16.5 ps |
-| Hold after the tree | +15.0 ps | +15.0 ps |
-| Routed setup, hold | +27.5, +10.1 ps | +21.7, +14.2 ps |
-| Utilization at the floorplan (rule band 52 to 56%) | 54.6% | unchanged outline, pins as release 1.2 (`make check-outline-top`) |
-| SLVT cells | 0 | 0 |
-
-Flat timing after the top's tree, with the top's wires estimated from its
-placement and the routed bank (`make flat-timing-cts`), reads +4.6 ps of
-setup at SS and +12.7 ps of hold at FF, and -3.5 ps of hold at SS on a lane
-input into an empty queue's head register. The records are
-`runs/grade-01-baseline.rst` and `runs/grade-02-top-restructure.rst`. The
-bank's logic is unchanged, because no bank path class had an excess at
-placement. Routing, closure, the sign-off of both grades and the hand-off
-of release 2.0 are not done yet.
+| Figure | Release 2.0 at 0.8 ns | Release 2.0 at 1.0 ns | Release 1.3 at 1.0 ns |
+|---|---|---|---|
+| Setup at SS: bank, top, flat | +31.6, +20.4, +29.2 ps | +179.7 ps, +220.4 ps, +229.2 ps | +41.15, +49.05, +37.4 ps |
+| Hold at FF: bank, top, flat | +9.6, +13.3, +13.4 ps | the same layouts and hold checks | +9.78, +12.89, +12.9 ps |
+| Clock windows: flat core_clk, bank, mgmt_clk | 75.5, 72.5, 3.0 ps | | 85.0, 82.8, 2.8 ps |
+| Insertion at SS: flat, bank alone | 356.9, 225.3 ps | | 382.4, 231.8 ps |
+| Hold buffers, SLVT | flat 4.25%, bank 4.62%; 0% SLVT | | flat 4.42%, bank 4.90%; 0% |
+| Power, workload at TT | 375.3 mW at 1.25 GHz | 301.6 mW at 1.0 GHz | 301.29 mW |
+| Static drop: bank, top | 0.60%, 0.87% (memories at 2.5 and 5.0 mW) | | 0.48%, 0.69% |
+| Cells at synthesis: bank, top | 9,029, 11,027 | | 8,713, 10,948 (release 1.2's layout) |
+| Placed cells after routing (sign-off count): bank, top | 11,883, 15,993 | | |
+| Bank utilization at the floorplan | 54.6% (band 52 to 56%) | | 54.0% |
 
 ## Release 1.3
 
@@ -219,28 +231,30 @@ Figures come from the sign-off command unless a row names an own script.
 The run table and records are in `runs/`. Figures that involve the memories
 rest on their typical-only views and are estimates.
 
-| Target | Limit | Release 1.3 (bank run 21, top run 26) | Release 1.2 (bank run 19, top run 24) | Where |
+| Target | Limit | Release 2.0 at 0.8 ns (bank run 23, top run 31) | Release 1.3 at 1.0 ns (bank run 21, top run 26) | Where |
 |---|---|---|---|---|
-| Core clock, setup at SS (5% OCV, 30 ps uncertainty) | >= 0 ps slack | bank +41.1 ps, top +49.0 ps | bank +41.1 ps, top +49.0 ps | sign-off, both levels |
-| Hold at FF, both modes | >= 0 ps slack | bank +9.8 ps, top +12.9 ps | bank +10.2 ps, top +12.9 ps | sign-off, both levels |
-| Flat timing across both levels with extracted parasitics, four bank contexts | >= 0 ps | func SS setup +37.4 ps, hold +39.4 ps; func FF setup +315.8 ps, hold +12.9 ps; shift SS setup +600.9 ps, FF hold +12.9 ps | func SS setup +37.3 ps, hold +39.4 ps; func FF setup +316.0 ps, hold +12.9 ps; shift SS setup +600.9 ps, FF hold +12.9 ps | own script `make flat-timing` |
-| Clock arrival window at SS, every flop and memory clock pin | <= 100 ps | flat core_clk 85.0 ps (297.3 to 382.4 ps), mgmt_clk 2.8 ps; bank alone 82.8 ps | flat core_clk 85.0 ps (297.3 to 382.4 ps), mgmt_clk 2.9 ps; bank alone 82.8 ps | own script `make clock-report-top`, `clock-report-bank` |
-| Clock insertion at SS | <= 600 ps | flat 382.4 ps; bank alone 231.8 ps; mgmt_clk 172.4 ps | flat 382.4 ps; bank alone 231.7 ps; mgmt_clk 172.4 ps | own script |
-| Hold buffers | <= 10% of cell area | flat 4.42% (5,022 buffers), bank 4.90% | flat 4.42% (5,022 buffers), bank 4.90% | own script |
+| Core clock, setup at SS (5% OCV, 30 ps uncertainty) | >= 0 ps slack | bank +31.6 ps, top +20.4 ps (at 1.0 ns: +179.7 ps, +220.4 ps) | bank +41.1 ps, top +49.0 ps | sign-off, both levels |
+| Hold at FF, both modes | >= 0 ps slack | bank +9.6 ps, top +13.3 ps | bank +9.8 ps, top +12.9 ps | sign-off, both levels |
+| Flat timing across both levels with extracted parasitics, four bank contexts | >= 0 ps | func SS setup +29.2 ps, hold +19.8 ps; func FF setup +188.8 ps, hold +13.4 ps; shift SS setup +418.3 ps, FF hold +13.4 ps; at 1.0 ns func SS setup +229.2 ps | func SS setup +37.4 ps, hold +39.4 ps; func FF setup +315.8 ps, hold +12.9 ps; shift SS setup +600.9 ps, FF hold +12.9 ps | own script `make flat-timing`, `flat-timing-1g0` |
+| Clock arrival window at SS, every flop and memory clock pin | <= 100 ps | flat core_clk 75.5 ps (281.4 to 356.9 ps), mgmt_clk 3.0 ps; bank alone 72.5 ps | flat core_clk 85.0 ps (297.3 to 382.4 ps), mgmt_clk 2.8 ps; bank alone 82.8 ps | own script `make clock-report-top`, `clock-report-bank` |
+| Clock insertion at SS | <= 600 ps | flat 356.9 ps; bank alone 225.3 ps; mgmt_clk 147.8 ps | flat 382.4 ps; bank alone 231.8 ps; mgmt_clk 172.4 ps | own script |
+| Hold buffers | <= 10% of cell area | flat 4.25% (5,072 buffers), bank 4.62% | flat 4.42% (5,022 buffers), bank 4.90% | own script |
 | SLVT cells | <= 25% | 0% | 0% | own script |
 | Spread throughput | >= 3.99 ops/cycle | 4.000 (a quarter of the requests with pre-color 3) | 4.000 | `+test=workload` |
 | One bank / one meter | >= 0.99 / >= 0.49 | 1.000 / 0.500 | 1.000 / 0.500 | `+test=throughput` |
 | Latency, acceptance to result | <= 16 cycles | 12 (every request) | 12 (every request) | `+test=workload` |
-| Static IR drop | bank <= 1.0%, top <= 2.0%, together <= 3% | bank 0.48%, top 0.69%, 1.17% together | bank 0.48%, top 0.69%, 1.17% together | sign-off |
-| Outline | bank <= 7,370 um2, top <= 54,700 um2 | unchanged (metal-only) | 7,297.3 um2 (83.2 x 87.8 um), 48,856.2 um2 (252.0 x 193.9 um) | sign-off goals |
-| Bank utilization at the floorplan | 54% | unchanged | 54.0% (54.5% with the spares) | own floorplan rules, Engineering changes |
-| Top aspect, plain bank channel | about 1.3:1, <= 12 um | unchanged | 1.300, 2.20 um | own floorplan rules |
-| Spare cells | about 2% of each level's cell area, spread over its logic | as release 1.2; bank 4 used, top 1 used | bank 33.4 um2 (2.0%), top 50.0 um2 (1.9%) | spare maps, spare reach reports |
-| Longest scan chain | <= 2% over the ideal (1,700.7), <= 1,710 | 1,701, chains unchanged | 1,701 (1,701 shift cycles, 17.0 us at 100 MHz) | own scan shift check |
+| Static IR drop | bank <= 1.0%, top <= 2.0%, together <= 3% | bank 0.60%, top 0.87%, 1.47% together (memories at 1.25 GHz power) | bank 0.48%, top 0.69%, 1.17% together | sign-off |
+| Power, sustained workload at TT | none | 375.3 mW at 1.25 GHz | 301.3 mW at 1.0 GHz | sign-off |
+| Outline | bank <= 7,370 um2, top <= 48,900 um2 (0.8 ns) or 54,700 um2 (1.0 GHz) | 7,297.3 um2 (83.2 x 87.8 um), 48,856.2 um2 (252.0 x 193.9 um), unchanged | the same | sign-off goals |
+| Top pins and outline against release 1.2 | equal | 276 signal pins and both supply pins equal, LEF byte for byte | the same | own script `make check-outline-top` |
+| Bank utilization at the floorplan | 54% (rule band 52 to 56%) | 54.6% | 54.0% | own floorplan rules |
+| Top aspect, plain bank channel | about 1.3:1, <= 12 um | 1.300, 2.20 um | 1.300, 2.20 um | own floorplan rules |
+| Spare cells | about 2% of each level's cell area, spread over its logic | bank 288 cells in 16 groups (33.4 um2, 1.9%), top 432 in 24 (50.0 um2, 1.8%); median reach 6.8 and 9.5 um | bank 33.4 um2 (2.0%), top 50.0 um2 (1.9%); bank 4 used, top 1 used | spare maps, spare reach reports |
+| Longest scan chain | <= 2% over the ideal (1,700.7), <= 1,710 | 1,701, chains as release 1.2 | 1,701 | own scan shift check |
 | DRC, routing, LVS | no marker beyond a stock block's | 0 at both levels | 0 at both levels | sign-off |
 | Coverage (lines, branches) | >= 90% | top 99.7%, 99.3%; bank 100%, 100% | top 99.7%, 99.3%; bank 100%, 100% | sign-off |
-| Mutants caught (all, control) | >= 85%, >= 70% | top 100%, 100%; bank 96.7%, 85% | top 100%, 100%; bank 96.7%, 85% | sign-off |
-| Cells at synthesis | plan: bank about 20,000, top about 14,000 | bank 8,663, top 10,931 (the patched RTL, reference of equivalence; the layout keeps release 1.2's cells) | bank 8,713, top 10,948 (QUEUE_DEPTH 16) | sign-off size check |
+| Mutants caught (all, control) | >= 85%, >= 70% | top 100%, 100% (95% control at a release, where the extra bench does not count); bank 96.7%, 85% | top 100%, 100%; bank 96.7%, 85% | sign-off |
+| Cells at synthesis | plan: bank about 20,000, top about 14,000 | bank 9,029, top 11,027 | bank 8,713, top 10,948 (release 1.2's layout) | synthesis' count |
 
 The top's cell count at synthesis moves with the bank's timing view, which
 its synthesis reads.
@@ -248,83 +262,83 @@ its synthesis reads.
 ## Exit criteria
 
 1. Both levels signed off, with flat timing met in all four placed bank
-   contexts: SIGNOFF PASS for `meter_bank` (bank run 19) and `policer`
-   (top run 24), and `make flat-timing` passes in both modes at SS and FF
-   with each bank instance's own parasitics (worst setup +37.3 ps at SS,
-   worst hold +12.9 ps at FF). Met.
+   contexts. Release 2.0: SIGNOFF PASS for `meter_bank_1g25` and
+   `meter_bank` (bank run 23) and for `policer_1g25` and `policer` (top run
+   31), and `make flat-timing` passes in both modes at SS and FF with each
+   bank instance's own parasitics at 0.8 ns (worst setup +29.2 ps at SS,
+   worst hold +13.4 ps at FF) and `make flat-timing-1g0` at 1.0 ns. Met.
 2. The clock report: window at most 100 ps, insertion at most 600 ps at SS,
    hold buffers at most 10% of cell area, SLVT at most 25%, per level and
-   flat. Flat core_clk window 85.0 ps, insertion 382.4 ps, hold buffers
-   4.42%, SLVT 0% (top run 24 with bank run 19, excerpt in
-   `runs/release-1.2.rst`). Met.
+   flat. Flat core_clk window 75.5 ps, insertion 356.9 ps, hold buffers
+   4.25%, SLVT 0% (top run 31 with bank run 23). Met.
 3. The sustained workload at four operations a cycle on spread meters, with
    results within 16 cycles: 4.000 operations a cycle over 10,240 cycles and
-   40,960 results, with a largest latency of 12 cycles (`+test=workload`, in
-   the release run's bench). Met.
+   40,960 results, with a largest latency of 12 cycles, at 0.8 ns and at
+   1.0 ns (`+test=workload`, in the release run's benches). Met.
 
-The ECO readiness job of release 1.2 (spares in both levels, balanced
-chains, a rehearsed metal-only change) is met as above and in
-`runs/eco-01-rehearsal.rst`.
-
-Release 1.3 meets all three again on its changed layouts (bank run 21, top
-run 26): SIGNOFF PASS at both levels, flat timing +37.4 ps setup and +12.9 ps
-hold, flat window 85.0 ps and insertion 382.4 ps, and 4.000 operations a
-cycle with every result after 12 cycles, now with pre-color 3 in a quarter
-of the workload's requests.
+The 1.25 GHz grade's own bars (0.8 ns at SS with scan flops, clock gates,
+OCV and uncertainty; the lane budgets kept; the bank's outline kept within
+its utilization rule; the top's outline and pins as release 1.2's) are met
+as above. The ECO readiness of release 1.2 (spares in both levels, balanced
+chains, a rehearsed metal-only change) is kept on the new base layers.
 
 ## Status
 
-Both levels are signed off in release 1.3 (revision 1) and in release 1.2:
-from one clean checkout of commit 5760908, the configurations of both give
-SIGNOFF PASS at both levels, and every own check in `make signoff` passes on
-both, the change's own checks included (reset with the patched reset bench,
-scan flush, clock reports and flat timing on the changed netlists, the
-patched benches failing on release 1.2's RTL, and the slack at the changed
-pins). For release 1.2 the own checks are (floorplan and
-scan rules of both placed levels, four-state reset check, scan flush of both
-routed levels through all 8 chains and 11,991 flops with the balance rule,
-macro clock hookup, via names, clock reports, flat timing, and each check's
-bad input). `signoff/pending` does not exist, since no item is open against
-a limit.
+Release 2.0 is signed off at both levels at 0.8 ns and at 1.0 GHz, from one
+clean checkout of commit db9295b, and every own check in `make signoff`
+passes at the grade's constraints: floorplan and scan rules of both placed
+levels, the four-state reset check, the scan flush of both routed levels
+through all 8 chains and 11,991 flops with the balance rule, macro clock
+hookup, via names, both clock reports, flat timing at both clocks, the top's
+outline and pins against release 1.2's LEF, and each check's bad input.
+`signoff/pending` does not exist, since no item is open against a limit.
+Release 1.3 is rebuilt from commit 5760908 and release 1.2 from 93368d9.
 
 What stays open or weaker than before:
 
-- Revision 1's bank hold fell by 0.46 ps (+10.24 to +9.78 ps) on a path
-  that the change does not touch, and the router moved one untouched net
-  of the bank, whose path lost 0.5 ps (+43.8 to +43.3 ps, the bank's third
-  worst). The first form of the bank's gates cost its worst path 0.3 ps
-  through coupling and was replaced (`runs/eco-02-revision1.rst`).
-- One mutant of revision 1's new logic survives; it is equivalent, which a
-  proof in a scratch run showed, outside the make targets.
-- The release runs (`--release`) of release 1.3 cover the change's two
-  configurations; release 1.2's were signed again but not with `--release`
-  in that run.
-
-- Against release 1.1, top setup fell from +80.5 to +49.0 ps, bank hold
-  from +14.2 to +10.2 ps, and the bank and flat clock windows grew to 82.8
-  and 85.0 ps (limit 100 ps). `runs/release-1.2.rst` gives each path and
-  cause. No run was made to win them back, and none of the base fixes that
-  the release 1.1 record named was made.
-- The bank's drop rose from 0.29% to 0.48% and the management tree's
-  insertion from 135.9 to 172.4 ps, inside their limits; their causes were
-  not traced.
-- The spine's logic at its south end lies up to 76.7 um from a spare group
-  (median 12.0 and 15.3 um in the spine's two halves).
+- Four mutants of the bank survive the held bench (10, 100, 101 and 108 in
+  the grade's draw, those of release 1.2). The equivalence checker shows
+  that each differs at the bank's pins, so release 1.2's reading of them as
+  equivalent was wrong at the bank. No sequence at the top's pins shows any
+  of them by the reading in the record (for survivor 10 also by an ECC
+  bench), and they stay listed misses (`runs/bench-02-grade-mutants.rst`).
+  `make equivalent-mutants` keeps them marked as differing, and proves
+  revision 1's survivor equivalent.
+- The top's arbitration survivor (107) is caught only by an extra bench,
+  which sign-off does not count at a release, so the top's control
+  mutants read 95% there.
+- The top's worst setup path at 0.8 ns (+20.4 ps) is a lane input whose
+  hold cells take about 210 ps of its 278 ps inside the block; the top's
+  margin for a later change of the lane logic is small.
+- The highest clocks above are estimates from the worst slack, not runs at
+  those periods.
+- Both banks' runs judge the same GDS, and a top run takes its banks' power
+  from whichever of them ended last, since the configurations do not name
+  the bank's report. `make signoff` runs the 1.0 GHz bank after the 0.8 ns
+  one, so the 1.0 GHz top takes the bank's 1.0 GHz power. In the release
+  runs the 0.8 ns bank ended last, and the 1.0 GHz top read 366.5 mW
+  against its recorded 301.6 mW and failed `record`; after the 1.0 GHz
+  bank's release run was made again it passed.
+- The equivalence of units (`make unit-equivalence`) is proved against the
+  fold commit for the five listed modules only. The other modules are
+  unchanged since that commit, which the sign-off equivalence of each
+  level's netlist with its RTL covers.
 - The metal-only stage keeps every cell and base layer, but the router may
   move wires of untouched neighbouring nets (`eco/README.rst`).
-- Four mutants of the bank stand as equivalent by reasoning, not by proof
-  (`runs/bench-01-surviving-mutants.rst`).
+- The spine's logic at its south end lies up to 73.8 um from a spare group
+  (release 1.2: 76.7 um; median 12.1 and 15.8 um in the spine's two
+  halves).
 - The memories have no layout and typical-only timing views, so the merged
   GDS has empty memory cells and every figure that involves them is an
   estimate.
 - The drop analysis counts each register file's Liberty power plus the
-  specification's 2 mW, about three times the specification's figure, so the
-  grid was sized for more current than the specification states.
+  specification's 2.5 mW, about three times the specification's figure, so
+  the grid was sized for more current than the specification states.
 
-Both levels are smaller than the plan's estimates (8,713 against 20,000 cells
-for a bank, 10,948 against 14,000 for the top's own logic at the largest
-accepted queue depth). Nothing was added to reach a size. The RTL is frozen at
-commit 33be50a.
+Both levels are smaller than the plan's estimates (9,029 against 20,000
+cells for a bank, 11,027 against 14,000 for the top's own logic at the
+largest accepted queue depth). Nothing was added to reach a size. The RTL is
+frozen at commit 35547d8.
 
 ## Building and checking
 
