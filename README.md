@@ -355,9 +355,9 @@ through placement and its clock tree with the floorplan rules and the outline
 and pin check against release 1.2, the early constraint checks of both placed
 levels, and the own reset, scan, clock hookup and fault checks that need no
 sign-off output. It prints one line a step and ends with
-`N passed, M failed`. On a clean clone of commit af256f7 it passed 25 of 25
-steps in 25.3 minutes, with the release runs of the top sharing the machine
-(23.6 minutes for fab2c56, likewise shared).
+`N passed, M failed`. On a clean clone of commit 04b9192, with nothing else
+running, it passed 25 of 25 steps in 11.4 minutes (25.3 minutes for af256f7
+with the release runs of the top sharing the machine).
 
 | Target | What it builds or checks |
 |---|---|
