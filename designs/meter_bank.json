@@ -4,6 +4,7 @@
     "rtl/secded_pkg.sv",
     "rtl/secded_encode.sv",
     "rtl/secded_decode.sv",
+    "rtl/bank_clock_gate.sv",
     "rtl/bank_store.sv",
     "rtl/bank_refill.sv",
     "rtl/bank_bucket.sv",

@@ -12,6 +12,7 @@ module bank_sweep (
   input  logic [6:0]      stage_valid,
   input  logic [6:0][9:0] stage_meter,
   input  logic [7:0][63:0] read_word,
+  output logic            read_due,
   output logic            read_enable,
   output logic [9:0]      read_meter,
   output logic            write_enable,
@@ -63,6 +64,7 @@ module bank_sweep (
   assign conflict = |stage_match;
   assign busy = stage_valid[0] && stage_meter[0][2:0] == pointer[2:0];
   assign skip = pending && conflict;
+  assign read_due = pending;
   assign read_enable = pending && !conflict && !busy;
   assign read_meter = pointer;
   assign visit = skip || read_enable;

@@ -595,6 +595,7 @@ module meter_bank (
   assign b6_write_word = {1'b0, b6_write_check ^ b6_write_syndrome, b6_write_data};
 
   // Sweep
+  logic            sweep_read_due;
   logic            sweep_read_enable;
   logic [9:0]      sweep_read_meter;
   logic            sweep_write_enable;
@@ -614,6 +615,7 @@ module meter_bank (
     .stage_valid       (stage_valid),
     .stage_meter       (stage_meter),
     .read_word         (store_read_word),
+    .read_due          (sweep_read_due),
     .read_enable       (sweep_read_enable),
     .read_meter        (sweep_read_meter),
     .write_enable      (sweep_write_enable),
@@ -626,8 +628,10 @@ module meter_bank (
   );
 
   // Memory ports
+  logic [7:0]       store_read_clock;
   logic [7:0]       store_read_enable;
   logic [7:0][6:0]  store_read_row;
+  logic [7:0]       store_write_clock;
   logic [7:0]       store_write_enable;
   logic [7:0][6:0]  store_write_row;
   logic [7:0][63:0] store_write_word;
@@ -651,92 +655,124 @@ module meter_bank (
     assign store_write_enable[index] = init_active || op_writes[index] || sweep_writes[index];
     assign store_write_row[index] = init_active ? init_row : (op_writes[index] ? b6_meter[9:3] : sweep_write_meter[9:3]);
     assign store_write_word[index] = op_writes[index] ? b6_write_word : sweep_or_init_word;
+    // Clock gate enables. The write clock's is exact: the initialization, the operation's
+    // write and the sweep's write. The read clock's is wider than the file's read enable:
+    // it runs for a lane or management read and for every sweep visit due at this file,
+    // also one that the compare with the meters in flight then skips. The exact term waits
+    // on that seven-way compare, which is too late for a read gate hung a level above the
+    // leaves of the tree so that the file's read data come early.
+    assign store_read_clock[index] = op_reads[index] || (sweep_read_due && sweep_read_meter[2:0] == 3'(index));
+    assign store_write_clock[index] = init_active || op_writes[index] || sweep_writes[index];
   end
 
   bank_store u_store0 (
-    .clk          (core_clk),
-    .read_enable  (store_read_enable[0]),
-    .read_row     (store_read_row[0]),
-    .read_word    (store_read_word[0]),
-    .write_enable (store_write_enable[0]),
-    .write_row    (store_write_row[0]),
-    .write_word   (store_write_word[0])
+    .clk                (core_clk),
+    .scan_en            (scan_en),
+    .read_clock_enable  (store_read_clock[0]),
+    .read_enable        (store_read_enable[0]),
+    .read_row           (store_read_row[0]),
+    .read_word          (store_read_word[0]),
+    .write_clock_enable (store_write_clock[0]),
+    .write_enable       (store_write_enable[0]),
+    .write_row          (store_write_row[0]),
+    .write_word         (store_write_word[0])
   );
 
   bank_store u_store1 (
-    .clk          (core_clk),
-    .read_enable  (store_read_enable[1]),
-    .read_row     (store_read_row[1]),
-    .read_word    (store_read_word[1]),
-    .write_enable (store_write_enable[1]),
-    .write_row    (store_write_row[1]),
-    .write_word   (store_write_word[1])
+    .clk                (core_clk),
+    .scan_en            (scan_en),
+    .read_clock_enable  (store_read_clock[1]),
+    .read_enable        (store_read_enable[1]),
+    .read_row           (store_read_row[1]),
+    .read_word          (store_read_word[1]),
+    .write_clock_enable (store_write_clock[1]),
+    .write_enable       (store_write_enable[1]),
+    .write_row          (store_write_row[1]),
+    .write_word         (store_write_word[1])
   );
 
   bank_store u_store2 (
-    .clk          (core_clk),
-    .read_enable  (store_read_enable[2]),
-    .read_row     (store_read_row[2]),
-    .read_word    (store_read_word[2]),
-    .write_enable (store_write_enable[2]),
-    .write_row    (store_write_row[2]),
-    .write_word   (store_write_word[2])
+    .clk                (core_clk),
+    .scan_en            (scan_en),
+    .read_clock_enable  (store_read_clock[2]),
+    .read_enable        (store_read_enable[2]),
+    .read_row           (store_read_row[2]),
+    .read_word          (store_read_word[2]),
+    .write_clock_enable (store_write_clock[2]),
+    .write_enable       (store_write_enable[2]),
+    .write_row          (store_write_row[2]),
+    .write_word         (store_write_word[2])
   );
 
   bank_store u_store3 (
-    .clk          (core_clk),
-    .read_enable  (store_read_enable[3]),
-    .read_row     (store_read_row[3]),
-    .read_word    (store_read_word[3]),
-    .write_enable (store_write_enable[3]),
-    .write_row    (store_write_row[3]),
-    .write_word   (store_write_word[3])
+    .clk                (core_clk),
+    .scan_en            (scan_en),
+    .read_clock_enable  (store_read_clock[3]),
+    .read_enable        (store_read_enable[3]),
+    .read_row           (store_read_row[3]),
+    .read_word          (store_read_word[3]),
+    .write_clock_enable (store_write_clock[3]),
+    .write_enable       (store_write_enable[3]),
+    .write_row          (store_write_row[3]),
+    .write_word         (store_write_word[3])
   );
 
   bank_store u_store4 (
-    .clk          (core_clk),
-    .read_enable  (store_read_enable[4]),
-    .read_row     (store_read_row[4]),
-    .read_word    (store_read_word[4]),
-    .write_enable (store_write_enable[4]),
-    .write_row    (store_write_row[4]),
-    .write_word   (store_write_word[4])
+    .clk                (core_clk),
+    .scan_en            (scan_en),
+    .read_clock_enable  (store_read_clock[4]),
+    .read_enable        (store_read_enable[4]),
+    .read_row           (store_read_row[4]),
+    .read_word          (store_read_word[4]),
+    .write_clock_enable (store_write_clock[4]),
+    .write_enable       (store_write_enable[4]),
+    .write_row          (store_write_row[4]),
+    .write_word         (store_write_word[4])
   );
 
   bank_store u_store5 (
-    .clk          (core_clk),
-    .read_enable  (store_read_enable[5]),
-    .read_row     (store_read_row[5]),
-    .read_word    (store_read_word[5]),
-    .write_enable (store_write_enable[5]),
-    .write_row    (store_write_row[5]),
-    .write_word   (store_write_word[5])
+    .clk                (core_clk),
+    .scan_en            (scan_en),
+    .read_clock_enable  (store_read_clock[5]),
+    .read_enable        (store_read_enable[5]),
+    .read_row           (store_read_row[5]),
+    .read_word          (store_read_word[5]),
+    .write_clock_enable (store_write_clock[5]),
+    .write_enable       (store_write_enable[5]),
+    .write_row          (store_write_row[5]),
+    .write_word         (store_write_word[5])
   );
 
   bank_store u_store6 (
-    .clk          (core_clk),
-    .read_enable  (store_read_enable[6]),
-    .read_row     (store_read_row[6]),
-    .read_word    (store_read_word[6]),
-    .write_enable (store_write_enable[6]),
-    .write_row    (store_write_row[6]),
-    .write_word   (store_write_word[6])
+    .clk                (core_clk),
+    .scan_en            (scan_en),
+    .read_clock_enable  (store_read_clock[6]),
+    .read_enable        (store_read_enable[6]),
+    .read_row           (store_read_row[6]),
+    .read_word          (store_read_word[6]),
+    .write_clock_enable (store_write_clock[6]),
+    .write_enable       (store_write_enable[6]),
+    .write_row          (store_write_row[6]),
+    .write_word         (store_write_word[6])
   );
 
   bank_store u_store7 (
-    .clk          (core_clk),
-    .read_enable  (store_read_enable[7]),
-    .read_row     (store_read_row[7]),
-    .read_word    (store_read_word[7]),
-    .write_enable (store_write_enable[7]),
-    .write_row    (store_write_row[7]),
-    .write_word   (store_write_word[7])
+    .clk                (core_clk),
+    .scan_en            (scan_en),
+    .read_clock_enable  (store_read_clock[7]),
+    .read_enable        (store_read_enable[7]),
+    .read_row           (store_read_row[7]),
+    .read_word          (store_read_word[7]),
+    .write_clock_enable (store_write_clock[7]),
+    .write_enable       (store_write_enable[7]),
+    .write_row          (store_write_row[7]),
+    .write_word         (store_write_word[7])
   );
 
   // Scan chains are stitched in the layout
   assign scan_out = 2'b00;
 
   logic unused_inputs;
-  assign unused_inputs = ^{scan_en, scan_in, b6_write_corrected, b6_write_uncorrectable};
+  assign unused_inputs = ^{scan_in, b6_write_corrected, b6_write_uncorrectable};
 
 endmodule
