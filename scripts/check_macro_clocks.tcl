@@ -29,7 +29,10 @@ foreach pin [macro_clock_pins $block] {
     lappend memories $pin
   }
 }
-set faults [macro_clock_faults $memories [tree_nets [register_clock_nets $block] $roots] $roots]
+# The pins of the masters in GATED_MACROS reach the tree through exactly one
+# clock gate each, with its test enable on scan_en; the others through none.
+set gated_masters [setting GATED_MACROS]
+set faults [macro_clock_faults $memories [tree_nets [register_clock_nets $block] $roots] $roots $gated_masters]
 if {[llength $branch] > 0} {
   set branch_net [$block findNet [setting BRANCH_NET]]
   if {$branch_net eq "NULL"} {
@@ -53,7 +56,13 @@ foreach fault $faults {
   incr failures
 }
 if {[llength $faults] == 0} {
-  set text "[llength $memories] on the register tree"
+  set gated 0
+  foreach pin $memories {
+    if {[lsearch -exact $gated_masters [[[lindex $pin 0] getMaster] getName]] >= 0} {
+      incr gated
+    }
+  }
+  set text "[llength $memories] on the register tree, $gated of them through one clock gate each"
   if {[setting BRANCH_MASTERS] ne ""} {
     append text ", [llength $branch] on the branch below [setting BRANCH_NET]"
   }

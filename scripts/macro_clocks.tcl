@@ -114,13 +114,69 @@ proc tree_nets {nets roots} {
   return $tree
 }
 
-# Why a macro clock net is off the tree, or "" when it is on it. The way up
-# to a net of the tree may pass buffers and an even number of inverters, and
-# nothing else. A clock gate counts as off the tree, because the macros were
-# never gated, and so does a clock port's own net, where a pin would see the
-# clock far ahead of the registers.
-proc clock_tree_fault {net tree roots} {
+# The clock gate that drives NET, or "" when its driver is no clock gate
+proc clock_gate_driver {net} {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} {
+    return ""
+  }
+  set inst [$driver getInst]
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    return $inst
+  }
+  return ""
+}
+
+# Why a clock gate's test enable does not come from the scan_en port, through
+# buffers and an even number of inverters, or ""
+proc clock_gate_test_fault {inst} {
+  set iterm [$inst findITerm SE]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+    return "the test enable of [$inst getName] is open"
+  }
+  set net [$iterm getNet]
   set inverters 0
+  set seen {}
+  while {[lsearch -exact $seen $net] < 0} {
+    lappend seen $net
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getName] eq "scan_en"} {
+        if {$inverters % 2} {
+          return "the test enable of [$inst getName] is scan_en inverted"
+        }
+        return ""
+      }
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      break
+    }
+    set lib_cell [lindex [get_lib_cells -quiet [[[$driver getInst] getMaster] getName]] 0]
+    if {$lib_cell eq ""} {
+      break
+    }
+    if {[get_property $lib_cell is_inverter]} {
+      incr inverters
+    } elseif {![get_property $lib_cell is_buffer]} {
+      break
+    }
+    set net [net_above $net]
+    if {$net eq "NULL"} {
+      break
+    }
+  }
+  return "the test enable of [$inst getName] is on [[$iterm getNet] getName], which does not come from scan_en through buffers"
+}
+
+# Why a macro clock net is off the tree, or "" when it is on it. The way up
+# to a net of the tree may pass buffers, an even number of inverters and
+# exactly GATES clock gates (0 or 1), each with its test enable on scan_en,
+# and nothing else. The register files of the bank take one gate each pin;
+# every other macro clock pin takes none. A clock port's own net counts as
+# off the tree, where a pin would see the clock far ahead of the registers.
+proc clock_tree_fault {net tree roots {gates 0}} {
+  set inverters 0
+  set passed {}
   set seen {}
   while {![dict exists $tree $net]} {
     if {[lsearch -exact $roots $net] >= 0} {
@@ -140,15 +196,25 @@ proc clock_tree_fault {net tree roots} {
     if {$lib_cell eq ""} {
       return "[$inst getName] ($cell) has no Liberty cell"
     }
-    if {[get_property $lib_cell is_inverter]} {
+    if {[string match ICG* $cell]} {
+      lappend passed [$inst getName]
+      set fault [clock_gate_test_fault $inst]
+      if {$fault ne ""} {
+        return $fault
+      }
+    } elseif {[get_property $lib_cell is_inverter]} {
       incr inverters
     } elseif {![get_property $lib_cell is_buffer]} {
-      return "[$inst getName] ($cell) on the way up is neither a buffer nor an inverter"
+      return "[$inst getName] ($cell) on the way up is neither a buffer, an inverter nor a clock gate"
     }
     set net [net_above $net]
     if {$net eq "NULL"} {
       return "the input of [$inst getName] ($cell) is open"
     }
+  }
+  if {[llength $passed] != $gates} {
+    set names [expr {[llength $passed] ? " ([join $passed {, }])" : ""}]
+    return "it reaches [$net getName] through [llength $passed] clock gates$names, where it takes $gates"
   }
   if {$inverters % 2} {
     return "$inverters inverters below [$net getName] invert the clock"
@@ -156,8 +222,9 @@ proc clock_tree_fault {net tree roots} {
   return ""
 }
 
-# One line for each pin of ENTRIES ({instance mterm}) that is open or off the tree
-proc macro_clock_faults {entries tree roots} {
+# One line for each pin of ENTRIES ({instance mterm}) that is open or off the
+# tree; the pins of the masters in GATED take one clock gate, the others none
+proc macro_clock_faults {entries tree roots {gated {}}} {
   set faults {}
   foreach entry $entries {
     lassign $entry inst mterm
@@ -167,7 +234,8 @@ proc macro_clock_faults {entries tree roots} {
       lappend faults "$name is open"
       continue
     }
-    set fault [clock_tree_fault $net $tree $roots]
+    set gates [expr {[lsearch -exact $gated [[$inst getMaster] getName]] >= 0}]
+    set fault [clock_tree_fault $net $tree $roots $gates]
     if {$fault ne ""} {
       lappend faults "$name on [$net getName] is off the tree: $fault"
     }

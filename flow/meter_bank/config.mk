@@ -31,7 +31,7 @@ export MACRO_ROWS_HALO_Y = 1
 export MACRO_PLACE_HALO = 1 1
 export IO_CONSTRAINTS = $(BANK_DIR)/pins.tcl
 export PDN_TCL = $(BANK_DIR)/pdn.tcl
-export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/scan_swap.tcl
+export POST_FLOORPLAN_TCL = $(BANK_DIR)/floorplan_post.tcl
 
 # Routing layers
 export MIN_ROUTING_LAYER = M2
@@ -54,6 +54,11 @@ export SCAN_CHAIN_LENGTHS = 1701
 export HOLD_SLACK_MARGIN = 15
 
 # Clock tree
+# Each register-file clock pin has a clock gate of its own (bank_store). The
+# read gates hang one buffer higher than the write gates, so that read data
+# come early (B2) while the writes keep their later clock (B7, memory hold).
+export GATED_MACROS = fakeregfile_128x64
+export CLOCK_GATE_LEVELS = *.u_read_gate.* 2 *.u_write_gate.* 1
 export PRE_CTS_TCL = $(FLOW_SCRIPTS)/clock_pre.tcl
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/clock_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
