@@ -55,11 +55,11 @@ policer-signoff: $(HANDOFF_VIEW_FILES)
 # the RTL and bench; the script is the one that revision 1 ran on its patched
 # copies
 .PHONY: mutants-precolor3
-mutants-precolor3:
+mutants-precolor3: $(CELL_MODELS)
 	rm -rf build/mutants-precolor3
 	mkdir -p build/mutants-precolor3/tree
 	cp -r rtl tb models build/mutants-precolor3/tree/
-	bash eco/revision1/mutants.sh build/mutants-precolor3/tree
+	CELL_MODELS=$(CELL_MODELS) bash eco/revision1/mutants.sh build/mutants-precolor3/tree
 
 # Landing check, the test command of the README
 ci:

@@ -12,7 +12,13 @@ equivalent=${MUTANTS_EQUIVALENT-yellow_by_color_aware}
 
 verdict() {
   local test log failures=""
-  sed "s#^#$work/tree/#" "$work/tree/tb/policer_tb.f" > "$work/files.f"
+  # The held file list predates the register-file clock gates: their wrapper
+  # and the kit's cell models (CELL_MODELS) join it here
+  {
+    realpath "${CELL_MODELS:?the cell models file}"
+    echo "$work/tree/rtl/bank_clock_gate.sv"
+    sed "s#^#$work/tree/#" "$work/tree/tb/policer_tb.f"
+  } > "$work/files.f"
   for test in "$@"; do
     log="$work/$test.log"
     timeout 300 poppy sim -f "$work/files.f" --top policer_tb --seed 1 --threads 4 +test="$test" +period_ns=1 \
