@@ -65,7 +65,7 @@ RESET_X_BENCH ?= $(MEMORY_MODELS) tb/reset_x_tb.sv
 RESET_X_SOURCES ?= $(meter_bank_SOURCES) $(policer_SOURCES)
 
 check-reset-x: $(CELL_MODELS) $(RESET_X_BANK_NETLIST) $(RESET_X_TOP_NETLIST)
-	$(call simulate,reset_x/rtl,reset_x_tb,$(RESET_X_SOURCES) $(RESET_X_BENCH))
+	$(call simulate,reset_x/rtl,reset_x_tb,$(CELL_MODELS) $(RESET_X_SOURCES) $(RESET_X_BENCH))
 	$(call expect_pass,reset_x/rtl,RESET-X)
 ifneq ($(RESET_X_BANK_NETLIST),)
 	$(call simulate,reset_x/bank_netlist,reset_x_tb,$(CELL_MODELS) $(RESET_X_BANK_NETLIST) \
@@ -85,8 +85,8 @@ CHECKS_GRADE ?= _1g25
 # ECC bench of the top: one- and two-bit inject masks in every bank, read
 # back and met by a lane request, at 0.8 ns, on the RTL
 .PHONY: check-ecc-bench
-check-ecc-bench:
-	$(call simulate,ecc/rtl,ecc_double_error_tb,$(meter_bank_SOURCES) $(policer_SOURCES) $(MEMORY_MODELS) \
+check-ecc-bench: $(CELL_MODELS)
+	$(call simulate,ecc/rtl,ecc_double_error_tb,$(CELL_MODELS) $(meter_bank_SOURCES) $(policer_SOURCES) $(MEMORY_MODELS) \
 	  tests/ecc_double_error_tb.sv,+period_ns=0.8)
 	$(call expect_pass,ecc/rtl,BENCH)
 
@@ -200,6 +200,8 @@ HOOKUP_BANK_DB ?= $(meter_bank_CTS)
 HOOKUP_TOP_DB ?= $(policer_CTS)
 HOOKUP_BANK_LIB ?= $(BANK_LIB_SLOW)
 HOOKUP_BANK_PINS = 16
+# Masters whose clock pins take one clock gate each
+HOOKUP_GATED = fakeregfile_128x64
 HOOKUP_TOP_PINS = 8
 
 define clock_hookup
@@ -211,7 +213,7 @@ endef
 
 check-clock-hookup-bank: $(HOOKUP_BANK_DB) scripts/check_macro_clocks.tcl scripts/macro_clocks.tcl
 	$(call clock_hookup,LAYOUT_DB=$(HOOKUP_BANK_DB) SDC_FILE=constraints/meter_bank$(CHECKS_GRADE)_func.sdc \
-	  MACRO_CLOCK_PINS=$(HOOKUP_BANK_PINS),hookup/meter_bank)
+	  MACRO_CLOCK_PINS=$(HOOKUP_BANK_PINS) GATED_MACROS=$(HOOKUP_GATED),hookup/meter_bank)
 	$(call expect_pass,hookup/meter_bank,MACRO CLOCKS)
 
 check-clock-hookup-top: $(HOOKUP_TOP_DB) $(HOOKUP_BANK_LIB) scripts/check_macro_clocks.tcl scripts/macro_clocks.tcl
@@ -259,18 +261,32 @@ RESET_X_FAULTS = $(basename $(notdir $(wildcard tests/faults/reset_x_*.patch)))
 
 # faults-early needs no sign-off outputs, so the landing check runs it too.
 .PHONY: faults-early
-faults-early: $(addprefix fault-,$(RESET_X_FAULTS)) fault-scan-cut fault-scan-cut-top \
-  fault-clock-hookup-open fault-clock-hookup-port fault-via-names fault-spare-map
+faults-early: $(addprefix fault-,$(RESET_X_FAULTS)) fault-narrow-gate fault-scan-cut fault-scan-cut-top \
+  fault-clock-hookup-open fault-clock-hookup-port fault-clock-hookup-ungated fault-via-names fault-spare-map
 faults-own: faults-early fault-clock-report-leaf fault-scan-balance
 
-$(addprefix fault-,$(RESET_X_FAULTS)): fault-%: tests/faults/%.patch
+$(addprefix fault-,$(RESET_X_FAULTS)): fault-%: tests/faults/%.patch $(CELL_MODELS)
 	rm -rf $(CHECKS_BUILD)/faults/$*
 	mkdir -p $(CHECKS_BUILD)/faults/$*
 	cp -r rtl $(CHECKS_BUILD)/faults/$*/rtl
 	patch -s -p1 -d $(CHECKS_BUILD)/faults/$* < $<
-	$(call simulate,faults/$*/run,reset_x_tb,$(addprefix $(CHECKS_BUILD)/faults/$*/,\
+	$(call simulate,faults/$*/run,reset_x_tb,$(CELL_MODELS) $(addprefix $(CHECKS_BUILD)/faults/$*/,\
 	  $(meter_bank_SOURCES) $(policer_SOURCES)) $(RESET_X_BENCH))
 	$(call expect_fail,faults/$*/run,RESET-X)
+
+# The clock gate checks in bank_store: the write gate of one register file
+# leaves out the reset-time initialization, and the reset bench must stop on
+# the check, with a nonzero exit
+fault-narrow-gate: tests/faults/narrow_write_gate.patch $(CELL_MODELS)
+	rm -rf $(CHECKS_BUILD)/faults/narrow_gate
+	mkdir -p $(CHECKS_BUILD)/faults/narrow_gate
+	cp -r rtl $(CHECKS_BUILD)/faults/narrow_gate/rtl
+	patch -s -p1 -d $(CHECKS_BUILD)/faults/narrow_gate < $<
+	$(call simulate,faults/narrow_gate/run,reset_x_tb,$(CELL_MODELS) $(addprefix $(CHECKS_BUILD)/faults/narrow_gate/,\
+	  $(meter_bank_SOURCES) $(policer_SOURCES)) $(RESET_X_BENCH))
+	grep -m 3 'clock gate held back' $(CHECKS_BUILD)/faults/narrow_gate/run.log || tail -20 $(CHECKS_BUILD)/faults/narrow_gate/run.log
+	test "$$(cat $(CHECKS_BUILD)/faults/narrow_gate/run.status)" != 0 && \
+	  grep -q 'u_store3: wen_in was high at an edge that its clock gate held back' $(CHECKS_BUILD)/faults/narrow_gate/run.log
 
 fault-scan-cut: $(CELL_MODELS) $(SCAN_BANK_NETLIST) tests/faults/cut_scan_in.tcl
 	mkdir -p $(CHECKS_BUILD)/faults/scan_cut
@@ -338,11 +354,12 @@ fault-via-names: $(meter_bank_BUILD)/final/meter_bank.def scripts/check_via_name
 	  status=$$?; grep -E '^(FAIL|VIA NAMES)' $(CHECKS_BUILD)/faults/via_names/run.log; \
 	  test $$status != 0 && grep -q '^VIA NAMES FAIL' $(CHECKS_BUILD)/faults/via_names/run.log
 
-# A register file clock pin of the bank, after the clock tree, left open or
-# moved onto the clock port's net
+# A register file clock pin of the bank, after the clock tree, left open,
+# moved onto the clock port's net, or moved onto the ungated net that feeds
+# its clock gate
 HOOKUP_FAULT_PIN = u_store4.u_ram/rclk
 
-fault-clock-hookup-open fault-clock-hookup-port: fault-clock-hookup-%: $(HOOKUP_BANK_DB) \
+fault-clock-hookup-open fault-clock-hookup-port fault-clock-hookup-ungated: fault-clock-hookup-%: $(HOOKUP_BANK_DB) \
   tests/faults/macro_clock_pin.tcl scripts/check_macro_clocks.tcl scripts/macro_clocks.tcl
 	mkdir -p $(CHECKS_BUILD)/faults/hookup_$*
 	FAULT_DB=$(HOOKUP_BANK_DB) FAULT_PIN=$(HOOKUP_FAULT_PIN) FAULT_KIND=$* FAULT_PORT=core_clk \
@@ -350,7 +367,8 @@ fault-clock-hookup-open fault-clock-hookup-port: fault-clock-hookup-%: $(HOOKUP_
 	  tests/faults/macro_clock_pin.tcl \
 	  > $(CHECKS_BUILD)/faults/hookup_$*/fault.log 2>&1 || (tail -20 $(CHECKS_BUILD)/faults/hookup_$*/fault.log; exit 1)
 	$(call clock_hookup,LAYOUT_DB=$(CHECKS_BUILD)/faults/hookup_$*/4_cts.odb \
-	  SDC_FILE=constraints/meter_bank$(CHECKS_GRADE)_func.sdc MACRO_CLOCK_PINS=$(HOOKUP_BANK_PINS),faults/hookup_$*/run)
+	  SDC_FILE=constraints/meter_bank$(CHECKS_GRADE)_func.sdc MACRO_CLOCK_PINS=$(HOOKUP_BANK_PINS) \
+	  GATED_MACROS=$(HOOKUP_GATED),faults/hookup_$*/run)
 	$(call expect_fail,faults/hookup_$*/run,MACRO CLOCKS)
 	grep -q '^FAIL macro clock $(HOOKUP_FAULT_PIN) ' $(CHECKS_BUILD)/faults/hookup_$*/run.log
 

@@ -1,6 +1,7 @@
 # Equivalence of mutated and restructured RTL, and the bad inputs of both checks
 
-.PHONY: equivalent-mutants equivalent-mutant unit-equivalence unit-equivalence-one equivalence-reject
+.PHONY: equivalent-mutants equivalent-mutant unit-equivalence unit-equivalence-one equivalence-reject \
+  gating-equivalence gating-equivalence-one gating-equivalence-reject
 
 EQUIVALENCE_BUILD ?= build/equivalence
 EQUIVALENCE_BUDGET ?= 300
@@ -276,3 +277,200 @@ equivalence-reject: $(EQUIVALENCE_PROGRAM)
 	grep -q '^NOT PROVED sync_2ff .*registers: Verdict: NOT-EQUIVALENT (exit 1)' $(REJECT_BUILD)/units/verdicts.txt
 	grep -q '^ports: Verdict: EQUIVALENT (exit 0)' $(REJECT_BUILD)/units/sync_2ff.log
 	echo "EQUIVALENCE REJECT PASS: the killed mutant, the missing pattern, the equivalent mutant listed as differing and both changed units were refused"
+
+# Clock gating against release 2.0
+# The register files' clocks now come through clock gates, so bank_store and
+# meter_bank are proved equal to their release form everywhere but at the
+# files' rclk and wclk. Those pins are disconnected in copies of both designs,
+# and the checker compares no pin that is open in both (one open in a single
+# design still differs). Each pass must then show in its report every output,
+# every other input bit of each file and, in the registers proof, every
+# register compared, with nothing dropped or let off and only the gates'
+# latches unpaired.
+# The release's bank_store gets scan_en and both clock enables as unread
+# inputs. Only the gates read them, and the gates' outputs are cut, which
+# leaves them free in both proofs. The enables that meter_bank decodes for the
+# gates go unchecked here for the same reason.
+GATING_ROOT = $(EQUIVALENCE_BUILD)/gating
+GATING_BUILD ?= $(GATING_ROOT)/rtl
+GATING_LIST ?= tests/gating_equivalence.txt
+# Release 2.0
+GATING_REFERENCE ?= db9295b
+GATING_RTL ?= rtl
+GATING_FILE = fakeregfile_128x64
+GATING_GATE = ICGx5_ASAP7_75t_R
+GATING_CUT_PINS ?= rclk wclk
+# Input bits of a file beside its clocks: ren_in and wen_in, raddr_in and
+# waddr_in (7 each), wdata_in and wmask_in (64 each)
+GATING_FILE_PINS = 144
+
+# Pin cut and report counts
+# "cut NETLIST CELL PIN.." disconnects the pins on every instance of CELL and
+# fails where one is not connected. "check FOLDER CELL GATE PINS" holds the
+# report of a passed proof to the counts above.
+define GATING_TOOL
+import json
+import re
+import sys
+
+
+def cut(path, cell, pins):
+    text = open(path).read()
+    names = []
+
+    def disconnect(match):
+        body = match.group(0)
+        for pin in pins:
+            body, found = re.subn(r'\.' + pin + r'\s*\(\s*[^()\s][^()]*\)', '.' + pin + '()', body)
+            if found != 1:
+                sys.exit(path + ': ' + pin + ' of ' + match.group(1) + ' is connected ' + str(found) + ' times')
+        names.append(match.group(1))
+        return body
+
+    text = re.sub(r'^\s*' + cell + r'\s+(\\\S+|\S+)\s*\(.*?\);', disconnect, text, flags=re.S | re.M)
+    if not names:
+        sys.exit(path + ': no instance of ' + cell)
+    open(path, 'w').write(text)
+    print(path + ': ' + cell + ' instances with ' + ' and '.join(pins) + ' left open: ' + str(len(names)))
+
+
+def instances(path, cell):
+    return len(re.findall(r'^\s*' + cell + r'\s', open(path).read(), flags=re.M))
+
+
+def check(folder, cell, gate, pins):
+    report = json.load(open(folder + '/report.json'))
+    step = folder.rstrip('/').split('/')[-1]
+    files = instances(folder + '/in/reference.v', cell)
+    gates = instances(folder + '/in/netlist.v', gate)
+    counted = report['counted']
+    strict = report['mode']['strictness'] == 'strict'
+    faults = []
+    if report['exit_code'] != 0:
+        faults.append('exit ' + str(report['exit_code']))
+    if not files or instances(folder + '/in/netlist.v', cell) != files:
+        faults.append('files differ in number')
+    if counted['box_pins_compared'] != files * pins:
+        faults.append('file pins compared: ' + str(counted['box_pins_compared']) + ', wanted ' + str(files * pins))
+    if counted['instances_dropped'] != [0, 0] or counted['sinks_let_off'] or counted['ports_for_bits'] \
+            or any(counted['no_source_let_off']) or report['sink_only_pins_ignored']:
+        faults.append('cells dropped or pins let off')
+    for design, wanted in zip(report['designs'], [0, gates if strict else 0]):
+        points = design['compare_points']
+        if points['top_outputs'] != counted['outputs_compared']:
+            faults.append(design['role'] + ' has outputs that are not compared')
+        if points['one_sided'] != wanted or design['free_variables']['one_sided']:
+            faults.append(design['role'] + ' has ' + str(points['one_sided']) + ' points without partner, ' + str(wanted) + ' wanted')
+        left = [key for key in ('agreed_open', 'open', 'broken', 'sink_only_pins_ignored', 'pass_through', 'cell_mismatch') if points[key]]
+        left += [key for key, value in points['skipped'].items() if value]
+        if left:
+            faults.append(design['role'] + ' has points ' + ', '.join(left))
+    if faults:
+        sys.exit(step + ': ' + '; '.join(faults))
+    compared = ['outputs ' + str(counted['outputs_compared']), 'file pins ' + str(counted['box_pins_compared']) + ' (files ' + str(files) + ')']
+    if strict:
+        compared += ['registers ' + str(counted['stores'][0]) + '; unpaired: gate latches ' + str(gates)]
+    print(step + ': ' + report['verdict'] + ', compared: ' + ', '.join(compared))
+
+
+if sys.argv[1] == 'cut':
+    cut(sys.argv[2], sys.argv[3], sys.argv[4:])
+else:
+    check(sys.argv[2], sys.argv[3], sys.argv[4], int(sys.argv[5]))
+endef
+
+GATING_PROGRAM = $(GATING_ROOT)/gating.py
+$(GATING_PROGRAM): tools/equivalence.mk | $(GATING_ROOT)
+	$(file >$@,$(GATING_TOOL))
+
+$(GATING_ROOT):
+	mkdir -p $@
+
+gating-equivalence: $(GATING_PROGRAM)
+	rm -rf $(GATING_BUILD)
+	mkdir -p $(GATING_BUILD)/release/rtl
+	git rev-parse --verify --quiet '$(GATING_REFERENCE)^{commit}' > $(GATING_BUILD)/release/commit \
+	  || (echo "GATING_REFERENCE $(GATING_REFERENCE) is no commit"; exit 1)
+	for path in $$(git ls-tree --name-only $(GATING_REFERENCE) rtl/ | grep '\.sv$$'); do \
+	  git show $(GATING_REFERENCE):$$path > $(GATING_BUILD)/release/$$path || exit 1; \
+	done
+	grep -v -e '^ *#' -e '^ *$$' $(GATING_LIST) > $(GATING_BUILD)/units.txt \
+	  || (echo "no unit in $(GATING_LIST)"; exit 1)
+	echo "reference $(GATING_REFERENCE), commit $$(cat $(GATING_BUILD)/release/commit), cut at $(GATING_CUT_PINS)"
+	while read -r unit clock inputs; do \
+	  start=$$(date +%s); verdict=PROVED; \
+	  $(MAKE) --no-print-directory gating-equivalence-one GATING_UNIT=$$unit GATING_CLOCK=$$clock GATING_INPUTS="$$inputs" \
+	    < /dev/null > $(GATING_BUILD)/$$unit.log 2>&1 || verdict="NOT PROVED"; \
+	  $(call equivalence_verdict,$$unit,$(GATING_BUILD)/$$unit.log) >> $(GATING_BUILD)/verdicts.txt; \
+	done < $(GATING_BUILD)/units.txt
+	cat $(GATING_BUILD)/verdicts.txt
+	! grep -q '^NOT PROVED' $(GATING_BUILD)/verdicts.txt
+
+GATING_DIR = $(GATING_BUILD)/$(GATING_UNIT)
+GATING_RELEASE = $(GATING_DIR)/release
+gating_cut = python3 $(GATING_PROGRAM) cut $(1) $(GATING_FILE) $(GATING_CUT_PINS)
+gating_check = python3 $(GATING_PROGRAM) check $(1) $(GATING_FILE) $(GATING_GATE) $(GATING_FILE_PINS)
+
+gating-equivalence-one: $(GATING_PROGRAM)
+	mkdir -p $(GATING_DIR)/ports/in $(GATING_DIR)/registers/in
+	cp -r $(GATING_BUILD)/release/rtl $(GATING_RELEASE)
+	test $$(grep -l '^module $(GATING_UNIT) *(' $(GATING_RELEASE)/*.sv | wc -l) = 1
+	for input in $(GATING_INPUTS); do \
+	  sed -i "s/^module $(GATING_UNIT) *(/&\n  input  logic $$input,/" $$(grep -l '^module $(GATING_UNIT) *(' $(GATING_RELEASE)/*.sv) || exit 1; \
+	done
+	: > $(GATING_DIR)/unit.sdc
+	$(call equivalence_synth,$(GATING_UNIT),$(GATING_DIR)/reference,$(call unit_sources,$(GATING_RELEASE)),$(GATING_DIR)/unit.sdc,$(UNIT_LIBS),$(UNIT_LEFS))
+	$(call equivalence_synth,$(GATING_UNIT),$(GATING_DIR)/current,$(call unit_sources,$(GATING_RTL)),$(GATING_DIR)/unit.sdc,$(UNIT_LIBS),$(UNIT_LEFS))
+
+# Ports, against the release's RTL
+	$(GATESYN) ref --top $(GATING_UNIT) $(foreach lib,$(UNIT_LIBS),--lib $(lib)) --findings $(GATING_DIR)/ports/in/findings.txt \
+	  -o $(GATING_DIR)/ports/in/reference.v $(call unit_sources,$(GATING_RELEASE)) \
+	  > $(GATING_DIR)/ports/reference.log 2>&1 || (tail -20 $(GATING_DIR)/ports/reference.log; exit 1)
+	cp $(GATING_DIR)/current/$(GATING_UNIT).v $(GATING_DIR)/ports/in/netlist.v
+	cp -r $(GATING_DIR)/current/hints $(GATING_DIR)/ports/in/hints
+	$(call gating_cut,$(GATING_DIR)/ports/in/reference.v)
+	$(call gating_cut,$(GATING_DIR)/ports/in/netlist.v)
+	$(call equivalence_job,$(GATING_UNIT),$(GATING_CLOCK),$(UNIT_LIBS),-e '/^constants:/d') > $(GATING_DIR)/ports/job.yaml
+	$(call equivalence_run,$(GATING_DIR)/ports)
+	$(call gating_check,$(GATING_DIR)/ports)
+
+# Registers, against the release's netlist
+	cp $(GATING_DIR)/reference/$(GATING_UNIT).v $(GATING_DIR)/registers/in/reference.v
+	cp $(GATING_DIR)/current/$(GATING_UNIT).v $(GATING_DIR)/registers/in/netlist.v
+	$(call gating_cut,$(GATING_DIR)/registers/in/reference.v)
+	$(call gating_cut,$(GATING_DIR)/registers/in/netlist.v)
+	$(call equivalence_job,$(GATING_UNIT),$(GATING_CLOCK),$(UNIT_LIBS),$(unit_registers_job)) > $(GATING_DIR)/registers/job.yaml
+	$(call equivalence_run,$(GATING_DIR)/registers)
+	$(call gating_check,$(GATING_DIR)/registers)
+
+# Bad inputs of the gating proof: each change of tests/faults/gating_changes.txt
+# on a copy of the RTL must be refused, and so must a cut that also opens
+# ren_in, which the checker passes and the pin count does not
+GATING_REJECT = $(GATING_ROOT)/reject
+GATING_CHANGES = tests/faults/gating_changes.txt
+
+gating-equivalence-reject: $(EQUIVALENCE_PROGRAM) $(GATING_PROGRAM)
+	rm -rf $(GATING_REJECT)
+	mkdir -p $(GATING_REJECT)
+	python3 $(EQUIVALENCE_PROGRAM) entries $(GATING_CHANGES) > $(GATING_REJECT)/entries.txt
+	while read -r name unit expect; do \
+	  mkdir -p $(GATING_REJECT)/$$name; cp -r $(GATING_RTL) $(GATING_REJECT)/$$name/rtl; \
+	  python3 $(EQUIVALENCE_PROGRAM) apply $(GATING_CHANGES) $$name $(GATING_REJECT)/$$name || exit 1; \
+	  grep "^$$unit " $(GATING_LIST) > $(GATING_REJECT)/$$name/units.txt || exit 1; \
+	  $(MAKE) --no-print-directory gating-equivalence GATING_LIST=$(GATING_REJECT)/$$name/units.txt \
+	    GATING_RTL=$(GATING_REJECT)/$$name/rtl GATING_BUILD=$(GATING_REJECT)/$$name/build < /dev/null \
+	    > $(GATING_REJECT)/$$name.log 2>&1; echo $$? > $(GATING_REJECT)/$$name.status; \
+	  sed "s/^/$$name: /" $(GATING_REJECT)/$$name/build/verdicts.txt; \
+	done < $(GATING_REJECT)/entries.txt
+	grep '^bank_store ' $(GATING_LIST) > $(GATING_REJECT)/ren_in_cut.txt
+	$(MAKE) --no-print-directory gating-equivalence GATING_LIST=$(GATING_REJECT)/ren_in_cut.txt GATING_CUT_PINS='rclk wclk ren_in' \
+	  GATING_BUILD=$(GATING_REJECT)/ren_in_cut > $(GATING_REJECT)/ren_in_cut.log 2>&1; echo $$? > $(GATING_REJECT)/ren_in_cut.status
+	sed 's/^/ren_in_cut: /' $(GATING_REJECT)/ren_in_cut/verdicts.txt
+	for name in $$(cut -d ' ' -f 1 $(GATING_REJECT)/entries.txt) ren_in_cut; do test "$$(cat $(GATING_REJECT)/$$name.status)" != 0 || exit 1; done
+	grep -q '^NOT PROVED bank_store .*ports: Verdict: NOT-EQUIVALENT (exit 1)' $(GATING_REJECT)/read_in_scan_shift/build/verdicts.txt
+	grep -q '^NOT PROVED meter_bank .*ports: Verdict: NOT-EQUIVALENT (exit 1)' $(GATING_REJECT)/write_row_of_neighbour/build/verdicts.txt
+	grep -q '^NOT PROVED meter_bank .*registers: Verdict: NOT-EQUIVALENT (exit 1)' $(GATING_REJECT)/time_stored_inverted/build/verdicts.txt
+	grep -q '^ports: EQUIVALENT, compared' $(GATING_REJECT)/time_stored_inverted/build/meter_bank.log
+	grep -q '^NOT PROVED bank_store .*ports: file pins compared: 143, wanted 144' $(GATING_REJECT)/ren_in_cut/verdicts.txt
+	grep -q '^ports: Verdict: EQUIVALENT (exit 0)' $(GATING_REJECT)/ren_in_cut/bank_store.log
+	echo "GATING REJECT PASS: the read in scan shift, the neighbour's write row, the inverted register and the cut of ren_in were refused"
