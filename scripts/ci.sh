@@ -35,6 +35,8 @@ step mutants-precolor3 make mutants-precolor3
 step ecc-bench make check-ecc-bench
 step equivalent-mutants make equivalent-mutants
 step unit-equivalence make unit-equivalence
+step gating-equivalence make gating-equivalence
+step gating-equivalence-reject make gating-equivalence-reject
 step equivalence-reject make equivalence-reject
 
 # Bank flow through placement, its rules and its equivalence with the RTL
