@@ -5,7 +5,8 @@ foreach lef $::env(LEF_FILES) {
 }
 read_def $::env(DEF_IN)
 
-# Cells only, with the spares in magenta and each group labelled
+# Cells only, with the spares in magenta and each group labelled, and the
+# register-file clock gates highlighted
 # Every metal and cut layer is hidden, since the supply straps and rails
 # would cover the cells. Highlights and labels need the GUI, so the drawing
 # runs inside a hidden one.
@@ -33,6 +34,10 @@ proc draw_picture {} {
   }
   set spares [select -type Inst -name spare_g* -highlight 3]
   puts "picture: $spares spare cells in [dict size $corners] groups"
+
+  # Register-file clock gates in green
+  set gates [select -type Inst -name *_gate.u_icg -highlight 2]
+  puts "picture: $gates register-file clock gates"
 
   save_image -width $::env(IMAGE_WIDTH) {*}$options $::env(IMAGE_OUT)
 }
