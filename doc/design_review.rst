@@ -433,3 +433,82 @@ requirements and release 1.3 before any RTL or constraint changed.
        to 56%).
      - the floorplan rule's utilization in ``make ci``, the die-area goals
        at both clocks
+
+Memory clock gating review
+--------------------------
+
+The plan's section on gating the memory clocks for release 2.1 was reviewed
+against the requirements and release 2.0 before any RTL or script changed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - PW-1
+     - The bank's clock-tree hook takes the sixteen memory clock pins off
+       the net and hangs both pins of a file from one buffer off an ungated
+       leaf, and the hookup check accepts only buffers and inverters, so a
+       gated bank stops at the tree, or with the check relaxed its gates
+       drive nothing.
+     - high
+     - The hook holds back each gate's clock input in place of the pins and
+       hangs it on the tree after it is built, the write gates where a leaf
+       buffer stands and the read gates one buffer higher, so that the gate's
+       delay comes out of the tree above it. The hookup check accepts exactly
+       one clock gate, with its test enable from ``scan_en`` through buffers,
+       between a register-file clock pin and the tree, and no gate on any
+       other macro clock pin.
+     - the bank's tree log (16 pins behind their gates),
+       ``check-clock-hookup-bank`` and its three fault inputs (open, on the
+       clock port, on the ungated net), the clock report's window and
+       insertion
+   * - PW-2
+     - No limit judges power, so a build with its gates bypassed signs off at
+       375 mW, and the top takes each bank's power from whichever bank run
+       ended last.
+     - high
+     - Each configuration carries a ``power_mw`` goal (bank 40 and 32 mW,
+       top 210 and 170 mW), and each top names its grade's bank report, so a
+       lost gate fails at its own level and run order no longer decides the
+       top's power.
+     - sign-off's ``power`` and ``goals`` at all four configurations;
+       release 2.0's bank at the 1.25 GHz goal fails (82.5 mW,
+       runs/power-01-baseline.rst)
+   * - PW-3
+     - The bank writes row 0 of every file while reset is held, so a check
+       that nothing is written in reset fails at every opening reset, and an
+       extra bench that looks inside the design breaks the bench rules.
+     - medium
+     - The checks sit in the RTL of ``bank_store``: every edge with
+       ``ren_in`` or ``wen_in`` high must reach the file, the initialization
+       included, and the write gate, whose enable is exact, passes no edge
+       without a write. The read gate's enable is wider (every sweep visit
+       due at the file), so it has no converse check.
+     - the bench and reset benches with the checks compiled in; the bad input
+       that narrows one write gate's initialization term fails sign-off's
+       bench (``[[fault]]`` of meter_bank_1g25) and the reset bench
+       (``fault-narrow-gate``)
+   * - PW-4
+     - The reset-X and ECC benches compile the RTL with the memory models
+       only, so a kit gate in ``bank_store`` is an unknown module.
+     - medium
+     - The gate's wrapper (``bank_clock_gate``) is one of the bank's sources,
+       and every simulation of the RTL compiles the kit's cell models.
+     - ``check-reset-x``, ``check-ecc-bench``, the reset check's fault
+       inputs and ``mutants-precolor3`` on the gated RTL
+   * - PW-5
+     - The profile memories' clocks run in every cycle, so their instance
+       power cannot show idle time, and the rule for gating them cannot
+       decide.
+     - medium
+     - The decision is taken from ``ce_in`` in the release 2.0 workload:
+       0.764 duty in every lane at 1.25 GHz, in a few long idle stretches, so
+       a gate could save at most 3.2 mW of the top's 181.6 mW expected. The
+       profile memories are not gated.
+     - the specification's Clock gating of the register files,
+       runs/power-01-baseline.rst

@@ -889,6 +889,156 @@ height. The 10 mA thus enter through about 120 landings of each net, under
 0.1 mA each against a bank strap's 3.4 mA, so the memories add little to the
 top's drop.
 
+Clock gating of the register files
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+From release 2.1 every register-file clock pin of a bank, ``rclk`` and
+``wclk`` of each of the eight files, has its own clock gate (``ICGx5``, with
+its test enable on ``scan_en``). The write gate takes the file's exact write
+enable: the initialization, the operation's write and the sweep's write. The
+read gate takes the lane or management read and every sweep visit that is
+due at the file, also one that the compare with the meters in flight then
+skips, because the exact term would be too late for a gate that stands a
+buffer above the leaves. A file then sees a clock edge only in a cycle in
+which it is read or written, or a sweep visit to it is due. The memories' own
+enables are unchanged, and the function does not change, because the memory
+does nothing at an edge whose enable is low. The profile memories keep the
+free-running clock.
+
+The analysis charges a register file 1.345 pJ for every edge of ``rclk`` and
+of ``wclk`` (Liberty view), which is 6.73 mW a file at 1.25 GHz whether the
+file is used or not. In the release 2.0 run (bank run 23) the eight files
+took 53.8 mW of the bank's 82.5 mW, although an operation reads one file and
+writes one. The workload's power must be at most these figures:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - 1.25 GHz
+     - 1.0 GHz
+   * - Bank
+     - 40 mW
+     - 32 mW
+   * - Top
+     - 210 mW
+     - 170 mW
+
+With the gates the files of a bank draw 2 x 1.345 pJ x f for each read and
+each write in a cycle. The plan counted one read and one write in every
+cycle, or 6.73 mW a bank at 1.25 GHz. The sign-off workload of the release
+2.0 run gives these accesses a cycle, summed over a bank's eight files:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Source
+     - Reads
+     - Writes
+   * - Lane operations, 10,240 of the 13,761 cycles at 1.25 GHz
+     - 0.744
+     - 0.744
+   * - Reset and clear, all eight files for about 195 cycles
+     - 0
+     - 0.113
+   * - Sweep
+     - 0.001
+     - 0
+   * - Total at 1.25 GHz
+     - 0.745
+     - 0.857
+   * - Total at 1.0 GHz (13,140 cycles)
+     - 0.780
+     - 0.898
+
+The lanes are idle for a quarter of the workload, which takes more off the
+plan's count than the clear adds by writing all eight files at once. The
+clear writes during reset as well, because its ``init_active`` is set by the
+reset. Everything else is taken at its release 2.0 value, which includes the
+fixed power of the limits (2.5 mW a register file and 5.0 mW a profile
+memory at 1.25 GHz, 2.0 and 4.0 mW at 1.0 GHz). That alone is 100 mW of the
+top's expected 181.6 mW.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Power (mW)
+     - Bank, 1.25 GHz
+     - Bank, 1.0 GHz
+     - Top, 1.25 GHz
+     - Top, 1.0 GHz
+   * - Release 2.0 run (bank run 23, top run 31)
+     - 82.5
+     - 66.3
+     - 375.3
+     - 301.6
+   * - Register-file clock pins, free-running
+     - 53.8
+     - 43.0
+     - 215.2
+     - 172.2
+   * - Register-file clock pins, gated
+     - 5.4
+     - 4.5
+     - 21.6
+     - 18.1
+   * - Expected with the gates (estimate)
+     - 34.1
+     - 27.8
+     - 181.6
+     - 147.5
+   * - Goal
+     - 40
+     - 32
+     - 210
+     - 170
+   * - Margin
+     - 5.9
+     - 4.2
+     - 28.4
+     - 22.5
+
+The top counts each bank at its own run's power, so it falls by four times
+the bank's saving. Traffic in every cycle, with the sweep at its fastest
+(one visit every 16 cycles), would give the files' clock pins 7.1 mW instead
+of 5.4 mW at 1.25 GHz, which the bank's margin covers. The sixteen gates of
+a bank add under 0.1 mW (about 4 fJ a cycle each in the kit's Liberty), and
+the files' 25 fF clock pins stop switching in idle cycles, which saves about
+0.2 mW. Both are left out.
+
+The profile memories are not gated. A profile SRAM is also charged 1.345 pJ
+for every edge of its ``clk``, and a gate on a lane could at most remove that
+in the cycles in which ``ce_in`` is low. In the release 2.0 run (top run 31)
+``ce_in`` was the same in all four lanes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 1.25 GHz
+     - 1.0 GHz
+   * - Clock power of one profile SRAM
+     - 3.36 mW
+     - 2.69 mW
+   * - ``ce_in`` duty, every lane
+     - 0.764
+     - 0.800
+   * - Most that a gate saves, one lane
+     - 0.80 mW
+     - 0.54 mW
+   * - Most that a gate saves, four lanes
+     - 3.2 mW
+     - 2.2 mW
+   * - Share of the expected top
+     - 1.7%
+     - 1.5%
+
+A lane with traffic reads its copy in every cycle, so the idle cycles lie in
+a few long stretches without traffic (``ce_in`` changes 26 times in the run)
+and a gate saves nothing while the lanes are busy. Against the 28.4 and
+22.5 mW of margin that the register-file gates leave, that is not worth a
+gate in the clock path of each profile SRAM.
+
 Clock tree
 ----------
 
