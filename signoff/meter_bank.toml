@@ -51,3 +51,10 @@ model = ["models/fakeram_256x128.sv"]
 [[rebuilt]]
 committed = "views/meter_bank_spares.csv"
 built = "build/meter_bank/views/meter_bank_spares.csv"
+
+# Power goal of release 2.1 at 1.0 GHz, on the sign-off workload: the register
+# files' clocks are gated, so a gate lost at this level fails here rather than
+# in the top's sum (the specification's Clock gating of the register files)
+[[goal]]
+figure = "power_mw"
+max = 32

@@ -53,3 +53,16 @@ model = ["models/fakeram_256x128.sv"]
 [[rebuilt]]
 committed = "views/meter_bank_spares.csv"
 built = "build/meter_bank/views/meter_bank_spares.csv"
+
+# Power goal of release 2.1 at 1.25 GHz, on the sign-off workload: the register
+# files' clocks are gated, so a gate lost at this level fails here rather than
+# in the top's sum (the specification's Clock gating of the register files)
+[[goal]]
+figure = "power_mw"
+max = 40
+
+# The clock gate checks in bank_store must stop the bench when a gate's enable
+# leaves out a write
+[[fault]]
+patch = "tests/faults/narrow_write_gate.patch"
+fails = "bench"

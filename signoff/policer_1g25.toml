@@ -25,6 +25,8 @@ name = "meter_bank"
 lef = "build/meter_bank/views/meter_bank.lef"
 gds = "build/meter_bank/final/meter_bank.gds"
 lib = { slow = "build/meter_bank/views/meter_bank_slow.lib", typical = "build/meter_bank/views/meter_bank_typical.lib", fast = "build/meter_bank/views/meter_bank_fast.lib" }
+# Each bank copy counts with the power of this grade's bank run
+report = "build/signoff/meter_bank_1g25/report.json"
 
 [[macro]]
 name = "fakeram_256x128"
@@ -121,3 +123,10 @@ built = "build/handoff/sdc/policer_1g25_shift.sdc"
 [[rebuilt]]
 committed = "views/policer_spares.csv"
 built = "build/handoff/spares/policer_spares.csv"
+
+# Power goal of release 2.1 at 1.25 GHz, on the sign-off workload: the register
+# files' clocks are gated, so a gate lost at this level fails here rather than
+# in the top's sum (the specification's Clock gating of the register files)
+[[goal]]
+figure = "power_mw"
+max = 210
