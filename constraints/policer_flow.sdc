@@ -6,7 +6,8 @@
 # lane and register port budgets are the same in both grades (the
 # specification's Port budgets of the grade), and the crossings, the scan
 # chain ends and the resets are bounded by one core period.
-if {![info exists core_period]} {
+set read_alone [expr {![info exists core_period]}]
+if {$read_alone} {
   set core_period 800
 }
 
@@ -44,9 +45,22 @@ set core_outside [at_mean_arrival core_clk]
 set lane_inputs [get_ports {lane*_req_valid lane*_req_index[*] lane*_req_profile[*] lane*_req_length[*] lane*_req_color[*]}]
 set lane_outputs [get_ports {lane*_req_ready lane*_res_*}]
 set_input_delay {*}$core_outside -max 400 $lane_inputs
-set_input_delay {*}$core_outside -min 0 $lane_inputs
 set_output_delay {*}$core_outside -max 450 $lane_outputs
-set_output_delay {*}$core_outside -min 0 $lane_outputs
+
+# Flat timing counts the lanes' hold from the mean arrival over every
+# register, the banks' 8,000 included, and the tree's offset between the
+# top's flops and the banks' registers is set at SS and met there only to
+# within half a delay stage (17 ps). In top run 32 the flat mean came 11 ps
+# ahead of the top's own at SS, and a lane input missed hold by 3.2 ps; in top
+# run 34, with 15 ps more for both, a lane output kept only 0.8 ps at FF,
+# where the banks' registers see the clock about 50 ps after the top's return
+# flops. Read alone, as the layout flow reads this file, the lane inputs
+# count their hold with 15 ps more and the lane outputs with 30 ps more, so
+# that the layout keeps that room; sign-off's constraints keep 0.
+set lane_input_hold_room [expr {$read_alone ? 15 : 0}]
+set lane_output_hold_room [expr {$read_alone ? 30 : 0}]
+set_input_delay {*}$core_outside -min [expr {-$lane_input_hold_room}] $lane_inputs
+set_output_delay {*}$core_outside -min [expr {-$lane_output_hold_room}] $lane_outputs
 
 # register port
 set mgmt_outside [at_mean_arrival mgmt_clk]
