@@ -11,9 +11,38 @@ shows (``policer_overview.png`` in the hand-off). What is seen at the pins
 is specified in *Interface of the policer subsystem*. These notes give what
 the chip needs to place, clock, time, power and test the block.
 
-Figures come from release 2.0 (commit fab2c56), whose sign-off run made
-top run 31 with bank run 23, unless a line names another run. Both levels
+Figures come from release 2.1 (commit fd4c9bc), whose sign-off run made
+top run 36 with bank run 27, unless a line names another run. Both levels
 gave SIGNOFF PASS in that run at 0.8 ns and at 1.0 ns.
+
+Changes for the chip in release 2.1
+-----------------------------------
+
+Release 2.1 gates the clocks of the banks' register files, so that the
+subsystem draws 181.1 mW in the sustained workload at 1.25 GHz and
+147.1 mW at 1.0 GHz (release 2.0: 375.3 and 301.6 mW). The outline, every
+pin, the lane bit order, the supply straps and the LEF are unchanged, as
+are the function, the latencies and the port budgets. Both levels have new
+layouts.
+
+* Power: 181.1 mW at 1.25 GHz (TT), so about 259 mA per rail, and
+  147.1 mW at 1.0 GHz. A bank draws 33.9 mW at 1.25 GHz, of which its
+  eight register files 26.5 mW (74.9 mW in release 2.0). Half of the
+  subsystem's power is now the memories' fixed figure of the limits (2.5 mW
+  a register file and 5.0 mW a profile memory at 1.25 GHz), which gating
+  does not touch. The power follows the traffic more than before: a bank's
+  register files draw about 6.7 mW more at 1.25 GHz with an operation in
+  every cycle than idle.
+* Static drop: 0.47% inside the top and 0.22% inside a bank (release
+  2.0: 0.87% and 0.60%).
+* Timing views, at SS with 20 ps of slew on the clock and the pin and 5 fF
+  of load (release 2.0 in the same terms): the ``minimum_period`` of
+  ``core_clk`` is 762.9 ps (773.0 ps), the lanes' setup constraints are
+  -48.6 to +43.8 ps (-92.4 to +27.7 ps) and their hold constraints +74.2 to
+  +165.7 ps (+122.3 to +217.5 ps), and the lane outputs come 379.4 to 473.0
+  ps after the clock pin (407.1 to 493.5 ps).
+* Scan: the register files' clock gates open in shift, since their test
+  enable is ``scan_en``; chains, lengths and order are unchanged.
 
 Changes for the chip in release 2.0
 -----------------------------------
@@ -226,27 +255,27 @@ top of the west edge and clocks only the management block's port side.
      - Measured
      - Limit
      - Run
-   * - ``core_clk`` insertion, latest sink (``u_bank1/u_store1.u_ram/rclk``)
-     - 356.9 ps
+   * - ``core_clk`` insertion, latest sink (``u_bank2/u_store7.u_ram/wclk``)
+     - 381.0 ps
      - 600 ps
-     - flat clock report, top run 31
-   * - ``core_clk`` earliest sink (a register of ``u_bank0``)
-     - 281.4 ps
+     - flat clock report, top run 36
+   * - ``core_clk`` earliest sink (``u_profile2.u_ram/clk``)
+     - 290.1 ps
      -
-     - flat clock report, top run 31
+     - flat clock report, top run 36
    * - ``core_clk`` arrival window over 11,975 sinks of both levels
-     - 75.5 ps
+     - 90.9 ps
      - 100 ps
-     - flat clock report, top run 31
+     - flat clock report, top run 36
    * - ``mgmt_clk`` insertion (window)
-     - 144.8 to 147.8 ps (3.0 ps)
+     - 166.7 to 171.0 ps (4.2 ps)
      - 600 ps (100 ps)
-     - flat clock report, top run 31
+     - flat clock report, top run 36
    * - ``core_clk`` clock tree paths in the Liberty view, rising edge with
        20 ps of slew
-     - 241.5 to 327.6 ps (TT 180.5 to 241.8, FF 145.1 to 192.9)
+     - 242.1 to 321.2 ps (TT 173.5 to 237.9, FF 132.0 to 190.4)
      -
-     - hand-off views, top run 31
+     - hand-off views, top run 36
 
 These figures were measured with a ``BUFx4_ASAP7_75t_R`` driving each clock
 pin. The 600 ps limit on the insertion delay is set so that the subsystem
@@ -314,13 +343,13 @@ driven by a ``BUFx4_ASAP7_75t_R``, and every output with a 5 fF load.
        hold check
      -
 
-In top run 31 at 0.8 ns the worst setup slack at SS was +20.4 ps, on a lane
-input into its queue's entry through its hold cells, and the worst hold
-slack at FF +13.3 ps, inside a lane queue (sign-off). Flat timing of both
-levels met setup at SS by +29.2 ps and hold at FF by +13.4 ps (top run 31
-with bank run 23). At 1.0 ns the same layouts met flat setup by +229.2 ps.
-The worst output slacks were not read for release 2.0 (release 1.1: +213.5
-ps setup, +65.4 ps hold).
+In top run 36 at 0.8 ns the worst setup slack at SS was +40.0 ps, on a lane
+input into its queue's head (``lane1_req_index[1]``), and the worst hold
+slack at FF +13.5 ps, inside the lane queues (sign-off). The worst lane
+output slacks were +291.1 ps of setup at SS at 1.0 ns and +64.3 ps of hold
+at FF (sign-off). Flat timing of both levels met setup at SS by +18.7 ps, on
+a lane input, and hold at FF by +13.5 ps (top run 36 with bank run 27). At
+1.0 ns the same layouts met flat setup by +218.7 ps.
 
 The hand-off constraints choose one reference register for all three
 corners, where sign-off chose one for each corner, so the slack on port
@@ -398,7 +427,7 @@ functional mode. It drives its own buffer tree inside the block.
      - the ``mgmt_clk`` flops
 
 The chains hold 11,991 flops, the spare flops included, as counted by the
-scan shift simulation on the routed netlists of release 2.0 (bank run 23 and top run 31). A pattern takes
+scan shift simulation on the routed netlists of release 2.1 (bank run 27 and top run 36). A pattern takes
 1,701 shift cycles, 17.0 us at 100 MHz. The kit's scan flop has only an
 inverted output, so every flop inverts the shifted bit, and a chain of odd
 length delivers the complement at its output. No chain crosses between the
@@ -425,25 +454,25 @@ edges but are no pins, and the chip must not join them there.
      - Value
      - Run
    * - power in the sustained workload at 1.25 GHz, TT, 0.7 V
-     - 375.3 mW (the four banks 82.5 mW each; release 1.3: 301.3 mW at
-       1.0 GHz)
-     - sign-off, top run 31 and bank run 23
+     - 181.1 mW (the four banks 33.9 mW each; release 2.0: 375.3 mW); 147.1
+       mW at 1.0 GHz
+     - sign-off, top run 36 and bank run 27
    * - current per rail (``VDD`` in, ``VSS`` out)
-     - 536 mA
+     - 259 mA
      - from the power above
    * - static drop inside the top, ideal supplies at its M9 straps
-     - 0.87% on the worse rail (6.1 mV)
-     - sign-off, top run 31
+     - 0.47% on the worse rail (3.3 mV)
+     - sign-off, top run 36
    * - static drop inside a bank, ideal supplies at its M5 straps
-     - 0.60% on the worse rail
-     - sign-off, bank run 23
+     - 0.22% on the worse rail
+     - sign-off, bank run 27
    * - drop of the subsystem, both levels added
-     - 1.47% on the worse rail
-     - top run 31 with bank run 23
+     - 0.69% on the worse rail
+     - top run 36 with bank run 27
 
 The 3% limit per rail is shared out between the levels, 2.0% to the top and
 1.0% to a bank (*Policer subsystem specification*, section Power), measured
-from ideal supplies at the subsystem's M9 pins. The subsystem uses 1.47% at
+from ideal supplies at the subsystem's M9 pins. The subsystem uses 0.69% at
 most, with the memories' power scaled to 1.25 GHz (2.5 mW for each register
 file and 5.0 mW for each profile memory). The drop of the chip's own grid up to those pins is not part of these
 figures. The analysis counts each register file's Liberty power plus the

@@ -998,8 +998,10 @@ top's expected 181.6 mW.
      - 28.4
      - 22.5
 
-The top counts each bank at its own run's power, so it falls by four times
-the bank's saving. Traffic in every cycle, with the sweep at its fastest
+The release 2.1 run (bank run 27, top run 36) measured 33.9 and 27.6 mW in a
+bank and 181.1 and 147.1 mW at the top, within 0.5 mW of the estimate. The
+top counts each bank at its own run's power, so it falls by four times the
+bank's saving. Traffic in every cycle, with the sweep at its fastest
 (one visit every 16 cycles), would give the files' clock pins 7.1 mW instead
 of 5.4 mW at 1.25 GHz, which the bank's margin covers. The sixteen gates of
 a bank add under 0.1 mW (about 4 fJ a cycle each in the kit's Liberty), and
@@ -1048,6 +1050,18 @@ on the same tree as its flops, so the memories and the registers around them
 are balanced without a separate macro tree. The top's tree reaches the bank
 clock pins and balances its own flops and the profile SRAMs to the banks'
 internal sinks.
+
+From release 2.1 each register-file clock pin hangs from its own clock gate
+(Clock gating of the register files). The tree is built without the gates,
+and each gate's clock input then goes onto the tree beside the file's
+nearest leaf: a write gate where a leaf buffer stands, so that the write
+clock comes 35 to 50 ps after the registers' mean arrival and the B7 write
+and the files' input hold keep their room, and a read gate one buffer
+higher, so that the read clock comes with the registers and the B2 read
+keeps its time. A gate's own delay, about 90 ps at SS with the wire to its
+pin, thus comes out of the tree above it. Exactly one gate, with its test
+enable on ``scan_en``, stands between a register-file clock pin and the
+tree; the macro clock hookup check holds the layout to that.
 
 .. list-table::
    :header-rows: 1

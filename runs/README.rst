@@ -571,13 +571,110 @@ Area is the standard-cell area of the level.
      - 0
      - 2,729
      - release-2.0
+   * - bank 24
+     - working tree before a6dd3aa: exact gate enables, every gate at leaf depth
+     - global route, stopped (one edge short of tracks)
+     - +16.0 after the tree
+     - not read
+     - not read
+     - 3,388, one edge short
+     - not run
+     - not read
+     - power-02-gated-layouts
+   * - bank 25
+     - working tree before a6dd3aa: gates' clock latency set before the tree
+     - GDS
+     - -26.8 (B2 memory read)
+     - not read
+     - not read
+     - 2,594, none short
+     - 0
+     - not read
+     - power-02-gated-layouts
+   * - bank 26
+     - a6dd3aa (RTL 6139c3a): read gates one buffer higher, wider read gate enable
+     - sign-off PASS at 0.8 ns and at 1.0 GHz in the working tree (recorded there, not committed)
+     - +33.7 (sign-off, 0.8 ns); +169.6 at 1.0 ns
+     - 0
+     - +12.9 (sign-off)
+     - 1,540, none short
+     - 0
+     - 1,721
+     - power-02-gated-layouts
+   * - top 32
+     - c66fd88, on bank run 26
+     - sign-off PASS at 0.8 ns and at 1.0 GHz in the working tree; flat hold -3.2 at SS (own check fails)
+     - +46.4 (sign-off, 0.8 ns)
+     - 0
+     - +3.5 (sign-off)
+     - 746 in the reserve, none short
+     - 0
+     - 2,712
+     - power-02-gated-layouts
+   * - top 33
+     - working tree: 15 ps of hold room on the lane inputs in the flow
+     - GDS, flat timing: hold -0.1 at FF (lane output)
+     - +15.7 (flat, SS)
+     - 0
+     - -0.1 (flat, FF)
+     - 714 in the reserve, none short
+     - 0
+     - 2,766
+     - power-02-gated-layouts
+   * - top 34
+     - working tree: 15 ps of hold room on the lane inputs and outputs
+     - GDS, flat timing
+     - +16.6 (flat, SS)
+     - 0
+     - +0.8 (flat, FF)
+     - 707 in the reserve, none short
+     - 0
+     - 2,753
+     - power-02-gated-layouts
+   * - top 35
+     - 248915b: 15 ps on the lane inputs, 30 ps on the lane outputs
+     - GDS, flat timing
+     - +18.7 (flat, SS)
+     - 0
+     - +13.5 (flat, FF)
+     - 661 in the reserve, none short
+     - 0
+     - 2,761
+     - power-02-gated-layouts
+   * - bank 27
+     - fd4c9bc, clean checkout (release 2.1)
+     - sign-off PASS at 0.8 ns and at 1.0 GHz with the power goals (recorded, release), every own check passes
+     - +33.7 (sign-off, 0.8 ns); +169.6 at 1.0 ns
+     - 0
+     - +12.9 (sign-off)
+     - 1,540, none short
+     - 0
+     - 1,721
+     - release-2.1
+   * - top 36
+     - fd4c9bc, clean checkout, on bank run 27 (release 2.1)
+     - sign-off PASS at 0.8 ns and at 1.0 GHz with the power goals (recorded, release), every own check passes
+     - +40.0 (sign-off, 0.8 ns); +240.0 at 1.0 ns
+     - 0
+     - +13.5 (sign-off)
+     - 661 in the reserve, none short
+     - 0
+     - 2,761
+     - release-2.1
 
-The RTL was frozen at commit 33be50a, after the bank run 04 change, and for
-the 1.25 GHz grade at commit 35547d8 (bank run 22, top run 29). Figures in
+The RTL was frozen at commit 33be50a, after the bank run 04 change, for
+the 1.25 GHz grade at commit 35547d8 (bank run 22, top run 29), and for the
+register-file clock gates of release 2.1 at commit 6139c3a (bank run 26). Figures in
 the README name these runs. The flow repeats at its fixed thread count:
 bank run 05 gave the same sign-off slack in the working tree and in a clean
 checkout, and the views of top run 12 built in the working tree equal those
 of the clean release run, as its comparison of views shows.
+
+Bank run 27 and top run 36, from the clean checkout of release 2.1, give
+the same sign-off and flat figures as bank run 26 and top run 35 of the
+working tree, and the views committed from top run 35 passed the release
+run's comparison. Top runs 32 to 35 were each placed on bank run 26, and
+only the top's constraints for the flow changed between them.
 
 Top runs 29 and 30 are the same layout: run 29 was placed with 8 threads and
 routed with 6, run 30 with the default 4, and their DEFs are equal. Bank run

@@ -43,18 +43,18 @@ meter_bank,bench_sweep_every_bit_corrected,63
 meter_bank,bench_sweep_forced_slots_bank1,1
 meter_bank,bench_sweep_forced_slots_bank3,1
 meter_bank,bench_sweep_uncorrectable_errors,4
-meter_bank,cell_area_um2,1736.22
+meter_bank,cell_area_um2,1721.24
 meter_bank,core_area_um2,6942.03
 meter_bank,die_area_um2,7297.29
 meter_bank,excepted_endpoints,0
 meter_bank,exceptions,2
-meter_bank,hold_slack_ns,0.009556
+meter_bank,hold_slack_ns,0.012949
 meter_bank,period_ns,1
-meter_bank,power_mw,66.3138
-meter_bank,setup_slack_ns,0.179749
-meter_bank,synth_cells,9021
-meter_bank,timed_endpoints,9406
-meter_bank,wire_length_um,105485
+meter_bank,power_mw,27.6014
+meter_bank,setup_slack_ns,0.169598
+meter_bank,synth_cells,9018
+meter_bank,timed_endpoints,9438
+meter_bank,wire_length_um,105213
 meter_bank_1g25,bench_cycles,13761
 meter_bank_1g25,bench_dr3_green,1
 meter_bank_1g25,bench_dr3_red,0
@@ -99,18 +99,18 @@ meter_bank_1g25,bench_sweep_every_bit_corrected,63
 meter_bank_1g25,bench_sweep_forced_slots_bank1,1
 meter_bank_1g25,bench_sweep_forced_slots_bank3,1
 meter_bank_1g25,bench_sweep_uncorrectable_errors,4
-meter_bank_1g25,cell_area_um2,1736.22
+meter_bank_1g25,cell_area_um2,1721.24
 meter_bank_1g25,core_area_um2,6942.03
 meter_bank_1g25,die_area_um2,7297.29
 meter_bank_1g25,excepted_endpoints,0
 meter_bank_1g25,exceptions,2
-meter_bank_1g25,hold_slack_ns,0.009556
+meter_bank_1g25,hold_slack_ns,0.012949
 meter_bank_1g25,period_ns,0.8
-meter_bank_1g25,power_mw,82.5358
-meter_bank_1g25,setup_slack_ns,0.031574
-meter_bank_1g25,synth_cells,9021
-meter_bank_1g25,timed_endpoints,9406
-meter_bank_1g25,wire_length_um,105485
+meter_bank_1g25,power_mw,33.8883
+meter_bank_1g25,setup_slack_ns,0.033744
+meter_bank_1g25,synth_cells,9018
+meter_bank_1g25,timed_endpoints,9438
+meter_bank_1g25,wire_length_um,105213
 meter_bank_1g25_eco,bench_cycles,13761
 meter_bank_1g25_eco,bench_dr3_green,1
 meter_bank_1g25_eco,bench_dr3_red,0
@@ -155,18 +155,18 @@ meter_bank_1g25_eco,bench_sweep_every_bit_corrected,63
 meter_bank_1g25_eco,bench_sweep_forced_slots_bank1,1
 meter_bank_1g25_eco,bench_sweep_forced_slots_bank3,1
 meter_bank_1g25_eco,bench_sweep_uncorrectable_errors,4
-meter_bank_1g25_eco,cell_area_um2,1736.22
+meter_bank_1g25_eco,cell_area_um2,1721.24
 meter_bank_1g25_eco,core_area_um2,6942.03
 meter_bank_1g25_eco,die_area_um2,7297.29
 meter_bank_1g25_eco,excepted_endpoints,0
 meter_bank_1g25_eco,exceptions,2
-meter_bank_1g25_eco,hold_slack_ns,0.009556
+meter_bank_1g25_eco,hold_slack_ns,0.012949
 meter_bank_1g25_eco,period_ns,0.8
-meter_bank_1g25_eco,power_mw,82.5364
-meter_bank_1g25_eco,setup_slack_ns,0.031574
-meter_bank_1g25_eco,synth_cells,9021
-meter_bank_1g25_eco,timed_endpoints,9406
-meter_bank_1g25_eco,wire_length_um,105494
+meter_bank_1g25_eco,power_mw,33.8889
+meter_bank_1g25_eco,setup_slack_ns,0.033741
+meter_bank_1g25_eco,synth_cells,9018
+meter_bank_1g25_eco,timed_endpoints,9438
+meter_bank_1g25_eco,wire_length_um,105220
 meter_bank_eco,bench_cycles,13140
 meter_bank_eco,bench_dr3_green,1
 meter_bank_eco,bench_dr3_red,0
@@ -318,19 +318,19 @@ policer,bench_sweep_every_bit_corrected,63
 policer,bench_sweep_forced_slots_bank1,1
 policer,bench_sweep_forced_slots_bank3,1
 policer,bench_sweep_uncorrectable_errors,4
-policer,cell_area_um2,2728.94
+policer,cell_area_um2,2760.64
 policer,core_area_um2,48856.2
 policer,die_area_um2,48856.2
 policer,excepted_endpoints,352
 policer,exceptions,18
-policer,hold_slack_ns,0.01334
+policer,hold_slack_ns,0.013521
 policer,max_delays_ns,1
 policer,period_ns,1
-policer,power_mw,301.585
-policer,setup_slack_ns,0.220416
-policer,synth_cells,11019
+policer,power_mw,147.054
+policer,setup_slack_ns,0.240009
+policer,synth_cells,11050
 policer,timed_endpoints,19618
-policer,wire_length_um,369953
+policer,wire_length_um,374359
 policer_1g25,bench_cycles,13761
 policer_1g25,bench_dr3_green,1
 policer_1g25,bench_dr3_red,0
@@ -375,19 +375,19 @@ policer_1g25,bench_sweep_every_bit_corrected,63
 policer_1g25,bench_sweep_forced_slots_bank1,1
 policer_1g25,bench_sweep_forced_slots_bank3,1
 policer_1g25,bench_sweep_uncorrectable_errors,4
-policer_1g25,cell_area_um2,2728.94
+policer_1g25,cell_area_um2,2760.64
 policer_1g25,core_area_um2,48856.2
 policer_1g25,die_area_um2,48856.2
 policer_1g25,excepted_endpoints,352
 policer_1g25,exceptions,18
-policer_1g25,hold_slack_ns,0.01334
+policer_1g25,hold_slack_ns,0.013521
 policer_1g25,max_delays_ns,0.8
 policer_1g25,period_ns,0.8
-policer_1g25,power_mw,375.289
-policer_1g25,setup_slack_ns,0.020417
-policer_1g25,synth_cells,11019
+policer_1g25,power_mw,181.092
+policer_1g25,setup_slack_ns,0.040009
+policer_1g25,synth_cells,11050
 policer_1g25,timed_endpoints,19618
-policer_1g25,wire_length_um,369953
+policer_1g25,wire_length_um,374359
 policer_1g25_eco,bench_cycles,13761
 policer_1g25_eco,bench_dr3_green,1
 policer_1g25_eco,bench_dr3_red,0
@@ -432,19 +432,19 @@ policer_1g25_eco,bench_sweep_every_bit_corrected,63
 policer_1g25_eco,bench_sweep_forced_slots_bank1,1
 policer_1g25_eco,bench_sweep_forced_slots_bank3,1
 policer_1g25_eco,bench_sweep_uncorrectable_errors,4
-policer_1g25_eco,cell_area_um2,2728.94
+policer_1g25_eco,cell_area_um2,2760.64
 policer_1g25_eco,core_area_um2,48856.2
 policer_1g25_eco,die_area_um2,48856.2
 policer_1g25_eco,excepted_endpoints,352
 policer_1g25_eco,exceptions,18
-policer_1g25_eco,hold_slack_ns,0.01334
+policer_1g25_eco,hold_slack_ns,0.013521
 policer_1g25_eco,max_delays_ns,0.8
 policer_1g25_eco,period_ns,0.8
-policer_1g25_eco,power_mw,375.292
-policer_1g25_eco,setup_slack_ns,0.020416
-policer_1g25_eco,synth_cells,11019
+policer_1g25_eco,power_mw,181.095
+policer_1g25_eco,setup_slack_ns,0.040009
+policer_1g25_eco,synth_cells,11050
 policer_1g25_eco,timed_endpoints,19618
-policer_1g25_eco,wire_length_um,369991
+policer_1g25_eco,wire_length_um,374371
 policer_eco,bench_cycles,13140
 policer_eco,bench_dr3_green,1
 policer_eco,bench_dr3_red,0

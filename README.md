@@ -12,12 +12,87 @@ clock.
 
 ![overview of the top](doc/policer_overview.png)
 
-The picture shows the routed top of top run 31 (release 2.0): the four
+The picture shows the routed top of top run 36 (release 2.1): the four
 banks, the four profile memories in the spine, the spine's logic and the
 band along the north edge. The detailed placed and routed pictures of the
 top (`doc/policer_placement.png`, `doc/policer_routed.png`) and the placed
-bank (`doc/meter_bank_placed.png`, spare cells in magenta) come from the
-same release run's layouts.
+bank (`doc/meter_bank_placed.png`, spare cells in magenta, register-file
+clock gates in green) come from the same release run's layouts.
+
+## Release 2.1
+
+Release 2.1 is commit fd4c9bc (tag `release-2.1`): release 2.0 with a clock
+gate on each of the 128 register-file clock pins, so that a file's read or
+write clock runs only in the cycles in which it is used. The sign-off
+workload draws 181.1 mW at 1.25 GHz and 147.1 mW at 1.0 GHz (release
+2.0: 375.3 and 301.6 mW), against goals of 210 and 170 mW; a bank draws
+33.9 and 27.6 mW against 40 and 32 mW. The function, the cycle
+timing, the interface, the outline, the pins and the top's LEF (release
+1.2's, byte for byte) are unchanged, and every locked limit holds at both
+clocks on new layouts of both levels. Release 2.0 stays buildable from
+commit db9295b (tag `release-2.0`), and its records stay in `runs/`.
+
+From a clean checkout of that commit, `make signoff SIGNOFF_ARGS=--record`
+exited 0 (77 minutes): SIGNOFF PASS on `meter_bank_1g25`,
+`policer_1g25`, `meter_bank` and `policer` (bank run 27, top run 36), each
+with its power goal, and every own check passing. `make handoff` then built
+the hand-off folder, and `signoff run --release` gave SIGNOFF PASS on all
+four configurations. `runs/release-2.1.rst` is the release record.
+
+- RTL: each `bank_store` has two kit clock gates (`bank_clock_gate`,
+  `ICGx5`, test enable on `scan_en`). The write gate takes the file's exact
+  write enable (initialization, operation, sweep); the read gate takes the
+  operation's read and every sweep visit due at the file, since the exact
+  term would be late for a read gate that stands a buffer above the leaves.
+  The memories' own enables are unchanged. Checks in `bank_store` stop any
+  simulation in which an enabled edge does not reach its file, or the
+  write gate passes an edge without a write. `make gating-equivalence`
+  proves `bank_store` and `meter_bank` equal to release 2.0 at every pin
+  and register but the files' clock pins.
+- Layout: the bank's tree hook holds back each gate's clock input and hangs
+  it on the tree after it is built, the write gates where a leaf buffer
+  stands and the read gates one buffer higher; the hookup check accepts
+  exactly one gate with its test enable on `scan_en` and fails on a pin left
+  on the ungated net. The top's flow keeps hold room on the lane ports for
+  flat timing (`runs/power-02-gated-layouts.rst`).
+- Sign-off: each configuration carries its power goal, and each top names
+  its grade's bank report, so a top no longer takes its banks' power from
+  whichever bank run ended last.
+- Profile memories: not gated. Their `ce_in` is high in 76% of the
+  workload's cycles in every lane, in a few long idle stretches, so a gate
+  could save at most 3.2 mW (the specification's Clock gating of the
+  register files).
+
+| Figure | Release 2.1 at 0.8 ns | Release 2.1 at 1.0 ns | Release 2.0 at 0.8 ns |
+|---|---|---|---|
+| Power, workload at TT: top, bank | 181.1, 33.9 mW | 147.1, 27.6 mW | 375.3, 82.5 mW (301.6, 66.3 at 1.0 ns) |
+| Power by group at the top: internal, switching, leakage, macro | 19.26, 5.76, 0.52, 170.72 mW | 15.43, 4.69, 0.52, 138.70 mW | 19.05, 5.58, 0.52, 365.30 mW |
+| Setup at SS: bank, top, flat | +33.7, +40.0, +18.7 ps | +169.6, +240.0, +218.7 ps | +31.6, +20.4, +29.2 ps |
+| Hold at FF: bank, top, flat | +12.9, +13.5, +13.5 ps | the same layouts | +9.6, +13.3, +13.4 ps |
+| Clock windows: flat core_clk, bank, mgmt_clk | 90.9, 61.8, 4.2 ps | | 75.5, 72.5, 3.0 ps |
+| Insertion at SS: flat, bank alone | 381.0, 230.1 ps | | 356.9, 225.3 ps |
+| Hold buffers: flat, bank; SLVT | flat 3.96%, bank 4.28%; 0% SLVT | | 4.25%, 4.62%; 0% |
+| Static drop: bank, top | 0.22%, 0.47% | | 0.60%, 0.87% |
+| Cells at synthesis: bank, top | 9,026, 11,058 (sign-off's count 9,018, 11,050) | | 9,029, 11,027 |
+| Placed cells after routing (sign-off count): bank, top | 11,829, 15,994 | | 11,883, 15,993 |
+
+Margins that fell by more than 5 ps, with their paths and causes
+(`runs/power-02-gated-layouts.rst`):
+
+- Flat setup at SS, +29.2 to +18.7 ps, on `lane3_req_valid` into
+  `u_queue3.head_valid`. A lane input counts from the mean arrival over
+  every register, which the banks' registers set. With the gated bank those
+  see the clock 164 ps after the bank pin (146 ps in release 2.0), and the
+  top's tree met its offset behind the bank pins 16 ps short, where release
+  2.0's overshot by 25 ps, so the capture flop leads the flat mean by about
+  60 ps. The lane inputs' new hold cells add some.
+- Bank setup at 1.0 GHz, +179.7 to +169.6 ps, on `b6_meter[8]` to
+  `scan_out[0]`, the end of scan chain 0, which the stitching by location
+  now ends farther from its pin. Paths into registers have +233.7 ps.
+- Flat clock window, 75.5 to 90.9 ps (limit 100 ps), from a profile
+  memory's clock (290.1 ps) to a bank's write clock (381.0 ps): the write
+  gates hang at leaf depth, so the write clocks come 35 to 50 ps after the
+  bank's registers, and the top's sinks came 16 ps short of their offset.
 
 ## Release 2.0
 
@@ -231,30 +306,30 @@ Figures come from the sign-off command unless a row names an own script.
 The run table and records are in `runs/`. Figures that involve the memories
 rest on their typical-only views and are estimates.
 
-| Target | Limit | Release 2.0 at 0.8 ns (bank run 23, top run 31) | Release 1.3 at 1.0 ns (bank run 21, top run 26) | Where |
+| Target | Limit | Release 2.1 at 0.8 ns (bank run 27, top run 36) | Release 2.0 at 0.8 ns (bank run 23, top run 31) | Where |
 |---|---|---|---|---|
-| Core clock, setup at SS (5% OCV, 30 ps uncertainty) | >= 0 ps slack | bank +31.6 ps, top +20.4 ps (at 1.0 ns: +179.7 ps, +220.4 ps) | bank +41.1 ps, top +49.0 ps | sign-off, both levels |
-| Hold at FF, both modes | >= 0 ps slack | bank +9.6 ps, top +13.3 ps | bank +9.8 ps, top +12.9 ps | sign-off, both levels |
-| Flat timing across both levels with extracted parasitics, four bank contexts | >= 0 ps | func SS setup +29.2 ps, hold +19.8 ps; func FF setup +188.8 ps, hold +13.4 ps; shift SS setup +418.3 ps, FF hold +13.4 ps; at 1.0 ns func SS setup +229.2 ps | func SS setup +37.4 ps, hold +39.4 ps; func FF setup +315.8 ps, hold +12.9 ps; shift SS setup +600.9 ps, FF hold +12.9 ps | own script `make flat-timing`, `flat-timing-1g0` |
-| Clock arrival window at SS, every flop and memory clock pin | <= 100 ps | flat core_clk 75.5 ps (281.4 to 356.9 ps), mgmt_clk 3.0 ps; bank alone 72.5 ps | flat core_clk 85.0 ps (297.3 to 382.4 ps), mgmt_clk 2.8 ps; bank alone 82.8 ps | own script `make clock-report-top`, `clock-report-bank` |
-| Clock insertion at SS | <= 600 ps | flat 356.9 ps; bank alone 225.3 ps; mgmt_clk 147.8 ps | flat 382.4 ps; bank alone 231.8 ps; mgmt_clk 172.4 ps | own script |
-| Hold buffers | <= 10% of cell area | flat 4.25% (5,072 buffers), bank 4.62% | flat 4.42% (5,022 buffers), bank 4.90% | own script |
+| Core clock, setup at SS (5% OCV, 30 ps uncertainty) | >= 0 ps slack | bank +33.7 ps, top +40.0 ps (at 1.0 ns: +169.6 ps, +240.0 ps) | bank +31.6 ps, top +20.4 ps (at 1.0 ns: +179.7 ps, +220.4 ps) | sign-off, both levels |
+| Hold at FF, both modes | >= 0 ps slack | bank +12.9 ps, top +13.5 ps | bank +9.6 ps, top +13.3 ps | sign-off, both levels |
+| Flat timing across both levels with extracted parasitics, four bank contexts | >= 0 ps | func SS setup +18.7 ps, hold +38.1 ps; func FF setup +166.4 ps, hold +13.5 ps; shift SS setup +426.9 ps, FF hold +13.5 ps; at 1.0 ns func SS setup +218.7 ps | func SS setup +29.2 ps, hold +19.8 ps; func FF setup +188.8 ps, hold +13.4 ps; shift SS setup +418.3 ps, FF hold +13.4 ps; at 1.0 ns func SS setup +229.2 ps | own script `make flat-timing`, `flat-timing-1g0` |
+| Clock arrival window at SS, every flop and memory clock pin | <= 100 ps | flat core_clk 90.9 ps (290.1 to 381.0 ps), mgmt_clk 4.2 ps; bank alone 61.8 ps | flat core_clk 75.5 ps (281.4 to 356.9 ps), mgmt_clk 3.0 ps; bank alone 72.5 ps | own script `make clock-report-top`, `clock-report-bank` |
+| Clock insertion at SS | <= 600 ps | flat 381.0 ps; bank alone 230.1 ps; mgmt_clk 171.0 ps | flat 356.9 ps; bank alone 225.3 ps; mgmt_clk 147.8 ps | own script |
+| Hold buffers | <= 10% of cell area | flat 3.96% (4,805 buffers), bank 4.28% | flat 4.25% (5,072 buffers), bank 4.62% | own script |
 | SLVT cells | <= 25% | 0% | 0% | own script |
+| Power, sustained workload at TT | goals (release 2.1): top <= 210 mW at 1.25 GHz and <= 170 mW at 1.0 GHz, bank <= 40 and <= 32 mW | top 181.1 mW, bank 33.9 mW at 1.25 GHz; 147.1 and 27.6 mW at 1.0 GHz | top 375.3 mW, bank 82.5 mW at 1.25 GHz; 301.6 and 66.3 mW at 1.0 GHz | sign-off, goals in `signoff/*.toml` |
 | Spread throughput | >= 3.99 ops/cycle | 4.000 (a quarter of the requests with pre-color 3) | 4.000 | `+test=workload` |
 | One bank / one meter | >= 0.99 / >= 0.49 | 1.000 / 0.500 | 1.000 / 0.500 | `+test=throughput` |
 | Latency, acceptance to result | <= 16 cycles | 12 (every request) | 12 (every request) | `+test=workload` |
-| Static IR drop | bank <= 1.0%, top <= 2.0%, together <= 3% | bank 0.60%, top 0.87%, 1.47% together (memories at 1.25 GHz power) | bank 0.48%, top 0.69%, 1.17% together | sign-off |
-| Power, sustained workload at TT | none | 375.3 mW at 1.25 GHz | 301.3 mW at 1.0 GHz | sign-off |
+| Static IR drop | bank <= 1.0%, top <= 2.0%, together <= 3% | bank 0.22%, top 0.47%, 0.69% together (memories at 1.25 GHz power) | bank 0.60%, top 0.87%, 1.47% together | sign-off |
 | Outline | bank <= 7,370 um2, top <= 48,900 um2 (0.8 ns) or 54,700 um2 (1.0 GHz) | 7,297.3 um2 (83.2 x 87.8 um), 48,856.2 um2 (252.0 x 193.9 um), unchanged | the same | sign-off goals |
 | Top pins and outline against release 1.2 | equal | 276 signal pins and both supply pins equal, LEF byte for byte | the same | own script `make check-outline-top` |
-| Bank utilization at the floorplan | 54% (rule band 52 to 56%) | 54.6% | 54.0% | own floorplan rules |
+| Bank utilization at the floorplan | 54% (rule band 52 to 56%) | 54.5% | 54.6% | own floorplan rules |
 | Top aspect, plain bank channel | about 1.3:1, <= 12 um | 1.300, 2.20 um | 1.300, 2.20 um | own floorplan rules |
-| Spare cells | about 2% of each level's cell area, spread over its logic | bank 288 cells in 16 groups (33.4 um2, 1.9%), top 432 in 24 (50.0 um2, 1.8%); median reach 6.8 and 9.5 um | bank 33.4 um2 (2.0%), top 50.0 um2 (1.9%); bank 4 used, top 1 used | spare maps, spare reach reports |
-| Longest scan chain | <= 2% over the ideal (1,700.7), <= 1,710 | 1,701, chains as release 1.2 | 1,701 | own scan shift check |
+| Spare cells | about 2% of each level's cell area, spread over its logic | bank 288 cells in 16 groups, top 432 in 24; median reach 6.8 and 9.3 um (bank run 26 and top run 35, whose sign-off and flat figures equal the release run's) | bank 288 cells in 16 groups (33.4 um2, 1.9%), top 432 in 24 (50.0 um2, 1.8%); median reach 6.8 and 9.5 um | spare maps, spare reach reports |
+| Longest scan chain | <= 2% over the ideal (1,700.7), <= 1,710 | 1,701 | 1,701 | own scan shift check |
 | DRC, routing, LVS | no marker beyond a stock block's | 0 at both levels | 0 at both levels | sign-off |
 | Coverage (lines, branches) | >= 90% | top 99.7%, 99.3%; bank 100%, 100% | top 99.7%, 99.3%; bank 100%, 100% | sign-off |
-| Mutants caught (all, control) | >= 85%, >= 70% | top 100%, 100% (95% control at a release, where the extra bench does not count); bank 96.7%, 85% | top 100%, 100%; bank 96.7%, 85% | sign-off |
-| Cells at synthesis | plan: bank about 20,000, top about 14,000 | bank 9,029, top 11,027 | bank 8,713, top 10,948 (release 1.2's layout) | synthesis' count |
+| Mutants caught (all, control) | >= 85%, >= 70% | top 100%, 100% (95% control at a release, where the extra bench does not count); bank 96.7%, 85% | the same | sign-off |
+| Cells at synthesis | plan: bank about 20,000, top about 14,000 | bank 9,026, top 11,058 | bank 9,029, top 11,027 | synthesis' count |
 
 The top's cell count at synthesis moves with the bank's timing view, which
 its synthesis reads.
@@ -262,83 +337,90 @@ its synthesis reads.
 ## Exit criteria
 
 1. Both levels signed off, with flat timing met in all four placed bank
-   contexts. Release 2.0: SIGNOFF PASS for `meter_bank_1g25` and
-   `meter_bank` (bank run 23) and for `policer_1g25` and `policer` (top run
-   31), and `make flat-timing` passes in both modes at SS and FF with each
-   bank instance's own parasitics at 0.8 ns (worst setup +29.2 ps at SS,
-   worst hold +13.4 ps at FF) and `make flat-timing-1g0` at 1.0 ns. Met.
+   contexts. Release 2.1: SIGNOFF PASS for `meter_bank_1g25` and
+   `meter_bank` (bank run 27) and for `policer_1g25` and `policer` (top run
+   36), and `make flat-timing` passes in both modes at SS and FF with each
+   bank instance's own parasitics at 0.8 ns (worst setup +18.7 ps at SS,
+   worst hold +13.5 ps at FF) and `make flat-timing-1g0` at 1.0 ns. Met.
 2. The clock report: window at most 100 ps, insertion at most 600 ps at SS,
    hold buffers at most 10% of cell area, SLVT at most 25%, per level and
-   flat. Flat core_clk window 75.5 ps, insertion 356.9 ps, hold buffers
-   4.25%, SLVT 0% (top run 31 with bank run 23). Met.
+   flat. Flat core_clk window 90.9 ps, insertion 381.0 ps, hold buffers
+   3.96%, SLVT 0% (top run 36 with bank run 27). Met.
 3. The sustained workload at four operations a cycle on spread meters, with
    results within 16 cycles: 4.000 operations a cycle over 10,240 cycles and
    40,960 results, with a largest latency of 12 cycles, at 0.8 ns and at
    1.0 ns (`+test=workload`, in the release run's benches). Met.
 
-The 1.25 GHz grade's own bars (0.8 ns at SS with scan flops, clock gates,
-OCV and uncertainty; the lane budgets kept; the bank's outline kept within
-its utilization rule; the top's outline and pins as release 1.2's) are met
-as above. The ECO readiness of release 1.2 (spares in both levels, balanced
-chains, a rehearsed metal-only change) is kept on the new base layers.
+Release 2.1's own bar, the workload's power at most 210 mW at 1.25 GHz and
+170 mW at 1.0 GHz at the top and 40 and 32 mW in a bank, is met as a goal of
+each sign-off configuration (181.1, 147.1, 33.9 and 27.6 mW). The 1.25 GHz
+grade's bars (0.8 ns at SS with scan flops, clock gates, OCV and
+uncertainty; the lane budgets kept; the bank's outline kept within its
+utilization rule; the top's outline and pins as release 1.2's) and the ECO
+readiness (spares in both levels, balanced chains, a rehearsed metal-only
+change) are kept on the new layouts.
 
 ## Status
 
-Release 2.0 is signed off at both levels at 0.8 ns and at 1.0 GHz, from one
-clean checkout of commit db9295b, and every own check in `make signoff`
-passes at the grade's constraints: floorplan and scan rules of both placed
-levels, the four-state reset check, the scan flush of both routed levels
-through all 8 chains and 11,991 flops with the balance rule, macro clock
-hookup, via names, both clock reports, flat timing at both clocks, the top's
-outline and pins against release 1.2's LEF, and each check's bad input.
-`signoff/pending` does not exist, since no item is open against a limit.
-Release 1.3 is rebuilt from commit 5760908 and release 1.2 from 93368d9.
+Release 2.1 is signed off at both levels at 0.8 ns and at 1.0 GHz, with its
+power goals, from one clean checkout of commit fd4c9bc, and every own check
+in `make signoff` passes at the grade's constraints: floorplan and scan rules
+of both placed levels, the four-state reset check, the scan flush of both
+routed levels through all 8 chains with the balance rule, macro clock hookup
+with the gated register files, via names, both clock reports, flat timing at
+both clocks, the top's outline and pins against release 1.2's LEF, and each
+check's bad input. The metal-only change stage was rehearsed again on the new
+layouts (SIGNOFF PASS on `meter_bank_1g25_eco` and `policer_1g25_eco`, 0
+cells changed, 3 nets routed again at each level). `signoff/pending` does
+not exist, since no item is open against a limit. Release 2.0 is rebuilt
+from commit db9295b, release 1.3 from 5760908 and release 1.2 from 93368d9.
 
 What stays open or weaker than before:
 
-- Four mutants of the bank survive the held bench (10, 100, 101 and 108 in
-  the grade's draw, those of release 1.2). The equivalence checker shows
-  that each differs at the bank's pins, so release 1.2's reading of them as
-  equivalent was wrong at the bank. No sequence at the top's pins shows any
-  of them by the reading in the record (for survivor 10 also by an ECC
-  bench), and they stay listed misses (`runs/bench-02-grade-mutants.rst`).
-  `make equivalent-mutants` keeps them marked as differing, and proves
-  revision 1's survivor equivalent.
+- Four mutants of the bank survive the held bench (11, 100, 101 and 109 in
+  release 2.1's draw, the same four as release 1.2's). The equivalence
+  checker shows that each differs at the bank's pins, and no sequence at the
+  top's pins shows any of them by the reading in the record (for the first
+  also by an ECC bench); they stay listed misses
+  (`runs/bench-02-grade-mutants.rst`). `make equivalent-mutants` keeps them
+  marked as differing.
 - The top's arbitration survivor (107) is caught only by an extra bench,
-  which sign-off does not count at a release, so the top's control
-  mutants read 95% there.
-- The top's worst setup path at 0.8 ns (+20.4 ps) is a lane input whose
-  hold cells take about 210 ps of its 278 ps inside the block; the top's
-  margin for a later change of the lane logic is small.
-- The highest clocks above are estimates from the worst slack, not runs at
-  those periods.
-- Both banks' runs judge the same GDS, and a top run takes its banks' power
-  from whichever of them ended last, since the configurations do not name
-  the bank's report. `make signoff` runs the 1.0 GHz bank after the 0.8 ns
-  one, so the 1.0 GHz top takes the bank's 1.0 GHz power. In the release
-  runs the 0.8 ns bank ended last, and the 1.0 GHz top read 366.5 mW
-  against its recorded 301.6 mW and failed `record`; after the 1.0 GHz
-  bank's release run was made again it passed.
+  which sign-off does not count at a release, so the top's control mutants
+  read 95% there.
+- The clock gates' enables are outside `make gating-equivalence`, which
+  cuts the files' clock pins; they are covered by the checks in `bank_store`,
+  which every simulation of the RTL runs (sign-off's bench and mutants, the
+  reset and ECC benches), and by the bench's catching the draw's gate-enable
+  mutants. The read gate's enable is wider than the file's read enable (every
+  due sweep visit), so only the write gate has the converse check; in the
+  workload the wider enable gave no extra edge.
+- The lane ports' flat timing depends on the top's tree offset behind the
+  bank pins, which is met only to within half a delay stage. The flow keeps
+  15 ps of hold room on the lane inputs and 30 ps on the outputs that
+  sign-off's constraints do not have, and flat setup at SS has +18.7 ps.
+- The flat clock window is 90.9 ps of its 100 ps; a later change that moves
+  the bank's write clocks or the top's offset has little room.
+- File 2's read gate stands in the channel between the rows, about 33 um
+  from its pin, where the placer set it beside its enable's logic; its read
+  clock still arrives within the others' spread.
+- The highest clocks in the Release 2.0 section are estimates from the worst
+  slack, and were not estimated again for release 2.1.
 - The equivalence of units (`make unit-equivalence`) is proved against the
-  fold commit for the five listed modules only. The other modules are
-  unchanged since that commit, which the sign-off equivalence of each
-  level's netlist with its RTL covers.
+  fold commit for four listed modules, and `bank_store` and `meter_bank`
+  against release 2.0 by `make gating-equivalence`. `bank_sweep` gained an
+  output for the read gates, proved within `meter_bank`.
 - The metal-only stage keeps every cell and base layer, but the router may
   move wires of untouched neighbouring nets (`eco/README.rst`).
-- The spine's logic at its south end lies up to 73.8 um from a spare group
-  (release 1.2: 76.7 um; median 12.1 and 15.8 um in the spine's two
-  halves).
 - The memories have no layout and typical-only timing views, so the merged
   GDS has empty memory cells and every figure that involves them is an
-  estimate.
+  estimate; half of the gated top's power is the memories' fixed figure.
 - The drop analysis counts each register file's Liberty power plus the
   specification's 2.5 mW, about three times the specification's figure, so
   the grid was sized for more current than the specification states.
 
-Both levels are smaller than the plan's estimates (9,029 against 20,000
-cells for a bank, 11,027 against 14,000 for the top's own logic at the
-largest accepted queue depth). Nothing was added to reach a size. The RTL is
-frozen at commit 35547d8.
+Both levels are smaller than the plan's estimates (9,026 against 20,000
+cells for a bank, 11,058 against 14,000 for the top's own logic at the
+largest accepted queue depth). Nothing was added to reach a size.
 
 ## Building and checking
 
@@ -349,15 +431,17 @@ The test command, run by CI on every landing, is
 It runs the sign-off command's function checks on the top (lock, design and
 bench at 0.8 ns with coverage and mutants, and the bench again at 1.0 ns),
 the own mutants of the pre-color 3 logic, the equivalence proofs of the
-restructured units and of the mutants called equivalent, the bank's flow to
+restructured units, of the clock-gated bank against release 2.0 and of the
+mutants called equivalent, with the bad inputs of each, the bank's flow to
 GDS with the floorplan and scan rules and the equivalence proof, the top
 through placement and its clock tree with the floorplan rules and the outline
 and pin check against release 1.2, the early constraint checks of both placed
 levels, and the own reset, scan, clock hookup and fault checks that need no
 sign-off output. It prints one line a step and ends with
-`N passed, M failed`. On a clean clone of commit 04b9192, with nothing else
-running, it passed 25 of 25 steps in 11.4 minutes (25.3 minutes for af256f7
-with the release runs of the top sharing the machine).
+`N passed, M failed`. On a clean clone of commit fd4c9bc it passed 27 of 27
+steps in 33 minutes, with release 2.1's sign-off runs and the change stage's
+rehearsal sharing the machine (release 2.0's 25 steps took 11.4 minutes on a
+quiet machine).
 
 | Target | What it builds or checks |
 |---|---|
@@ -370,10 +454,12 @@ with the release runs of the top sharing the machine).
 | `make flat-timing-cts` | flat timing after the top's clock tree, with its wires estimated from the placement |
 | `make check-outline-top` | the top's outline and pins against release 1.2's LEF (`check-outline-top-reject` shows it refuses bad inputs) |
 | `make mutants-precolor3` | the own mutants of the pre-color 3 logic and the revision field |
+| `make gating-equivalence`, `gating-equivalence-reject` | `bank_store` and `meter_bank` proved equal to release 2.0 at every pin and register but the register files' clock pins, and the bad inputs that the proof must refuse |
+| `make fault-narrow-gate` | the clock gate checks of `bank_store` stopping the reset bench on a write gate narrowed at its initialization term |
 | `make model` | the protocol models (outside CI; needs Debian's rumur) |
 | `make check-floorplan-bank`, `check-floorplan-top` | floorplan and scan rules of a placed level |
 | `make check-reset-x`, `check-scan-bank`, `check-scan-top` | four-state reset check and scan flush of the routed netlists |
-| `make check-clock-hookup-bank`, `check-clock-hookup-top`, `check-via-names` | macro clock pins on the register tree, and via definitions shared by the levels |
+| `make check-clock-hookup-bank`, `check-clock-hookup-top`, `check-via-names` | macro clock pins on the register tree (each register-file pin through exactly one clock gate), and via definitions shared by the levels |
 | `make clock-report-bank`, `clock-report-top`, `flat-timing`, `flat-timing-1g0` | clock reports of the bank and of both levels flat, and flat timing at the grade's and at the 1.0 GHz constraints |
 | `make faults-own` | the bad input of every own check, each of which must fail |
 
