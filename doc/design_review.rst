@@ -492,7 +492,9 @@ against the requirements and release 2.0 before any RTL or script changed.
      - the bench and reset benches with the checks compiled in; the bad input
        that narrows one write gate's initialization term fails sign-off's
        bench (``[[fault]]`` of meter_bank_1g25) and the reset bench
-       (``fault-narrow-gate``)
+       (``fault-narrow-gate``); in sign-off's mutant draw the bench catches
+       the write gates' enable without its initialization term (105) and
+       the read gates' sweep term inverted (15)
    * - PW-4
      - The reset-X and ECC benches compile the RTL with the memory models
        only, so a kit gate in ``bank_store`` is an unknown module.
