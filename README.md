@@ -438,10 +438,10 @@ through placement and its clock tree with the floorplan rules and the outline
 and pin check against release 1.2, the early constraint checks of both placed
 levels, and the own reset, scan, clock hookup and fault checks that need no
 sign-off output. It prints one line a step and ends with
-`N passed, M failed`. On a clean clone of commit fd4c9bc it passed 27 of 27
-steps in 33 minutes, with release 2.1's sign-off runs and the change stage's
-rehearsal sharing the machine (release 2.0's 25 steps took 11.4 minutes on a
-quiet machine).
+`N passed, M failed`. On a clean clone of commit d9d8acc, with nothing else
+running, it passed 27 of 27 steps in 15.9 minutes (33 minutes for fd4c9bc,
+with release 2.1's sign-off runs and the change stage's rehearsal sharing the
+machine).
 
 | Target | What it builds or checks |
 |---|---|
