@@ -5,15 +5,7 @@ set die [$block getDieArea]
 set die_width [ord::dbu_to_microns [$die dx]]
 set die_height [ord::dbu_to_microns [$die dy]]
 
-proc instances_of {block master_name} {
-    set found {}
-    foreach inst [$block getInsts] {
-        if {[[$inst getMaster] getName] eq $master_name} {
-            lappend found $inst
-        }
-    }
-    return $found
-}
+source [file join [file dirname [info script]] ../scripts/regions.tcl]
 
 # banks
 # Every bank's port edge faces the spine: the western pair stays at R0 with
@@ -79,117 +71,7 @@ foreach inst $memories {
 set bank_gap [list $bank_height $north_y [list 0 $bank_width $east_x $die_width]]
 set memory_gap [list [expr {$south_memory_y + $memory_height}] $north_memory_y \
     [list [expr {$centre - $memory_width}] [expr {$centre + $memory_width}]]]
-set piece 0
-foreach row [$block getRows] {
-    set box [$row getBBox]
-    set holes {}
-    foreach {bottom top spans} [concat $bank_gap $memory_gap] {
-        if {[$box yMax] > [ord::microns_to_dbu $bottom] && [$box yMin] < [ord::microns_to_dbu $top]} {
-            foreach {left right} $spans {
-                lappend holes [list [ord::microns_to_dbu $left] [ord::microns_to_dbu $right]]
-            }
-        }
-    }
-    if {$holes eq {}} {
-        continue
-    }
-    set site [$row getSite]
-    set site_width [$site getWidth]
-    set name [$row getName]
-    set y [$box yMin]
-    set orient [$row getOrient]
-    set start [$box xMin]
-    set end [$box xMax]
-    odb::dbRow_destroy $row
-    foreach hole [lsort -integer -index 0 $holes] {
-        lassign $hole left right
-        set count [expr {($left - $start) / $site_width}]
-        if {$count > 0} {
-            odb::dbRow_create $block ${name}_[incr piece] $site $start $y $orient HORIZONTAL $count $site_width
-        }
-        set start [expr {max($start, int(ceil($right / double($site_width))) * $site_width)}]
-    }
-    set count [expr {($end - $start) / $site_width}]
-    if {$count > 0} {
-        odb::dbRow_create $block ${name}_[incr piece] $site $start $y $orient HORIZONTAL $count $site_width
-    }
-}
-
-# placement regions
-# A region takes its unit's flops by name and then the logic that only they
-# feed or that only they drive, since synthesis names that logic apart from
-# its module. Other cells stay out of a region, so each is kept to the part
-# of the spine or band that its unit needs, and regions never overlap.
-proc grow_region {block members ports} {
-    set grown 1
-    while {$grown} {
-        set grown 0
-        foreach inst [$block getInsts] {
-            set master [$inst getMaster]
-            if {[dict exists $members $inst] || [$master isBlock] || [string match TAP* [$master getName]]} {
-                continue
-            }
-            set inputs 0
-            set inputs_inside 1
-            set loads 0
-            set loads_inside 1
-            foreach iterm [$inst getITerms] {
-                set net [$iterm getNet]
-                if {$net eq "NULL" || [$net getSigType] ni {SIGNAL CLOCK}} {
-                    continue
-                }
-                if {[$iterm isInputSignal]} {
-                    incr inputs
-                    set driver [$net getFirstOutput]
-                    set port [lindex [$net getBTerms] 0]
-                    if {$port ne "" && [$port getName] in $ports} {
-                        continue
-                    }
-                    if {$driver eq "NULL" || ![dict exists $members [$driver getInst]]} {
-                        set inputs_inside 0
-                    }
-                } elseif {[$iterm isOutputSignal]} {
-                    if {[llength [$net getBTerms]] > 0} {
-                        set loads_inside 0
-                    }
-                    foreach load [$net getITerms] {
-                        if {$load ne $iterm} {
-                            incr loads
-                            if {![dict exists $members [$load getInst]]} {
-                                set loads_inside 0
-                            }
-                        }
-                    }
-                }
-            }
-            if {($inputs > 0 && $inputs_inside) || ($loads > 0 && $loads_inside)} {
-                dict set members $inst 1
-                set grown 1
-            }
-        }
-    }
-    return $members
-}
-
-proc make_region {block name patterns ports left bottom right top} {
-    set members {}
-    foreach inst [$block getInsts] {
-        foreach pattern $patterns {
-            if {[string match $pattern [$inst getName]]} {
-                dict set members $inst 1
-            }
-        }
-    }
-    set members [grow_region $block $members $ports]
-    set region [odb::dbRegion_create $block $name]
-    odb::dbBox_create $region [ord::microns_to_dbu $left] [ord::microns_to_dbu $bottom] \
-        [ord::microns_to_dbu $right] [ord::microns_to_dbu $top]
-    $region setRegionType INCLUSIVE
-    foreach inst [dict keys $members] {
-        $region addInst $inst
-    }
-    puts "region $name: [dict size $members] cells"
-}
+cut_rows $block [concat $bank_gap $memory_gap]
 
 # band
 # The mgmt_clk side of the management block (port handshake, held address

@@ -21,7 +21,7 @@ policer_LEFS += $(abspath $(BANK_LEF))
 policer_ORFS += BANK_LEF=$(abspath $(BANK_LEF)) BANK_LIB_SLOW=$(abspath $(BANK_LIB_SLOW)) \
   BANK_LIB_FAST=$(abspath $(BANK_LIB_FAST)) BANK_GDS=$(abspath $(BANK_GDS))
 $(policer_NETLIST): $(BANK_LIB_SLOW)
-$(policer_RESULTS)/2_floorplan.odb: $(BANK_LEF) $(BANK_LIB_SLOW) $(BANK_LIB_FAST) doc/ingress_pin_order.csv
+$(policer_RESULTS)/2_floorplan.odb: $(BANK_LEF) $(BANK_LIB_SLOW) $(BANK_LIB_FAST) doc/ingress_pin_order.csv flow/scripts/regions.tcl
 
 # router settings, clock tree, routing and GDS
 $(policer_PLACED): tools/hooks/router_top.tcl

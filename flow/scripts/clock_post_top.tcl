@@ -25,10 +25,25 @@ proc delay_stage {loads name x y} {
 }
 
 # clock port
+# The root buffers stand 3 um inside the die from the clock pin, and the
+# bank branch's root 3 um beside them along the pin's edge: west of them on
+# the north edge (compact top), south of them on the west edge (strip).
 set clock_net [lindex $::bank_clock_pins 0 2]
 set port_box [[lindex [$clock_net getBTerms] 0] getBBox]
-set port_x [ord::dbu_to_microns [$port_box xCenter]]
-set port_y [expr {[ord::dbu_to_microns [$port_box yMin]] - 3.0}]
+set die [$block getDieArea]
+if {[$port_box yMax] >= [$die yMax]} {
+  set port_x [ord::dbu_to_microns [$port_box xCenter]]
+  set port_y [expr {[ord::dbu_to_microns [$port_box yMin]] - 3.0}]
+  set beside_x [expr {$port_x - 3.0}]
+  set beside_y $port_y
+} elseif {[$port_box xMin] <= [$die xMin]} {
+  set port_x [expr {[ord::dbu_to_microns [$port_box xMax]] + 3.0}]
+  set port_y [ord::dbu_to_microns [$port_box yCenter]]
+  set beside_x $port_x
+  set beside_y [expr {$port_y - 3.0}]
+} else {
+  error "clock tree: the clock pin is on neither the north nor the west edge"
+}
 # The tree builder may hang more than one root buffer on the port.
 set flop_roots {}
 foreach iterm [$clock_net getITerms] {
@@ -41,7 +56,7 @@ foreach iterm [$clock_net getITerms] {
 set bank_net [odb::dbNet_create $block bank_clock]
 $bank_net setSigType CLOCK
 set bank_root [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12f_ASAP7_75t_R] bank_clock_root]
-$bank_root setLocation [ord::microns_to_dbu [expr {$port_x - 3.0}]] [ord::microns_to_dbu $port_y]
+$bank_root setLocation [ord::microns_to_dbu $beside_x] [ord::microns_to_dbu $beside_y]
 $bank_root setPlacementStatus PLACED
 [$bank_root findITerm A] connect $clock_net
 [$bank_root findITerm Y] connect $bank_net
@@ -208,7 +223,7 @@ while {1} {
     set buffer [delay_stage $flop_roots top_clock_delay$stage $port_x $port_y]
     set flop_roots [list [get_pins [get_name $buffer]/A]]
   } else {
-    delay_stage [list [get_pins [$bank_root getName]/A]] bank_clock_delay$stage [expr {$port_x - 3.0}] $port_y
+    delay_stage [list [get_pins [$bank_root getName]/A]] bank_clock_delay$stage $beside_x $beside_y
   }
 }
 puts "clock tree: top flops [spread $flop_pins], bank pins [spread $bank_pins]"
