@@ -30,13 +30,17 @@ STD_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 #   L_SOURCES  RTL files       L_SDC     constraints for synthesis and layout
 #   L_MACROS   macro names     L_BUILD   build folder (default build/L)
 #   L_CLOCK    clock port, for the equivalence check
+#   L_DESIGN   the level's module, when its name differs (default L)
+#   L_NETLIST  another level's netlist, for a second layout of the same
+#              module; the level then has no synthesis of its own
 # and gets the files L_NETLIST, L_PLACED, L_CTS, L_GRT, L_ROUTED, L_FINAL,
 # L_PLACE_CHECK, L_REPORTS, L_HANDOFF, L_ABSTRACT and L_EQUIVALENCE.
 define flow_level
 $(1)_BUILD ?= build/$(1)
+$(1)_DESIGN ?= $(1)
 $(1)_RESULTS = $$($(1)_BUILD)/orfs/results/asap7/$(1)/base
 $(1)_LOGS = $$($(1)_BUILD)/orfs/logs/asap7/$(1)/base
-$(1)_NETLIST = $$($(1)_BUILD)/synth/$(1).v
+$(1)_NETLIST ?= $$($(1)_BUILD)/synth/$(1).v
 $(1)_CONFIG = flow/$(1)/config.mk
 $(1)_SETTINGS = $$($(1)_CONFIG) $$(wildcard flow/$(1)/*.tcl) flow/scripts/scan_swap.tcl $$($(1)_SDC)
 $(1)_ORFS = $$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
@@ -53,6 +57,7 @@ $(1)_TYPICAL_LIBS = $(TYPICAL_STD_LIBS) $$(foreach m,$$($(1)_MACROS),$(LIB_DIR)/
 $(1)_LEFS = $(STD_LEFS) $$(foreach m,$$($(1)_MACROS),$(PLATFORM_DIR)/lef/$$(m).lef)
 
 # Synthesis
+ifeq ($$($(1)_NETLIST),$$($(1)_BUILD)/synth/$(1).v)
 $$($(1)_NETLIST): $$($(1)_SOURCES) $$($(1)_SDC) tools/synth.tcl tools/flow.mk
 	mkdir -p $$(@D)
 	SYNTH_TOP=$(1) SYNTH_OUT=$$(@D) SYNTH_THREADS=$(FLOW_THREADS) \
@@ -62,6 +67,7 @@ $$($(1)_NETLIST): $$($(1)_SOURCES) $$($(1)_SDC) tools/synth.tcl tools/flow.mk
 	SYNTH_DONT_USE="$(SYNTH_DONT_USE)" SYNTH_CLOCK_GATE=$(CLOCK_GATE_CELL) \
 	$(GATESYN) tools/synth.tcl > $$(@D)/synth.log 2>&1 || (tail -20 $$(@D)/synth.log; exit 1)
 	grep -h "FLOW-040" $$(@D)/synth.log
+endif
 
 $$($(1)_RESULTS)/1_2_yosys.v: $$($(1)_NETLIST)
 	mkdir -p $$(@D)
@@ -117,6 +123,16 @@ $$($(1)_BUILD)/reports/%.classes: $$($(1)_RESULTS)/%.odb flow/scripts/path_class
 	sed -n '/^class /,/^period /p' $$@.log > $$@
 	cat $$@
 
+# The same classes at another grade's constraints, L_SDC_1G0 (1.0 GHz)
+$$($(1)_BUILD)/reports/%.classes_1g0: $$($(1)_RESULTS)/%.odb flow/scripts/path_classes.tcl flow/$(1)/path_classes.txt $$($(1)_SDC_1G0)
+	mkdir -p $$(@D)
+	STAGE=$$* RESULTS_DIR=$$($(1)_RESULTS) STAGE_SPEF=$$($(1)_RESULTS)/$$*.spef PLATFORM_DIR=$(PLATFORM_DIR) \
+	  SLOW_LIBS="$$($(1)_LIBS)" LEF_FILES="$$($(1)_LEFS)" PATH_CLASSES=flow/$(1)/path_classes.txt \
+	  CLASSES_SDC=$$($(1)_SDC_1G0) \
+	  $(LAYPNR) -exit -threads $(FLOW_THREADS) flow/scripts/path_classes.tcl > $$@.log 2>&1 || (tail -20 $$@.log; exit 1)
+	sed -n '/^class /,/^period /p' $$@.log > $$@
+	cat $$@
+
 $$($(1)_BUILD)/pictures/%.def: $$($(1)_RESULTS)/%.odb flow/scripts/write_def.tcl
 	mkdir -p $$(@D)
 	STAGE_DB=$$< DEF_OUT=$$@ LEF_FILES="$$($(1)_LEFS)" $(LAYPNR) -exit flow/scripts/write_def.tcl > $$@.log 2>&1 \
@@ -139,20 +155,20 @@ $$($(1)_BUILD)/views/$(1).sdc: $$($(1)_SDC)
 	grep -v '^set_driving_cell' $$< > $$@
 
 $$($(1)_BUILD)/views/$(1)_slow.lib $$($(1)_BUILD)/views/$(1).lef: $$($(1)_RESULTS)/6_final.gds $$($(1)_BUILD)/views/$(1).sdc flow/scripts/abstract.tcl
-	CORNER_NAME=slow CORNER_LIBS="$$($(1)_LIBS)" LEF_FILES="$$($(1)_LEFS)" DESIGN_NAME=$(1) \
+	CORNER_NAME=slow CORNER_LIBS="$$($(1)_LIBS)" LEF_FILES="$$($(1)_LEFS)" DESIGN_NAME=$$($(1)_DESIGN) \
 	  RESULTS_DIR=$$($(1)_RESULTS) ABSTRACT_SDC=$$($(1)_BUILD)/views/$(1).sdc \
 	  VIEW_OUT=$$($(1)_BUILD)/views/$(1)_slow.lib LEF_OUT=$$($(1)_BUILD)/views/$(1).lef \
 	  $(LAYPNR) -exit flow/scripts/abstract.tcl > $$($(1)_BUILD)/views/slow.log 2>&1 \
 	  || (tail -20 $$($(1)_BUILD)/views/slow.log; exit 1)
 
 $$($(1)_BUILD)/views/$(1)_typical.lib: $$($(1)_RESULTS)/6_final.gds $$($(1)_BUILD)/views/$(1).sdc flow/scripts/abstract.tcl
-	CORNER_NAME=typical CORNER_LIBS="$$($(1)_TYPICAL_LIBS)" LEF_FILES="$$($(1)_LEFS)" DESIGN_NAME=$(1) \
+	CORNER_NAME=typical CORNER_LIBS="$$($(1)_TYPICAL_LIBS)" LEF_FILES="$$($(1)_LEFS)" DESIGN_NAME=$$($(1)_DESIGN) \
 	  RESULTS_DIR=$$($(1)_RESULTS) ABSTRACT_SDC=$$($(1)_BUILD)/views/$(1).sdc \
 	  VIEW_OUT=$$@ $(LAYPNR) -exit flow/scripts/abstract.tcl > $$($(1)_BUILD)/views/typical.log 2>&1 \
 	  || (tail -20 $$($(1)_BUILD)/views/typical.log; exit 1)
 
 $$($(1)_BUILD)/views/$(1)_fast.lib: $$($(1)_RESULTS)/6_final.gds $$($(1)_BUILD)/views/$(1).sdc flow/scripts/abstract.tcl
-	CORNER_NAME=fast CORNER_LIBS="$$($(1)_FAST_LIBS)" LEF_FILES="$$($(1)_LEFS)" DESIGN_NAME=$(1) \
+	CORNER_NAME=fast CORNER_LIBS="$$($(1)_FAST_LIBS)" LEF_FILES="$$($(1)_LEFS)" DESIGN_NAME=$$($(1)_DESIGN) \
 	  RESULTS_DIR=$$($(1)_RESULTS) ABSTRACT_SDC=$$($(1)_BUILD)/views/$(1).sdc \
 	  VIEW_OUT=$$@ $(LAYPNR) -exit flow/scripts/abstract.tcl > $$($(1)_BUILD)/views/fast.log 2>&1 \
 	  || (tail -20 $$($(1)_BUILD)/views/fast.log; exit 1)
@@ -184,7 +200,7 @@ $(1)_PLACE_CHECK = $$($(1)_BUILD)/checks/place.rpt
 $$($(1)_PLACE_CHECK): $$($(1)_PLACED) flow/scripts/check_place.tcl
 	mkdir -p $$(@D)
 	cd $$(@D) && RESULTS_DIR=$$(CURDIR)/$$($(1)_RESULTS) FLOW_SDC=$$(CURDIR)/$$($(1)_SDC) \
-	  LIB_FILES="$$($(1)_LIBS)" LEF_FILES="$$($(1)_LEFS)" DESIGN_NAME=$(1) \
+	  LIB_FILES="$$($(1)_LIBS)" LEF_FILES="$$($(1)_LEFS)" DESIGN_NAME=$$($(1)_DESIGN) \
 	  $(LAYPNR) -exit -threads $(FLOW_THREADS) $$(CURDIR)/flow/scripts/check_place.tcl > place.log 2>&1 \
 	  || (tail -30 place.log; exit 1)
 	cp $$(@D)/place.log $$@
