@@ -28,6 +28,9 @@ equivalence-bank: $(meter_bank_EQUIVALENCE)
 
 top: policer-top
 
+# Strip top: the same top in the 128 x 400 um slot (flow/policer_strip)
+-include flow/policer_strip/policer_strip.mk
+
 # Sign-off of both levels and the own checks. The own checks run even when a
 # level's verdict fails, and the target fails at the end if anything did.
 signoff:

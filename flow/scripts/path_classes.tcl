@@ -7,7 +7,12 @@ foreach lef $::env(LEF_FILES) {
   read_lef $lef
 }
 read_db $::env(RESULTS_DIR)/$::env(STAGE).odb
-read_sdc $::env(RESULTS_DIR)/$::env(STAGE).sdc
+# CLASSES_SDC, when set, names other constraints, such as another grade's
+if {[info exists ::env(CLASSES_SDC)] && $::env(CLASSES_SDC) ne ""} {
+  read_sdc $::env(CLASSES_SDC)
+} else {
+  read_sdc $::env(RESULTS_DIR)/$::env(STAGE).sdc
+}
 source $::env(PLATFORM_DIR)/setRC.tcl
 if {$::env(STAGE) ne "3_place"} {
   set_wire_rc -clock -layer M5
@@ -17,6 +22,13 @@ if {[file exists $::env(STAGE_SPEF)]} {
   read_spef $::env(STAGE_SPEF)
 } else {
   estimate_parasitics -placement
+}
+# Other constraints put their port budgets at the built tree's mean arrival,
+# as the flow does after its tree, once the clocks and wires are in.
+if {[info exists ::env(CLASSES_SDC)] && $::env(CLASSES_SDC) ne "" && $::env(STAGE) ne "3_place"} {
+  set ::clock_tree_built 1
+  read_sdc $::env(CLASSES_SDC)
+  set_propagated_clock [all_clocks]
 }
 
 # Functional mode: the chains are at rest
