@@ -1,0 +1,103 @@
+include = "signoff/policer_strip.limits.toml"
+design = "designs/policer.json"
+
+# The strip top: the compact top's netlist, bank and constraints in the
+# 128 x 400 um slot (flow/policer_strip)
+[files]
+synth = "build/policer/synth/policer.v"
+def = "build/policer_strip/final/policer_strip.def"
+gds = "build/policer_strip/final/policer_strip.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/policer_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/policer_shift.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0, "u_bank*/scan_in*" = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and the chains stitched after global placement; the banks' scan inputs are rewired by the stitching and read only while scan_en is 1"
+
+[[macro]]
+name = "meter_bank"
+lef = "build/meter_bank/views/meter_bank.lef"
+gds = "build/meter_bank/final/meter_bank.gds"
+lib = { slow = "build/meter_bank/views/meter_bank_slow.lib", typical = "build/meter_bank/views/meter_bank_typical.lib", fast = "build/meter_bank/views/meter_bank_fast.lib" }
+# Each bank copy counts with the power of this grade's bank run
+report = "build/signoff/meter_bank/report.json"
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["models/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["models/fakeregfile_128x64.sv"]
+
+# Round-robin order of every bank's arbiter after idle cycles and management slots
+[[extra_bench]]
+top = "arbitration_order_tb"
+files = ["tests/arbitration_order_tb.sv"]
+plusargs = ["+seed=1"]
+
+# The register port ignores the byte offset of its word addresses
+[[allow]]
+what = "unread_input"
+names = ["mgmt_addr[0]", "mgmt_addr[1]"]
+reason = "registers are 32-bit words, so address bits [1:0] select nothing"
+
+# Clock-domain crossings of the register port and the resets
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_core_reset.u_sync.first_stage"]
+modes = ["func"]
+reason = "outside pin, released through the core reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["mgmt_rst_n"]
+to = ["u_mgmt_reset.u_sync.first_stage"]
+modes = ["func"]
+reason = "outside pin, released through the management reset synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_mgmt_port.request", "u_mgmt_regs.port_done", "u_init.run"]
+reason = "four-phase request and completion levels, and the initialization-done level read by STATUS"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_mgmt_port.held_write", "u_mgmt_port.held_addr", "u_mgmt_port.held_wdata"]
+to = ["u_mgmt_regs.command_write", "u_mgmt_regs.command_addr", "u_mgmt_regs.command_wdata"]
+reason = "held by the port from the request until the completion is seen, and sampled in the core behind the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_mgmt_regs.port_rdata"]
+to = ["u_mgmt_port.mgmt_rdata"]
+reason = "held by the core with the completion level, and sampled in the port behind the synchronized completion"
+
+# Scan data reaches the banks' chains; functional mode holds scan_en at 0
+[[crossing]]
+scheme = "other"
+from = ["scan_in"]
+to = ["u_bank*.scan_in"]
+reason = "scan shift data, captured only while scan_en is 1 in shift mode"
+
+# Power goal of release 2.1 at 1.0 GHz, on the sign-off workload: the register
+# files' clocks are gated, so a gate lost at this level fails here rather than
+# in the top's sum (the specification's Clock gating of the register files)
+[[goal]]
+figure = "power_mw"
+max = 170
+
+# The project's own outline goal: the strip takes no more area than the
+# compact top of release 1.2 onwards
+[[goal]]
+figure = "die_area_um2"
+max = 48900
