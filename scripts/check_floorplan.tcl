@@ -41,7 +41,12 @@ if {[info exists ::env(LAYOUT_DEF)]} {
   read_db $::env(LAYOUT_DB)
 }
 set block [ord::get_db_block]
-set level [$block getName]
+# Both tops are the module policer; the layout settings' nickname tells the
+# strip from the compact top.
+set level [config_value DESIGN_NICKNAME]
+if {$level eq ""} {
+  set level [$block getName]
+}
 set die [$block getDieArea]
 set core [$block getCoreArea]
 set die_width [microns [$die dx]]
@@ -506,6 +511,179 @@ switch $level {
     report [expr {$profiles == 4 && $outward == 4}] "profile memories" \
       "$profiles in the spine, $outward with pins facing outward"
     check_keepouts 0.9
+
+    # Scan
+    set on_chain [check_chains 8]
+    set mgmt_chains 0
+    for {set chain 0} {$chain < 8} {incr chain} {
+      lassign [trace_chain "scan_in\[$chain\]" "scan_out\[$chain\]"] elements error
+      set clocks [dict create]
+      foreach inst $elements {
+        if {[[$inst getMaster] isBlock]} {
+          dict set clocks core_clk 1
+          continue
+        }
+        dict set clocks [clock_source [[$inst findITerm CLK] getNet]] 1
+      }
+      if {[dict keys $clocks] eq "mgmt_clk"} {
+        incr mgmt_chains
+      }
+    }
+    report [expr {$mgmt_chains == 1}] "management chain" "$mgmt_chains chains of mgmt_clk flops alone"
+    set first_stages 0
+    dict for {name count} $on_chain {
+      if {[string match *first_stage* $name]} {
+        incr first_stages
+      }
+    }
+    report [expr {$first_stages == 0}] "synchronizers" "$first_stages first stages on a chain"
+    check_gate_enables
+  }
+
+  policer_strip {
+    # Slot, outline and routing
+    report [expr {$die_width <= 128.0 && $die_height <= 400.0}] "slot" \
+      "[format %.3f $die_width] x [format %.3f $die_height] um in the 128 x 400 um slot"
+    set area [expr {$die_width * $die_height}]
+    report [expr {$area <= 48900.0}] "outline" "[format %.1f $area] um2, at most 48,900"
+    set max_layer [config_value MAX_ROUTING_LAYER]
+    report [expr {$max_layer eq "M7"}] "routing layers" "signal routing up to '$max_layer'"
+    set layers [strap_layers]
+    report [expr {"M8" in $layers && "M9" in $layers}] "supply straps" "on [lsort $layers]"
+
+    # Banks: one column on the east edge, bank 0 at the north, all mirrored
+    # so that their port edges face the spine
+    set previous ""
+    set bank_spans {}
+    foreach name {u_bank0 u_bank1 u_bank2 u_bank3} {
+      if {![dict exists $macros $name]} {
+        report 0 "bank $name" "not found"
+        continue
+      }
+      set inst [dict get $macros $name]
+      set box [$inst getBBox]
+      set ok [expr {[$inst getOrient] eq "MY" && [$box xMax] == [$die xMax]}]
+      if {$previous ne ""} {
+        set above [$previous getBBox]
+        set gap [microns [expr {[$above yMin] - [$box yMax]}]]
+        set ok [expr {$ok && $gap >= 0}]
+        report [expr {$gap >= 0 && $gap <= 12.0}] "bank channel [$previous getName] $name" \
+          "[format %.2f $gap] um between the banks"
+      }
+      set span "y [format %.2f [microns [$box yMin]]] to [format %.2f [microns [$box yMax]]]"
+      report $ok "bank $name" \
+        "[$inst getOrient], [format %.2f [microns [expr {[$die xMax] - [$box xMax]}]]] um from the east edge, $span"
+      dict set bank_spans $name [list [$box yMin] [$box yMax]]
+      set previous $inst
+    }
+
+    # Profile memories: a column in the spine west of the banks, pins facing east
+    set bank_west [$die xMax]
+    dict for {name inst} $macros {
+      if {[[$inst getMaster] getName] eq "meter_bank"} {
+        set bank_west [expr {min($bank_west, [[$inst getBBox] xMin])}]
+      }
+    }
+    set profiles 0
+    set facing 0
+    dict for {name inst} $macros {
+      if {[[$inst getMaster] getName] ne "fakeram_256x128"} {
+        continue
+      }
+      incr profiles
+      if {[$inst getOrient] eq "MY" && [[$inst getBBox] xMax] <= $bank_west} {
+        incr facing
+      }
+    }
+    report [expr {$profiles == 4 && $facing == 4}] "profile memories" \
+      "$profiles in the spine, $facing mirrored with pins facing east"
+    check_keepouts 0.9
+
+    # Utilization of the top's rows: cells over the rows that the floorplan left
+    set row_area 0.0
+    foreach row [$block getRows] {
+      set box [$row getBBox]
+      set row_area [expr {$row_area + double([$box dx]) * [$box dy]}]
+    }
+    set cell_area 0.0
+    foreach inst [$block getInsts] {
+      set master [$inst getMaster]
+      if {![$master isBlock] && [$master getType] ne "CORE_SPACER"} {
+        set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight]}]
+      }
+    }
+    set used [expr {100.0 * $cell_area / $row_area}]
+    report [expr {$used <= 45.0}] "row utilization" \
+      "[format %.1f $used]% of [format %.0f [expr {$row_area / pow([$block getDbUnitsPerMicron], 2)}]] um2 of rows, at most 45%"
+
+    # Pins: every signal pin on the west edge, in the pin order file's order
+    # from north to south; each lane beside its bank, the register port and
+    # scan above lane 0, the clock and reset between lanes 1 and 2
+    ports_on_edge * west
+    set handle [open $::env(PIN_ORDER)]
+    set expected {}
+    foreach line [lrange [split [read $handle] \n] 1 end] {
+      set field [string trim [lindex [split $line ,] 0]]
+      if {$field ne ""} {
+        lappend expected $field
+      }
+    }
+    close $handle
+    set placed {}
+    set pin_y [dict create]
+    foreach bterm [$block getBTerms] {
+      if {[$bterm getSigType] in {POWER GROUND}} {
+        continue
+      }
+      set box [$bterm getBBox]
+      set y [expr {([$box yMin] + [$box yMax]) / 2}]
+      lappend placed [list [$bterm getName] $y]
+      dict set pin_y [$bterm getName] $y
+    }
+    set order {}
+    foreach entry [lsort -integer -decreasing -index 1 $placed] {
+      lappend order [lindex $entry 0]
+    }
+    report [expr {[llength $expected] > 0 && $order eq $expected}] "pin order" \
+      "[llength $order] pins north to south against [llength $expected] in the pin order file"
+    foreach lane {0 1 2 3} {
+      set outside {}
+      set count 0
+      lassign [dict get $bank_spans u_bank$lane] low high
+      dict for {name y} $pin_y {
+        if {[string match lane${lane}_* $name]} {
+          incr count
+          if {$y < $low || $y > $high} {
+            lappend outside $name
+          }
+        }
+      }
+      report [expr {$count > 0 && [llength $outside] == 0}] "lane $lane pins" \
+        "$count beside u_bank$lane, [llength $outside] outside its quarter [lrange $outside 0 4]"
+    }
+    set lane_top {}
+    set lane_bottom {}
+    dict for {name y} $pin_y {
+      if {[regexp {^lane(\d)_} $name -> lane]} {
+        dict set lane_top $lane [expr {[dict exists $lane_top $lane] ? max([dict get $lane_top $lane], $y) : $y}]
+        dict set lane_bottom $lane [expr {[dict exists $lane_bottom $lane] ? min([dict get $lane_bottom $lane], $y) : $y}]
+      }
+    }
+    set low 0
+    dict for {name y} $pin_y {
+      if {([string match mgmt_* $name] || [string match scan_* $name]) && $y <= [dict get $lane_top 0]} {
+        incr low
+      }
+    }
+    report [expr {$low == 0}] "register port and scan pins" "$low at or below lane 0's pins"
+    set misplaced 0
+    foreach name {core_clk core_rst_n} {
+      set y [dict get $pin_y $name]
+      if {$y >= [dict get $lane_bottom 1] || $y <= [dict get $lane_top 2]} {
+        incr misplaced
+      }
+    }
+    report [expr {$misplaced == 0}] "clock pins" "core_clk and core_rst_n: $misplaced outside the gap between lanes 1 and 2"
 
     # Scan
     set on_chain [check_chains 8]

@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 # Landing checks: function at both clocks, the bank's flow with its floorplan rules and
-# equivalence, the top through placement, the early constraint checks of both
+# equivalence, both tops through placement, the early constraint checks of the
 # placed levels, and the own checks that need no sign-off outputs
 set -u
 cd "$(dirname "$0")/.."
@@ -55,6 +55,13 @@ step outline-reject make check-outline-top-reject
 # Early constraint checks of both placed levels
 step early-bank bash -c "make build/meter_bank/pictures/3_place.def && signoff run signoff/meter_bank_1g25.toml --early build/meter_bank/pictures/3_place.def"
 step early-top bash -c "make build/policer/pictures/3_place.def && signoff run signoff/policer_1g25.toml --early build/policer/pictures/3_place.def"
+
+# The strip top through placement: its floorplan rules, their bad input,
+# and its early constraint check
+step place-strip make place-strip
+step floorplan-strip make check-floorplan-strip
+step floorplan-strip-reject make check-floorplan-strip-reject
+step early-strip bash -c "make build/policer_strip/pictures/3_place.def && signoff run signoff/policer_strip_1g25.toml --early build/policer_strip/pictures/3_place.def"
 
 # Own checks that need no sign-off outputs, and the bad inputs they must
 # reject. The scan flush takes the bank's routed netlist and the top's placed
