@@ -130,6 +130,33 @@ flat-timing-cts: $(FLAT_CTS_BUILD)/top/parasitics/SS.spef $(FLAT_CTS_BUILD)/bank
 	  SIGNOFF_TOP_OUT=$(FLAT_CTS_BUILD)/top SIGNOFF_BANK_OUT=$(FLAT_CTS_BUILD)/bank \
 	  FLAT_TOP_NETLIST=$(FLAT_CTS_BUILD)/top/policer.v FLAT_BANK_NETLIST=$(meter_bank_BUILD)/final/meter_bank.v
 
+# The strip after its clock tree: flat timing and the clock report, with the
+# top's wires estimated from its placement and each bank's routed netlist
+# and extraction, at the 1.25 GHz grade's constraints
+STRIP_CTS_BUILD = $(CHECKS_BUILD)/strip_cts
+$(STRIP_CTS_BUILD)/top/parasitics/SS.spef: $(policer_strip_CTS) flow/scripts/estimate_spef.tcl
+	mkdir -p $(@D)
+	STAGE_DB=$(policer_strip_CTS) STAGE_SDC=$(policer_strip_RESULTS)/4_cts.sdc SPEF_OUT=$@ \
+	  NETLIST_OUT=$(STRIP_CTS_BUILD)/top/policer.v \
+	  SLOW_LIBS="$(policer_strip_LIBS)" LEF_FILES="$(policer_strip_LEFS)" PLATFORM_DIR=$(PLATFORM_DIR) \
+	  $(LAYPNR) -exit -threads $(CHECKS_THREADS) flow/scripts/estimate_spef.tcl > $(STRIP_CTS_BUILD)/top/estimate.log 2>&1 \
+	  || (tail -20 $(STRIP_CTS_BUILD)/top/estimate.log; exit 1)
+	cp $@ $(@D)/FF.spef
+
+.PHONY: flat-timing-strip-cts clock-report-strip-cts
+flat-timing-strip-cts: $(STRIP_CTS_BUILD)/top/parasitics/SS.spef $(FLAT_CTS_BUILD)/bank/parasitics/SS.spef
+	$(MAKE) flat-timing CHECKS_BUILD=$(STRIP_CTS_BUILD) FLAT_SDC=policer_1g25 \
+	  SIGNOFF_TOP_OUT=$(STRIP_CTS_BUILD)/top SIGNOFF_BANK_OUT=$(FLAT_CTS_BUILD)/bank \
+	  FLAT_TOP_NETLIST=$(STRIP_CTS_BUILD)/top/policer.v FLAT_BANK_NETLIST=$(meter_bank_BUILD)/final/meter_bank.v
+
+clock-report-strip-cts: $(STRIP_CTS_BUILD)/top/parasitics/SS.spef $(FLAT_CTS_BUILD)/bank/parasitics/SS.spef \
+  scripts/clock_report.tcl scripts/annotation.tcl
+	$(call clock_report,DESIGN=policer TOP_NETLIST=$(STRIP_CTS_BUILD)/top/policer.v \
+	  BANK_NETLIST=$(meter_bank_BUILD)/final/meter_bank.v SPEF_FILE=$(STRIP_CTS_BUILD)/top/parasitics/SS.spef \
+	  BANK_SPEF_FILE=$(FLAT_CTS_BUILD)/bank/parasitics/SS.spef BANK_INSTANCES="$(FLAT_BANK_INSTANCES)" \
+	  SDC_FILE=constraints/policer_1g25_func.sdc,strip_cts/clock)
+	$(call expect_pass,strip_cts/clock,CLOCK REPORT)
+
 # Scan shift check
 # Both levels run on their final routed netlists, with the clock tree, the
 # hold buffers and the scan_en tree. A netlist written from a database, as
@@ -388,7 +415,7 @@ fault-clock-report-leaf: $(FLAT_BANK_NETLIST) $(SIGNOFF_BANK_OUT)/parasitics/SS.
 # Floorplan and scan rules of each placed level
 # The rules run in the layout tool, which reads its own databases. The bad
 # input raises the bank's routing to M6 and must fail on that rule alone.
-.PHONY: check-floorplan-bank check-floorplan-top check-floorplan-reject
+.PHONY: check-floorplan-bank check-floorplan-top check-floorplan-reject check-floorplan-strip check-floorplan-strip-reject
 
 define floorplan_rules
 mkdir -p $(CHECKS_BUILD)/floorplan
@@ -402,6 +429,25 @@ check-floorplan-bank: $(meter_bank_RESULTS)/2_floorplan.odb $(meter_bank_RESULTS
 
 check-floorplan-top: $(policer_RESULTS)/3_place.odb scripts/check_floorplan.tcl doc/ingress_pin_order.csv
 	$(call floorplan_rules,STAGE=place LAYOUT_DB=$(policer_RESULTS)/3_place.odb LEVEL_CONFIG=flow/policer/config.mk PIN_ORDER=doc/ingress_pin_order.csv,top_place)
+
+check-floorplan-strip: $(policer_strip_RESULTS)/3_place.odb scripts/check_floorplan.tcl doc/strip_pin_order.csv
+	$(call floorplan_rules,STAGE=place LAYOUT_DB=$(policer_strip_RESULTS)/3_place.odb LEVEL_CONFIG=flow/policer_strip/config.mk PIN_ORDER=doc/strip_pin_order.csv,strip_place)
+
+# The strip's rules on a copy of its placed layout with one lane pin moved
+# out of its quarter: the pin order and that lane's quarter fail, and
+# nothing else.
+check-floorplan-strip-reject: $(policer_strip_RESULTS)/3_place.odb scripts/check_floorplan.tcl tests/faults/strip_pin_moved.tcl
+	mkdir -p $(CHECKS_BUILD)/floorplan/strip_reject
+	FAULT_DB=$(policer_strip_RESULTS)/3_place.odb FAULT_OUT=$(CHECKS_BUILD)/floorplan/strip_reject/policer.odb \
+	  $(LAYPNR) -exit tests/faults/strip_pin_moved.tcl > $(CHECKS_BUILD)/floorplan/strip_reject/fault.log 2>&1 \
+	  || (tail -20 $(CHECKS_BUILD)/floorplan/strip_reject/fault.log; exit 1)
+	STAGE=place LAYOUT_DB=$(CHECKS_BUILD)/floorplan/strip_reject/policer.odb LEVEL_CONFIG=flow/policer_strip/config.mk \
+	  PIN_ORDER=doc/strip_pin_order.csv $(LAYPNR) -exit -no_init scripts/check_floorplan.tcl \
+	  > $(CHECKS_BUILD)/floorplan/strip_reject/rules.log 2>&1; \
+	  status=$$?; grep -E '^FAIL|rules failed' $(CHECKS_BUILD)/floorplan/strip_reject/rules.log; \
+	  test $$status -ne 0 && grep -q '^FAIL pin order' $(CHECKS_BUILD)/floorplan/strip_reject/rules.log \
+	  && grep -q '^FAIL lane 3 pins' $(CHECKS_BUILD)/floorplan/strip_reject/rules.log \
+	  && test "$$(grep -c '^FAIL' $(CHECKS_BUILD)/floorplan/strip_reject/rules.log)" = 2
 
 check-floorplan-reject: $(meter_bank_RESULTS)/3_place.odb scripts/check_floorplan.tcl tests/cases/bank_config_routing_m6.mk
 	mkdir -p $(CHECKS_BUILD)/floorplan
