@@ -514,3 +514,66 @@ against the requirements and release 2.0 before any RTL or script changed.
        profile memories are not gated.
      - the specification's Clock gating of the register files,
        runs/power-01-baseline.rst
+
+Strip derivative review
+-----------------------
+
+The plan's section on the strip derivative (release 3.0) was reviewed
+against the requirements and the compact top of release 2.1 before the
+strip's flow was written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - ST-1
+     - With each queue under its own lane's pins and the arbiters at the
+       middle, the one-cycle arbitration loop (queue heads, arbiters, grant
+       and pop) spans about 270 um, where the compact top had +16.5 ps after
+       its tree; its ends share only the clock root. A wire stage cannot
+       help, since a stage inside the loop halves the spread throughput.
+     - high
+     - The four queues, the four arbiters, the time counter and the
+       management block's core side stand in one middle region, 170 um
+       tall, centred on the middle channel; each lane's pins stay in its
+       quarter, and the lane inputs of lanes 0 and 3 and ``req_ready`` are
+       held to their budgets. The region only guides global placement: kept
+       through legalization, it pushed the arbiters' logic and the repair
+       buffers up to 85 um outside and the loop lost about 150 ps.
+     - the path classes of the strip's trial (arbitration loop +17.4 ps,
+       lanes 0 and 3 inputs +13.4 ps, ``req_ready`` +67.4 ps after the tree
+       at 0.8 ns; +217.4, +214.0 and +268.0 ps at 1.0 ns) and flat timing
+       after the tree at both corners (strip run 13 of the run record
+       *Strip run 01 to 13: trial of the strip top through placement and
+       the tree*)
+   * - ST-2
+     - A wire stage on one bank's path only would let results from two
+       banks reach a lane's return register in one cycle, where the OR
+       merges them.
+     - medium
+     - No class missed after the floorplan, so no stage was added and the
+       strip's RTL is release 2.1's. The rule stands for any later stage:
+       the same stage on every bank's path, under a top parameter whose
+       default keeps release 2.1, never inside the arbitration loop.
+     - the strip's trial: every long class met at placement, after the tree
+       and at global route; the bench and the equivalence at both settings
+       would come with such a parameter, and none exists
+   * - ST-3
+     - The plan put the register port and scan on the north edge, which
+       gives up requirement 10's west edge that the strip can keep.
+     - low
+     - ``mgmt_*``, ``mgmt_clk``, ``mgmt_rst_n`` and ``scan_*`` stand at the
+       north end of the west edge above lane 0's pins, 0.6 um apart, with
+       the management block's ``mgmt_clk`` side below them. The scan inputs
+       of the south banks are then 300 um from their pins; the strip's flow
+       takes their wire bound 175 ps shorter, since the bank's view credits
+       its clock insertion against them.
+     - the strip's floorplan rules (pins on the west edge, the register
+       port and scan above lane 0, the pin order), their bad input, and
+       flat timing after the tree (the south banks' scan inputs at +93.1
+       and +94.6 ps)

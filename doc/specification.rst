@@ -1379,6 +1379,220 @@ GHz). These are estimates from the slack, not runs at those periods. The
 timing views agree: their ``minimum_period`` of ``core_clk`` at SS is 778.0
 ps for the bank and 773.0 ps for the top's own paths.
 
+Strip top
+---------
+
+Release 3.0 is a second layout of the same top for a slot beside the ingress
+pipelines' column of the smaller switch: at most 128 um wide (west to east)
+and 400 um tall, each lane arriving on the west edge in its own quarter of
+the height. The function, cycle timing, RTL, bench and hardened bank are
+release 2.1's: both tops read the one bank build (the same GDS, LEF and
+Liberty, four copies) and the compact top's netlist. Only the top's
+floorplan, pins, grid, tree and closure are new (``flow/policer_strip``,
+build folder ``build/policer_strip``). The strip is signed at 0.8 ns and 1.0
+ns by ``policer_strip_1g25`` and ``policer_strip``, whose limits are the
+compact top's with the slot in place of the outline, and which add the
+compact top's power goals (210 and 170 mW) and the outline goal of at most
+48,900 um². The compact top of release 2.1 stays a product of the same
+flow; its placement from the same inputs is unchanged by the strip's flow
+(the run record *Strip run 01 to 13: trial of the strip top through placement and the tree*).
+
+Slot and outline
+^^^^^^^^^^^^^^^^
+
+The banks stand in one column along the east edge, ``u_bank0`` at the north
+to ``u_bank3`` at the south, all mirrored (MY) so that every bank's port
+edge faces west onto the spine. The profile memories stand in a column on
+the west edge, each beside the bank of its lane, mirrored so that their pins
+face east onto the rows between the memory column and the banks. The height
+is four banks, three plain channels and a band of 8 rows at each end; the
+width is a bank and the spine. Both round up to whole rows (0.27 um) and
+sites (0.054 um), and the banks are set on the M4 tracks, which moves a few
+nm between the channels.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Direction
+     - Parts
+     - Sum
+   * - down
+     - band 2.13 + bank 87.75 + channel 2.15 + bank 87.75 + channel 2.15 +
+       bank 87.75 + channel 2.20 + bank 87.75 + band 2.16
+     - 361.80 um (1,340 rows), inside 400
+   * - across
+     - spine 44.82 (memory 16.72, halo 2.0, rows 24.10, halo 2.0) + bank 83.16
+     - 127.98 um (2,370 sites), inside 128
+
+That is 46,303 um², 5.2% less than the compact top's 48,856 um² and inside
+the 48,900 um² goal. The spine is the slot's width less a bank. It holds the
+memory column on the edge, since rows of under 14 um beside a macro get no
+taps and a narrower margin west of the memories would be wasted, and a
+column of rows 24.1 um wide from y 2.2 to 359.7 um. The channels carry
+wires only: their rows are cut, as are the rows between the memories. The
+rows left for the top's cells are 8,765 um², and the top's 2,557 um² of
+cells at placement fill 30% of them (the floorplan rule allows 45%, which
+leaves the tree, hold repair and the spares room).
+
+Pins of the strip
+^^^^^^^^^^^^^^^^^
+
+Every signal pin is on the west edge on M6, in the order of the strip's pin
+order file under ``doc/``, which lists the edge from north to south and
+which the pin script reads. The lanes keep the ingress pipeline's bit order
+within each lane, as in the compact top's file.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pins
+     - Count
+     - West edge, y (um)
+     - Pitch
+   * - ``mgmt_*``, then ``scan_en``, ``scan_in``, ``scan_out``
+     - 102
+     - 360.78 down to 300.18
+     - 0.6 um
+   * - lane 0, beside ``u_bank0`` (271.92 to 359.67)
+     - 43
+     - 299.60 down to 272.91
+     - 0.64 um
+   * - lane 1, beside ``u_bank1`` (182.02 to 269.77)
+     - 43
+     - 268.75 down to 182.99
+     - 2.04 um
+   * - ``core_clk``, ``core_rst_n``
+     - 2
+     - 181.20, 180.62 (the middle channel)
+     -
+   * - lane 2, beside ``u_bank2`` (92.11 to 179.86)
+     - 43
+     - 178.83 down to 93.07
+     - 2.04 um
+   * - lane 3, beside ``u_bank3`` (2.16 to 89.91)
+     - 43
+     - 88.91 down to 3.15
+     - 2.04 um
+
+The register port and scan keep the west edge that requirement 10 gives
+them, at its north end, so bank 0's quarter holds 145 pins. The clock enters
+at the middle of the height. Each lane's pins lie within its bank's span,
+about 1 um in from its ends (the pin script works from the planned bank
+places, which the M4 tracks move by up to 0.04 um).
+
+Units of the strip
+^^^^^^^^^^^^^^^^^^
+
+The top's logic stands in the rows between the memory column and the banks,
+in placement regions that guide global placement and are then taken off, so
+that repair buffers and legalization are not pushed out of them (strip runs
+01 to 04 in that record):
+
+* a strip 4 um wide along each bank's port edge holds that bank's crossbar
+  select and crossbar registers, over the bank's height, since the bank's
+  pins run along 80 um of its edge;
+* the four queues, the four arbiters, the time counter and the core side of
+  the management block (registers, ECC monitor, initialization) stand in one
+  middle region, 170 um tall and centred on the middle channel, west of the
+  crossbar strips. The arbitration loop (queue heads, arbiters, grant and
+  pop, one cycle) stays inside it; held under their own lanes' pins the
+  queues would put the loop's ends 270 um apart (ST-1). The core side of the
+  management block reads every bank and every profile copy, so it sits
+  nearest the middle, and the crossing spans the distance to the
+  ``mgmt_clk`` side;
+* the ``mgmt_clk`` side of the management block (port handshake, held
+  address and data, reset synchronizer) stands in the north 20 um beside its
+  pins;
+* each lane's profile memory, with its address logic in front of its pins,
+  and each lane's return and output registers are left to the placer, which
+  keeps them in the lane's quarter or between it and the middle.
+
+A region takes its unit's registers by name and the logic that only they
+feed or drive. For the middle region, inputs from outside sources (other
+units' registers, the banks' sweep requests and the logic that only they
+feed) neither keep a cell out nor bring it in, so that the arbiters' logic
+joins its registers.
+
+Clock tree of the strip
+^^^^^^^^^^^^^^^^^^^^^^^
+
+``core_clk`` enters on the west edge at the middle channel, so the tree's
+trunk runs up and down the spine from the middle. The compact top's hooks
+build it: the bank pins on a branch of their own from a root beside the
+port's root buffers, the profile memories on the register tree, and the
+top's flops and memories set 165 ps behind the bank pins, the banks' median
+register arrival, so that the banks' registers and write clocks fall in the
+same window. The four bank clock pins lie up to 270 um apart on the bank
+branch. The window over every flop and memory clock pin of both levels is at
+most 100 ps at SS and the insertion at most 600 ps.
+
+Grid and supply pins of the strip
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The strip takes the compact top's grid: rails on M1 and M2, M5 straps over
+the rows, M8 straps every 4 um for each net across the full width, which
+land on every bank strap, and M9 straps every 6.4 um for each net over the
+full height. The supply pins are the M9 straps, so the supply enters along
+the whole height and no bank is fed from one end. Static drop stays split
+2.0% at the top and 1.0% in a bank. The compact top's sum for the M8 landings
+and the M9 feeds (Top straps) holds strap for strap, since the bank and the
+strap pitches are the same; the strip's M8 straps are 128 um long instead
+of 252 um.
+
+Budgets of the long paths
+^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The strip makes the top's wires longer in one direction. These classes are
+measured first, at placement and after the tree, from the flow's timer at
+SS, and held to the budgets below (``flow/policer_strip/path_classes.txt``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Run (um, up to)
+     - Budget at 0.8 ns
+     - At 1.0 ns
+   * - lane inputs of lanes 0 and 3, pin to queue
+     - 180
+     - 335 ps inside (400 ps outside)
+     - 535 ps inside
+   * - ``laneN_req_ready``, queue to pin
+     - 180
+     - 230 ps from the output register (450 ps outside)
+     - 430 ps
+   * - arbitration loop, queue head to queue (one cycle)
+     - inside the middle region
+     - the period
+     - the period
+   * - crossbar, lane 0's profile memory to bank 3's crossbar register
+     - 270
+     - the period, with 218 ps from the memory's clock (typical view, 10%
+       derate)
+     - the period
+   * - return, bank output to the lane's return register
+     - 270
+     - 580 ps from the bank pin's clock (the bank's output share)
+     - 650 ps
+   * - management reads of the banks and of the profile copies
+     - 180
+     - the period
+     - the period
+
+A class that misses after the floorplan is fixed may take a wire stage only
+under ST-2's rule: the same stage on the same path of every bank, under a
+top parameter whose default keeps release 2.1 cycle for cycle, and never
+inside the arbitration loop. No class needed one (the run record *Strip run 01 to 13: trial of the strip top through placement and the tree*), so the strip's RTL
+is release 2.1's.
+
+One bound differs in the flow. A scan input keeps only a wire bound in
+functional mode, which ignores clock latency; at a bank's scan input the
+bank's view credits the bank's own clock insertion against its input
+buffers, so the flow saw 125 ps of slack where flat timing saw -35.2 ps on
+the run from the north end to ``u_bank3``. The strip's flow constraints
+(``constraints/policer_strip_flow.sdc``) take that bound shorter by 175 ps;
+sign-off's constraints are the compact top's.
+
 Engineering changes
 -------------------
 

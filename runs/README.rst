@@ -661,6 +661,136 @@ Area is the standard-cell area of the level.
      - 0
      - 2,761
      - release-2.1
+   * - strip 01
+     - working tree, before 6b904df
+     - placement
+     - -155.8
+     - -13,209.8
+     - -0.6 (placed)
+     - not run
+     - not run
+     - 2,557 (placed)
+     - strip-01-trial
+   * - strip 02
+     - working tree, before 6b904df
+     - placement
+     - -228.6
+     - -10,703.2
+     - +2.0 (placed)
+     - not run
+     - not run
+     - 2,573 (placed)
+     - strip-01-trial
+   * - strip 03
+     - working tree, before 6b904df
+     - placement
+     - -182.1
+     - -14,477.8
+     - -1.6 (placed)
+     - not run
+     - not run
+     - 2,557 (placed)
+     - strip-01-trial
+   * - strip 04
+     - working tree, before 6b904df
+     - global route
+     - +2.9 (+33.9 after the tree)
+     - 0
+     - +15.0
+     - 385 first, 49 final, in the reserve, none short
+     - not run
+     - 2,755
+     - strip-01-trial
+   * - strip 05
+     - working tree, before 6b904df
+     - global route
+     - -0.5
+     - -0.5
+     - +13.2
+     - 347 first, 129 final, in the reserve
+     - not run
+     - not read
+     - strip-01-trial
+   * - strip 06
+     - working tree, before 6b904df
+     - global route
+     - -5.1
+     - -8.3
+     - +15.0
+     - 379 first, 159 final, in the reserve
+     - not run
+     - not read
+     - strip-01-trial
+   * - strip 07
+     - working tree, before 6b904df
+     - global route
+     - +14.7 (+5.6 after the tree)
+     - 0
+     - +15.0
+     - 21 first, 21 final, in the reserve
+     - not run
+     - not read
+     - strip-01-trial
+   * - strip 08
+     - working tree, before 6b904df
+     - global route
+     - +23.2 (+5.8 after the tree)
+     - 0
+     - +15.0
+     - 486 first, 57 final, in the reserve
+     - not run
+     - not read
+     - strip-01-trial
+   * - strip 09
+     - working tree, before 6b904df
+     - global route
+     - +6.5
+     - 0
+     - +14.4
+     - 582 first, 173 final, in the reserve
+     - not run
+     - not read
+     - strip-01-trial
+   * - strip 10
+     - working tree, before 6b904df
+     - global route
+     - not read
+     - not read
+     - not read
+     - 424 first, 145 final, in the reserve
+     - not run
+     - not read
+     - strip-01-trial
+   * - strip 11
+     - working tree, before 6b904df
+     - global route
+     - +14.7
+     - 0
+     - +14.1
+     - 377 first, 88 final, in the reserve
+     - not run
+     - not read
+     - strip-01-trial
+   * - strip 12
+     - working tree, before 6b904df
+     - global route
+     - +14.7 (+5.6 after the tree; flat -35.2)
+     - 0
+     - +15.0
+     - 21 first, 21 final, in the reserve
+     - not run
+     - not read
+     - strip-01-trial
+   * - strip 13
+     - 6b904df
+     - global route
+     - +18.8 (+11.8 after the tree; flat -2.3)
+     - 0
+     - +15.0 (flat +14.2)
+     - 603 first, 98 final, in the reserve, none short
+     - not run
+     - 2,746
+     - strip-01-trial
 
 The RTL was frozen at commit 33be50a, after the bank run 04 change, for
 the 1.25 GHz grade at commit 35547d8 (bank run 22, top run 29), and for the

@@ -19,6 +19,37 @@ top (`doc/policer_placement.png`, `doc/policer_routed.png`) and the placed
 bank (`doc/meter_bank_placed.png`, spare cells in magenta, register-file
 clock gates in green) come from the same release run's layouts.
 
+## Strip derivative (release 3.0, in progress)
+
+The strip is a second layout of the same top, with release 2.1's RTL,
+netlist, constraints and hardened bank, for a slot at most 128 um wide and
+400 um tall beside the smaller switch's column of ingress pipelines
+(`flow/policer_strip`, the specification's Strip top). It is signed by
+`signoff/policer_strip_1g25.toml` and `signoff/policer_strip.toml`.
+
+![the strip placed](doc/policer_strip_placement.png)
+
+Where it stands, from strip run 13 (commit 6b904df; figures in the run
+record *Strip run 01 to 13: trial of the strip top through placement and the
+tree*): placed with its tree built at 0.8 ns in a
+127.98 x 361.80 um outline (46,303 um², against the slot and the 48,900 um²
+goal). Setup at SS +56.9 ps placed, +11.8 ps after the tree and +18.8 ps at
+global route in the flow's timer; flat after the tree, with each bank's
+routed netlist and extraction, -2.3 ps at SS (a lane 3 input) and hold
++14.2 ps at FF. Every long class meets its budget at 0.8 and 1.0 ns, so no
+wire stage was added. The clock window over both levels is 83.4 ps and the
+insertion 382.1 ps at SS. Global routing leaves no edge short of tracks, and
+98 gcell edges use one or two tracks of the router's 25% reserve (the
+compact top of release 2.1: 612). The strip's floorplan rules, their bad
+input and the early sign-off check run in `make ci`. The compact top's
+placed and tree DEFs are unchanged by the strip's flow. Not yet done:
+routing, sign-off, the change stage, hand-off views and release.
+
+The picture shows strip run 13 placed: the profile memories on the west
+edge, the banks on the east, the middle region of queues, arbiters and
+management registers between banks 1 and 2, the crossbar strips along the
+banks, and the spare groups in magenta.
+
 ## Release 2.1
 
 Release 2.1 is commit fd4c9bc (tag `release-2.1`): release 2.0 with a clock
@@ -436,8 +467,9 @@ mutants called equivalent, with the bad inputs of each, the bank's flow to
 GDS with the floorplan and scan rules and the equivalence proof, the top
 through placement and its clock tree with the floorplan rules and the outline
 and pin check against release 1.2, the early constraint checks of both placed
-levels, and the own reset, scan, clock hookup and fault checks that need no
-sign-off output. It prints one line a step and ends with
+levels, the strip top through placement with its floorplan rules, their bad
+input and its early constraint check, and the own reset, scan, clock hookup
+and fault checks that need no sign-off output. It prints one line a step and ends with
 `N passed, M failed`. On a clean clone of commit d9d8acc, with nothing else
 running, it passed 27 of 27 steps in 15.9 minutes (33 minutes for fd4c9bc,
 with release 2.1's sign-off runs and the change stage's rehearsal sharing the
@@ -458,6 +490,9 @@ machine).
 | `make fault-narrow-gate` | the clock gate checks of `bank_store` stopping the reset bench on a write gate narrowed at its initialization term |
 | `make model` | the protocol models (outside CI; needs Debian's rumur) |
 | `make check-floorplan-bank`, `check-floorplan-top` | floorplan and scan rules of a placed level |
+| `make place-strip`, `make cts-strip` | the strip top through placement, and through its tree with its path classes at 0.8 and 1.0 ns |
+| `make check-floorplan-strip`, `check-floorplan-strip-reject` | the strip's floorplan and scan rules, and the moved-pin input that they must refuse |
+| `make flat-timing-strip-cts`, `clock-report-strip-cts` | the strip after its tree, flat with each bank's routed netlist: timing in both modes at SS and FF, and the clock report |
 | `make check-reset-x`, `check-scan-bank`, `check-scan-top` | four-state reset check and scan flush of the routed netlists |
 | `make check-clock-hookup-bank`, `check-clock-hookup-top`, `check-via-names` | macro clock pins on the register tree (each register-file pin through exactly one clock gate), and via definitions shared by the levels |
 | `make clock-report-bank`, `clock-report-top`, `flat-timing`, `flat-timing-1g0` | clock reports of the bank and of both levels flat, and flat timing at the grade's and at the 1.0 GHz constraints |
