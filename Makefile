@@ -37,7 +37,9 @@ signoff:
 	$(MAKE) policer-signoff; levels=$$?; \
 	$(MAKE) -k check-floorplan-bank check-floorplan-top check-reset-x check-scan-bank check-scan-top \
 	  check-clock-hookup-bank check-clock-hookup-top check-via-names clock-report-bank clock-report-top flat-timing \
-	  flat-timing-1g0 check-outline-top faults-own; checks=$$?; \
+	  flat-timing-1g0 check-outline-top faults-own check-floorplan-strip check-lef-strip \
+	  check-scan-strip check-clock-hookup-strip check-via-names-strip clock-report-strip flat-timing-strip \
+	  flat-timing-strip-1g0 faults-strip check-floorplan-strip-reject check-lef-strip-reject; checks=$$?; \
 	echo "levels $$levels, own checks $$checks"; \
 	test $$levels = 0 && test $$checks = 0
 
@@ -51,7 +53,7 @@ include tools/equivalence.mk
 include tools/handoff.mk
 .PHONY: handoff handoff-release
 handoff-release: $(HANDOFF_MANIFEST)
-handoff: handoff-release
+handoff: handoff-release handoff-strip
 policer-signoff: $(HANDOFF_VIEW_FILES)
 
 # Own mutants of the pre-color 3 logic and the revision field, on a copy of

@@ -89,6 +89,56 @@ from = ["scan_in"]
 to = ["u_bank*.scan_in"]
 reason = "scan shift data, captured only while scan_en is 1 in shift mode"
 
+# Committed views of the strip for chip integration against those that make
+# handoff builds
+[[rebuilt]]
+committed = "views/strip/policer.lef"
+built = "build/handoff-strip/lef/policer.lef"
+
+[[rebuilt]]
+committed = "views/strip/policer_slow.lib"
+built = "build/handoff-strip/lib/policer_slow.lib"
+
+[[rebuilt]]
+committed = "views/strip/policer_typical.lib"
+built = "build/handoff-strip/lib/policer_typical.lib"
+
+[[rebuilt]]
+committed = "views/strip/policer_fast.lib"
+built = "build/handoff-strip/lib/policer_fast.lib"
+
+[[rebuilt]]
+committed = "views/strip/policer_1g0_slow.lib"
+built = "build/handoff-strip/lib/policer_1g0_slow.lib"
+
+[[rebuilt]]
+committed = "views/strip/policer_1g0_typical.lib"
+built = "build/handoff-strip/lib/policer_1g0_typical.lib"
+
+[[rebuilt]]
+committed = "views/strip/policer_1g0_fast.lib"
+built = "build/handoff-strip/lib/policer_1g0_fast.lib"
+
+[[rebuilt]]
+committed = "views/strip/policer_func.sdc"
+built = "build/handoff-strip/sdc/policer_func.sdc"
+
+[[rebuilt]]
+committed = "views/strip/policer_shift.sdc"
+built = "build/handoff-strip/sdc/policer_shift.sdc"
+
+[[rebuilt]]
+committed = "views/strip/policer_1g25_func.sdc"
+built = "build/handoff-strip/sdc/policer_1g25_func.sdc"
+
+[[rebuilt]]
+committed = "views/strip/policer_1g25_shift.sdc"
+built = "build/handoff-strip/sdc/policer_1g25_shift.sdc"
+
+[[rebuilt]]
+committed = "views/strip/policer_spares.csv"
+built = "build/handoff-strip/spares/policer_spares.csv"
+
 # Power goal of release 2.1 at 1.25 GHz, on the sign-off workload: the register
 # files' clocks are gated, so a gate lost at this level fails here rather than
 # in the top's sum (the specification's Clock gating of the register files)

@@ -53,15 +53,22 @@ route-top: $(policer_ROUTED_PICTURE)
 # passes options such as --record.
 .PHONY: policer-signoff
 SIGNOFF_ARGS ?=
-# The same layouts are signed at 0.8 ns and at 1.0 GHz. A top's levels check
+# The same layouts are signed at 0.8 ns and at 1.0 GHz, and the strip top
+# (flow/policer_strip) beside the compact one at each. A top's levels check
 # reads its bank's verdict from the bank's finished run, so each bank runs
-# ahead of its top, the 1.0 GHz bank beside the 0.8 ns top. No two runs end
-# together, since each writes its figures into runs/signoff.csv.
-policer-signoff: $(meter_bank_HANDOFF) $(meter_bank_ABSTRACT) $(policer_HANDOFF)
+# ahead of its tops: the 0.8 ns bank first, then the 1.0 GHz bank beside the
+# two 0.8 ns tops, then the two 1.0 GHz tops. Each run writes its figures
+# into runs/signoff.csv when it ends.
+policer-signoff: $(meter_bank_HANDOFF) $(meter_bank_ABSTRACT) $(policer_HANDOFF) $(policer_strip_HANDOFF)
+	$(MAKE) --no-print-directory handoff-strip-view-files
 	signoff run signoff/meter_bank_1g25.toml $(SIGNOFF_ARGS); bank=$$?; \
 	signoff run signoff/meter_bank.toml $(SIGNOFF_ARGS) > build/signoff-meter_bank.log 2>&1 & bank_job=$$!; \
+	signoff run signoff/policer_strip_1g25.toml $(SIGNOFF_ARGS) > build/signoff-policer_strip_1g25.log 2>&1 & strip_job=$$!; \
 	signoff run signoff/policer_1g25.toml $(SIGNOFF_ARGS); top=$$?; \
 	wait $$bank_job; bank_1g0=$$?; tail -1 build/signoff-meter_bank.log; \
+	wait $$strip_job; strip=$$?; tail -1 build/signoff-policer_strip_1g25.log; \
+	signoff run signoff/policer_strip.toml $(SIGNOFF_ARGS) > build/signoff-policer_strip.log 2>&1 & strip_job=$$!; \
 	signoff run signoff/policer.toml $(SIGNOFF_ARGS); top_1g0=$$?; \
-	echo "meter_bank_1g25 $$bank, policer_1g25 $$top, meter_bank $$bank_1g0, policer $$top_1g0"; \
-	test $$bank = 0 && test $$top = 0 && test $$bank_1g0 = 0 && test $$top_1g0 = 0
+	wait $$strip_job; strip_1g0=$$?; tail -1 build/signoff-policer_strip.log; \
+	echo "meter_bank_1g25 $$bank, policer_1g25 $$top, policer_strip_1g25 $$strip, meter_bank $$bank_1g0, policer $$top_1g0, policer_strip $$strip_1g0"; \
+	test $$bank = 0 && test $$top = 0 && test $$bank_1g0 = 0 && test $$top_1g0 = 0 && test $$strip = 0 && test $$strip_1g0 = 0

@@ -1,5 +1,5 @@
 # Overview picture of the top from its DEF, for klayout -zz -r with
-# -rd def_file=, lefs=, label= and out=
+# -rd def_file=, lefs=, label= and out=, and optionally px_per_um=
 import re
 
 import klayout.db as db
@@ -29,13 +29,20 @@ for entry in re.split(r"\n\s*- ", pins)[1:]:
         pin_places.append((float(place.group(1)) / scale, float(place.group(2)) / scale))
 
 # Regions
-# The band is the strip above the north banks, and the spine the column
-# between the west and the east banks below it.
+# In the compact top the band is the strip above the north banks, and the
+# spine the column between the west and the east banks below it. In the
+# strip top, whose banks stand in one column on the east edge, the spine is
+# everything west of the banks and there is no band.
 banks = [(name, float(x) / scale, float(y) / scale) for name, master, x, y, orient in instances if master == "meter_bank"]
 bank_width, bank_height = sizes["meter_bank"]
-band_bottom = max(y for name, x, y in banks) + bank_height
-spine_left = min(x for name, x, y in banks) + bank_width
-spine_right = max(x for name, x, y in banks)
+strip = len({x for name, x, y in banks}) == 1
+if strip:
+    band_bottom = die[3] + 1.0
+    spine_left, spine_right = die[0], banks[0][1]
+else:
+    band_bottom = max(y for name, x, y in banks) + bank_height
+    spine_left = min(x for name, x, y in banks) + bank_width
+    spine_right = max(x for name, x, y in banks)
 
 layout = db.Layout()
 layout.dbu = 0.001
@@ -95,19 +102,25 @@ for name, master, x, y, orient in instances:
     if master.startswith("fakeram"):
         lane = re.search(r"(\d+)", name).group(1)
         write("profile %s" % lane, float(x) / scale + memory_width / 2, float(y) / scale + memory_height / 2, 5.0, rotate=True)
-write("band", 20.0, (band_bottom + die[3]) / 2, 6.0)
-memory_rows = sorted({float(y) / scale for name, master, x, y, orient in instances if master.startswith("fakeram")})
-write("spine", (spine_left + spine_right) / 2, (memory_rows[0] + memory_height + memory_rows[-1]) / 2, 6.0)
-write("core_clk", (die[0] + die[2]) / 2, die[3] + 8.0, 4.0)
-write("policer, %s, routed" % label, (die[0] + die[2]) / 2, die[3] + 20.0, 8.0)
+if strip:
+    write("core_clk", die[0] - 12.0, (die[1] + die[3]) / 2, 4.0)
+    write("policer strip, %s, routed" % label, (die[0] + die[2]) / 2, die[3] + 12.0, 6.0)
+    legend = [("bank", "meter bank"), ("memory", "profile memory"), ("spine", "spine logic")]
+    rows = [(kind, words, die[0] + 4.0, die[1] - 12.0 - 10.0 * index) for index, (kind, words) in enumerate(legend)]
+else:
+    write("band", 20.0, (band_bottom + die[3]) / 2, 6.0)
+    memory_rows = sorted({float(y) / scale for name, master, x, y, orient in instances if master.startswith("fakeram")})
+    write("spine", (spine_left + spine_right) / 2, (memory_rows[0] + memory_height + memory_rows[-1]) / 2, 6.0)
+    write("core_clk", (die[0] + die[2]) / 2, die[3] + 8.0, 4.0)
+    write("policer, %s, routed" % label, (die[0] + die[2]) / 2, die[3] + 20.0, 8.0)
+    legend = [("bank", "meter bank"), ("memory", "profile memory"), ("spine", "spine logic"), ("band", "band logic")]
+    step = (die[2] - die[0]) / len(legend)
+    rows = [(kind, words, die[0] + index * step + 4.0, die[1] - 12.0) for index, (kind, words) in enumerate(legend)]
 
-legend = [("bank", "meter bank"), ("memory", "profile memory"), ("spine", "spine logic"), ("band", "band logic")]
-step = (die[2] - die[0]) / len(legend)
-for index, (kind, words) in enumerate(legend):
-    x = die[0] + index * step + 4.0
-    top.shapes(layers[kind]).insert(box(x, die[1] - 16.0, x + 8.0, die[1] - 8.0))
+for kind, words, x, y in rows:
+    top.shapes(layers[kind]).insert(box(x, y - 4.0, x + 8.0, y + 4.0))
     region = generator.text(words, layout.dbu, 5.5 / generator.dheight())
-    region.move(int((x + 11.0) / layout.dbu) - region.bbox().left, int((die[1] - 12.0) / layout.dbu) - region.bbox().center().y)
+    region.move(int((x + 11.0) / layout.dbu) - region.bbox().left, int(y / layout.dbu) - region.bbox().center().y)
     top.shapes(layers["text"]).insert(region)
 
 # Drawing
@@ -136,7 +149,16 @@ for number, name in enumerate(["die", "other", "spine", "band", "bank", "memory"
     view.insert_layer(view.end_layers(), node)
 view.max_hier()
 bounds = top.dbbox().enlarged(4.0, 4.0)
-width = 800
-height = int(width * bounds.height() / bounds.width())
+# The picture is 800 pixels on its longer side, or px_per_um pixels a
+# micron where that is given (the README's picture of both tops).
+if "px_per_um" in globals():
+    width = int(bounds.width() * float(px_per_um))
+    height = int(bounds.height() * float(px_per_um))
+elif bounds.width() >= bounds.height():
+    width = 800
+    height = int(width * bounds.height() / bounds.width())
+else:
+    height = 800
+    width = int(height * bounds.width() / bounds.height())
 view.save_image_with_options(out, width, height, 0, 0, 0, bounds, False)
 print("wrote %s, %d x %d" % (out, width, height))
