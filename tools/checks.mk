@@ -456,3 +456,94 @@ check-floorplan-reject: $(meter_bank_RESULTS)/3_place.odb scripts/check_floorpla
 	  status=$$?; grep -E '^FAIL|rules failed' $(CHECKS_BUILD)/floorplan/reject.log; \
 	  test $$status -ne 0 && grep -q '^FAIL routing layers' $(CHECKS_BUILD)/floorplan/reject.log \
 	  && test "$$(grep -c '^FAIL' $(CHECKS_BUILD)/floorplan/reject.log)" = 1
+
+# Own checks of the strip top
+# The compact top's checks, run on the strip's layout and sign-off outputs in
+# a folder of their own; CHECKS_GRADE picks the grade's constraints as above.
+STRIP_CHECKS_BUILD ?= build/checks/strip
+STRIP_SIGNOFF_OUT ?= build/signoff/policer_strip$(CHECKS_GRADE)
+STRIP_NETLIST = $(STRIP_SIGNOFF_OUT)/layout/final.v
+STRIP_CHECKS = $(MAKE) --no-print-directory CHECKS_BUILD=$(STRIP_CHECKS_BUILD) \
+  SIGNOFF_TOP_OUT=$(STRIP_SIGNOFF_OUT) FLAT_TOP_NETLIST=$(STRIP_NETLIST) SCAN_TOP_NETLIST=$(STRIP_NETLIST) \
+  HOOKUP_TOP_DB=$(policer_strip_CTS) LAYOUT_TOP_DB=$(policer_strip_RESULTS)/6_final.odb \
+  VIA_NAME_DEFS="$(meter_bank_BUILD)/final/meter_bank.def $(policer_strip_BUILD)/final/policer_strip.def"
+
+.PHONY: check-scan-strip check-clock-hookup-strip clock-report-strip flat-timing-strip flat-timing-strip-1g0 \
+  check-via-names-strip check-reset-x-strip faults-strip fault-flat-timing-strip fault-clock-hookup-strip \
+  fault-clock-report-strip fault-via-names-strip
+check-scan-strip:
+	$(STRIP_CHECKS) check-scan-top
+check-clock-hookup-strip:
+	$(STRIP_CHECKS) check-clock-hookup-top
+clock-report-strip:
+	$(STRIP_CHECKS) clock-report-top
+flat-timing-strip:
+	$(STRIP_CHECKS) flat-timing
+flat-timing-strip-1g0:
+	$(STRIP_CHECKS) flat-timing-1g0
+check-via-names-strip:
+	$(STRIP_CHECKS) check-via-names
+
+# The four-state reset check on the strip's routed netlist, with the bank's
+# routed netlist in each bank instance. It is not part of make signoff: the
+# held reset bench wants scan_out low in functional mode, as the RTL drives
+# it, and on a stitched netlist scan_out is the last flop of each chain,
+# unknown until that flop is written, so the run fails on scan_out in every
+# cycle. make signoff runs the check on the RTL, which both tops share.
+check-reset-x-strip:
+	$(MAKE) --no-print-directory check-reset-x CHECKS_BUILD=$(STRIP_CHECKS_BUILD) \
+	  RESET_X_TOP_NETLIST=$(STRIP_NETLIST) RESET_X_BANK_NETLIST=$(FLAT_BANK_NETLIST)
+
+# Bad inputs on the strip: a bank chain's scan input cut and a short chain
+# moved (scan flush), one bank instance's extraction left out (flat timing),
+# a profile memory's clock pin on the clock port (macro clock hookup, and the
+# clock report on the routed netlist), and a via of the strip defined again
+# with another size (via names). The reset check's bad inputs are RTL changes,
+# which both tops share (faults-early).
+faults-strip: fault-flat-timing-strip fault-clock-hookup-strip fault-clock-report-strip fault-via-names-strip
+	$(STRIP_CHECKS) -k fault-scan-cut-top fault-scan-balance
+
+fault-flat-timing-strip:
+	if $(STRIP_CHECKS) flat-timing CHECKS_BUILD=$(STRIP_CHECKS_BUILD)/faults/flat_bank3 FLAT_MODES=func \
+	  FLAT_CORNERS=SS FLAT_BANK_INSTANCES="u_bank0 u_bank1 u_bank2"; then \
+	  echo "FAIL flat timing passed with u_bank3's extraction left out"; exit 1; fi
+	grep -q '^FAIL func SS parasitics' $(STRIP_CHECKS_BUILD)/faults/flat_bank3/flat/func-SS.log
+
+fault-clock-hookup-strip: $(policer_strip_CTS) $(HOOKUP_BANK_LIB) tests/faults/macro_clock_pin.tcl scripts/check_macro_clocks.tcl
+	mkdir -p $(STRIP_CHECKS_BUILD)/faults/hookup_port
+	FAULT_DB=$(policer_strip_CTS) FAULT_PIN=u_profile0.u_ram/clk FAULT_KIND=port FAULT_PORT=core_clk \
+	  FAULT_OUT=$(STRIP_CHECKS_BUILD)/faults/hookup_port/4_cts.odb $(LAYPNR) -exit -threads $(CHECKS_THREADS) \
+	  tests/faults/macro_clock_pin.tcl > $(STRIP_CHECKS_BUILD)/faults/hookup_port/fault.log 2>&1 \
+	  || (tail -20 $(STRIP_CHECKS_BUILD)/faults/hookup_port/fault.log; exit 1)
+	$(MAKE) --no-print-directory CHECKS_BUILD=$(STRIP_CHECKS_BUILD) strip-hookup-fault-run
+
+.PHONY: strip-hookup-fault-run
+strip-hookup-fault-run:
+	$(call clock_hookup,LAYOUT_DB=$(CHECKS_BUILD)/faults/hookup_port/4_cts.odb SDC_FILE=constraints/policer$(CHECKS_GRADE)_func.sdc \
+	  BRANCH_MASTERS=meter_bank BRANCH_NET=bank_clock MACRO_CLOCK_PINS=$(HOOKUP_TOP_PINS),faults/hookup_port/run)
+	$(call expect_fail,faults/hookup_port/run,MACRO CLOCKS)
+
+fault-clock-report-strip: $(STRIP_NETLIST) $(FLAT_BANK_NETLIST) $(STRIP_SIGNOFF_OUT)/parasitics/SS.spef \
+  $(SIGNOFF_BANK_OUT)/parasitics/SS.spef tests/faults/move_macro_clock.tcl scripts/clock_report.tcl
+	mkdir -p $(STRIP_CHECKS_BUILD)/faults/clock_leaf
+	tclsh tests/faults/move_macro_clock.tcl $(STRIP_NETLIST) $(STRIP_CHECKS_BUILD)/faults/clock_leaf/policer.v \
+	  u_profile0.u_ram clk core_clk
+	$(MAKE) --no-print-directory CHECKS_BUILD=$(STRIP_CHECKS_BUILD) strip-clock-fault-run
+
+.PHONY: strip-clock-fault-run
+strip-clock-fault-run:
+	$(call clock_report,DESIGN=policer TOP_NETLIST=$(CHECKS_BUILD)/faults/clock_leaf/policer.v BANK_NETLIST=$(FLAT_BANK_NETLIST) \
+	  SPEF_FILE=$(STRIP_SIGNOFF_OUT)/parasitics/SS.spef BANK_SPEF_FILE=$(SIGNOFF_BANK_OUT)/parasitics/SS.spef \
+	  BANK_INSTANCES="$(FLAT_BANK_INSTANCES)" SDC_FILE=constraints/policer$(CHECKS_GRADE)_func.sdc,faults/clock_leaf/run)
+	$(call expect_fail,faults/clock_leaf/run,CLOCK REPORT)
+	grep -q '^FAIL core_clk arrival window' $(CHECKS_BUILD)/faults/clock_leaf/run.log
+
+fault-via-names-strip: $(policer_strip_BUILD)/final/policer_strip.def $(meter_bank_BUILD)/final/meter_bank.def \
+  scripts/check_via_names.py tests/faults/clash_via.py
+	mkdir -p $(STRIP_CHECKS_BUILD)/faults/via_names
+	python3 tests/faults/clash_via.py $(policer_strip_BUILD)/final/policer_strip.def $(STRIP_CHECKS_BUILD)/faults/via_names/clash.def
+	python3 scripts/check_via_names.py $(meter_bank_BUILD)/final/meter_bank.def $(policer_strip_BUILD)/final/policer_strip.def \
+	  $(STRIP_CHECKS_BUILD)/faults/via_names/clash.def \
+	  > $(STRIP_CHECKS_BUILD)/faults/via_names/run.log 2>&1; \
+	  status=$$?; grep -E '^(FAIL|VIA NAMES)' $(STRIP_CHECKS_BUILD)/faults/via_names/run.log; \
+	  test $$status != 0 && grep -q '^VIA NAMES FAIL' $(STRIP_CHECKS_BUILD)/faults/via_names/run.log

@@ -95,3 +95,23 @@ eco-signoff: eco-bank eco-top
 	signoff run signoff/policer_1g25_eco.toml -D top=$(ECO_TOP_BASE) -D eco_bank=$(ECO_BANK_BUILD) -D eco_top=$(ECO_TOP_BUILD) \
 	  $(SIGNOFF_ARGS); top=$$?; \
 	test $$bank = 0 && test $$top = 0
+
+# Strip top, on the release bank
+# The strip's rehearsal changes the top alone, so its database keeps the
+# release bank's abstract, views and GDS.
+ECO_STRIP_BASE ?= build/policer_strip
+ECO_STRIP_BUILD ?= build/eco/policer_strip
+ECO_STRIP_CHANGE ?= eco/rehearsal_strip.tcl
+ECO_STRIP_BANK = BANK_LEF=$(abspath $(BANK_LEF)) BANK_LIB_SLOW=$(abspath $(BANK_LIB_SLOW)) \
+  BANK_LIB_FAST=$(abspath $(BANK_LIB_FAST)) BANK_GDS=$(abspath $(BANK_GDS))
+$(eval $(call eco_level,policer_strip,$(ECO_STRIP_BASE),$(ECO_STRIP_BUILD),$(ECO_STRIP_CHANGE),$(ECO_STRIP_BANK),\
+  $(BANK_LEF) $(BANK_LIB_SLOW) $(BANK_LIB_FAST) $(BANK_GDS)))
+$(policer_strip_ECO_RESULTS)/6_final.gds: $(BANK_GDS) flow/scripts/upper_layer_rc.tcl
+
+.PHONY: eco-strip eco-strip-signoff
+eco-strip: $(policer_strip_ECO)
+
+# Sign-off of the strip's ECO; it reads the release bank's 0.8 ns verdict
+eco-strip-signoff: eco-strip
+	signoff run signoff/policer_strip_1g25_eco.toml -D strip=$(ECO_STRIP_BASE) -D bank=$(meter_bank_BUILD) \
+	  -D eco_strip=$(ECO_STRIP_BUILD) $(SIGNOFF_ARGS)

@@ -16,6 +16,11 @@ HANDOFF_BANK_RESULTS ?= $(meter_bank_RESULTS)
 HANDOFF_BANK_VIEWS ?= $(BANK_VIEWS)
 HANDOFF_TOP_SIGNOFF ?= build/signoff/policer_1g25
 HANDOFF_BANK_SIGNOFF ?= build/signoff/meter_bank_1g25
+HANDOFF_PIN_ORDER_SOURCE ?= doc/ingress_pin_order.csv
+HANDOFF_VIEWS_DIR ?= views
+# With HANDOFF_LIB_1G0 = 1 the top's timing views are also written at the
+# 1.0 GHz constraints, as policer_1g0_CORNER.lib (the strip's hand-off).
+HANDOFF_LIB_1G0 ?=
 
 HANDOFF_CORNERS = slow typical fast
 handoff_signoff_corner = $(if $(filter slow,$(1)),SS,$(if $(filter typical,$(1)),TT,FF))
@@ -36,6 +41,7 @@ handoff_grade = $(subst _1g0,,$(1))
 HANDOFF_GDS = $(HANDOFF_DIR)/gds/policer.gds
 HANDOFF_LEF = $(HANDOFF_DIR)/lef/policer.lef
 HANDOFF_LIBS = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/lib/policer_$(corner).lib)
+HANDOFF_LIBS_1G0 = $(if $(HANDOFF_LIB_1G0),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/lib/policer_1g0_$(corner).lib))
 HANDOFF_SDCS = $(foreach grade,$(HANDOFF_GRADES),$(foreach mode,func shift,$(HANDOFF_DIR)/sdc/policer$(call handoff_grade,$(grade))_$(mode).sdc))
 HANDOFF_NETLISTS = $(HANDOFF_DIR)/verilog/policer.v $(HANDOFF_DIR)/verilog/meter_bank.v
 HANDOFF_SPEFS = $(foreach level,policer meter_bank,$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/spef/$(level)_$(corner).spef))
@@ -95,6 +101,17 @@ $(HANDOFF_LIBS): $(HANDOFF_DIR)/lib/policer_%.lib: $(HANDOFF_LOGS)/policer_func_
 	  HANDOFF_TIMING_SDC=$< HANDOFF_LIB_OUT=$@ $(LAYPNR) -exit -threads $(HANDOFF_THREADS) flow/scripts/handoff_lib.tcl \
 	  > $(HANDOFF_LOGS)/policer_$*.lib.log 2>&1 || (tail -20 $(HANDOFF_LOGS)/policer_$*.lib.log; exit 1)
 
+$(HANDOFF_LOGS)/policer_1g0_func_timing.sdc: $(HANDOFF_DIR)/sdc/policer_func.sdc
+	mkdir -p $(@D)
+	grep -v '^set_driving_cell' $< > $@
+
+$(HANDOFF_LIBS_1G0): $(HANDOFF_DIR)/lib/policer_1g0_%.lib: $(HANDOFF_LOGS)/policer_1g0_func_timing.sdc $(HANDOFF_TOP_LAYOUT) flow/scripts/handoff_lib.tcl
+	mkdir -p $(@D)
+	HANDOFF_LIBS="$(call handoff_top_libs,$*)" HANDOFF_LEFS="$(HANDOFF_TOP_LEFS)" HANDOFF_CORNER=$* \
+	  HANDOFF_DB=$(HANDOFF_TOP_RESULTS)/6_final.odb HANDOFF_SPEF=$(HANDOFF_TOP_RESULTS)/6_final.spef \
+	  HANDOFF_TIMING_SDC=$< HANDOFF_LIB_OUT=$@ $(LAYPNR) -exit -threads $(HANDOFF_THREADS) flow/scripts/handoff_lib.tcl \
+	  > $(HANDOFF_LOGS)/policer_1g0_$*.lib.log 2>&1 || (tail -20 $(HANDOFF_LOGS)/policer_1g0_$*.lib.log; exit 1)
+
 # Netlists and parasitics from the sign-off runs of both levels
 $(HANDOFF_DIR)/verilog/policer.v: $(HANDOFF_TOP_SIGNOFF)/layout/final.v
 	mkdir -p $(@D)
@@ -117,7 +134,7 @@ $(HANDOFF_PARTITION_VIEWS): $(HANDOFF_DIR)/partition/%: $(HANDOFF_BANK_VIEWS)/%
 	mkdir -p $(@D)
 	cp $< $@
 
-$(HANDOFF_PIN_ORDER): doc/ingress_pin_order.csv
+$(HANDOFF_PIN_ORDER): $(HANDOFF_PIN_ORDER_SOURCE)
 	mkdir -p $(@D)
 	cp $< $@
 
@@ -183,15 +200,18 @@ handoff-read-reject: $(HANDOFF_NETLISTS) $(HANDOFF_DIR)/spef/policer_slow.spef $
 # output, so they can be built ahead of its run. The bank's spare map is
 # compared with the one in the bank's own views, which its flow builds. This
 # target refreshes the committed copies after a new layout.
-HANDOFF_VIEW_FILES = $(HANDOFF_LEF) $(HANDOFF_LIBS) $(HANDOFF_SDCS) $(HANDOFF_TOP_SPARES)
+HANDOFF_VIEW_FILES = $(HANDOFF_LEF) $(HANDOFF_LIBS) $(HANDOFF_LIBS_1G0) $(HANDOFF_SDCS) $(HANDOFF_TOP_SPARES)
 handoff-views: $(HANDOFF_VIEW_FILES) $(HANDOFF_BANK_SPARES)
-	mkdir -p views
-	cp $^ views/
+	mkdir -p $(HANDOFF_VIEWS_DIR)
+	cp $^ $(HANDOFF_VIEWS_DIR)/
+
+.PHONY: handoff-view-files
+handoff-view-files: $(HANDOFF_VIEW_FILES)
 
 # Manifest
 comma := ,
 handoff_entry = "$(patsubst $(HANDOFF_DIR)/%,%,$(1))|$(2)|$(3)"
-HANDOFF_FILES = $(HANDOFF_GDS) $(HANDOFF_LEF) $(HANDOFF_LIBS) $(HANDOFF_SDCS) $(HANDOFF_NETLISTS) $(HANDOFF_SPEFS) \
+HANDOFF_FILES = $(HANDOFF_GDS) $(HANDOFF_LEF) $(HANDOFF_LIBS) $(HANDOFF_LIBS_1G0) $(HANDOFF_SDCS) $(HANDOFF_NETLISTS) $(HANDOFF_SPEFS) \
   $(HANDOFF_PARTITION_VIEWS) $(HANDOFF_PARTITION_SDCS) $(HANDOFF_PIN_ORDER) $(HANDOFF_PICTURE) \
   $(HANDOFF_TOP_SPARES) $(HANDOFF_BANK_SPARES)
 LAYOUT_TOOL = $(notdir $(LAYPNR))
@@ -202,6 +222,8 @@ $(HANDOFF_MANIFEST): $(HANDOFF_FILES) $(HANDOFF_READ_CHECKS) flow/scripts/handof
 	  $(call handoff_entry,$(HANDOFF_LEF),written by $(LAYOUT_TOOL) with flow/scripts/handoff_lef.tcl,$(HANDOFF_TOP_RESULTS)/6_final.odb) \
 	  $(foreach lib,$(HANDOFF_LIBS),$(call handoff_entry,$(lib),written by $(LAYOUT_TOOL) with flow/scripts/handoff_lib.tcl in a session of its own$(comma) functional mode,\
 	    $(HANDOFF_TOP_RESULTS)/6_final.odb $(HANDOFF_TOP_RESULTS)/6_final.spef $(HANDOFF_DIR)/sdc/policer_1g25_func.sdc)) \
+	  $(foreach lib,$(HANDOFF_LIBS_1G0),$(call handoff_entry,$(lib),written by $(LAYOUT_TOOL) with flow/scripts/handoff_lib.tcl in a session of its own$(comma) functional mode at 1.0 GHz,\
+	    $(HANDOFF_TOP_RESULTS)/6_final.odb $(HANDOFF_TOP_RESULTS)/6_final.spef $(HANDOFF_DIR)/sdc/policer_func.sdc)) \
 	  $(foreach sdc,$(HANDOFF_SDCS),$(call handoff_entry,$(sdc),written by $(LAYOUT_TOOL) with flow/scripts/handoff_sdc.tcl$(comma) read back by $(STA) in a clean session,\
 	    constraints/$(notdir $(sdc)) $(HANDOFF_TOP_RESULTS)/6_final.odb $(HANDOFF_TOP_RESULTS)/6_final.spef)) \
 	  $(call handoff_entry,$(HANDOFF_DIR)/verilog/policer.v,copied from the sign-off netlist,$(HANDOFF_TOP_SIGNOFF)/layout/final.v) \
@@ -213,9 +235,39 @@ $(HANDOFF_MANIFEST): $(HANDOFF_FILES) $(HANDOFF_READ_CHECKS) flow/scripts/handof
 	  $(foreach view,$(HANDOFF_PARTITION_VIEWS),$(call handoff_entry,$(view),copied from the bank's abstract,$(HANDOFF_BANK_VIEWS)/$(notdir $(view)))) \
 	  $(foreach sdc,$(HANDOFF_PARTITION_SDCS),$(call handoff_entry,$(sdc),written by $(LAYOUT_TOOL) with flow/scripts/handoff_sdc.tcl$(comma) read back by $(STA) in a clean session,\
 	    constraints/$(notdir $(sdc)) $(HANDOFF_BANK_RESULTS)/6_final.odb $(HANDOFF_BANK_RESULTS)/6_final.spef)) \
-	  $(call handoff_entry,$(HANDOFF_PIN_ORDER),copied,doc/ingress_pin_order.csv) \
+	  $(call handoff_entry,$(HANDOFF_PIN_ORDER),copied,$(HANDOFF_PIN_ORDER_SOURCE)) \
 	  $(call handoff_entry,$(HANDOFF_PICTURE),drawn by KLayout with flow/scripts/handoff_overview.py$(comma) labelled $(HANDOFF_RUN),$(HANDOFF_TOP_RESULTS)/6_final.def) \
 	  $(call handoff_entry,$(HANDOFF_TOP_SPARES),written by $(LAYOUT_TOOL) with flow/scripts/spare_map.tcl,$(HANDOFF_TOP_RESULTS)/6_final.odb) \
 	  $(call handoff_entry,$(HANDOFF_BANK_SPARES),copied from the bank's views$(comma) written by $(LAYOUT_TOOL) with flow/scripts/spare_map.tcl,\
 	    $(HANDOFF_BANK_VIEWS)/meter_bank_spares.csv $(HANDOFF_BANK_RESULTS)/6_final.odb)
 	ls -l $(HANDOFF_DIR) $(addprefix $(HANDOFF_DIR)/,gds lef lib sdc verilog spef partition spares)
+
+# Hand-off of the strip top: the same rules on the strip's layout and its
+# sign-off run, into a folder of its own, with the timing views at both
+# clocks and the strip's pin order
+HANDOFF_STRIP = $(MAKE) --no-print-directory HANDOFF_DIR=build/handoff-strip HANDOFF_LOGS=build/handoff-strip-logs \
+  HANDOFF_TOP_RESULTS=$(policer_strip_RESULTS) HANDOFF_TOP_SIGNOFF=build/signoff/policer_strip_1g25 \
+  HANDOFF_PIN_ORDER_SOURCE=doc/strip_pin_order.csv HANDOFF_VIEWS_DIR=views/strip HANDOFF_LIB_1G0=1
+.PHONY: handoff-strip handoff-strip-view-files handoff-strip-views
+handoff-strip:
+	$(HANDOFF_STRIP) handoff-release
+handoff-strip-view-files:
+	$(HANDOFF_STRIP) handoff-view-files
+handoff-strip-views:
+	$(HANDOFF_STRIP) handoff-views
+
+# The README's picture of both tops at one scale, from their routed DEFs
+PRODUCTS_LABEL ?= $(HANDOFF_RUN)
+PRODUCTS_PICTURE = doc/policer_products.png
+.PHONY: products-picture
+products-picture: $(policer_RESULTS)/6_final.def $(policer_strip_RESULTS)/6_final.def $(HANDOFF_BANK_VIEWS)/meter_bank.lef \
+  flow/scripts/handoff_overview.py flow/scripts/products_picture.py
+	mkdir -p $(HANDOFF_LOGS)/products
+	for top in policer policer_strip; do \
+	  $(KLAYOUT) -zz -r flow/scripts/handoff_overview.py -rd def_file=build/$$top/orfs/results/asap7/$$top/base/6_final.def \
+	    -rd lefs="$(HANDOFF_TOP_LEFS)" -rd label="$(PRODUCTS_LABEL)" -rd px_per_um=1.6 \
+	    -rd out=$(HANDOFF_LOGS)/products/$$top.png > $(HANDOFF_LOGS)/products/$$top.log 2>&1 \
+	    || { tail -20 $(HANDOFF_LOGS)/products/$$top.log; exit 1; }; \
+	done
+	$(KLAYOUT) -zz -r flow/scripts/products_picture.py -rd compact=$(HANDOFF_LOGS)/products/policer.png \
+	  -rd strip=$(HANDOFF_LOGS)/products/policer_strip.png -rd out=$(PRODUCTS_PICTURE)

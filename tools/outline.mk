@@ -59,3 +59,32 @@ check-outline-top-reject: outline-reference $(OUTLINE_PLACED_DEF) scripts/check_
 	  && test "$$(grep -c '^FAIL pin ' $(OUTLINE_FAULTS)/pin_moved.log)" = 1
 	test "$$(cat $(OUTLINE_FAULTS)/die_taller.status)" != 0 \
 	  && grep -qx 'OUTLINE FAIL: outline' $(OUTLINE_FAULTS)/die_taller.log
+
+# Outline and pins of the strip top against its slot and pin plan
+# The candidate is the strip's hand-off LEF once it is built, and the placed
+# DEF before (STRIP_LEF_CANDIDATE). The bad input moves lane 3's valid pin
+# into lane 0's quarter of the placed DEF, and must fail that lane's quarter
+# and the pin order alone.
+.PHONY: check-lef-strip check-lef-strip-reject
+STRIP_LEF_CANDIDATE ?= build/handoff-strip/lef/policer.lef
+STRIP_PLACED_DEF = $(policer_strip_BUILD)/pictures/3_place.def
+
+check-lef-strip: $(STRIP_LEF_CANDIDATE) scripts/check_strip_lef.py doc/strip_pin_order.csv
+	mkdir -p $(OUTLINE_BUILD)
+	python3 scripts/check_strip_lef.py $(STRIP_LEF_CANDIDATE) doc/strip_pin_order.csv > $(OUTLINE_BUILD)/strip.log 2>&1; \
+	  status=$$?; grep -E '^(PASS|FAIL|STRIP LEF)' $(OUTLINE_BUILD)/strip.log || tail -20 $(OUTLINE_BUILD)/strip.log; \
+	  test $$status = 0 && grep -q '^STRIP LEF PASS' $(OUTLINE_BUILD)/strip.log
+
+check-lef-strip-reject: $(STRIP_PLACED_DEF) scripts/check_strip_lef.py doc/strip_pin_order.csv
+	mkdir -p $(OUTLINE_FAULTS)
+	awk '/^PINS / { pins = 1 } /^END PINS/ { pins = 0 } \
+	   pins && $$1 == "-" { moved = ($$2 == "lane3_req_valid") } \
+	   moved && $$2 ~ /^(FIXED|PLACED)$$/ { sub(/\( -?[0-9]+ -?[0-9]+ \)/, "( " $$4 " 280000 )"); moved = 0; done = 1 } \
+	   { print } END { exit !done }' $(STRIP_PLACED_DEF) > $(OUTLINE_FAULTS)/strip_pin_moved.def
+	diff $(STRIP_PLACED_DEF) $(OUTLINE_FAULTS)/strip_pin_moved.def | grep '^[<>]'; \
+	  python3 scripts/check_strip_lef.py $(OUTLINE_FAULTS)/strip_pin_moved.def doc/strip_pin_order.csv \
+	  > $(OUTLINE_FAULTS)/strip_pin_moved.log 2>&1; \
+	  status=$$?; grep -E '^(FAIL|STRIP LEF)' $(OUTLINE_FAULTS)/strip_pin_moved.log; \
+	  test $$status != 0 && grep -q '^FAIL lane 3 quarter' $(OUTLINE_FAULTS)/strip_pin_moved.log \
+	  && grep -q '^FAIL pin order' $(OUTLINE_FAULTS)/strip_pin_moved.log \
+	  && test "$$(grep -c '^FAIL' $(OUTLINE_FAULTS)/strip_pin_moved.log)" = 2
