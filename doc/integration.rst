@@ -15,6 +15,105 @@ Figures come from release 2.1 (commit fd4c9bc), whose sign-off run made
 top run 36 with bank run 27, unless a line names another run. Both levels
 gave SIGNOFF PASS in that run at 0.8 ns and at 1.0 ns.
 
+The strip top (release 3.0)
+---------------------------
+
+The strip top is the same subsystem laid out for a slot at most 128 um wide
+and 400 um tall beside the smaller switch's column of ingress pipelines: the
+same function, latencies, port budgets, constraints, register map, scan
+chains and hardened bank, in a block of 127.98 x 361.80 um (46,303 um²)
+with every signal pin on its west edge. Its hand-off folder is
+``build/handoff-strip/`` (``make handoff``), with the same files as the
+compact top's under the same names (Hand-off files), the timing views at both
+clocks (``lib/policer_{slow,typical,fast}.lib`` at the 1.25 GHz constraints
+and ``lib/policer_1g0_{slow,typical,fast}.lib`` at the 1.0 GHz ones) and the
+strip's pin order as ``ingress_pin_order.csv``. The LEF, the Liberty views,
+the constraints and the spare map are committed under ``views/strip/``.
+Figures in this section come from strip run 14 (the working tree before the
+release), whose layout the release run rebuilt; the release record *Release
+3.0* gives the release run's figures.
+
+Outline, placement and pins
+^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The four banks stand in one column along the east edge, ``u_bank0`` at the
+north, and the four profile memories in a column along the west edge. The
+block may be placed at R0 or MX (lanes then run south to north). It must not
+be mirrored in y or rotated, since its pins would then leave the west edge or
+run against M6's direction. The west pins lie on M6 tracks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pins (west edge, M6)
+     - Count
+     - y (um), north to south
+   * - register port and scan: ``mgmt_clk``, ``mgmt_rst_n``, ``mgmt_req``,
+       ``mgmt_write``, ``mgmt_addr``, ``mgmt_wdata``, ``mgmt_ack``,
+       ``mgmt_rdata``, ``scan_en``, ``scan_in``, ``scan_out``
+     - 102
+     - 360.78 to 300.18, 0.6 um apart
+   * - lane 0
+     - 43
+     - 299.60 to 272.91, 0.64 um apart
+   * - lane 1
+     - 43
+     - 268.75 to 182.99, 2.04 um apart
+   * - ``core_clk``, ``core_rst_n``
+     - 2
+     - 181.20, 180.62
+   * - lane 2
+     - 43
+     - 178.83 to 93.07, 2.04 um apart
+   * - lane 3
+     - 43
+     - 88.91 to 3.15, 2.04 um apart
+
+Within a lane the pins follow the ingress pipeline's order (``valid``,
+``ready``, ``index``, ``profile``, ``length``, ``color`` of the request,
+then ``valid``, ``color``, ``mark`` and ``drop`` of the result), from north
+to south; the strip's pin order file gives the whole edge.
+
+Clocks and budgets
+^^^^^^^^^^^^^^^^^^
+
+``core_clk`` enters at the middle of the west edge; ``mgmt_clk`` at its
+north end. The port budgets and their reference are the compact top's (Port
+budgets): 400 ps outside on lane inputs and 450 ps on lane outputs at both
+clocks, 1.8 ns on the register port.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure at SS
+     - Strip run 14
+     - Compact top, release 2.1
+   * - ``core_clk`` insertion, latest sink
+     - 378.3 ps (``u_bank3/u_store7.u_ram/wclk``)
+     - 381.0 ps
+   * - ``core_clk`` arrival window, 11,975 sinks of both levels
+     - 81.2 ps (297.1 to 378.3 ps)
+     - 90.9 ps
+   * - ``mgmt_clk`` insertion (window)
+     - 179.5 ps (3.0 ps)
+     - 171.0 ps (4.2 ps)
+   * - ``minimum_period`` of ``core_clk`` in the slow view
+     - 775.8 ps
+     - 762.9 ps
+
+Supply
+^^^^^^
+
+``VDD`` and ``VSS`` are pins on M9 and M8, as on the compact top. The M9
+straps run the full height, 1.6 um wide, 20 of each net, with ``VSS`` at
+x = 1.2 + 6.4k um and ``VDD`` at x = 4.4 + 6.4k um (k = 0 to 19). The M8
+straps run the full width, 1.0 um wide, with ``VSS`` at y = 0.5 + 4k um (91
+straps) and ``VDD`` at y = 2.5 + 4k um (90 straps). The chip joins the
+subsystem on M9 along its whole height, so that no bank is fed from one
+end. Power and drop: see the release record *Release 3.0*; the strip's
+power differs from the compact top's only by its top-level wires and
+buffers.
+
 Changes for the chip in release 2.1
 -----------------------------------
 
