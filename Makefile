@@ -30,6 +30,9 @@ top: policer-top
 
 # Strip top: the same top in the 128 x 400 um slot (flow/policer_strip)
 -include flow/policer_strip/policer_strip.mk
+# The sign-off of both tops needs the strip's routed layout too; the rule is
+# here because the strip's files are named only once its include is read.
+policer-signoff: $(policer_strip_HANDOFF)
 
 # Sign-off of both levels and the own checks. The own checks run even when a
 # level's verdict fails, and the target fails at the end if anything did.
