@@ -88,3 +88,7 @@ check-lef-strip-reject: $(STRIP_PLACED_DEF) scripts/check_strip_lef.py doc/strip
 	  test $$status != 0 && grep -q '^FAIL lane 3 quarter' $(OUTLINE_FAULTS)/strip_pin_moved.log \
 	  && grep -q '^FAIL pin order' $(OUTLINE_FAULTS)/strip_pin_moved.log \
 	  && test "$$(grep -c '^FAIL' $(OUTLINE_FAULTS)/strip_pin_moved.log)" = 2
+
+# The strip's hand-off LEF, when the check runs before the hand-off
+build/handoff-strip/lef/policer.lef:
+	$(MAKE) --no-print-directory handoff-strip-view-files
