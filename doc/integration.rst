@@ -29,9 +29,9 @@ clocks (``lib/policer_{slow,typical,fast}.lib`` at the 1.25 GHz constraints
 and ``lib/policer_1g0_{slow,typical,fast}.lib`` at the 1.0 GHz ones) and the
 strip's pin order as ``ingress_pin_order.csv``. The LEF, the Liberty views,
 the constraints and the spare map are committed under ``views/strip/``.
-Figures in this section come from strip run 14 (the working tree before the
-release), whose layout the release run rebuilt; the release record *Release
-3.0* gives the release run's figures.
+Figures in this section come from the release 3.0 run (strip run 15, whose
+layout equals strip run 14 of the working tree); the release record
+*Release 3.0* gives the rest.
 
 Outline, placement and pins
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -86,7 +86,7 @@ clocks, 1.8 ns on the register port.
    :header-rows: 1
 
    * - Figure at SS
-     - Strip run 14
+     - Strip, release 3.0 run
      - Compact top, release 2.1
    * - ``core_clk`` insertion, latest sink
      - 378.3 ps (``u_bank3/u_store7.u_ram/wclk``)
@@ -110,9 +110,26 @@ x = 1.2 + 6.4k um and ``VDD`` at x = 4.4 + 6.4k um (k = 0 to 19). The M8
 straps run the full width, 1.0 um wide, with ``VSS`` at y = 0.5 + 4k um (91
 straps) and ``VDD`` at y = 2.5 + 4k um (90 straps). The chip joins the
 subsystem on M9 along its whole height, so that no bank is fed from one
-end. Power and drop: see the release record *Release 3.0*; the strip's
-power differs from the compact top's only by its top-level wires and
-buffers.
+end.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Strip, release 3.0 run
+     - Compact top, release 2.1
+   * - power in the sustained workload, TT, 0.7 V
+     - 182.3 mW at 1.25 GHz (260 mA a rail), 148.1 mW at 1.0 GHz
+     - 181.1 and 147.1 mW
+   * - static drop inside the top, ideal supplies at its M9 straps
+     - 0.56% on the worse rail (3.9 mV) at 1.25 GHz, 0.45% at 1.0 GHz
+     - 0.47% and 0.38%
+   * - drop of the subsystem, top and bank added
+     - 0.78% at 1.25 GHz
+     - 0.69%
+
+The strip draws 1.2 mW more than the compact top at 1.25 GHz, 1.4 mW of it
+in switching on its longer wires (417,692 um routed against 374,358 um).
 
 Changes for the chip in release 2.1
 -----------------------------------

@@ -1593,6 +1593,26 @@ the run from the north end to ``u_bank3``. The strip's flow constraints
 (``constraints/policer_strip_flow.sdc``) take that bound shorter by 175 ps;
 sign-off's constraints are the compact top's.
 
+Closure of the strip
+^^^^^^^^^^^^^^^^^^^^
+
+The trial's floorplan, the compact top's hooks and the strip's one flow
+bound routed the strip with no router violation and no change stage: at
+0.8 ns the strip signs off with +27.1 ps of setup at SS and +13.3 ps of hold
+at FF (the compact top: +40.0 and +13.5 ps), and flat timing of both levels
+with each bank's extraction meets +13.6 ps of setup at SS and +13.3 ps of
+hold at FF. The flat clock window is 81.2 ps and the insertion 378.3 ps. The
+release record *Release 3.0* gives the figures of the release run at both
+clocks, the worst paths and the long classes against the budgets above.
+
+The own checks of the compact top run on the strip's layout and sign-off
+outputs, each with a bad input on the strip, and the strip's LEF is held to
+its slot and pin plan. The four-state reset check runs on the RTL, which
+both tops share: the held reset bench wants ``scan_out`` low in functional
+mode, as the RTL drives it, while on a stitched netlist it is the last flop
+of each chain, unknown until that flop is written, so the bench fails on a
+routed top netlist for that port alone.
+
 Engineering changes
 -------------------
 

@@ -791,6 +791,46 @@ Area is the standard-cell area of the level.
      - not run
      - 2,746
      - strip-01-trial
+   * - strip 14
+     - 8e489e2, working tree
+     - routed; sign-off at 0.8 ns passes every check but the record
+     - +27.1 (sign-off, 0.8 ns); +24.2 in the flow
+     - 0
+     - +13.3 (sign-off)
+     - 603 first, 98 final, in the reserve, none short
+     - 0
+     - 2,746
+     - release-3.0
+   * - bank 28
+     - d8cd095, clean checkout, release 3.0
+     - sign-off PASS at 0.8 ns and at 1.0 GHz (recorded, release)
+     - +33.7 (sign-off, 0.8 ns); +169.6 at 1.0 ns
+     - 0
+     - +12.9 (sign-off)
+     - as bank run 27
+     - 0
+     - 1,721
+     - release-3.0
+   * - top 37
+     - d8cd095, clean checkout, on bank run 28 (release 3.0)
+     - sign-off PASS at 0.8 ns and at 1.0 GHz (recorded, release)
+     - +40.0 (sign-off, 0.8 ns); +240.0 at 1.0 ns
+     - 0
+     - +13.5 (sign-off)
+     - as top run 36
+     - 0
+     - 2,761
+     - release-3.0
+   * - strip 15
+     - d8cd095, clean checkout, on bank run 28 (release 3.0)
+     - sign-off PASS at 0.8 ns and at 1.0 GHz with the power and outline goals (recorded, release), every own check passes
+     - +27.1 (sign-off, 0.8 ns); +227.1 at 1.0 ns
+     - 0
+     - +13.3 (sign-off)
+     - as strip run 14
+     - 0
+     - 2,746
+     - release-3.0
 
 The RTL was frozen at commit 33be50a, after the bank run 04 change, for
 the 1.25 GHz grade at commit 35547d8 (bank run 22, top run 29), and for the
@@ -799,6 +839,11 @@ the README name these runs. The flow repeats at its fixed thread count:
 bank run 05 gave the same sign-off slack in the working tree and in a clean
 checkout, and the views of top run 12 built in the working tree equal those
 of the clean release run, as its comparison of views shows.
+
+Bank run 28, top run 37 and strip run 15, from the clean checkout of release
+3.0, give the same sign-off and flat figures as bank run 27 and top run 36
+of release 2.1 and strip run 14 of the working tree, and the views committed
+from strip run 14 passed the release run's comparison.
 
 Bank run 27 and top run 36, from the clean checkout of release 2.1, give
 the same sign-off and flat figures as bank run 26 and top run 35 of the

@@ -554,3 +554,174 @@ policer_rev1,setup_slack_ns,0.049049
 policer_rev1,synth_cells,10931
 policer_rev1,timed_endpoints,19611
 policer_rev1,wire_length_um,375425
+policer_strip,bench_cycles,13140
+policer_strip,bench_dr3_green,1
+policer_strip,bench_dr3_red,0
+policer_strip,bench_dr3_yellow,20
+policer_strip,bench_dr4_green,18
+policer_strip,bench_dr4_yellow,18
+policer_strip,bench_dr5_corrected_errors,54
+policer_strip,bench_forced_slot_visit_distance_bank0,85
+policer_strip,bench_forced_slot_visit_distance_bank1,85
+policer_strip,bench_forced_slot_visit_distance_bank2,85
+policer_strip,bench_forced_slot_visit_distance_bank3,85
+policer_strip,bench_latency_max_cycles,12
+policer_strip,bench_mgmt_reset_abandoned_transfers,52
+policer_strip,bench_mgmt_reset_lane_stall_cycles,0
+policer_strip,bench_one_bank_ops_per_cycle,1
+policer_strip,bench_one_meter_ops_per_cycle,0.5
+policer_strip,bench_precolor3_management_operations_bank0,21
+policer_strip,bench_precolor3_management_operations_bank1,21
+policer_strip,bench_precolor3_management_operations_bank2,21
+policer_strip,bench_precolor3_management_operations_bank3,21
+policer_strip,bench_precolor3_random_results,3948
+policer_strip,bench_queue_occupancy_max,1
+policer_strip,bench_random_ops_per_cycle,2.607
+policer_strip,bench_results,40960
+policer_strip,bench_review_pass_bytes_per_tick,11.062
+policer_strip,bench_run_head_wait_max_cycles,0
+policer_strip,bench_run_latency_max_cycles,12
+policer_strip,bench_spread_ops_per_cycle,4
+policer_strip,bench_spread_results,40960
+policer_strip,bench_spread_stall_cycles,0
+policer_strip,bench_spread_window_cycles,10240
+policer_strip,bench_starvation_lane0_idle_bank0_head_wait_max_cycles,3
+policer_strip,bench_starvation_lane0_idle_bank1_head_wait_max_cycles,3
+policer_strip,bench_starvation_lane0_idle_bank2_head_wait_max_cycles,3
+policer_strip,bench_starvation_lane0_idle_bank3_head_wait_max_cycles,3
+policer_strip,bench_starvation_two_on_one_bank0_head_wait_max_cycles,3
+policer_strip,bench_starvation_two_on_one_bank1_head_wait_max_cycles,3
+policer_strip,bench_starvation_two_on_one_bank2_head_wait_max_cycles,3
+policer_strip,bench_starvation_two_on_one_bank3_head_wait_max_cycles,3
+policer_strip,bench_sweep_corrected_errors,4
+policer_strip,bench_sweep_every_bit_corrected,63
+policer_strip,bench_sweep_forced_slots_bank1,1
+policer_strip,bench_sweep_forced_slots_bank3,1
+policer_strip,bench_sweep_uncorrectable_errors,4
+policer_strip,cell_area_um2,2745.6
+policer_strip,core_area_um2,15473.5
+policer_strip,die_area_um2,46303.2
+policer_strip,excepted_endpoints,356
+policer_strip,exceptions,18
+policer_strip,hold_slack_ns,0.013323
+policer_strip,max_delays_ns,1
+policer_strip,period_ns,1
+policer_strip,power_mw,148.103
+policer_strip,setup_slack_ns,0.227057
+policer_strip,synth_cells,11050
+policer_strip,timed_endpoints,19622
+policer_strip,wire_length_um,417693
+policer_strip_1g25,bench_cycles,13761
+policer_strip_1g25,bench_dr3_green,1
+policer_strip_1g25,bench_dr3_red,0
+policer_strip_1g25,bench_dr3_yellow,20
+policer_strip_1g25,bench_dr4_green,18
+policer_strip_1g25,bench_dr4_yellow,18
+policer_strip_1g25,bench_dr5_corrected_errors,54
+policer_strip_1g25,bench_forced_slot_visit_distance_bank0,85
+policer_strip_1g25,bench_forced_slot_visit_distance_bank1,85
+policer_strip_1g25,bench_forced_slot_visit_distance_bank2,85
+policer_strip_1g25,bench_forced_slot_visit_distance_bank3,85
+policer_strip_1g25,bench_latency_max_cycles,12
+policer_strip_1g25,bench_mgmt_reset_abandoned_transfers,48
+policer_strip_1g25,bench_mgmt_reset_lane_stall_cycles,0
+policer_strip_1g25,bench_one_bank_ops_per_cycle,1
+policer_strip_1g25,bench_one_meter_ops_per_cycle,0.5
+policer_strip_1g25,bench_precolor3_management_operations_bank0,18
+policer_strip_1g25,bench_precolor3_management_operations_bank1,18
+policer_strip_1g25,bench_precolor3_management_operations_bank2,18
+policer_strip_1g25,bench_precolor3_management_operations_bank3,18
+policer_strip_1g25,bench_precolor3_random_results,3975
+policer_strip_1g25,bench_queue_occupancy_max,1
+policer_strip_1g25,bench_random_ops_per_cycle,2.664
+policer_strip_1g25,bench_results,40960
+policer_strip_1g25,bench_review_pass_bytes_per_tick,11.062
+policer_strip_1g25,bench_run_head_wait_max_cycles,0
+policer_strip_1g25,bench_run_latency_max_cycles,12
+policer_strip_1g25,bench_spread_ops_per_cycle,4
+policer_strip_1g25,bench_spread_results,40960
+policer_strip_1g25,bench_spread_stall_cycles,0
+policer_strip_1g25,bench_spread_window_cycles,10240
+policer_strip_1g25,bench_starvation_lane0_idle_bank0_head_wait_max_cycles,3
+policer_strip_1g25,bench_starvation_lane0_idle_bank1_head_wait_max_cycles,3
+policer_strip_1g25,bench_starvation_lane0_idle_bank2_head_wait_max_cycles,3
+policer_strip_1g25,bench_starvation_lane0_idle_bank3_head_wait_max_cycles,3
+policer_strip_1g25,bench_starvation_two_on_one_bank0_head_wait_max_cycles,3
+policer_strip_1g25,bench_starvation_two_on_one_bank1_head_wait_max_cycles,3
+policer_strip_1g25,bench_starvation_two_on_one_bank2_head_wait_max_cycles,3
+policer_strip_1g25,bench_starvation_two_on_one_bank3_head_wait_max_cycles,3
+policer_strip_1g25,bench_sweep_corrected_errors,4
+policer_strip_1g25,bench_sweep_every_bit_corrected,63
+policer_strip_1g25,bench_sweep_forced_slots_bank1,1
+policer_strip_1g25,bench_sweep_forced_slots_bank3,1
+policer_strip_1g25,bench_sweep_uncorrectable_errors,4
+policer_strip_1g25,cell_area_um2,2745.6
+policer_strip_1g25,core_area_um2,15473.5
+policer_strip_1g25,die_area_um2,46303.2
+policer_strip_1g25,excepted_endpoints,356
+policer_strip_1g25,exceptions,18
+policer_strip_1g25,hold_slack_ns,0.013323
+policer_strip_1g25,max_delays_ns,0.8
+policer_strip_1g25,period_ns,0.8
+policer_strip_1g25,power_mw,182.326
+policer_strip_1g25,setup_slack_ns,0.027057
+policer_strip_1g25,synth_cells,11050
+policer_strip_1g25,timed_endpoints,19622
+policer_strip_1g25,wire_length_um,417693
+policer_strip_1g25_eco,bench_cycles,13761
+policer_strip_1g25_eco,bench_dr3_green,1
+policer_strip_1g25_eco,bench_dr3_red,0
+policer_strip_1g25_eco,bench_dr3_yellow,20
+policer_strip_1g25_eco,bench_dr4_green,18
+policer_strip_1g25_eco,bench_dr4_yellow,18
+policer_strip_1g25_eco,bench_dr5_corrected_errors,54
+policer_strip_1g25_eco,bench_forced_slot_visit_distance_bank0,85
+policer_strip_1g25_eco,bench_forced_slot_visit_distance_bank1,85
+policer_strip_1g25_eco,bench_forced_slot_visit_distance_bank2,85
+policer_strip_1g25_eco,bench_forced_slot_visit_distance_bank3,85
+policer_strip_1g25_eco,bench_latency_max_cycles,12
+policer_strip_1g25_eco,bench_mgmt_reset_abandoned_transfers,48
+policer_strip_1g25_eco,bench_mgmt_reset_lane_stall_cycles,0
+policer_strip_1g25_eco,bench_one_bank_ops_per_cycle,1
+policer_strip_1g25_eco,bench_one_meter_ops_per_cycle,0.5
+policer_strip_1g25_eco,bench_precolor3_management_operations_bank0,18
+policer_strip_1g25_eco,bench_precolor3_management_operations_bank1,18
+policer_strip_1g25_eco,bench_precolor3_management_operations_bank2,18
+policer_strip_1g25_eco,bench_precolor3_management_operations_bank3,18
+policer_strip_1g25_eco,bench_precolor3_random_results,3975
+policer_strip_1g25_eco,bench_queue_occupancy_max,1
+policer_strip_1g25_eco,bench_random_ops_per_cycle,2.664
+policer_strip_1g25_eco,bench_results,40960
+policer_strip_1g25_eco,bench_review_pass_bytes_per_tick,11.062
+policer_strip_1g25_eco,bench_run_head_wait_max_cycles,0
+policer_strip_1g25_eco,bench_run_latency_max_cycles,12
+policer_strip_1g25_eco,bench_spread_ops_per_cycle,4
+policer_strip_1g25_eco,bench_spread_results,40960
+policer_strip_1g25_eco,bench_spread_stall_cycles,0
+policer_strip_1g25_eco,bench_spread_window_cycles,10240
+policer_strip_1g25_eco,bench_starvation_lane0_idle_bank0_head_wait_max_cycles,3
+policer_strip_1g25_eco,bench_starvation_lane0_idle_bank1_head_wait_max_cycles,3
+policer_strip_1g25_eco,bench_starvation_lane0_idle_bank2_head_wait_max_cycles,3
+policer_strip_1g25_eco,bench_starvation_lane0_idle_bank3_head_wait_max_cycles,3
+policer_strip_1g25_eco,bench_starvation_two_on_one_bank0_head_wait_max_cycles,3
+policer_strip_1g25_eco,bench_starvation_two_on_one_bank1_head_wait_max_cycles,3
+policer_strip_1g25_eco,bench_starvation_two_on_one_bank2_head_wait_max_cycles,3
+policer_strip_1g25_eco,bench_starvation_two_on_one_bank3_head_wait_max_cycles,3
+policer_strip_1g25_eco,bench_sweep_corrected_errors,4
+policer_strip_1g25_eco,bench_sweep_every_bit_corrected,63
+policer_strip_1g25_eco,bench_sweep_forced_slots_bank1,1
+policer_strip_1g25_eco,bench_sweep_forced_slots_bank3,1
+policer_strip_1g25_eco,bench_sweep_uncorrectable_errors,4
+policer_strip_1g25_eco,cell_area_um2,2745.6
+policer_strip_1g25_eco,core_area_um2,15473.5
+policer_strip_1g25_eco,die_area_um2,46303.2
+policer_strip_1g25_eco,excepted_endpoints,356
+policer_strip_1g25_eco,exceptions,18
+policer_strip_1g25_eco,hold_slack_ns,0.013323
+policer_strip_1g25_eco,max_delays_ns,0.8
+policer_strip_1g25_eco,period_ns,0.8
+policer_strip_1g25_eco,power_mw,182.326
+policer_strip_1g25_eco,setup_slack_ns,0.02637
+policer_strip_1g25_eco,synth_cells,11050
+policer_strip_1g25_eco,timed_endpoints,19622
+policer_strip_1g25_eco,wire_length_um,417707
