@@ -72,8 +72,8 @@ clean `make signoff SIGNOFF_ARGS=--record` (exit 0), every own check of both
 tops with its bad input, both hand-off folders, `signoff run --release` on
 all six, and the change stage rehearsed on the strip top with its own
 configuration. The compact top's layouts are release 2.1's: its placed and
-tree DEFs from the same inputs are byte for byte those of commit 81884f1,
-before the strip's flow. `signoff/pending` does not exist, since no item is
+tree DEFs, built on d8cd095 and on 81884f1 (before the strip's flow) from
+the same bank views at the default 4 threads, are equal byte for byte. `signoff/pending` does not exist, since no item is
 open against a limit; no configuration has a `tool:` row.
 
 Open, or weaker than it could be:
