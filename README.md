@@ -122,7 +122,8 @@ It runs the sign-off command's function checks (lock, design and bench at
 0.8 ns with coverage and mutants, the bench at 1.0 ns), the own mutants and
 equivalence proofs with their bad inputs, the bank's flow to GDS with its
 rules and equivalence, both tops through placement with their floorplan
-rules, outline and pin checks and their bad inputs, the early constraint
+rules and the compact top's outline and pin check, with their bad inputs,
+the early constraint
 checks of the placed levels, and the own reset, scan, clock hookup and fault
 checks that need no sign-off output. It prints one line a step and ends with
 `N passed, M failed`. On a clean clone of commit d8cd095 (release
