@@ -128,8 +128,8 @@ checks of the placed levels, and the own reset, scan, clock hookup and fault
 checks that need no sign-off output. It prints one line a step and ends with
 `N passed, M failed`. On a clean clone of commit d8cd095 (release
 3.0) it passed 31 of 31 steps in 18.9 minutes, sharing the machine with
-release 3.0's release runs; the commits after it change documents and
-records only.
+release 3.0's release runs, and on 8596337, with nothing else running, in
+13.4 minutes; the commits after d8cd095 change documents and records only.
 
 | Target | What it builds or checks |
 |---|---|
