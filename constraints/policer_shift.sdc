@@ -15,7 +15,17 @@ set_clock_uncertainty -setup 30 [get_clocks {core_clk mgmt_clk}]
 set_clock_uncertainty -hold 10 [get_clocks {core_clk mgmt_clk}]
 
 # The chains shift with scan_en high, which also opens every clock gate.
-set_case_analysis 1 [get_ports scan_en]
+# Once the chains are stitched, the scan_en pin feeds the eight scan_out
+# gates and scan_en_tree, the root of the buffering to every scan enable and
+# test enable. That root holds 1 and the pin stays live, because it carries
+# the first bit of each unload (scan chain ends, below). A netlist without
+# the stitch holds the pin itself.
+set scan_enable_root [get_pins -quiet scan_en_tree/Y]
+if {[llength $scan_enable_root] > 0} {
+  set_case_analysis 1 $scan_enable_root
+} else {
+  set_case_analysis 1 [get_ports scan_en]
+}
 
 # port drive and load
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
@@ -48,6 +58,16 @@ set_input_delay {*}$mgmt_outside -max 2000 $mgmt_inputs
 set_input_delay {*}$mgmt_outside -min 0 $mgmt_inputs
 set_output_delay {*}$mgmt_outside -max 2000 $mgmt_outputs
 set_output_delay {*}$mgmt_outside -min 0 $mgmt_outputs
+
+# First bit of an unload
+# A capture leaves scan_en low, so the gates hold scan_out at 0, and the
+# captured bit of each chain's last flop reaches its pin only when scan_en
+# rises, ahead of the first shift edge. The path from the scan_en pin through
+# the gate to scan_out is held to 250 ps, which a gate beside its pin meets
+# and a gate fed from the end of the scan-enable buffering misses. The bound
+# counts the scan outputs' 2000 ps output delay, so it is written as
+# 2000 + 250 ps.
+set_max_delay 2250 -from [get_ports scan_en] -to [get_ports {scan_out[*]}]
 
 # The management chain shifts on mgmt_clk alone, and the two clocks still meet
 # at the crossings, which keep the same bound as in functional mode.

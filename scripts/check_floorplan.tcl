@@ -160,6 +160,15 @@ proc is_repeater {master} {
   return [regexp {^(BUF|INV|HB)} [$master getName]]
 }
 
+# A top ends each chain in an AND with scan_en at its scan_out pin
+proc is_scan_out_gate {inst} {
+  global block level
+  if {$level eq "meter_bank" || ![string match AND2* [[$inst getMaster] getName]]} {
+    return 0
+  }
+  return [expr {[[$inst findITerm B] getNet] eq [[$block findBTerm scan_en] getNet]}]
+}
+
 proc next_on_chain {net end_port} {
   set queue [list $net]
   set visited [dict create]
@@ -188,7 +197,7 @@ proc next_on_chain {net end_port} {
     }
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
-      if {[$iterm isInputSignal] && [is_repeater [$inst getMaster]]} {
+      if {[$iterm isInputSignal] && ([is_repeater [$inst getMaster]] || [is_scan_out_gate $inst])} {
         foreach other [$inst getITerms] {
           if {[$other isOutputSignal] && [$other getNet] ne "NULL"} {
             lappend queue [$other getNet]
@@ -294,6 +303,48 @@ proc check_chains {count} {
   report [expr {[llength $plain] == 0}] "scan flops" \
     "[llength $plain] flops left without scan [lrange $plain 0 4]"
   return $on_chain
+}
+
+# Each scan_out pin is driven by an AND of its chain's end and scan_en, within
+# a few rows of the pin, and the scan_en pin's own net feeds the gates and
+# the root of the scan-enable buffering alone
+proc check_scan_out_gates {count distance_um} {
+  global block
+  set enable [[$block findBTerm scan_en] getNet]
+  set wrong {}
+  for {set chain 0} {$chain < $count} {incr chain} {
+    set bterm [$block findBTerm "scan_out\[$chain\]"]
+    set driver ""
+    foreach iterm [[$bterm getNet] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![is_scan_out_gate $driver]} {
+      lappend wrong "scan_out\[$chain\] not driven by an AND with the scan_en pin's net"
+      continue
+    }
+    set pin [[lindex [$bterm getBPins] 0] getBBox]
+    set box [$driver getBBox]
+    set dx [expr {max(0, max([$pin xMin] - [$box xMax], [$box xMin] - [$pin xMax]))}]
+    set dy [expr {max(0, max([$pin yMin] - [$box yMax], [$box yMin] - [$pin yMax]))}]
+    set far [microns [expr {$dx + $dy}]]
+    if {$far > $distance_um} {
+      lappend wrong "[$driver getName] [format %.1f $far] um from its pin"
+    }
+  }
+  set others {}
+  foreach iterm [$enable getITerms] {
+    set inst [$iterm getInst]
+    if {![is_scan_out_gate $inst] && [$inst getName] ne "scan_en_tree"} {
+      lappend others [$inst getName]
+    }
+  }
+  if {[llength $others] > 0} {
+    lappend wrong "scan_en pin net also feeds [lrange $others 0 4]"
+  }
+  report [expr {[llength $wrong] == 0}] "scan_out gates" \
+    "$count gates checked within $distance_um um of their pins[expr {[llength $wrong] ? ": [join $wrong {; }]" : ""}]"
 }
 
 # Clock gates take their test enable from scan_en, through buffers and an
@@ -538,6 +589,7 @@ switch $level {
     }
     report [expr {$first_stages == 0}] "synchronizers" "$first_stages first stages on a chain"
     check_gate_enables
+    check_scan_out_gates 8 10.0
   }
 
   policer_strip {
@@ -711,6 +763,7 @@ switch $level {
     }
     report [expr {$first_stages == 0}] "synchronizers" "$first_stages first stages on a chain"
     check_gate_enables
+    check_scan_out_gates 8 10.0
   }
 
   default {

@@ -105,63 +105,79 @@ proc serpentine {flops strip} {
     return $order
 }
 
-# Drive a scan output from the end of its chain through a buffer of its
-# own, which sign-off wants at every output. Port buffering leaves the RTL's
-# tied outputs without one, and one output whose last flop also fed logic
-# was driven by that flop alone. The tie cell goes.
-proc drive_port {block name net} {
+# Drop a net that nothing reads any more, with the port buffer or tie cell
+# that drove it, and so on back along a chain of such cells
+proc prune {block net} {
+    if {[llength [$net getBTerms]] > 0} {
+        return
+    }
+    set drivers {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} {
+            return
+        }
+        lappend drivers [$iterm getInst]
+    }
+    foreach inst $drivers {
+        set master [[$inst getMaster] getName]
+        if {![string match BUF* $master] && ![string match TIE* $master]} {
+            return
+        }
+    }
+    foreach inst $drivers {
+        set inputs {}
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+                lappend inputs [$iterm getNet]
+            }
+        }
+        odb::dbInst_destroy $inst
+        foreach input $inputs {
+            prune $block $input
+        }
+    }
+    odb::dbNet_destroy $net
+}
+
+# The scan_out gates and the scan_en root stand on the free site nearest their
+# pin, held there like the spares. Left movable, placement had pulled them
+# 100 um into the core, onto the chains' ends and the enable's loads.
+proc place_at_pin {inst bterm} {
+    upvar #0 free_rows segments free_rows_by_y by_y free_row_height row_height
+    set box [[lindex [$bterm getBPins] 0] getBBox]
+    set master [$inst getMaster]
+    set width [$master getWidth]
+    lassign [nearest_site $segments [$box xMin] [$box yMin] $width] x y orient
+    $inst setOrient $orient
+    $inst setLocation $x $y
+    $inst setPlacementStatus FIRM
+    set segments [take $segments $by_y $row_height $x $y [expr {$x + $width}] [expr {$y + [$master getHeight]}]]
+}
+
+# Drive a scan output from the end of its chain through an AND with scan_en
+# at the port, so that scan_out is 0 in functional mode, as the RTL drives
+# it, and the chain's end in shift mode. Every flop inverts, and the AND
+# passes the chain's end as it is, so the unload's polarity stays as it was
+# with a buffer. The port's old driver, a port buffer or the RTL's tie, goes.
+proc drive_port {block name net enable} {
     set bterm [$block findBTerm $name]
     set old [$bterm getNet]
-    set buffer "NULL"
+    set label [string map {[ _ ] {}} $name]
+    set gate [odb::dbInst_create $block [[ord::get_db] findMaster AND2x2_ASAP7_75t_R] ${label}_gate]
+    place_at_pin $gate $bterm
+    [$gate findITerm A] connect $net
+    [$gate findITerm B] connect $enable
     if {$old ne "NULL"} {
-        set driver [$old getFirstOutput]
-        if {$driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
-            set buffer [$driver getInst]
+        $bterm disconnect
+        if {[$old getName] eq $name} {
+            $old rename ${label}_tied
         }
     }
-    if {$buffer eq "NULL"} {
-        if {$old ne "NULL"} {
-            $bterm disconnect
-            set loads [llength [$old getBTerms]]
-            foreach iterm [$old getITerms] {
-                if {![$iterm isOutputSignal]} {
-                    incr loads
-                }
-            }
-            if {$loads == 0} {
-                foreach iterm [$old getITerms] {
-                    set inst [$iterm getInst]
-                    $iterm disconnect
-                    if {[string match TIE* [[$inst getMaster] getName]]} {
-                        odb::dbInst_destroy $inst
-                    }
-                }
-                odb::dbNet_destroy $old
-            }
-        }
-        set label [string map {[ _ ] {}} $name]
-        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] ${label}_buffer]
-        set box [[lindex [$bterm getBPins] 0] getBBox]
-        $buffer setLocation [expr {max([$box xMin], [ord::microns_to_dbu 1.0])}] [$box yMin]
-        $buffer setPlacementStatus PLACED
-        set port_net [odb::dbNet_create $block ${label}_port]
-        [$buffer findITerm Y] connect $port_net
-        $bterm connect $port_net
-    }
-    set input [$buffer findITerm A]
-    set tied [$input getNet]
-    $input disconnect
-    $input connect $net
-    if {$tied ne "NULL"} {
-        foreach iterm [$tied getITerms] {
-            set inst [$iterm getInst]
-            if {[string match TIE* [[$inst getMaster] getName]] && [llength [$tied getITerms]] == 1} {
-                odb::dbInst_destroy $inst
-            }
-        }
-        if {[llength [$tied getITerms]] == 0 && [llength [$tied getBTerms]] == 0} {
-            odb::dbNet_destroy $tied
-        }
+    set port_net [odb::dbNet_create $block ${label}_port]
+    [$gate findITerm Y] connect $port_net
+    $bterm connect $port_net
+    if {$old ne "NULL"} {
+        prune $block $old
     }
 }
 
@@ -235,10 +251,31 @@ foreach length $lengths {
     lappend runs $run
 }
 
+# scan_en
+# The scan_out gates take scan_en from its pin. Every other load moves behind
+# scan_en_tree, the root of the buffering that feeds the scan enables and the
+# clock gates' test enables, so the pin-to-scan_out path stays one gate long.
+# The pin's net is kept out of repair once the gates are on it.
+set enable [port_net $block scan_en]
+set ::free_rows $segments
+set ::free_rows_by_y $by_y
+set ::free_row_height $row_height
+set tree_net [odb::dbNet_create $block scan_en_tree_net]
+foreach iterm [$enable getITerms] {
+    set load [$iterm getInst]
+    set pin [[$iterm getMTerm] getName]
+    $iterm disconnect
+    [$load findITerm $pin] connect $tree_net
+}
+set tree [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_R] scan_en_tree]
+place_at_pin $tree [$block findBTerm scan_en]
+[$tree findITerm A] connect $enable
+[$tree findITerm Y] connect $tree_net
+
 # chains 0 to 3: the long chain of one bank each
 foreach chain {0 1 2 3} bank {u_bank0 u_bank1 u_bank2 u_bank3} {
     set net [through_bank $block [port_net $block "scan_in\[$chain\]"] $bank 0]
-    drive_port $block "scan_out\[$chain\]" $net
+    drive_port $block "scan_out\[$chain\]" $net $enable
     puts "scan chain $chain: $bank chain 0"
 }
 
@@ -249,14 +286,16 @@ foreach {chain banks} $short_chains run $runs {
         set net [through_bank $block $net $bank 1]
     }
     set net [link $block $net $run]
-    drive_port $block "scan_out\[$chain\]" $net
+    drive_port $block "scan_out\[$chain\]" $net $enable
     puts "scan chain $chain: [join $banks {, }] chain 1, then [llength $run] top flops"
 }
 
 # chain 7: management flops
 set net [link $block [port_net $block "scan_in\[7\]"] [serpentine $mgmt_flops $strip]]
-drive_port $block "scan_out\[7\]" $net
+drive_port $block "scan_out\[7\]" $net $enable
 puts "scan chain 7: [llength $mgmt_flops] mgmt_clk flops"
 
-# The new scan output buffers join the supply nets
+$enable setDoNotTouch 1
+
+# The new gates and buffer join the supply nets
 global_connect
