@@ -42,6 +42,7 @@ HANDOFF_GDS = $(HANDOFF_DIR)/gds/policer.gds
 HANDOFF_LEF = $(HANDOFF_DIR)/lef/policer.lef
 HANDOFF_LIBS = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/lib/policer_$(corner).lib)
 HANDOFF_LIBS_1G0 = $(if $(HANDOFF_LIB_1G0),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/lib/policer_1g0_$(corner).lib))
+HANDOFF_SHIFT_LIBS = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/lib/policer_shift_$(corner).lib)
 HANDOFF_SDCS = $(foreach grade,$(HANDOFF_GRADES),$(foreach mode,func shift,$(HANDOFF_DIR)/sdc/policer$(call handoff_grade,$(grade))_$(mode).sdc))
 HANDOFF_NETLISTS = $(HANDOFF_DIR)/verilog/policer.v $(HANDOFF_DIR)/verilog/meter_bank.v
 HANDOFF_SPEFS = $(foreach level,policer meter_bank,$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/spef/$(level)_$(corner).spef))
@@ -111,6 +112,19 @@ $(HANDOFF_LIBS_1G0): $(HANDOFF_DIR)/lib/policer_1g0_%.lib: $(HANDOFF_LOGS)/polic
 	  HANDOFF_DB=$(HANDOFF_TOP_RESULTS)/6_final.odb HANDOFF_SPEF=$(HANDOFF_TOP_RESULTS)/6_final.spef \
 	  HANDOFF_TIMING_SDC=$< HANDOFF_LIB_OUT=$@ $(LAYPNR) -exit -threads $(HANDOFF_THREADS) flow/scripts/handoff_lib.tcl \
 	  > $(HANDOFF_LOGS)/policer_1g0_$*.lib.log 2>&1 || (tail -20 $(HANDOFF_LOGS)/policer_1g0_$*.lib.log; exit 1)
+
+# Shift-mode views: 100 MHz, scan-enable buffering held at 1 and the scan_en
+# pin live, with the arcs to scan_out that the functional views lack
+$(HANDOFF_LOGS)/policer_shift_timing.sdc: $(HANDOFF_DIR)/sdc/policer_1g25_shift.sdc
+	mkdir -p $(@D)
+	grep -v '^set_driving_cell' $< > $@
+
+$(HANDOFF_SHIFT_LIBS): $(HANDOFF_DIR)/lib/policer_shift_%.lib: $(HANDOFF_LOGS)/policer_shift_timing.sdc $(HANDOFF_TOP_LAYOUT) flow/scripts/handoff_lib.tcl
+	mkdir -p $(@D)
+	HANDOFF_LIBS="$(call handoff_top_libs,$*)" HANDOFF_LEFS="$(HANDOFF_TOP_LEFS)" HANDOFF_CORNER=$* HANDOFF_MODE=shift \
+	  HANDOFF_DB=$(HANDOFF_TOP_RESULTS)/6_final.odb HANDOFF_SPEF=$(HANDOFF_TOP_RESULTS)/6_final.spef \
+	  HANDOFF_TIMING_SDC=$< HANDOFF_LIB_OUT=$@ $(LAYPNR) -exit -threads $(HANDOFF_THREADS) flow/scripts/handoff_lib.tcl \
+	  > $(HANDOFF_LOGS)/policer_shift_$*.lib.log 2>&1 || (tail -20 $(HANDOFF_LOGS)/policer_shift_$*.lib.log; exit 1)
 
 # Netlists and parasitics from the sign-off runs of both levels
 $(HANDOFF_DIR)/verilog/policer.v: $(HANDOFF_TOP_SIGNOFF)/layout/final.v
@@ -200,7 +214,7 @@ handoff-read-reject: $(HANDOFF_NETLISTS) $(HANDOFF_DIR)/spef/policer_slow.spef $
 # output, so they can be built ahead of its run. The bank's spare map is
 # compared with the one in the bank's own views, which its flow builds. This
 # target refreshes the committed copies after a new layout.
-HANDOFF_VIEW_FILES = $(HANDOFF_LEF) $(HANDOFF_LIBS) $(HANDOFF_LIBS_1G0) $(HANDOFF_SDCS) $(HANDOFF_TOP_SPARES)
+HANDOFF_VIEW_FILES = $(HANDOFF_LEF) $(HANDOFF_LIBS) $(HANDOFF_LIBS_1G0) $(HANDOFF_SHIFT_LIBS) $(HANDOFF_SDCS) $(HANDOFF_TOP_SPARES)
 handoff-views: $(HANDOFF_VIEW_FILES) $(HANDOFF_BANK_SPARES)
 	mkdir -p $(HANDOFF_VIEWS_DIR)
 	cp $^ $(HANDOFF_VIEWS_DIR)/
@@ -211,7 +225,7 @@ handoff-view-files: $(HANDOFF_VIEW_FILES)
 # Manifest
 comma := ,
 handoff_entry = "$(patsubst $(HANDOFF_DIR)/%,%,$(1))|$(2)|$(3)"
-HANDOFF_FILES = $(HANDOFF_GDS) $(HANDOFF_LEF) $(HANDOFF_LIBS) $(HANDOFF_LIBS_1G0) $(HANDOFF_SDCS) $(HANDOFF_NETLISTS) $(HANDOFF_SPEFS) \
+HANDOFF_FILES = $(HANDOFF_GDS) $(HANDOFF_LEF) $(HANDOFF_LIBS) $(HANDOFF_LIBS_1G0) $(HANDOFF_SHIFT_LIBS) $(HANDOFF_SDCS) $(HANDOFF_NETLISTS) $(HANDOFF_SPEFS) \
   $(HANDOFF_PARTITION_VIEWS) $(HANDOFF_PARTITION_SDCS) $(HANDOFF_PIN_ORDER) $(HANDOFF_PICTURE) \
   $(HANDOFF_TOP_SPARES) $(HANDOFF_BANK_SPARES)
 LAYOUT_TOOL = $(notdir $(LAYPNR))
@@ -224,6 +238,8 @@ $(HANDOFF_MANIFEST): $(HANDOFF_FILES) $(HANDOFF_READ_CHECKS) flow/scripts/handof
 	    $(HANDOFF_TOP_RESULTS)/6_final.odb $(HANDOFF_TOP_RESULTS)/6_final.spef $(HANDOFF_DIR)/sdc/policer_1g25_func.sdc)) \
 	  $(foreach lib,$(HANDOFF_LIBS_1G0),$(call handoff_entry,$(lib),written by $(LAYOUT_TOOL) with flow/scripts/handoff_lib.tcl in a session of its own$(comma) functional mode at 1.0 GHz,\
 	    $(HANDOFF_TOP_RESULTS)/6_final.odb $(HANDOFF_TOP_RESULTS)/6_final.spef $(HANDOFF_DIR)/sdc/policer_func.sdc)) \
+	  $(foreach lib,$(HANDOFF_SHIFT_LIBS),$(call handoff_entry,$(lib),written by $(LAYOUT_TOOL) with flow/scripts/handoff_lib.tcl in a session of its own$(comma) scan shift mode at 100 MHz,\
+	    $(HANDOFF_TOP_RESULTS)/6_final.odb $(HANDOFF_TOP_RESULTS)/6_final.spef $(HANDOFF_DIR)/sdc/policer_1g25_shift.sdc)) \
 	  $(foreach sdc,$(HANDOFF_SDCS),$(call handoff_entry,$(sdc),written by $(LAYOUT_TOOL) with flow/scripts/handoff_sdc.tcl$(comma) read back by $(STA) in a clean session,\
 	    constraints/$(notdir $(sdc)) $(HANDOFF_TOP_RESULTS)/6_final.odb $(HANDOFF_TOP_RESULTS)/6_final.spef)) \
 	  $(call handoff_entry,$(HANDOFF_DIR)/verilog/policer.v,copied from the sign-off netlist,$(HANDOFF_TOP_SIGNOFF)/layout/final.v) \
