@@ -72,9 +72,10 @@ set_output_delay {*}$mgmt_outside -max 1800 $mgmt_outputs
 set_output_delay {*}$mgmt_outside -min 0 $mgmt_outputs
 
 # scan chain ends
-# The chains only shift in shift mode. In functional mode their end ports are
-# at rest, so they keep a wire bound in place of a pin budget. Chain 7 holds
-# the management flops and counts from mgmt_clk.
+# The chains only shift in shift mode. In functional mode the scan inputs are
+# at rest, so they keep a wire bound in place of a pin budget, and each
+# scan_out is held at 0 by its gate. Chain 7 holds the management flops and
+# counts from mgmt_clk.
 set core_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
 set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
 set_input_delay {*}$core_outside 0 $core_scan_in
@@ -82,7 +83,6 @@ set_output_delay {*}$core_outside 0 $core_scan_out
 set_input_delay {*}$mgmt_outside 0 [get_ports {scan_in[7]}]
 set_output_delay {*}$mgmt_outside 0 [get_ports {scan_out[7]}]
 set_max_delay $core_period -ignore_clock_latency -from [get_ports {scan_in[*]}]
-set_max_delay $core_period -ignore_clock_latency -to [get_ports {scan_out[*]}]
 
 # The clocks are asynchronous. Every crossing goes through a synchronizer or
 # is sampled under a synchronized handshake, so only its wire delay is bounded

@@ -15,11 +15,11 @@ set_clock_uncertainty -setup 30 [get_clocks {core_clk mgmt_clk}]
 set_clock_uncertainty -hold 10 [get_clocks {core_clk mgmt_clk}]
 
 # The chains shift with scan_en high, which also opens every clock gate.
-# Once the chains are stitched, the scan_en pin feeds the eight scan_out
-# gates and scan_en_tree, the root of the buffering to every scan enable and
-# test enable. That root holds 1 and the pin stays live, because it carries
-# the first bit of each unload (scan chain ends, below). A netlist without
-# the stitch holds the pin itself.
+# Once the chains are stitched, the scan_en pin's buffer feeds the eight
+# scan_out gates and scan_en_tree, the root of the buffering to every scan
+# enable and test enable. That root holds 1 and the pin stays live, because
+# it carries the first bit of each unload (scan chain ends, below). A netlist
+# without the stitch holds the pin itself.
 set scan_enable_root [get_pins -quiet scan_en_tree/Y]
 if {[llength $scan_enable_root] > 0} {
   set_case_analysis 1 $scan_enable_root
@@ -63,11 +63,14 @@ set_output_delay {*}$mgmt_outside -min 0 $mgmt_outputs
 # A capture leaves scan_en low, so the gates hold scan_out at 0, and the
 # captured bit of each chain's last flop reaches its pin only when scan_en
 # rises, ahead of the first shift edge. The path from the scan_en pin through
-# the gate to scan_out is held to 250 ps, which a gate beside its pin meets
-# and a gate fed from the end of the scan-enable buffering misses. The bound
-# counts the scan outputs' 2000 ps output delay, so it is written as
-# 2000 + 250 ps.
-set_max_delay 2250 -from [get_ports scan_en] -to [get_ports {scan_out[*]}]
+# a gate to the scan_out buffer's output is held to 250 ps, which a gate
+# beside its pin meets and a gate fed from the end of the scan-enable
+# buffering misses. The bound ends at the buffer, inside the block, so that
+# the scan outputs' 2000 ps output delay stays out of it.
+set scan_out_drivers [get_pins -quiet {scan_out_*_buffer/Y}]
+if {[llength $scan_out_drivers] > 0} {
+  set_max_delay 250 -from [get_ports scan_en] -to $scan_out_drivers
+}
 
 # The management chain shifts on mgmt_clk alone, and the two clocks still meet
 # at the crossings, which keep the same bound as in functional mode.

@@ -160,13 +160,32 @@ proc is_repeater {master} {
   return [regexp {^(BUF|INV|HB)} [$master getName]]
 }
 
-# A top ends each chain in an AND with scan_en at its scan_out pin
+# A top ends each chain in an AND with scan_en at its scan_out pin, fed from
+# the scan_en pin's buffer
+proc pin_buffer_net {name} {
+  global block
+  set net [[$block findBTerm $name] getNet]
+  if {$net eq "NULL"} {
+    return ""
+  }
+  set loads [$net getITerms]
+  if {[llength $loads] != 1} {
+    return ""
+  }
+  set inst [[lindex $loads 0] getInst]
+  if {![string match BUF* [[$inst getMaster] getName]]} {
+    return ""
+  }
+  return [[$inst findITerm Y] getNet]
+}
+
 proc is_scan_out_gate {inst} {
-  global block level
+  global level
   if {$level eq "meter_bank" || ![string match AND2* [[$inst getMaster] getName]]} {
     return 0
   }
-  return [expr {[[$inst findITerm B] getNet] eq [[$block findBTerm scan_en] getNet]}]
+  set enable [pin_buffer_net scan_en]
+  return [expr {$enable ne "" && [[$inst findITerm B] getNet] eq $enable}]
 }
 
 proc next_on_chain {net end_port} {
@@ -305,43 +324,57 @@ proc check_chains {count} {
   return $on_chain
 }
 
-# Each scan_out pin is driven by an AND of its chain's end and scan_en, within
-# a few rows of the pin, and the scan_en pin's own net feeds the gates and
-# the root of the scan-enable buffering alone
+# Each scan_out pin is driven through its buffer by an AND of its chain's
+# end and scan_en, both within a few um of the pin, and the scan_en pin's
+# buffer feeds the gates and the root of the scan-enable buffering alone
 proc check_scan_out_gates {count distance_um} {
   global block
-  set enable [[$block findBTerm scan_en] getNet]
   set wrong {}
   for {set chain 0} {$chain < $count} {incr chain} {
     set bterm [$block findBTerm "scan_out\[$chain\]"]
     set driver ""
+    set gate ""
     foreach iterm [[$bterm getNet] getITerms] {
       if {[$iterm isOutputSignal]} {
         set driver [$iterm getInst]
       }
     }
-    if {$driver eq "" || ![is_scan_out_gate $driver]} {
-      lappend wrong "scan_out\[$chain\] not driven by an AND with the scan_en pin's net"
+    if {$driver ne "" && [string match BUF* [[$driver getMaster] getName]]} {
+      foreach iterm [[[$driver findITerm A] getNet] getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set gate [$iterm getInst]
+        }
+      }
+    }
+    if {$gate eq "" || ![is_scan_out_gate $gate]} {
+      lappend wrong "scan_out\[$chain\] not driven through its buffer by an AND with the scan_en pin's buffer"
       continue
     }
     set pin [[lindex [$bterm getBPins] 0] getBBox]
-    set box [$driver getBBox]
-    set dx [expr {max(0, max([$pin xMin] - [$box xMax], [$box xMin] - [$pin xMax]))}]
-    set dy [expr {max(0, max([$pin yMin] - [$box yMax], [$box yMin] - [$pin yMax]))}]
-    set far [microns [expr {$dx + $dy}]]
-    if {$far > $distance_um} {
-      lappend wrong "[$driver getName] [format %.1f $far] um from its pin"
+    foreach inst [list $gate $driver] {
+      set box [$inst getBBox]
+      set dx [expr {max(0, max([$pin xMin] - [$box xMax], [$box xMin] - [$pin xMax]))}]
+      set dy [expr {max(0, max([$pin yMin] - [$box yMax], [$box yMin] - [$pin yMax]))}]
+      set far [microns [expr {$dx + $dy}]]
+      if {$far > $distance_um} {
+        lappend wrong "[$inst getName] [format %.1f $far] um from its pin"
+      }
     }
   }
-  set others {}
-  foreach iterm [$enable getITerms] {
-    set inst [$iterm getInst]
-    if {![is_scan_out_gate $inst] && [$inst getName] ne "scan_en_tree"} {
-      lappend others [$inst getName]
+  set enable [pin_buffer_net scan_en]
+  if {$enable eq ""} {
+    lappend wrong "scan_en pin does not feed one buffer alone"
+  } else {
+    set others {}
+    foreach iterm [$enable getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && ![is_scan_out_gate $inst] && [$inst getName] ne "scan_en_tree"} {
+        lappend others [$inst getName]
+      }
     }
-  }
-  if {[llength $others] > 0} {
-    lappend wrong "scan_en pin net also feeds [lrange $others 0 4]"
+    if {[llength $others] > 0} {
+      lappend wrong "scan_en pin's buffer also feeds [lrange $others 0 4]"
+    }
   }
   report [expr {[llength $wrong] == 0}] "scan_out gates" \
     "$count gates checked within $distance_um um of their pins[expr {[llength $wrong] ? ": [join $wrong {; }]" : ""}]"

@@ -16,9 +16,9 @@ sdc = ["constraints/policer_shift.sdc"]
 
 [[inserted]]
 hold = { scan_en = 0, "u_bank*/scan_in*" = 0 }
-ports = ["scan_in*", "scan_out*"]
+ports = ["scan_in*"]
 stage = "layout"
-reason = "scan flops are swapped in after the floorplan and the chains stitched after global placement; the banks' scan inputs are rewired by the stitching and read only while scan_en is 1"
+reason = "scan flops are swapped in after the floorplan and the chains stitched after global placement; the banks' scan inputs are rewired by the stitching and read only while scan_en is 1. Each scan_out is gated by scan_en at its pin, so it is 0 with scan_en held at 0, as in the RTL, and is compared"
 
 [[macro]]
 name = "meter_bank"
@@ -103,6 +103,18 @@ built = "build/handoff/lib/policer_typical.lib"
 [[rebuilt]]
 committed = "views/policer_fast.lib"
 built = "build/handoff/lib/policer_fast.lib"
+
+[[rebuilt]]
+committed = "views/policer_shift_slow.lib"
+built = "build/handoff/lib/policer_shift_slow.lib"
+
+[[rebuilt]]
+committed = "views/policer_shift_typical.lib"
+built = "build/handoff/lib/policer_shift_typical.lib"
+
+[[rebuilt]]
+committed = "views/policer_shift_fast.lib"
+built = "build/handoff/lib/policer_shift_fast.lib"
 
 [[rebuilt]]
 committed = "views/policer_func.sdc"

@@ -29,9 +29,9 @@ sdc = ["constraints/policer_1g25_shift.sdc"]
 
 [[inserted]]
 hold = { scan_en = 0, "u_bank*/scan_in*" = 0 }
-ports = ["scan_in*", "scan_out*"]
+ports = ["scan_in*"]
 stage = "layout"
-reason = "scan flops are swapped in after the floorplan and the chains stitched after global placement; the banks' scan inputs are rewired by the stitching and read only while scan_en is 1"
+reason = "scan flops are swapped in after the floorplan and the chains stitched after global placement; the banks' scan inputs are rewired by the stitching and read only while scan_en is 1. Each scan_out is gated by scan_en at its pin, so it is 0 with scan_en held at 0, as in the RTL, and is compared"
 
 [[macro]]
 name = "meter_bank"

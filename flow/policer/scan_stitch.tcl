@@ -155,10 +155,11 @@ proc place_at_pin {inst bterm} {
 }
 
 # Drive a scan output from the end of its chain through an AND with scan_en
-# at the port, so that scan_out is 0 in functional mode, as the RTL drives
-# it, and the chain's end in shift mode. Every flop inverts, and the AND
-# passes the chain's end as it is, so the unload's polarity stays as it was
-# with a buffer. The port's old driver, a port buffer or the RTL's tie, goes.
+# and the port's buffer, both beside the pin, so that scan_out is 0 in
+# functional mode, as the RTL drives it, and the chain's end in shift mode.
+# Every flop inverts, and the AND passes the chain's end as it is, so the
+# unload's polarity stays as it was with a buffer alone. The port's old
+# driver, a port buffer or the RTL's tie, goes.
 proc drive_port {block name net enable} {
     set bterm [$block findBTerm $name]
     set old [$bterm getNet]
@@ -167,6 +168,11 @@ proc drive_port {block name net enable} {
     place_at_pin $gate $bterm
     [$gate findITerm A] connect $net
     [$gate findITerm B] connect $enable
+    set gated [odb::dbNet_create $block ${label}_gated]
+    [$gate findITerm Y] connect $gated
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] ${label}_buffer]
+    place_at_pin $buffer $bterm
+    [$buffer findITerm A] connect $gated
     if {$old ne "NULL"} {
         $bterm disconnect
         if {[$old getName] eq $name} {
@@ -174,7 +180,7 @@ proc drive_port {block name net enable} {
         }
     }
     set port_net [odb::dbNet_create $block ${label}_port]
-    [$gate findITerm Y] connect $port_net
+    [$buffer findITerm Y] connect $port_net
     $bterm connect $port_net
     if {$old ne "NULL"} {
         prune $block $old
@@ -252,21 +258,26 @@ foreach length $lengths {
 }
 
 # scan_en
-# The scan_out gates take scan_en from its pin. Every other load moves behind
-# scan_en_tree, the root of the buffering that feeds the scan enables and the
-# clock gates' test enables, so the pin-to-scan_out path stays one gate long.
-# The pin's net is kept out of repair once the gates are on it.
-set enable [port_net $block scan_en]
+# The pin's buffer feeds the eight scan_out gates and scan_en_tree, the root
+# of the buffering to every scan enable and clock gate test enable, so that
+# the path from the pin to each scan_out stays one gate long. The net between
+# the pin's buffer and the gates is kept out of repair once they are on it.
 set ::free_rows $segments
 set ::free_rows_by_y $by_y
 set ::free_row_height $row_height
+set pin_net [port_net $block scan_en]
 set tree_net [odb::dbNet_create $block scan_en_tree_net]
-foreach iterm [$enable getITerms] {
+foreach iterm [$pin_net getITerms] {
     set load [$iterm getInst]
     set pin [[$iterm getMTerm] getName]
     $iterm disconnect
     [$load findITerm $pin] connect $tree_net
 }
+set enable [odb::dbNet_create $block scan_en_buffered]
+set port_buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_R] scan_en_buffer]
+place_at_pin $port_buffer [$block findBTerm scan_en]
+[$port_buffer findITerm A] connect $pin_net
+[$port_buffer findITerm Y] connect $enable
 set tree [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_R] scan_en_tree]
 place_at_pin $tree [$block findBTerm scan_en]
 [$tree findITerm A] connect $enable
@@ -295,6 +306,7 @@ set net [link $block [port_net $block "scan_in\[7\]"] [serpentine $mgmt_flops $s
 drive_port $block "scan_out\[7\]" $net $enable
 puts "scan chain 7: [llength $mgmt_flops] mgmt_clk flops"
 
+$pin_net setDoNotTouch 1
 $enable setDoNotTouch 1
 
 # The new gates and buffer join the supply nets

@@ -243,14 +243,24 @@ repair_timing_helper
 # with up to 1.3 ns of slew at SS (limit 320 ps). The tree below the port
 # buffer is taken out and built again by repair_design with the case lifted,
 # and dont_touch keeps it from then on.
+#
+# With the scan_out gates, the tree hangs below scan_en_tree, which stays
+# with the pin's buffer, and every buffer below it is built again.
 proc scan_enable_tree {block} {
-  set nets [list [[$block findBTerm scan_en] getNet]]
+  set root [$block findInst scan_en_tree]
+  if {$root ne "NULL"} {
+    set nets [list [[$root findITerm Y] getNet]]
+    set first 1
+  } else {
+    set nets [list [[$block findBTerm scan_en] getNet]]
+    set first 0
+  }
   set buffers {}
   for {set index 0} {$index < [llength $nets]} {incr index} {
     foreach iterm [[lindex $nets $index] getITerms] {
       set inst [$iterm getInst]
       if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
-        lappend buffers [list $inst $index]
+        lappend buffers [list $inst [expr {$index + $first}]]
         lappend nets [[$inst findITerm Y] getNet]
       }
     }
