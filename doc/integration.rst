@@ -266,6 +266,9 @@ under ``views/``, and sign-off compares the committed copies with those that
        straps, obstructions by layer
    * - ``lib/policer_{slow,typical,fast}.lib``
      - timing views at SS, TT and FF, functional mode at 1.25 GHz
+   * - ``lib/policer_shift_{slow,typical,fast}.lib``
+     - timing views at SS, TT and FF, shift mode at 100 MHz, with the arcs
+       to ``scan_out`` and from ``scan_en``
    * - ``sdc/policer_1g25_{func,shift}.sdc``, ``sdc/policer_{func,shift}.sdc``
      - constraints of each mode at 1.25 GHz and at 1.0 GHz, with every
        value written out
@@ -448,10 +451,18 @@ driven by a ``BUFx4_ASAP7_75t_R``, and every output with a 5 fF load.
      - ``core_clk``, chain 7 on ``mgmt_clk``
      - 2.0 ns
      -
-   * - ``scan_in``, ``scan_out`` in functional mode
+   * - ``scan_in`` in functional mode
      - none
      - a wire bound of one core period (0.8 ns, or 1.0 ns in the 1.0 GHz
        constraints)
+     -
+   * - ``scan_out`` in functional mode
+     - none
+     - none: 0, held by ``scan_en``
+     -
+   * - ``scan_en`` to ``scan_out`` in shift mode
+     - none
+     - 250 ps from the ``scan_en`` pin to each ``scan_out`` buffer's output
      -
    * - ``core_rst_n``, ``mgmt_rst_n``
      - none
@@ -517,6 +528,15 @@ The subsystem is full scan, with eight chains from ``scan_in[i]`` to
 ``scan_out[i]``. ``scan_en`` is active high. It selects shift in every scan
 flop and opens every clock gate through its test enable, so it must be 0 in
 functional mode. It drives its own buffer tree inside the block.
+
+Each chain ends in an AND with ``scan_en`` beside its ``scan_out`` pin, so
+``scan_out`` is 0 in functional mode and after reset, and the chain's last
+bit in shift mode. The gates take ``scan_en`` from the pin's buffer, ahead of
+the buffer tree. After a capture the first bit of every unload appears at
+``scan_out`` when ``scan_en`` rises, and the block holds that path to 250 ps
+from the ``scan_en`` pin to the ``scan_out`` buffer's output (about 60 ps in
+the layouts). The chip must raise ``scan_en`` early enough before the
+tester's strobe to cover that and its own wires to the pins.
 
 .. list-table::
    :header-rows: 1
@@ -635,10 +655,13 @@ Open items at hand-off
   ps limit (the release record *Release 2.0* gives the paths).
 * The memories have no layout and typical-only timing views, so the GDS has
   empty memory cells and the figures listed above are estimates.
-* The Liberty views describe functional mode only. Shift mode is timed with
-  the netlists, the SPEF and the shift-mode constraints.
+* The functional Liberty views have no arc to ``scan_out``, which is
+  constant there. The shift-mode views (``policer_shift_*.lib``) have them,
+  written with the scan-enable buffering held at 1 and the ``scan_en`` pin
+  live.
 * The Liberty views leave out the exceptions that end at a pin (the reset
-  pins' wire bound to their synchronizers and the scan outputs' wire bound),
+  pins' wire bound to their synchronizers and the shift-mode bound from
+  ``scan_en`` to the ``scan_out`` buffers),
   so they time ``core_rst_n`` and ``mgmt_rst_n`` against their clocks in one
   cycle, which is tighter than the constraints.
 * The Liberty views and the constraints were written from the layout's own

@@ -139,7 +139,8 @@ their clock. Bit 0 is the least significant bit of every bus.
      - out
      - 8
      - 
-     - scan chain outputs (driven low until the chains are stitched)
+     - scan chain outputs: 0 in functional mode, each chain's last bit in
+       shift mode
 
 Lane requests
 -------------
@@ -530,10 +531,25 @@ after it.
 Scan
 ----
 
-In functional mode ``scan_en`` is 0. In shift mode both clocks run at 100 MHz
+In functional mode ``scan_en`` is 0 and every ``scan_out[i]`` is 0, from
+reset on, whatever the chains hold. In shift mode both clocks run at 100 MHz
 and each of the eight chains shifts from ``scan_in[i]`` to ``scan_out[i]``.
-The chain lengths are given in the integration notes once the chains are
-stitched.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``scan_en``
+     - ``scan_out[i]``
+   * - 0 (functional mode, and the capture cycle of a pattern)
+     - 0
+   * - 1 (shift)
+     - the bit held by the last element of chain ``i``
+
+Each chain ends in an AND of its last bit and ``scan_en`` at the pin. After a
+capture, ``scan_out[i]`` shows the captured bit as soon as ``scan_en`` rises,
+before the first shift edge, so the tester strobes the first bit of an unload
+with ``scan_en`` high. The chain lengths and the timing of that path are given
+in the integration notes.
 
 Revisions
 ---------

@@ -796,7 +796,9 @@ switch $level {
     }
     report [expr {$first_stages == 0}] "synchronizers" "$first_stages first stages on a chain"
     check_gate_enables
-    check_scan_out_gates 8 10.0
+    # The memory column and its halo, 18.7 um, stand between the pins
+    # and the first free row at the north end
+    check_scan_out_gates 8 21.0
   }
 
   default {
