@@ -38,10 +38,10 @@ policer-signoff: $(policer_strip_HANDOFF)
 # level's verdict fails, and the target fails at the end if anything did.
 signoff:
 	$(MAKE) policer-signoff; levels=$$?; \
-	$(MAKE) -k check-floorplan-bank check-floorplan-top check-reset-x check-scan-bank check-scan-top \
+	$(MAKE) -k check-floorplan-bank check-floorplan-top check-reset-x check-reset-x-top check-scan-bank check-scan-top \
 	  check-clock-hookup-bank check-clock-hookup-top check-via-names clock-report-bank clock-report-top flat-timing \
 	  flat-timing-1g0 check-outline-top faults-own check-floorplan-strip check-lef-strip \
-	  check-scan-strip check-clock-hookup-strip check-via-names-strip clock-report-strip flat-timing-strip \
+	  check-reset-x-strip check-scan-strip check-clock-hookup-strip check-via-names-strip clock-report-strip flat-timing-strip \
 	  flat-timing-strip-1g0 faults-strip check-floorplan-strip-reject check-lef-strip-reject; checks=$$?; \
 	echo "levels $$levels, own checks $$checks"; \
 	test $$levels = 0 && test $$checks = 0

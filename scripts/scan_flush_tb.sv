@@ -67,6 +67,15 @@ module scan_flush_tb;
   logic [BANK_PORTS-1:0] bank_out_seen;
 `endif
 
+  // The last flop of every chain, found in the netlist before the run
+  `include "scan_ends.svh"
+
+  logic [CHAINS-1:0] end_clocked = '0;
+
+  for (genvar chain = 0; chain < CHAINS; chain++) begin : watch_end
+    always @(posedge end_clock[chain]) end_clocked[chain] = 1'b1;
+  end
+
   int error_count = 0;
 
   function automatic void report_error(string text);
@@ -235,12 +244,22 @@ module scan_flush_tb;
 
     // A random pattern through every chain. Until a chain's own length has
     // been shifted it still gives its flushed level, and after that the
-    // pattern delayed by the length, inverted when the length is odd.
+    // pattern delayed by the length, inverted when the length is odd. The
+    // bit that ends in each chain's last flop is chosen so that every chain
+    // ends at 1 for the capture below.
     if (error_count == 0) begin
-      for (int cycle = 1; cycle <= 2 * longest + 16; cycle++) begin
+      int cycles;
+
+      cycles = 2 * longest + 16;
+      for (int cycle = 1; cycle <= cycles; cycle++) begin
         logic [CHAINS-1:0] data;
 
         data = CHAINS'($urandom());
+        for (int chain = 0; chain < CHAINS; chain++) begin
+          if (cycle == cycles - length[chain] + 1) begin
+            data[chain] = ~1'(length[chain] % 2);
+          end
+        end
         pattern.push_back(data);
         shift(data, seen);
         for (int chain = 0; chain < CHAINS; chain++) begin
@@ -254,6 +273,79 @@ module scan_flush_tb;
           if (seen[chain] !== expected) begin
             report_error($sformatf("chain %0d: scan_out is %b at pattern shift %0d, expected %b", chain,
                                    seen[chain], cycle, expected));
+          end
+        end
+      end
+    end
+
+    // Capture
+    // One clock with scan_en low, as a stuck-at pattern captures. A top
+    // scan_out must stay 0 while scan_en is low. The tester strobes the
+    // first unload bit after scan_en rises and before the first shift edge,
+    // and it must be what the last flop took: its data inverted if its clock
+    // rose, else the loaded 1.
+    if (error_count == 0) begin
+      logic [CHAINS-1:0] output_before;
+      logic [CHAINS-1:0] data_before;
+      logic [CHAINS-1:0] captured;
+      logic [CHAINS-1:0] strobed;
+
+      output_before = end_output;
+      scan_en = 1'b0;
+      scan_in = '0;
+      #(SHIFT_PERIOD / 4);
+      data_before = end_data;
+`ifdef SCAN_TOP
+      for (int chain = 0; chain < CHAINS; chain++) begin
+        if (scan_out[chain] !== 1'b0) begin
+          report_error($sformatf("chain %0d: scan_out is %b with scan_en low, its chain's end %b", chain,
+                                 scan_out[chain], output_before[chain] ^ END_INVERTED[chain]));
+        end
+      end
+`endif
+      end_clocked = '0;
+      @(posedge clk);
+      @(negedge clk);
+      for (int chain = 0; chain < CHAINS; chain++) begin
+        captured[chain] = (end_clocked[chain] ? ~data_before[chain] : output_before[chain]) ^ END_INVERTED[chain];
+        if ($isunknown(captured[chain])) begin
+          report_error($sformatf("chain %0d: the last flop took %b at the capture edge (clock %b, data %b)", chain,
+                                 captured[chain], end_clocked[chain], data_before[chain]));
+        end else if ((end_output[chain] ^ END_INVERTED[chain]) !== captured[chain]) begin
+          report_error($sformatf("chain %0d: the chain's end is %b after the capture edge, expected %b", chain,
+                                 end_output[chain] ^ END_INVERTED[chain], captured[chain]));
+        end
+`ifdef SCAN_TOP
+        if (scan_out[chain] !== 1'b0) begin
+          report_error($sformatf("chain %0d: scan_out is %b with scan_en low after the capture edge", chain,
+                                 scan_out[chain]));
+        end
+`endif
+      end
+      scan_en = 1'b1;
+      #(SHIFT_PERIOD / 4);
+      strobed = scan_out;
+      for (int chain = 0; chain < CHAINS; chain++) begin
+        if (strobed[chain] !== captured[chain]) begin
+          report_error($sformatf("chain %0d: first unload bit %b, the last flop captured %b", chain,
+                                 strobed[chain], captured[chain]));
+        end
+      end
+      $display("SCAN capture: first unload bits %b (chain %0d to 0), clocked %b", strobed, CHAINS - 1, end_clocked);
+
+      // The unload goes on with zeros, and each chain is back at its
+      // flushed level once its own length has been shifted.
+      @(posedge clk);
+      @(negedge clk);
+      seen = scan_out;
+      for (int cycle = 1; cycle <= longest; cycle++) begin
+        if (cycle > 1) begin
+          shift('0, seen);
+        end
+        for (int chain = 0; chain < CHAINS; chain++) begin
+          if (cycle >= length[chain] && seen[chain] !== flushed[chain]) begin
+            report_error($sformatf("chain %0d: scan_out is %b at unload shift %0d, expected %b", chain, seen[chain],
+                                   cycle, flushed[chain]));
           end
         end
       end
