@@ -2,7 +2,7 @@
 # The root Makefile must include this file after the levels' flow rules,
 # because the rules here name the levels' databases as prerequisites.
 
-.PHONY: check-reset-x check-scan-bank check-scan-top clock-report-bank clock-report-top \
+.PHONY: check-reset-x check-reset-x-top check-scan-bank check-scan-top clock-report-bank clock-report-top \
   check-clock-hookup-bank check-clock-hookup-top flat-timing faults-own
 
 CHECKS_BUILD ?= build/checks
@@ -77,6 +77,11 @@ ifneq ($(RESET_X_TOP_NETLIST),)
 	  $(or $(RESET_X_BANK_NETLIST),$(meter_bank_SOURCES)) $(RESET_X_BENCH))
 	$(call expect_pass,reset_x/top_netlist,RESET-X)
 endif
+
+# The routed top, with the bank's routed netlist in every bank instance
+check-reset-x-top: $(CELL_MODELS) $(FLAT_TOP_NETLIST) $(FLAT_BANK_NETLIST)
+	$(call simulate,reset_x/routed_top,reset_x_tb,$(CELL_MODELS) $(FLAT_TOP_NETLIST) $(FLAT_BANK_NETLIST) $(RESET_X_BENCH))
+	$(call expect_pass,reset_x/routed_top,RESET-X)
 
 # The grade whose constraints the own checks use: _1g25 for 0.8 ns, empty
 # for the 1.0 GHz set. The layouts are the same.
@@ -162,7 +167,8 @@ clock-report-strip-cts: $(STRIP_CTS_BUILD)/top/parasitics/SS.spef $(FLAT_CTS_BUI
 # hold buffers and the scan_en tree. A netlist written from a database, as
 # with SCAN_BANK_NETLIST=$(CHECKS_BUILD)/layout/meter_bank.v, leaves out the
 # cells without signal pins (tap, fill and decap). The top's expected flop
-# count is its own scan flops plus those of every bank instance.
+# count is its own scan flops plus those of every bank instance. After the
+# flush and pattern each run captures once with scan_en low and unloads.
 SCAN_BANK_NETLIST ?= $(FLAT_BANK_NETLIST)
 SCAN_TOP_NETLIST ?= $(FLAT_TOP_NETLIST)
 LAYOUT_BANK_DB ?= $(meter_bank_RESULTS)/6_final.odb
@@ -182,19 +188,30 @@ $(CHECKS_BUILD)/layout/meter_bank.v: $(LAYOUT_BANK_DB) scripts/layout_netlist.tc
 $(CHECKS_BUILD)/layout/policer.v: $(LAYOUT_TOP_DB) scripts/layout_netlist.tcl
 	$(call layout_netlist,$(LAYOUT_TOP_DB))
 
-check-scan-bank: $(CELL_MODELS) $(SCAN_BANK_NETLIST)
+# The bench probes the last flop of each chain at the capture. scan_ends
+# RUN, NETLIST, BANK_NETLIST finds them in the netlist and writes their
+# probes into CHECKS_BUILD/RUN, where the bench's include is sought.
+define scan_ends
+mkdir -p $(CHECKS_BUILD)/$(1)
+tclsh scripts/scan_ends.tcl $(CHECKS_BUILD)/$(1)/scan_ends.svh $(2) $(3)
+endef
+
+check-scan-bank: $(CELL_MODELS) $(SCAN_BANK_NETLIST) scripts/scan_ends.tcl
+	$(call scan_ends,scan/bank,$(SCAN_BANK_NETLIST))
 	flops=$$($(call count_scan_flops,$(SCAN_BANK_NETLIST))); \
 	$(call simulate,scan/bank,scan_flush_tb,$(CELL_MODELS) $(MEMORY_MODELS) $(SCAN_BANK_NETLIST) \
-	  scripts/scan_flush_tb.sv,+scan_flops=$$flops)
+	  scripts/scan_flush_tb.sv,+incdir+$(CHECKS_BUILD)/scan/bank +scan_flops=$$flops)
 	$(call expect_pass,scan/bank,SCAN)
 
-check-scan-top: $(CELL_MODELS) $(SCAN_TOP_NETLIST) $(SCAN_BANK_NETLIST)
+check-scan-top: $(CELL_MODELS) $(SCAN_TOP_NETLIST) $(SCAN_BANK_NETLIST) scripts/scan_ends.tcl
+	$(call scan_ends,scan/top,$(SCAN_TOP_NETLIST),$(SCAN_BANK_NETLIST))
 	top=$$($(call count_scan_flops,$(SCAN_TOP_NETLIST))); \
 	bank=$$($(call count_scan_flops,$(SCAN_BANK_NETLIST))); \
 	banks=$$($(call count_banks,$(SCAN_TOP_NETLIST))); \
 	flops=$$((top + banks * bank)); \
 	$(call simulate,scan/top,scan_flush_tb,$(CELL_MODELS) $(MEMORY_MODELS) $(SCAN_BANK_NETLIST) \
-	  $(SCAN_TOP_NETLIST) scripts/scan_flush_tb.sv,-D SCAN_TOP +scan_flops=$$flops +bank_flops=$$bank +banks=$$banks)
+	  $(SCAN_TOP_NETLIST) scripts/scan_flush_tb.sv,+incdir+$(CHECKS_BUILD)/scan/top -D SCAN_TOP \
+	  +scan_flops=$$flops +bank_flops=$$bank +banks=$$banks)
 	$(call expect_pass,scan/top,SCAN)
 
 # Clock report
@@ -290,7 +307,8 @@ RESET_X_FAULTS = $(basename $(notdir $(wildcard tests/faults/reset_x_*.patch)))
 .PHONY: faults-early
 faults-early: $(addprefix fault-,$(RESET_X_FAULTS)) fault-narrow-gate fault-scan-cut fault-scan-cut-top \
   fault-clock-hookup-open fault-clock-hookup-port fault-clock-hookup-ungated fault-via-names fault-spare-map
-faults-own: faults-early fault-clock-report-leaf fault-scan-balance
+faults-own: faults-early fault-clock-report-leaf fault-scan-balance fault-reset-x-gate fault-scan-gate-drop \
+  fault-scan-gate-late
 
 $(addprefix fault-,$(RESET_X_FAULTS)): fault-%: tests/faults/%.patch $(CELL_MODELS)
 	rm -rf $(CHECKS_BUILD)/faults/$*
@@ -315,26 +333,30 @@ fault-narrow-gate: tests/faults/narrow_write_gate.patch $(CELL_MODELS)
 	test "$$(cat $(CHECKS_BUILD)/faults/narrow_gate/run.status)" != 0 && \
 	  grep -q 'u_store3: wen_in was high at an edge that its clock gate held back' $(CHECKS_BUILD)/faults/narrow_gate/run.log
 
-fault-scan-cut: $(CELL_MODELS) $(SCAN_BANK_NETLIST) tests/faults/cut_scan_in.tcl
+fault-scan-cut: $(CELL_MODELS) $(SCAN_BANK_NETLIST) tests/faults/cut_scan_in.tcl scripts/scan_ends.tcl
 	mkdir -p $(CHECKS_BUILD)/faults/scan_cut
 	tclsh tests/faults/cut_scan_in.tcl $(SCAN_BANK_NETLIST) $(CHECKS_BUILD)/faults/scan_cut/meter_bank.v
+	$(call scan_ends,faults/scan_cut,$(CHECKS_BUILD)/faults/scan_cut/meter_bank.v)
 	flops=$$($(call count_scan_flops,$(CHECKS_BUILD)/faults/scan_cut/meter_bank.v)); \
 	$(call simulate,faults/scan_cut/run,scan_flush_tb,$(CELL_MODELS) $(MEMORY_MODELS) \
-	  $(CHECKS_BUILD)/faults/scan_cut/meter_bank.v scripts/scan_flush_tb.sv,+scan_flops=$$flops)
+	  $(CHECKS_BUILD)/faults/scan_cut/meter_bank.v scripts/scan_flush_tb.sv,+incdir+$(CHECKS_BUILD)/faults/scan_cut \
+	  +scan_flops=$$flops)
 	$(call expect_fail,faults/scan_cut/run,SCAN)
 
 # One scan input inside the bank is cut, and the top's chain through each
 # bank instance breaks.
-fault-scan-cut-top: $(CELL_MODELS) $(SCAN_TOP_NETLIST) $(SCAN_BANK_NETLIST) tests/faults/cut_scan_in.tcl
+fault-scan-cut-top: $(CELL_MODELS) $(SCAN_TOP_NETLIST) $(SCAN_BANK_NETLIST) tests/faults/cut_scan_in.tcl \
+  scripts/scan_ends.tcl
 	mkdir -p $(CHECKS_BUILD)/faults/scan_cut_top
 	tclsh tests/faults/cut_scan_in.tcl $(SCAN_BANK_NETLIST) $(CHECKS_BUILD)/faults/scan_cut_top/meter_bank.v
+	$(call scan_ends,faults/scan_cut_top,$(SCAN_TOP_NETLIST),$(CHECKS_BUILD)/faults/scan_cut_top/meter_bank.v)
 	top=$$($(call count_scan_flops,$(SCAN_TOP_NETLIST))); \
 	bank=$$($(call count_scan_flops,$(CHECKS_BUILD)/faults/scan_cut_top/meter_bank.v)); \
 	banks=$$($(call count_banks,$(SCAN_TOP_NETLIST))); \
 	flops=$$((top + banks * bank)); \
 	$(call simulate,faults/scan_cut_top/run,scan_flush_tb,$(CELL_MODELS) $(MEMORY_MODELS) \
 	  $(CHECKS_BUILD)/faults/scan_cut_top/meter_bank.v $(SCAN_TOP_NETLIST) scripts/scan_flush_tb.sv,\
-	  -D SCAN_TOP +scan_flops=$$flops +bank_flops=$$bank +banks=$$banks)
+	  +incdir+$(CHECKS_BUILD)/faults/scan_cut_top -D SCAN_TOP +scan_flops=$$flops +bank_flops=$$bank +banks=$$banks)
 	$(call expect_fail,faults/scan_cut_top/run,SCAN)
 
 # u_bank1's short chain moved from chain 5 onto chain 4 of the top's final
@@ -349,17 +371,60 @@ $(SCAN_BALANCE_FAULT)/policer.v: $(LAYOUT_TOP_DB) tests/faults/unbalance_scan.tc
 	  tests/faults/unbalance_scan.tcl > $(@D)/fault.log 2>&1 || (tail -20 $(@D)/fault.log; exit 1)
 	$(call layout_netlist,$(@D)/policer.odb)
 
-fault-scan-balance: $(CELL_MODELS) $(SCAN_BALANCE_FAULT)/policer.v $(SCAN_BANK_NETLIST)
+fault-scan-balance: $(CELL_MODELS) $(SCAN_BALANCE_FAULT)/policer.v $(SCAN_BANK_NETLIST) scripts/scan_ends.tcl
+	$(call scan_ends,faults/scan_balance,$(SCAN_BALANCE_FAULT)/policer.v,$(SCAN_BANK_NETLIST))
 	top=$$($(call count_scan_flops,$(SCAN_BALANCE_FAULT)/policer.v)); \
 	bank=$$($(call count_scan_flops,$(SCAN_BANK_NETLIST))); \
 	banks=$$($(call count_banks,$(SCAN_BALANCE_FAULT)/policer.v)); \
 	flops=$$((top + banks * bank)); \
 	$(call simulate,faults/scan_balance/run,scan_flush_tb,$(CELL_MODELS) $(MEMORY_MODELS) $(SCAN_BANK_NETLIST) \
-	  $(SCAN_BALANCE_FAULT)/policer.v scripts/scan_flush_tb.sv,-D SCAN_TOP +scan_flops=$$flops +bank_flops=$$bank +banks=$$banks)
+	  $(SCAN_BALANCE_FAULT)/policer.v scripts/scan_flush_tb.sv,+incdir+$(SCAN_BALANCE_FAULT) -D SCAN_TOP \
+	  +scan_flops=$$flops +bank_flops=$$bank +banks=$$banks)
 	$(call expect_fail,faults/scan_balance/run,SCAN)
 	grep '^ERROR' $(SCAN_BALANCE_FAULT)/run.log
 	grep -q '^ERROR .*scan balance: chain 4 holds' $(SCAN_BALANCE_FAULT)/run.log
 	test "$$(grep -c '^ERROR' $(SCAN_BALANCE_FAULT)/run.log)" = 1
+
+# The scan_out gates of the routed top
+# With chain 0's gate left out, its port shows the bank's last flop, which is
+# unknown after reset. The reset check must fail on scan_out bit 0 alone.
+.PHONY: fault-reset-x-gate fault-scan-gate-drop fault-scan-gate-late
+SCAN_GATE_FAULT = $(CHECKS_BUILD)/faults/scan_gate
+
+fault-reset-x-gate: $(CELL_MODELS) $(FLAT_TOP_NETLIST) $(FLAT_BANK_NETLIST) tests/faults/scan_out_gate.tcl
+	mkdir -p $(SCAN_GATE_FAULT)
+	tclsh tests/faults/scan_out_gate.tcl drop 0 $(FLAT_TOP_NETLIST) $(SCAN_GATE_FAULT)/reset_x.v
+	$(call simulate,faults/scan_gate/reset_x,reset_x_tb,$(CELL_MODELS) $(SCAN_GATE_FAULT)/reset_x.v \
+	  $(FLAT_BANK_NETLIST) $(RESET_X_BENCH))
+	$(call expect_fail,faults/scan_gate/reset_x,RESET-X)
+	grep -m 3 '^ERROR' $(SCAN_GATE_FAULT)/reset_x.log
+	! grep '^ERROR' $(SCAN_GATE_FAULT)/reset_x.log | grep -v ': scan_out is 0000000x$$'
+
+# The capture must find chain 0's gate left out: the port follows the chain's
+# end while scan_en is low. With every gate's enable one clock late, the
+# first unload bit of each chain that captured a 1 reads 0. The flush and
+# pattern pass on both, so each run must fail on these lines alone.
+SCAN_GATE_CHAINS_drop = 0
+SCAN_GATE_CHAINS_late = all
+SCAN_GATE_ERROR_drop = chain 0: scan_out is 1 with scan_en low
+SCAN_GATE_ERROR_late = chain [0-7]: first unload bit 0, the last flop captured 1
+
+fault-scan-gate-drop fault-scan-gate-late: fault-scan-gate-%: $(CELL_MODELS) $(SCAN_TOP_NETLIST) $(SCAN_BANK_NETLIST) \
+  tests/faults/scan_out_gate.tcl scripts/scan_ends.tcl
+	mkdir -p $(SCAN_GATE_FAULT)/$*
+	tclsh tests/faults/scan_out_gate.tcl $* $(SCAN_GATE_CHAINS_$*) $(SCAN_TOP_NETLIST) $(SCAN_GATE_FAULT)/$*/policer.v
+	$(call scan_ends,faults/scan_gate/$*,$(SCAN_GATE_FAULT)/$*/policer.v,$(SCAN_BANK_NETLIST))
+	top=$$($(call count_scan_flops,$(SCAN_GATE_FAULT)/$*/policer.v)); \
+	bank=$$($(call count_scan_flops,$(SCAN_BANK_NETLIST))); \
+	banks=$$($(call count_banks,$(SCAN_GATE_FAULT)/$*/policer.v)); \
+	flops=$$((top + banks * bank)); \
+	$(call simulate,faults/scan_gate/$*/run,scan_flush_tb,$(CELL_MODELS) $(MEMORY_MODELS) $(SCAN_BANK_NETLIST) \
+	  $(SCAN_GATE_FAULT)/$*/policer.v scripts/scan_flush_tb.sv,+incdir+$(SCAN_GATE_FAULT)/$* -D SCAN_TOP \
+	  +scan_flops=$$flops +bank_flops=$$bank +banks=$$banks)
+	$(call expect_fail,faults/scan_gate/$*/run,SCAN)
+	grep '^ERROR' $(SCAN_GATE_FAULT)/$*/run.log
+	grep -q '^ERROR shift .*: $(SCAN_GATE_ERROR_$*)' $(SCAN_GATE_FAULT)/$*/run.log
+	! grep '^ERROR' $(SCAN_GATE_FAULT)/$*/run.log | grep -v ': $(SCAN_GATE_ERROR_$*)'
 
 # The bank's floorplan, saved before the spares, must get no spare map
 .PHONY: fault-spare-map
@@ -484,24 +549,19 @@ flat-timing-strip-1g0:
 check-via-names-strip:
 	$(STRIP_CHECKS) check-via-names
 
-# The four-state reset check on the strip's routed netlist, with the bank's
-# routed netlist in each bank instance. It is not part of make signoff: the
-# held reset bench wants scan_out low in functional mode, as the RTL drives
-# it, and on a stitched netlist scan_out is the last flop of each chain,
-# unknown until that flop is written, so the run fails on scan_out in every
-# cycle. make signoff runs the check on the RTL, which both tops share.
+# The four-state reset check on the strip's routed netlist
 check-reset-x-strip:
-	$(MAKE) --no-print-directory check-reset-x CHECKS_BUILD=$(STRIP_CHECKS_BUILD) \
-	  RESET_X_TOP_NETLIST=$(STRIP_NETLIST) RESET_X_BANK_NETLIST=$(FLAT_BANK_NETLIST)
+	$(STRIP_CHECKS) check-reset-x-top
 
 # Bad inputs on the strip: a bank chain's scan input cut and a short chain
-# moved (scan flush), one bank instance's extraction left out (flat timing),
+# moved (scan flush), a scan_out gate left out or enabled late (reset check
+# and scan capture), one bank instance's extraction left out (flat timing),
 # a profile memory's clock pin on the clock port (macro clock hookup, and the
 # clock report on the routed netlist), and a via of the strip defined again
 # with another size (via names). The reset check's bad inputs are RTL changes,
 # which both tops share (faults-early).
 faults-strip: fault-flat-timing-strip fault-clock-hookup-strip fault-clock-report-strip fault-via-names-strip
-	$(STRIP_CHECKS) -k fault-scan-cut-top fault-scan-balance
+	$(STRIP_CHECKS) -k fault-scan-cut-top fault-scan-balance fault-reset-x-gate fault-scan-gate-drop fault-scan-gate-late
 
 fault-flat-timing-strip:
 	if $(STRIP_CHECKS) flat-timing CHECKS_BUILD=$(STRIP_CHECKS_BUILD)/faults/flat_bank3 FLAT_MODES=func \
