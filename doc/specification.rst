@@ -543,6 +543,34 @@ The first stage of every synchronizer is a plain flop and stays off the
 chains, because its input comes from the other clock and cannot be captured
 predictably in test.
 
+Each top chain ends in an AND of its last bit and ``scan_en``, beside its
+``scan_out`` pin and followed by the pin's buffer, so that ``scan_out`` is 0
+in ``func`` mode from reset on, as the RTL drives it, and the chain's last
+bit in ``shift`` mode. The last bit passes as it is, so a chain's polarity is
+the same as with a buffer alone. Without the gate each ``scan_out`` was the
+last flop of its chain, which has no reset, so the port was unknown after
+reset and sign-off had to leave it out of the equivalence proof. The eight
+gates take ``scan_en`` from the pin's buffer, which also feeds
+``scan_en_tree``, the root of the buffering to every scan enable and clock
+gate test enable. The stitch places the gates, the buffers and the root on
+the free site nearest their pins and holds them there; left movable, they
+were pulled 100 um into the core.
+
+The path from the ``scan_en`` pin through a gate carries the first bit of
+every unload. A pattern captures with ``scan_en`` low, so the gate holds
+``scan_out`` at 0, and the captured bit reaches the pin only when ``scan_en``
+rises, before the first shift edge, where the tester strobes it. The
+``shift`` constraints hold ``scan_en_tree``'s output at 1 instead of the pin,
+and bound the pin to each ``scan_out`` buffer's output at 250 ps. A gate
+beside its pin takes about 60 ps, while a gate fed from the end of the
+scan-enable buffering, some 300 ps deep, would miss the bound. The bound ends
+at the buffer, inside the block, because the scan outputs' 2,000 ps output
+delay would otherwise count in it and the limits allow no delay bound over
+one core period. The floorplan rules check that every ``scan_out`` is driven
+in this way, the scan shift check captures once and checks the first unload
+bit of every chain, and the four-state reset check runs on both routed top
+netlists.
+
 Clock gating uses the kit's integrated clock gate. Its test enable is tied to
 ``scan_en``, so every gated flop shifts in ``shift`` mode.
 
@@ -1607,11 +1635,9 @@ clocks, the worst paths and the long classes against the budgets above.
 
 The own checks of the compact top run on the strip's layout and sign-off
 outputs, each with a bad input on the strip, and the strip's LEF is held to
-its slot and pin plan. The four-state reset check runs on the RTL, which
-both tops share: the held reset bench wants ``scan_out`` low in functional
-mode, as the RTL drives it, while on a stitched netlist it is the last flop
-of each chain, unknown until that flop is written, so the bench fails on a
-routed top netlist for that port alone.
+its slot and pin plan. From release 3.1 the four-state reset check runs on
+the routed netlists of both tops, since the gates at the ``scan_out`` pins
+hold that port at 0 after reset (Scan above).
 
 Engineering changes
 -------------------
