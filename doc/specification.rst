@@ -562,8 +562,9 @@ every unload. A pattern captures with ``scan_en`` low, so the gate holds
 rises, before the first shift edge, where the tester strobes it. The
 ``shift`` constraints hold ``scan_en_tree``'s output at 1 instead of the pin,
 and bound the pin to each ``scan_out`` buffer's output at 250 ps. A gate
-beside its pin takes about 60 ps, while a gate fed from the end of the
-scan-enable buffering, some 300 ps deep, would miss the bound. The bound ends
+beside its pin takes about 60 ps, while a gate fed from the far end of the
+scan-enable buffering would miss the bound by far (the compact top's far end
+is 1.5 ns from the pin at SS, a chain of 14 buffers after ``scan_en_tree``). The bound ends
 at the buffer, inside the block, because the scan outputs' 2,000 ps output
 delay would otherwise count in it and the limits allow no delay bound over
 one core period. The floorplan rules check that every ``scan_out`` is driven
