@@ -577,3 +577,66 @@ strip's flow was written.
        port and scan above lane 0, the pin order), their bad input, and
        flat timing after the tree (the south banks' scan inputs at +93.1
        and +94.6 ps)
+
+Release 3.1 review
+------------------
+
+The plan's section on release 3.1 (defined scan outputs, the strip's lane
+output registers and its spares) was reviewed against release 3.0 before
+the changes were made.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - SO-1
+     - A pattern captures with ``scan_en`` low, so the new gate holds
+       ``scan_out`` at 0, and the captured bit of the chain's last flop
+       reaches the pin only after ``scan_en`` rises, before the first shift
+       edge. With ``scan_en`` held constant in both modes, sign-off never
+       times that path, and a gate fed from the end of the scan-enable
+       buffering (1.5 ns deep on the compact top at SS) could unload a 0
+       first while sign-off passes. The scan shift check only shifted.
+     - medium
+     - The gates take ``scan_en`` from the pin's buffer, ahead of
+       ``scan_en_tree``. Shift mode holds the root at 1, not the pin, and
+       bounds the pin to each ``scan_out`` buffer's output at 250 ps. The
+       scan simulation captures once and checks the first unload bit of
+       every chain.
+     - sign-off's shift-mode timing of the bound; the floorplan rule
+       ``scan_out gates``; the scan shift check on both routed tops and its
+       bad inputs (a gate left out, a gate whose enable comes a clock late)
+   * - SO-2
+     - Release 3.0 already shared the strip's spare groups by logic area, so
+       a share per quarter gives the south quarter its two groups again; its
+       farthest logic cell lay 103.9 um from a group because both stood at
+       one end. A bound taken from the same run's compact top moves with
+       that layout.
+     - medium
+     - The strip places its groups by distance, at an even pitch along the
+       spine, and the floorplan rules of both tops hold the farthest logic
+       cell to a fixed 76.7 um, the compact top's figure of release 1.2.
+     - the floorplan rules of both tops and their bad input; the spare reach
+       reports
+   * - SO-3
+     - With ``scan_en`` held at 0 in functional mode, ``scan_out`` is
+       constant there, and a Liberty view written from the functional
+       constraints has no arc to it, where release 3.0's had one through
+       the last flop.
+     - low
+     - Each hand-off folder adds shift-mode Liberty views at three corners
+       (100 MHz, scan-enable buffering at 1, the ``scan_en`` pin live).
+     - ``make handoff``, and the views compared by the sign-off
+       configurations (``[[rebuilt]]``)
+   * - SO-4
+     - The plan named the 3.0 placement as the bad input of the output
+       register rule, which would mean a committed placed database.
+     - low
+     - The rule runs on every new placement, and its bad input moves one
+       lane's output register into another quarter of the built database.
+     - the strip's floorplan rules and their reject target
