@@ -50,6 +50,10 @@ export POLICER_STRIP_MIDDLE_HEIGHT = 170
 export POLICER_STRIP_MIDDLE_UNITS = u_queue* u_arbiter* u_time.* u_mgmt_regs.* u_ecc.* u_init.*
 export POLICER_STRIP_MEMORY_FRONT = 0
 export POLICER_STRIP_MANAGEMENT_HEIGHT = 20
+# Lane output registers: a box 4 um wide at the west end of the rows, over
+# the lane's result pins and four rows more either side
+export POLICER_STRIP_OUTPUT_WIDTH = 4
+export POLICER_STRIP_OUTPUT_MARGIN = 1.08
 
 # Pins, all on the west edge (pins.tcl)
 export POLICER_PIN_ORDER = $(PROJECT_ROOT)/doc/strip_pin_order.csv

@@ -82,11 +82,46 @@ foreach number {0 1 2 3} {
         $crossbar_west $y $rows_east [expr {$y + $height}]
 }
 
+# lane output registers
+# Each lane's output registers (valid, color, mark and drop) and the
+# inverters behind them take a box in the rows nearest the lane's result
+# pins, across their span and a row margin either side. Left to the placer,
+# lane 0's stood where the four banks' results meet, 190 um from its pins.
+# The return register in front of them stays where the results meet, since
+# its path to the output register has a whole cycle; the output delay of
+# the pipeline then no longer pays for a wire along the strip.
+set outputs {}
+set output_width $::env(POLICER_STRIP_OUTPUT_WIDTH)
+set output_margin $::env(POLICER_STRIP_OUTPUT_MARGIN)
+foreach lane {0 1 2 3} {
+    set low {}
+    set high {}
+    foreach bterm [$block getBTerms] {
+        if {[string match lane${lane}_res_* [$bterm getName]]} {
+            set y [ord::dbu_to_microns [[$bterm getBBox] yCenter]]
+            set low [expr {$low eq {} ? $y : min($low, $y)}]
+            set high [expr {$high eq {} ? $y : max($high, $y)}]
+        }
+    }
+    if {$low eq {}} {
+        error "lane $lane has no result pins"
+    }
+    set box [list $rows_west [expr {$low - $output_margin}] \
+        [expr {$rows_west + $output_width}] [expr {$high + $output_margin}]]
+    # The database keeps the backslashes of the netlist's escaped names.
+    set registers {}
+    foreach {bus bit} [list valid $lane mark $lane drop $lane color [expr {2 * $lane}] color [expr {2 * $lane + 1}]] {
+        lappend registers [format {u_return.lane_%s\\\[%d\\\]*} $bus $bit]
+    }
+    make_port_region $block output$lane $registers {*}$box
+    lappend outputs $box
+}
+
 # The middle region is made last. The arbiters' logic also reads the
 # management registers, the banks' sweep requests and the logic that only
 # other units feed: those inputs neither keep a cell out of the region nor
 # bring it in, or the legalizer would push the arbiters' logic outside it.
 make_region $block middle $::env(POLICER_STRIP_MIDDLE_UNITS) {} \
     [expr {$rows_west + $::env(POLICER_STRIP_MEMORY_FRONT)}] [expr {$middle - $half}] \
-    $crossbar_west [expr {$middle + $half}] 1
+    $crossbar_west [expr {$middle + $half}] 1 $outputs
 

@@ -59,7 +59,7 @@ proc cut_rows {block gaps} {
 # driven by a cell of the dict neutral (or by a macro, when neutral is
 # given) neither keeps a cell out nor brings it in: such a cell joins only
 # with an input from a member as well.
-proc grow_region {block members ports {neutral {}}} {
+proc grow_region {block members ports {neutral {}} {backward 1}} {
     set grown 1
     while {$grown} {
         set grown 0
@@ -110,7 +110,7 @@ proc grow_region {block members ports {neutral {}}} {
                 }
             }
             if {($inputs > 0 && $inputs_inside && ($neutral eq {} || $member_inputs > 0)) ||
-                ($loads > 0 && $loads_inside)} {
+                ($backward && $loads > 0 && $loads_inside)} {
                 dict set members $inst 1
                 set grown 1
             }
@@ -159,9 +159,7 @@ proc outside_sources {block members} {
     return $sources
 }
 
-# With from_outside set, inputs from outside_sources are neutral, and a cell
-# already in another region is never taken.
-proc make_region {block name patterns ports left bottom right top {from_outside 0}} {
+proc member_cells {block patterns} {
     set members {}
     foreach inst [$block getInsts] {
         foreach pattern $patterns {
@@ -170,6 +168,58 @@ proc make_region {block name patterns ports left bottom right top {from_outside 
             }
         }
     }
+    return $members
+}
+
+# Pieces of a box (left bottom right top) that no hole covers
+proc cut_box {box holes} {
+    set pieces [list $box]
+    foreach hole $holes {
+        lassign $hole hole_left hole_bottom hole_right hole_top
+        set next {}
+        foreach piece $pieces {
+            lassign $piece left bottom right top
+            if {$hole_left >= $right || $hole_right <= $left || $hole_bottom >= $top || $hole_top <= $bottom} {
+                lappend next $piece
+                continue
+            }
+            set low [expr {max($bottom, $hole_bottom)}]
+            set high [expr {min($top, $hole_top)}]
+            foreach part [list \
+                [list $left $bottom $right $low] \
+                [list $left $high $right $top] \
+                [list $left $low [expr {min($right, $hole_left)}] $high] \
+                [list [expr {max($left, $hole_right)}] $low $right $high]] {
+                lassign $part part_left part_bottom part_right part_top
+                if {$part_right > $part_left && $part_top > $part_bottom} {
+                    lappend next $part
+                }
+            }
+        }
+        set pieces $next
+    }
+    return $pieces
+}
+
+proc create_region {block name members boxes} {
+    set region [odb::dbRegion_create $block $name]
+    foreach box $boxes {
+        lassign $box left bottom right top
+        odb::dbBox_create $region [ord::microns_to_dbu $left] [ord::microns_to_dbu $bottom] \
+            [ord::microns_to_dbu $right] [ord::microns_to_dbu $top]
+    }
+    $region setRegionType INCLUSIVE
+    foreach inst [dict keys $members] {
+        $region addInst $inst
+    }
+    puts "region $name: [dict size $members] cells in [llength $boxes] boxes"
+}
+
+# With from_outside set, inputs from outside_sources are neutral, and a cell
+# already in another region is never taken. The holes, boxes in um, are cut
+# out of the region's box.
+proc make_region {block name patterns ports left bottom right top {from_outside 0} {holes {}}} {
+    set members [member_cells $block $patterns]
     set neutral {}
     if {$from_outside} {
         set neutral [outside_sources $block $members]
@@ -180,13 +230,13 @@ proc make_region {block name patterns ports left bottom right top {from_outside 
         }
     }
     set members [grow_region $block $members $ports $neutral]
-    set region [odb::dbRegion_create $block $name]
-    odb::dbBox_create $region [ord::microns_to_dbu $left] [ord::microns_to_dbu $bottom] \
-        [ord::microns_to_dbu $right] [ord::microns_to_dbu $top]
-    $region setRegionType INCLUSIVE
-    foreach inst [dict keys $members] {
-        $region addInst $inst
-    }
-    puts "region $name: [dict size $members] cells"
+    create_region $block $name $members [cut_box [list $left $bottom $right $top] $holes]
 }
 
+# Registers that drive ports, with the cells that only they feed (the
+# inverter behind a QN), but none of the logic in front of them, which
+# stays with the registers that feed it
+proc make_port_region {block name patterns left bottom right top} {
+    set members [grow_region $block [member_cells $block $patterns] {} {} 0]
+    create_region $block $name $members [list [list $left $bottom $right $top]]
+}
