@@ -338,6 +338,59 @@ proc check_gate_enables {} {
     "$gates gates, [llength $wrong] not driven from scan_en [lrange $wrong 0 4]"
 }
 
+# Spare reach: the Manhattan distance from every logic cell's centre to the
+# centre of the nearest spare group, held to a fixed bound
+proc check_spare_reach {bound} {
+  global block
+  set sums [dict create]
+  set cells {}
+  foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    set x [microns [$box xCenter]]
+    set y [microns [$box yCenter]]
+    if {[regexp {^(spare_g[0-9]+)_} [$inst getName] -> group]} {
+      dict lappend sums $group [list $x $y]
+      continue
+    }
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] ne "CORE" || [regexp {^(TAPCELL|FILLER|DECAP|TIE)} [$master getName]]} {
+      continue
+    }
+    lappend cells [list [$inst getName] $x $y]
+  }
+  set centres {}
+  dict for {group points} $sums {
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach point $points {
+      set sum_x [expr {$sum_x + [lindex $point 0]}]
+      set sum_y [expr {$sum_y + [lindex $point 1]}]
+    }
+    lappend centres [list [expr {$sum_x / [llength $points]}] [expr {$sum_y / [llength $points]}]]
+  }
+  set worst 0.0
+  set worst_cell ""
+  if {$centres ne {}} {
+    foreach cell $cells {
+      lassign $cell name x y
+      set nearest {}
+      foreach centre $centres {
+        set distance [expr {abs($x - [lindex $centre 0]) + abs($y - [lindex $centre 1])}]
+        if {$nearest eq {} || $distance < $nearest} {
+          set nearest $distance
+        }
+      }
+      if {$nearest > $worst} {
+        set worst $nearest
+        set worst_cell $name
+      }
+    }
+  }
+  report [expr {[llength $centres] > 0 && [llength $cells] > 0 && $worst <= $bound}] "spare reach" \
+    "[llength $centres] groups, farthest of [llength $cells] logic cells [format %.1f $worst] um from a group\
+    ($worst_cell), at most $bound"
+}
+
 # Utilization at the floorplan: cells, taps and macros over the core
 proc utilization {} {
   set block [ord::get_db_block]
@@ -511,6 +564,7 @@ switch $level {
     report [expr {$profiles == 4 && $outward == 4}] "profile memories" \
       "$profiles in the spine, $outward with pins facing outward"
     check_keepouts 0.9
+    check_spare_reach 76.7
 
     # Scan
     set on_chain [check_chains 8]
@@ -684,6 +738,38 @@ switch $level {
       }
     }
     report [expr {$misplaced == 0}] "clock pins" "core_clk and core_rst_n: $misplaced outside the gap between lanes 1 and 2"
+
+    # Lane output registers beside their result pins
+    set outputs [dict create]
+    foreach inst [$block getInsts] {
+      if {[regexp {^u_return\.lane_(valid|mark|drop|color)\\\[(\d+)\\\]} [$inst getName] -> bus bit]} {
+        dict set outputs $bus$bit $inst
+      }
+    }
+    foreach lane {0 1 2 3} {
+      set pins [list valid$lane lane${lane}_res_valid mark$lane lane${lane}_res_mark drop$lane lane${lane}_res_drop \
+        color[expr {2 * $lane}] "lane${lane}_res_color\[0\]" color[expr {2 * $lane + 1}] "lane${lane}_res_color\[1\]"]
+      set found 0
+      set worst 0.0
+      set worst_name ""
+      foreach {register pin} $pins {
+        if {![dict exists $outputs $register] || ![dict exists $pin_y $pin]} {
+          continue
+        }
+        incr found
+        set inst [dict get $outputs $register]
+        set box [$inst getBBox]
+        set pin_box [[$block findBTerm $pin] getBBox]
+        set distance [microns [expr {abs([$box xCenter] - [$pin_box xCenter]) + abs([$box yCenter] - [$pin_box yCenter])}]]
+        if {$distance > $worst} {
+          set worst $distance
+          set worst_name [$inst getName]
+        }
+      }
+      report [expr {$found == 5 && $worst <= 40.0}] "lane $lane output registers" \
+        "$found of 5, farthest [format %.1f $worst] um from its pin ($worst_name), at most 40"
+    }
+    check_spare_reach 76.7
 
     # Scan
     set on_chain [check_chains 8]
