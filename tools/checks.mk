@@ -416,6 +416,7 @@ fault-clock-report-leaf: $(FLAT_BANK_NETLIST) $(SIGNOFF_BANK_OUT)/parasitics/SS.
 # The rules run in the layout tool, which reads its own databases. The bad
 # input raises the bank's routing to M6 and must fail on that rule alone.
 .PHONY: check-floorplan-bank check-floorplan-top check-floorplan-reject check-floorplan-strip check-floorplan-strip-reject
+.PHONY: check-floorplan-strip-output-reject check-floorplan-strip-spares-reject check-floorplan-top-spares-reject
 
 define floorplan_rules
 mkdir -p $(CHECKS_BUILD)/floorplan
@@ -448,6 +449,32 @@ check-floorplan-strip-reject: $(policer_strip_RESULTS)/3_place.odb scripts/check
 	  test $$status -ne 0 && grep -q '^FAIL pin order' $(CHECKS_BUILD)/floorplan/strip_reject/rules.log \
 	  && grep -q '^FAIL lane 3 pins' $(CHECKS_BUILD)/floorplan/strip_reject/rules.log \
 	  && test "$$(grep -c '^FAIL' $(CHECKS_BUILD)/floorplan/strip_reject/rules.log)" = 2
+
+# A top's rules on a faulty copy of its placed layout, where exactly one rule
+# must fail: $(1) fault script, $(2) placed database, $(3) layout settings,
+# $(4) pin order file, $(5) folder, $(6) the rule
+define floorplan_reject
+mkdir -p $(CHECKS_BUILD)/floorplan/$(5)
+FAULT_DB=$(2) FAULT_OUT=$(CHECKS_BUILD)/floorplan/$(5)/policer.odb \
+  $(LAYPNR) -exit $(1) > $(CHECKS_BUILD)/floorplan/$(5)/fault.log 2>&1 \
+  || (tail -20 $(CHECKS_BUILD)/floorplan/$(5)/fault.log; exit 1)
+STAGE=place LAYOUT_DB=$(CHECKS_BUILD)/floorplan/$(5)/policer.odb LEVEL_CONFIG=$(3) PIN_ORDER=$(4) \
+  $(LAYPNR) -exit -no_init scripts/check_floorplan.tcl > $(CHECKS_BUILD)/floorplan/$(5)/rules.log 2>&1; \
+  status=$$?; grep -E '^FAIL|rules failed' $(CHECKS_BUILD)/floorplan/$(5)/rules.log; \
+  test $$status -ne 0 && grep -q '^FAIL $(6):' $(CHECKS_BUILD)/floorplan/$(5)/rules.log \
+  && test "$$(grep -c '^FAIL' $(CHECKS_BUILD)/floorplan/$(5)/rules.log)" = 1
+endef
+
+# Lane 0's output valid register moved into lane 3's quarter
+check-floorplan-strip-output-reject: $(policer_strip_RESULTS)/3_place.odb scripts/check_floorplan.tcl tests/faults/strip_output_moved.tcl
+	$(call floorplan_reject,tests/faults/strip_output_moved.tcl,$(policer_strip_RESULTS)/3_place.odb,flow/policer_strip/config.mk,doc/strip_pin_order.csv,strip_output_reject,lane 0 output registers)
+
+# The spare groups of the south half moved into the top row
+check-floorplan-strip-spares-reject: $(policer_strip_RESULTS)/3_place.odb scripts/check_floorplan.tcl tests/faults/spares_moved_north.tcl
+	$(call floorplan_reject,tests/faults/spares_moved_north.tcl,$(policer_strip_RESULTS)/3_place.odb,flow/policer_strip/config.mk,doc/strip_pin_order.csv,strip_spares_reject,spare reach)
+
+check-floorplan-top-spares-reject: $(policer_RESULTS)/3_place.odb scripts/check_floorplan.tcl tests/faults/spares_moved_north.tcl
+	$(call floorplan_reject,tests/faults/spares_moved_north.tcl,$(policer_RESULTS)/3_place.odb,flow/policer/config.mk,doc/ingress_pin_order.csv,top_spares_reject,spare reach)
 
 check-floorplan-reject: $(meter_bank_RESULTS)/3_place.odb scripts/check_floorplan.tcl tests/cases/bank_config_routing_m6.mk
 	mkdir -p $(CHECKS_BUILD)/floorplan
