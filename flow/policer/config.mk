@@ -59,6 +59,9 @@ export POST_RESIZE_TCL = $(POLICER_DIR)/place_repair.tcl
 # The bank's chains hold 1,701 and 301 flops (flow/meter_bank/config.mk).
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/spares_scan.tcl
 export SPARE_GROUPS = core_clk 23 mgmt_clk 1
+# The cuts by area left the spine's south end, next to the south banks'
+# pins, up to 79 um from a group; two groups move there.
+export SPARE_REACH_GROUPS = 2
 export SCAN_STITCH_TCL = $(POLICER_DIR)/scan_stitch.tcl
 export BANK_SCAN_LENGTHS = 1701 301
 

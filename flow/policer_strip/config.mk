@@ -74,8 +74,11 @@ export PRE_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/tools/hooks/router_top.tcl
 export POST_RESIZE_TCL = $(STRIP_DIR)/place_repair.tcl
 
 # Spare cells and scan chains, after global placement, as in the compact top
+# The groups go at an even pitch over the height (about 15 um), since the
+# cuts by area left the strip's south quarter two groups at one end of it.
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/spares_scan.tcl
 export SPARE_GROUPS = core_clk 23 mgmt_clk 1
+export SPARE_SPREAD = height
 export SCAN_STITCH_TCL = $(POLICER_DIR)/scan_stitch.tcl
 export BANK_SCAN_LENGTHS = 1701 301
 

@@ -2,10 +2,11 @@
 #
 # SPARE_GROUPS lists each clock with its number of groups, the main clock
 # first, for example "core_clk 23 mgmt_clk 1". The main clock's groups are
-# spread over every placed logic cell by area; another clock's groups sit
-# among its own flops. Every input is tied low and every output is left
-# open. The flops are clocked from their clock port and take scan_en, so the
-# tree builder balances them and the stitching puts them on a chain.
+# spread over every placed logic cell by area, or by height with
+# SPARE_SPREAD=height; another clock's groups sit among its own flops. Every
+# input is tied low and every output is left open. The flops are clocked
+# from their clock port and take scan_en, so the tree builder balances them
+# and the stitching puts them on a chain.
 
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -149,6 +150,163 @@ proc anchors {entries count} {
     [anchors [lrange $sorted $cut end] [expr {$count - $first}]]]
 }
 
+# Anchors by clock
+set points [dict create]
+foreach {clock count} $::env(SPARE_GROUPS) {
+  if {![dict exists $cells $clock]} {
+    error "spares: no placed cells on $clock"
+  }
+  dict set points $clock [anchors [dict get $cells $clock] $count]
+}
+
+# With SPARE_SPREAD set to height, the main clock's groups go by distance
+# instead: every group of the level takes a slot at an even pitch over the
+# height of the main clock's logic, and another clock's group keeps its
+# place among its own flops and gives up the slot nearest it. A main clock
+# group sits at the area-weighted median x of the logic in its slot's band.
+# A tall, narrow level so gets a group every pitch of its height, where the
+# cuts by area leave its thin ends short.
+proc median_x {entries} {
+  set total 0.0
+  foreach entry $entries {
+    set total [expr {$total + [lindex $entry 3]}]
+  }
+  set sum 0.0
+  foreach entry [lsort -integer -index 1 $entries] {
+    set sum [expr {$sum + [lindex $entry 3]}]
+    if {$sum >= 0.5 * $total} {
+      return [lindex $entry 1]
+    }
+  }
+}
+
+proc height_anchors {entries count others} {
+  set ys [lsort -integer [lmap entry $entries {lindex $entry 2}]]
+  set bottom [lindex $ys 0]
+  set slots [expr {$count + [llength $others]}]
+  set pitch [expr {double([lindex $ys end] - $bottom) / $slots}]
+  set free {}
+  for {set slot 0} {$slot < $slots} {incr slot} {
+    lappend free [expr {round($bottom + ($slot + 0.5) * $pitch)}]
+  }
+  foreach point $others {
+    set nearest 0
+    for {set index 1} {$index < [llength $free]} {incr index} {
+      if {abs([lindex $free $index] - [lindex $point 1]) < abs([lindex $free $nearest] - [lindex $point 1])} {
+        set nearest $index
+      }
+    }
+    set free [lreplace $free $nearest $nearest]
+  }
+  set result {}
+  foreach y $free {
+    set band {}
+    foreach entry $entries {
+      if {abs([lindex $entry 2] - $y) <= $pitch / 2} {
+        lappend band $entry
+      }
+    }
+    if {$band eq {}} {
+      set band $entries
+    }
+    lappend result [list [median_x $band] $y]
+  }
+  puts "spares: slots at a pitch of [format %.2f [ord::dbu_to_microns [expr {round($pitch)}]]] um"
+  return $result
+}
+
+if {[info exists ::env(SPARE_SPREAD)] && $::env(SPARE_SPREAD) eq "height"} {
+  set others {}
+  dict for {clock clock_points} $points {
+    if {$clock ne $main_clock} {
+      lappend others {*}$clock_points
+    }
+  }
+  dict set points $main_clock [height_anchors [dict get $cells $main_clock] \
+    [llength [dict get $points $main_clock]] $others]
+} elseif {[info exists ::env(SPARE_SPREAD)] && $::env(SPARE_SPREAD) ne "area"} {
+  error "spares: SPARE_SPREAD is '$::env(SPARE_SPREAD)', not area or height"
+}
+
+# With SPARE_REACH_GROUPS set, that many of the main clock's groups move,
+# one at a time, from where they stand nearest another group to the logic
+# cell farthest from every group. A cell that global placement left over a
+# macro doesn't count, since legalization moves it into the rows.
+proc distance {from to} {
+  return [expr {abs([lindex $from 0] - [lindex $to 0]) + abs([lindex $from 1] - [lindex $to 1])}]
+}
+
+set reach_groups 0
+if {[info exists ::env(SPARE_REACH_GROUPS)]} {
+  set reach_groups $::env(SPARE_REACH_GROUPS)
+}
+if {$reach_groups > 0} {
+  set macros {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      lappend macros [$inst getBBox]
+    }
+  }
+  set candidates {}
+  foreach entry [dict get $cells $main_clock] {
+    lassign $entry inst x y
+    set over 0
+    foreach box $macros {
+      if {$x > [$box xMin] && $x < [$box xMax] && $y > [$box yMin] && $y < [$box yMax]} {
+        set over 1
+        break
+      }
+    }
+    if {!$over} {
+      lappend candidates [list $x $y]
+    }
+  }
+  for {set move 0} {$move < $reach_groups} {incr move} {
+    set main [dict get $points $main_clock]
+    set others {}
+    dict for {clock clock_points} $points {
+      if {$clock ne $main_clock} {
+        lappend others {*}$clock_points
+      }
+    }
+    set crowded 0
+    set crowded_distance {}
+    for {set index 0} {$index < [llength $main]} {incr index} {
+      foreach other [concat [lreplace $main $index $index] $others] {
+        set gap [distance [lindex $main $index] $other]
+        if {$crowded_distance eq {} || $gap < $crowded_distance} {
+          set crowded $index
+          set crowded_distance $gap
+        }
+      }
+    }
+    set from [lindex $main $crowded]
+    set main [lreplace $main $crowded $crowded]
+    set farthest {}
+    set farthest_distance -1
+    foreach candidate $candidates {
+      set nearest {}
+      foreach point [concat $main $others] {
+        set gap [distance $candidate $point]
+        if {$nearest eq {} || $gap < $nearest} {
+          set nearest $gap
+        }
+      }
+      if {$nearest > $farthest_distance} {
+        set farthest_distance $nearest
+        set farthest $candidate
+      }
+    }
+    lappend main $farthest
+    dict set points $main_clock $main
+    puts [format "spares: group moved from (%.1f, %.1f), %.1f um from another, to (%.1f, %.1f), %.1f um from every group" \
+      [ord::dbu_to_microns [lindex $from 0]] [ord::dbu_to_microns [lindex $from 1]] \
+      [ord::dbu_to_microns $crowded_distance] \
+      [ord::dbu_to_microns [lindex $farthest 0]] [ord::dbu_to_microns [lindex $farthest 1]] \
+      [ord::dbu_to_microns $farthest_distance]]
+  }
+}
+
 # Free sites
 # Each row segment keeps a list of taken spans: fixed cells, blockages and
 # the spares placed so far. Logic cells are not legal yet and don't count.
@@ -246,11 +404,8 @@ set scan_en [port_net $block scan_en]
 set group 0
 set spares 0
 foreach {clock count} $::env(SPARE_GROUPS) {
-  if {![dict exists $cells $clock]} {
-    error "spares: no placed cells on $clock"
-  }
   set clock_net [port_net $block $clock]
-  foreach point [anchors [dict get $cells $clock] $count] {
+  foreach point [dict get $points $clock] {
     lassign $point anchor_x anchor_y
     set prefix [format "spare_g%02d" $group]
     set low [odb::dbNet_create $block ${prefix}_low]
