@@ -1503,15 +1503,36 @@ that repair buffers and legalization are not pushed out of them (strip runs
 * the ``mgmt_clk`` side of the management block (port handshake, held
   address and data, reset synchronizer) stands in the north 20 um beside its
   pins;
+* each lane's output registers (``u_return.lane_valid``, ``lane_color``,
+  ``lane_mark`` and ``lane_drop`` of the lane) and the inverters behind them
+  stand in a box 4 um wide at the west end of the rows, over the span of the
+  lane's result pins and four rows more at either end; the middle region
+  leaves out the boxes of lanes 1 and 2, which lie beside it;
 * each lane's profile memory, with its address logic in front of its pins,
-  and each lane's return and output registers are left to the placer, which
-  keeps them in the lane's quarter or between it and the middle.
+  and the return registers are left to the placer. The return registers
+  stay where the four banks' results meet, because their path to the output
+  registers has a whole cycle, while the output registers have only the
+  cycle less the 450 ps output delay to reach their pins.
 
 A region takes its unit's registers by name and the logic that only they
 feed or drive. For the middle region, inputs from outside sources (other
 units' registers, the banks' sweep requests and the logic that only they
 feed) neither keep a cell out nor bring it in, so that the arbiters' logic
-joins its registers.
+joins its registers. An output region takes only its registers and the
+cells that they alone feed: the logic that only drives them would bring in
+the return register and the OR of the four banks.
+
+The floorplan rules hold every output register of each new placement within
+40 um of its own result pin (Manhattan, from the register's centre to the
+pin's). The bound follows from the box. Its east edge lies 22.7 um from the
+west edge (the memory column, its halo and the box's 4 um), and its far end
+9.2 um along the edge from a lane's outermost result pin (four pin pitches
+of 2.04 um and the four rows of margin), so no point of the box is more
+than 32.0 um from any of the lane's result pins. The other 8 um are for
+the legalizer, which moves the registers after the regions are taken off.
+In release 3.0 lane 0's output registers stood up to 207 um from their
+pins and lane 3's 70 um. With the regions the farthest register of any lane
+is 30.5 um from its pin at placement.
 
 Clock tree of the strip
 ^^^^^^^^^^^^^^^^^^^^^^^
@@ -1725,12 +1746,41 @@ Left movable in a first trial, the groups in the top's band were pushed up
 to 100 um into the spine by the legalizer, which moves cells out of the
 crowded lane clusters under the pins (up to 136 um in release 1.1 as well).
 
+The cuts put a group where most of its share's logic is, so a share's thin
+end can lie far from it. Both tops therefore place some or all of their
+groups by distance:
+
+* the compact top moves two of the groups that the cuts give it
+  (``SPARE_REACH_GROUPS``), one at a time, from where a group stands nearest
+  another to the logic cell farthest from every group. A cell that global
+  placement left over a macro does not count, since legalization moves it
+  into the rows. The cuts had put two pairs of groups 8 and 13 um apart in
+  the spine west of the SRAMs, and left the spine's south end, beside the
+  south banks' pins, 79.2 um from a group. The other 21 groups keep their
+  places;
+* the strip spreads its groups over its height (``SPARE_SPREAD``). Its 24
+  groups take slots at an even pitch over the height of its logic, 14.9 um.
+  The ``mgmt_clk`` group keeps its place among its own flops and gives up
+  the slot nearest it, the north one, and each ``core_clk`` group sits at
+  the area-weighted median x of the logic in its slot's band. The cuts had
+  left the south quarter two groups at its north end, 103.9 um from its
+  farthest cell.
+
+The floorplan rules of both tops hold every logic cell of each new placement
+within 76.7 um of the centre of a group (Manhattan, from the cell's centre).
+That is the compact top's farthest cell of release 1.2 (below), a fixed
+bound, so that a later layout cannot drift past it.
+
 In the bank, four groups sit in the middle band and six in each of the
-north and south halves of the logic east of the register files. At the top,
-fifteen ``core_clk`` groups sit in the band (three, four, four and four over
-lanes 0 to 3), eight in the spine (five west of the SRAMs' middle and three
-east of it), and the ``mgmt_clk`` group at the west end of the band in the
-management block. The spare maps in the hand-off give every spare's place.
+north and south halves of the logic east of the register files. At the
+compact top, fifteen ``core_clk`` groups sit in the band (three, four, four
+and four over lanes 0 to 3), eight in the spine (four west of the SRAMs'
+middle and four east of it, one of each at the south end), and the
+``mgmt_clk`` group at the west end of the band in the management block. The
+strip's groups stand one a slot from y 11.4 to 353.5 um, the ``mgmt_clk``
+group in the north one. Spares are 50.0 um2 at either top, 1.8% of the
+routed cell area (2,754 and 2,798 um2). The spare maps in the hand-off give
+every spare's place.
 
 The reach report of each level's flow (``spare_reach.rpt``, from
 ``flow/scripts/spare_reach.tcl`` over the regions that
@@ -1784,6 +1834,38 @@ cells in strips 5 um high across the full width instead. The east half of
 the spine then shared its groups with the west half by the order of the walk
 and got one of nine, with its logic up to 99.5 um from a group (median
 29.6 um, 95th percentile 60.5 um).
+
+With the groups placed by distance, the same report over the tops' region
+files gives, against the routed layouts of release 3.0:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Median (um), release 3.0
+     - Farthest (um), release 3.0
+     - Median (um)
+     - Farthest (um)
+   * - compact top, whole
+     - 9.3
+     - 79.2
+     - 9.5
+     - 52.1
+   * - compact top, spine west and east
+     - 12.7 and 14.0
+     - 72.9 and 79.2
+     - 14.0 and 14.2
+     - 40.7 and 52.1
+   * - strip, whole
+     - 7.8
+     - 103.9
+     - 8.8
+     - 31.2
+   * - strip, north and south quarters
+     - 10.5 and 12.6
+     - 38.1 and 103.9
+     - 8.0 and 6.0
+     - 29.1 and 31.2
 
 The bank is hardened once, so its spares serve all four instances. A bank
 change is made once in the bank's database and appears in all four
