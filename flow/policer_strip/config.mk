@@ -50,6 +50,10 @@ export POLICER_STRIP_MIDDLE_HEIGHT = 170
 export POLICER_STRIP_MIDDLE_UNITS = u_queue* u_arbiter* u_time.* u_mgmt_regs.* u_ecc.* u_init.*
 export POLICER_STRIP_MEMORY_FRONT = 0
 export POLICER_STRIP_MANAGEMENT_HEIGHT = 20
+# Lane output registers: a box 4 um wide at the west end of the rows, over
+# the lane's result pins and four rows more either side
+export POLICER_STRIP_OUTPUT_WIDTH = 4
+export POLICER_STRIP_OUTPUT_MARGIN = 1.08
 
 # Pins, all on the west edge (pins.tcl)
 export POLICER_PIN_ORDER = $(PROJECT_ROOT)/doc/strip_pin_order.csv
@@ -70,8 +74,11 @@ export PRE_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/tools/hooks/router_top.tcl
 export POST_RESIZE_TCL = $(STRIP_DIR)/place_repair.tcl
 
 # Spare cells and scan chains, after global placement, as in the compact top
+# The groups go at an even pitch over the height (about 15 um), since the
+# cuts by area left the strip's south quarter two groups at one end of it.
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/spares_scan.tcl
 export SPARE_GROUPS = core_clk 23 mgmt_clk 1
+export SPARE_SPREAD = height
 export SCAN_STITCH_TCL = $(POLICER_DIR)/scan_stitch.tcl
 export BANK_SCAN_LENGTHS = 1701 301
 
