@@ -187,6 +187,22 @@ proc drive_port {block name net enable} {
     }
 }
 
+# A scan input reaches its first flop or bank through a buffer beside its
+# pin, which sign-off wants at every port. Nothing reads scan_in before the
+# stitch, so port buffering gave it none, and where no repair buffer came
+# later the bank's pin hung on the port.
+proc input_net {block name} {
+    set bterm [$block findBTerm $name]
+    set net [port_net $block $name]
+    set label [string map {[ _ ] {}} $name]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] ${label}_buffer]
+    place_at_pin $buffer $bterm
+    [$buffer findITerm A] connect $net
+    set buffered [odb::dbNet_create $block ${label}_buffered]
+    [$buffer findITerm Y] connect $buffered
+    return $buffered
+}
+
 # Links a list of flops behind a net and returns the last flop's output
 proc link {block previous flops} {
     foreach entry $flops {
@@ -285,14 +301,14 @@ place_at_pin $tree [$block findBTerm scan_en]
 
 # chains 0 to 3: the long chain of one bank each
 foreach chain {0 1 2 3} bank {u_bank0 u_bank1 u_bank2 u_bank3} {
-    set net [through_bank $block [port_net $block "scan_in\[$chain\]"] $bank 0]
+    set net [through_bank $block [input_net $block "scan_in\[$chain\]"] $bank 0]
     drive_port $block "scan_out\[$chain\]" $net $enable
     puts "scan chain $chain: $bank chain 0"
 }
 
 # chains 4 to 6: short bank chains, then a run
 foreach {chain banks} $short_chains run $runs {
-    set net [port_net $block "scan_in\[$chain\]"]
+    set net [input_net $block "scan_in\[$chain\]"]
     foreach bank $banks {
         set net [through_bank $block $net $bank 1]
     }
@@ -302,7 +318,7 @@ foreach {chain banks} $short_chains run $runs {
 }
 
 # chain 7: management flops
-set net [link $block [port_net $block "scan_in\[7\]"] [serpentine $mgmt_flops $strip]]
+set net [link $block [input_net $block "scan_in\[7\]"] [serpentine $mgmt_flops $strip]]
 drive_port $block "scan_out\[7\]" $net $enable
 puts "scan chain 7: [llength $mgmt_flops] mgmt_clk flops"
 
