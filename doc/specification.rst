@@ -1561,7 +1561,7 @@ than 32.0 um from any of the lane's result pins. The other 8 um are for
 the legalizer, which moves the registers after the regions are taken off.
 In release 3.0 lane 0's output registers stood up to 207 um from their
 pins and lane 3's 70 um. With the regions the farthest register of any lane
-is 30.5 um from its pin at placement.
+is 31.2 um from its pin at placement (strip run 16).
 
 Clock tree of the strip
 ^^^^^^^^^^^^^^^^^^^^^^^
@@ -1863,7 +1863,8 @@ and got one of nine, with its logic up to 99.5 um from a group (median
 29.6 um, 95th percentile 60.5 um).
 
 With the groups placed by distance, the same report over the tops' region
-files gives, against the routed layouts of release 3.0:
+files gives, against the routed layouts of release 3.0 (top run 38 and strip
+run 16 of release 3.1):
 
 .. list-table::
    :header-rows: 1
@@ -1876,23 +1877,23 @@ files gives, against the routed layouts of release 3.0:
    * - compact top, whole
      - 9.3
      - 79.2
-     - 9.5
-     - 52.1
+     - 9.4
+     - 45.7
    * - compact top, spine west and east
      - 12.7 and 14.0
      - 72.9 and 79.2
-     - 14.0 and 14.2
-     - 40.7 and 52.1
+     - 13.8 and 14.3
+     - 39.1 and 45.7
    * - strip, whole
      - 7.8
      - 103.9
      - 8.8
-     - 31.2
+     - 31.0
    * - strip, north and south quarters
      - 10.5 and 12.6
      - 38.1 and 103.9
-     - 8.0 and 6.0
-     - 29.1 and 31.2
+     - 8.1 and 6.0
+     - 29.3 and 31.0
 
 The bank is hardened once, so its spares serve all four instances. A bank
 change is made once in the bank's database and appears in all four
