@@ -55,10 +55,15 @@ set_output_delay {*}$core_outside -max 450 $lane_outputs
 # run 34, with 15 ps more for both, a lane output kept only 0.8 ps at FF,
 # where the banks' registers see the clock about 50 ps after the top's return
 # flops. Read alone, as the layout flow reads this file, the lane inputs
-# count their hold with 15 ps more and the lane outputs with 30 ps more, so
-# that the layout keeps that room; sign-off's constraints keep 0.
+# count their hold with 15 ps more and the lane outputs with 20 ps more, so
+# that the layout keeps that room; sign-off's constraints keep 0. The lane
+# outputs had 30 ps until top run 39 (release 3.1's first build), where the
+# flow's hold buffers on lane1_res_mark left flat setup at SS 3.4 ps short
+# and its flat hold at FF 67.9 ps long; the strip keeps 30 ps.
 set lane_input_hold_room [expr {$read_alone ? 15 : 0}]
-set lane_output_hold_room [expr {$read_alone ? 30 : 0}]
+if {![info exists lane_output_hold_room]} {
+  set lane_output_hold_room [expr {$read_alone ? 20 : 0}]
+}
 set_input_delay {*}$core_outside -min [expr {-$lane_input_hold_room}] $lane_inputs
 set_output_delay {*}$core_outside -min [expr {-$lane_output_hold_room}] $lane_outputs
 
@@ -83,6 +88,20 @@ set_output_delay {*}$core_outside 0 $core_scan_out
 set_input_delay {*}$mgmt_outside 0 [get_ports {scan_in[7]}]
 set_output_delay {*}$mgmt_outside 0 [get_ports {scan_out[7]}]
 set_max_delay $core_period -ignore_clock_latency -from [get_ports {scan_in[*]}]
+
+# In functional mode a scan input keeps only a wire bound, which ignores
+# clock latency. At a bank's scan input the bank's timing view credits the
+# bank's own clock insertion (registers 150 to 175 ps after the pin at SS)
+# against the input buffers behind the pin, so the flow saw 125 ps of slack
+# where flat timing, which counts those buffers in full, saw -35.2 ps on the
+# strip's run from its scan pins to u_bank3 (strip run 05), and -23.2 ps on
+# the compact top's run to u_bank2 (top run 40). Read alone, the bound to a
+# bank's scan input is shorter by the banks' insertion.
+if {$read_alone} {
+  set bank_insertion 175
+  set_max_delay [expr {$core_period - $bank_insertion}] -ignore_clock_latency \
+    -from [get_ports {scan_in[*]}] -to [get_pins {u_bank*/scan_in[*]}]
+}
 
 # The clocks are asynchronous. Every crossing goes through a synchronizer or
 # is sampled under a synchronized handshake, so only its wire delay is bounded

@@ -63,14 +63,23 @@ set_output_delay {*}$mgmt_outside -min 0 $mgmt_outputs
 # A capture leaves scan_en low, so the gates hold scan_out at 0, and the
 # captured bit of each chain's last flop reaches its pin only when scan_en
 # rises, ahead of the first shift edge. The path from the scan_en pin through
-# a gate to the scan_out buffer's output is held to 250 ps, which a gate
-# beside its pin meets and a gate fed from the end of the scan-enable
-# buffering misses. The bound ends at the buffer, inside the block, so that
-# the scan outputs' 2000 ps output delay stays out of it.
-set scan_out_drivers [get_pins -quiet {scan_out_*_buffer/Y}]
-if {[llength $scan_out_drivers] > 0} {
-  set_max_delay 250 -from [get_ports scan_en] -to $scan_out_drivers
-}
+# a gate to scan_out is held to 250 ps, which a gate beside its pin meets and
+# a gate fed from the end of the scan-enable buffering misses. A delay bound
+# to an output port would count the port's 2000 ps output delay, and timers
+# take no inner pin as its end, so the bound is an input delay instead:
+# scan_en arrives at the latest 250 ps, plus the uncertainty, before the
+# scan outputs' 2000 ps output delay begins, and at the earliest with the
+# clock, like every input. Each chain's scan_out is timed on its own
+# clock, so the launch of scan_en under the other clock is false.
+set scan_en_bound 250
+set scan_en_delay [expr {10000 - 2000 - 30 - $scan_en_bound}]
+set_input_delay {*}$core_outside -max $scan_en_delay [get_ports scan_en]
+set_input_delay {*}$core_outside -min 0 [get_ports scan_en]
+set_input_delay {*}$mgmt_outside -max $scan_en_delay -add_delay [get_ports scan_en]
+set_input_delay {*}$mgmt_outside -min 0 -add_delay [get_ports scan_en]
+set_false_path -from [get_clocks core_clk] -through [get_ports scan_en] -to [get_ports {scan_out[7]}]
+set_false_path -from [get_clocks mgmt_clk] -through [get_ports scan_en] \
+  -to [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
 
 # The management chain shifts on mgmt_clk alone, and the two clocks still meet
 # at the crossings, which keep the same bound as in functional mode.
