@@ -414,6 +414,10 @@ set_input_delay 0.0000 -clock [get_clocks {mgmt_clk}] -min -add_delay -reference
 set_input_delay 2000.0000 -clock [get_clocks {mgmt_clk}] -max -add_delay -reference_pin [get_pins {u_mgmt_port.held_wdata[5]$_DFFE_PP_/CLK}] [get_ports {mgmt_wdata[9]}]
 set_input_delay 0.0000 -clock [get_clocks {mgmt_clk}] -min -add_delay -reference_pin [get_pins {u_mgmt_port.held_wdata[5]$_DFFE_PP_/CLK}] [get_ports {mgmt_write}]
 set_input_delay 2000.0000 -clock [get_clocks {mgmt_clk}] -max -add_delay -reference_pin [get_pins {u_mgmt_port.held_wdata[5]$_DFFE_PP_/CLK}] [get_ports {mgmt_write}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_queue0.entries[0][16]$_DFFE_PP_/CLK}] [get_ports {scan_en}]
+set_input_delay 7720.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_queue0.entries[0][16]$_DFFE_PP_/CLK}] [get_ports {scan_en}]
+set_input_delay 0.0000 -clock [get_clocks {mgmt_clk}] -min -add_delay -reference_pin [get_pins {u_mgmt_port.held_wdata[5]$_DFFE_PP_/CLK}] [get_ports {scan_en}]
+set_input_delay 7720.0000 -clock [get_clocks {mgmt_clk}] -max -add_delay -reference_pin [get_pins {u_mgmt_port.held_wdata[5]$_DFFE_PP_/CLK}] [get_ports {scan_en}]
 set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_queue0.entries[0][16]$_DFFE_PP_/CLK}] [get_ports {scan_in[0]}]
 set_input_delay 2000.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_queue0.entries[0][16]$_DFFE_PP_/CLK}] [get_ports {scan_in[0]}]
 set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_queue0.entries[0][16]$_DFFE_PP_/CLK}] [get_ports {scan_in[1]}]
@@ -572,16 +576,6 @@ set_max_delay -ignore_clock_latency\
 set_max_delay -ignore_clock_latency\
     -from [get_ports {mgmt_rst_n}]\
     -to [get_pins {u_mgmt_reset.u_sync.first_stage$_DFF_P_/D}] 1000.0000
-set_max_delay\
-    -from [get_ports {scan_en}]\
-    -to [list [get_pins {scan_out_0_buffer/Y}]\
-           [get_pins {scan_out_1_buffer/Y}]\
-           [get_pins {scan_out_2_buffer/Y}]\
-           [get_pins {scan_out_3_buffer/Y}]\
-           [get_pins {scan_out_4_buffer/Y}]\
-           [get_pins {scan_out_5_buffer/Y}]\
-           [get_pins {scan_out_6_buffer/Y}]\
-           [get_pins {scan_out_7_buffer/Y}]] 250.0000
 set_false_path -hold\
     -from [get_clocks {core_clk}]\
     -to [get_clocks {mgmt_clk}]
@@ -591,6 +585,20 @@ set_false_path -hold\
 set_false_path -hold\
     -from [list [get_ports {core_rst_n}]\
            [get_ports {mgmt_rst_n}]]
+set_false_path\
+    -from [get_clocks {core_clk}]\
+    -through [get_ports {scan_en}]\
+    -to [get_ports {scan_out[7]}]
+set_false_path\
+    -from [get_clocks {mgmt_clk}]\
+    -through [get_ports {scan_en}]\
+    -to [list [get_ports {scan_out[0]}]\
+           [get_ports {scan_out[1]}]\
+           [get_ports {scan_out[2]}]\
+           [get_ports {scan_out[3]}]\
+           [get_ports {scan_out[4]}]\
+           [get_ports {scan_out[5]}]\
+           [get_ports {scan_out[6]}]]
 ###############################################################################
 # Environment
 ###############################################################################
