@@ -605,7 +605,7 @@ the changes were made.
      - medium
      - The gates take ``scan_en`` from the pin's buffer, ahead of
        ``scan_en_tree``. Shift mode holds the root at 1, not the pin, and
-       bounds the pin to each ``scan_out`` buffer's output at 250 ps. The
+       bounds the pin to each ``scan_out`` at 250 ps. The
        scan simulation captures once and checks the first unload bit of
        every chain.
      - sign-off's shift-mode timing of the bound; the floorplan rule

@@ -462,7 +462,8 @@ driven by a ``BUFx4_ASAP7_75t_R``, and every output with a 5 fF load.
      -
    * - ``scan_en`` to ``scan_out`` in shift mode
      - none
-     - 250 ps from the ``scan_en`` pin to each ``scan_out`` buffer's output
+     - 250 ps from the ``scan_en`` pin to each ``scan_out`` pin, as an input
+       delay of 7,720 ps on ``scan_en`` in the 10 ns shift cycle
      -
    * - ``core_rst_n``, ``mgmt_rst_n``
      - none
@@ -534,8 +535,10 @@ Each chain ends in an AND with ``scan_en`` beside its ``scan_out`` pin, so
 bit in shift mode. The gates take ``scan_en`` from the pin's buffer, ahead of
 the buffer tree. After a capture the first bit of every unload appears at
 ``scan_out`` when ``scan_en`` rises, and the block holds that path to 250 ps
-from the ``scan_en`` pin to the ``scan_out`` buffer's output (about 60 ps in
-the layouts). The chip must raise ``scan_en`` early enough before the
+from the ``scan_en`` pin to each ``scan_out`` pin (about 130 ps at SS in the
+layouts). The shift constraints write it as an input delay of 7,720 ps on
+``scan_en``, which leaves 250 ps before the scan outputs' 2,000 ps output
+delay. The chip must raise ``scan_en`` early enough before the
 tester's strobe to cover that and its own wires to the pins.
 
 .. list-table::
@@ -660,9 +663,7 @@ Open items at hand-off
   written with the scan-enable buffering held at 1 and the ``scan_en`` pin
   live.
 * The Liberty views leave out the exceptions that end at a pin (the reset
-  pins' wire bound to their synchronizers and the shift-mode bound from
-  ``scan_en`` to the ``scan_out`` buffers),
-  so they time ``core_rst_n`` and ``mgmt_rst_n`` against their clocks in one
+  pins' wire bound to their synchronizers), so they time ``core_rst_n`` and ``mgmt_rst_n`` against their clocks in one
   cycle, which is tighter than the constraints.
 * The Liberty views and the constraints were written from the layout's own
   extraction, so that they need no sign-off output, and the SPEF files are

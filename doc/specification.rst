@@ -561,13 +561,17 @@ every unload. A pattern captures with ``scan_en`` low, so the gate holds
 ``scan_out`` at 0, and the captured bit reaches the pin only when ``scan_en``
 rises, before the first shift edge, where the tester strobes it. The
 ``shift`` constraints hold ``scan_en_tree``'s output at 1 instead of the pin,
-and bound the pin to each ``scan_out`` buffer's output at 250 ps. A gate
-beside its pin takes about 60 ps, while a gate fed from the far end of the
-scan-enable buffering would miss the bound by far (the compact top's far end
-is 1.5 ns from the pin at SS, a chain of 14 buffers after ``scan_en_tree``). The bound ends
-at the buffer, inside the block, because the scan outputs' 2,000 ps output
-delay would otherwise count in it and the limits allow no delay bound over
-one core period. The floorplan rules check that every ``scan_out`` is driven
+and hold the path from the pin to each ``scan_out`` to 250 ps. A gate
+beside its pin takes about 130 ps at SS, while a gate fed from the far end
+of the scan-enable buffering would miss the bound by far (the compact top's
+far end is 1.5 ns from the pin at SS, a chain of 14 buffers after
+``scan_en_tree``). The bound is written as an input delay on ``scan_en`` of
+10,000 - 2,000 - 30 - 250 = 7,720 ps, so that the path keeps 250 ps between
+the scan outputs' 2,000 ps output delay and the pin. A ``set_max_delay`` to
+the port would count that output delay, so that the bound could not be
+written under one core period as the limits ask, and the timers take no
+inner pin as the end of a delay bound. Each chain's ``scan_out`` is timed on
+its own clock, so ``scan_en``'s launch under the other clock is a false path. The floorplan rules check that every ``scan_out`` is driven
 in this way, the scan shift check captures once and checks the first unload
 bit of every chain, and the four-state reset check runs on both routed top
 netlists.
