@@ -60,8 +60,9 @@ export POST_RESIZE_TCL = $(POLICER_DIR)/place_repair.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/spares_scan.tcl
 export SPARE_GROUPS = core_clk 23 mgmt_clk 1
 # The cuts by area left the spine's south end, next to the south banks'
-# pins, up to 79 um from a group; two groups move there.
-export SPARE_REACH_GROUPS = 2
+# pins, up to 79 um from a group, and in top run 41 the next farthest cells
+# 80.5 um from one; three groups move there.
+export SPARE_REACH_GROUPS = 3
 export SCAN_STITCH_TCL = $(POLICER_DIR)/scan_stitch.tcl
 export BANK_SCAN_LENGTHS = 1701 301
 
