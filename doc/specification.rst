@@ -1781,14 +1781,15 @@ The cuts put a group where most of its share's logic is, so a share's thin
 end can lie far from it. Both tops therefore place some or all of their
 groups by distance:
 
-* the compact top moves two of the groups that the cuts give it
+* the compact top moves three of the groups that the cuts give it
   (``SPARE_REACH_GROUPS``), one at a time, from where a group stands nearest
   another to the logic cell farthest from every group. A cell that global
   placement left over a macro does not count, since legalization moves it
   into the rows. The cuts had put two pairs of groups 8 and 13 um apart in
   the spine west of the SRAMs, and left the spine's south end, beside the
-  south banks' pins, 79.2 um from a group. The other 21 groups keep their
-  places;
+  south banks' pins, 79.2 um from a group. With two groups moved, one
+  layout (top run 41) still had logic 80.5 um from a group at placement.
+  The other 20 ``core_clk`` groups keep their places;
 * the strip spreads its groups over its height (``SPARE_SPREAD``). Its 24
   groups take slots at an even pitch over the height of its logic, 14.9 um.
   The ``mgmt_clk`` group keeps its place among its own flops and gives up
@@ -1804,9 +1805,8 @@ bound, so that a later layout cannot drift past it.
 
 In the bank, four groups sit in the middle band and six in each of the
 north and south halves of the logic east of the register files. At the
-compact top, fifteen ``core_clk`` groups sit in the band (three, four, four
-and four over lanes 0 to 3), eight in the spine (four west of the SRAMs'
-middle and four east of it, one of each at the south end), and the
+compact top, the ``core_clk`` groups sit in the band and the spine, three
+of them at the far ends that the cuts left, and the
 ``mgmt_clk`` group at the west end of the band in the management block. The
 strip's groups stand one a slot from y 11.4 to 353.5 um, the ``mgmt_clk``
 group in the north one. Spares are 50.0 um2 at either top, 1.8% of the
@@ -1867,7 +1867,7 @@ and got one of nine, with its logic up to 99.5 um from a group (median
 29.6 um, 95th percentile 60.5 um).
 
 With the groups placed by distance, the same report over the tops' region
-files gives, against the routed layouts of release 3.0 (top run 38 and strip
+files gives, against the routed layouts of release 3.0 (top run 42 and strip
 run 16 of release 3.1):
 
 .. list-table::
@@ -1881,13 +1881,13 @@ run 16 of release 3.1):
    * - compact top, whole
      - 9.3
      - 79.2
-     - 9.4
-     - 45.7
+     - 9.6
+     - 69.9
    * - compact top, spine west and east
      - 12.7 and 14.0
      - 72.9 and 79.2
-     - 13.8 and 14.3
-     - 39.1 and 45.7
+     - 11.7 and 13.0
+     - 69.9 and 43.0
    * - strip, whole
      - 7.8
      - 103.9

@@ -831,6 +831,86 @@ Area is the standard-cell area of the level.
      - 0
      - 2,746
      - release-3.0
+   * - top 38
+     - d788114, working tree, on bank run 28: scan_out gates, spares by distance
+     - routed; sign-off's logic and timing groups pass at 0.8 ns
+     - +32.3 (sign-off, 0.8 ns); +24.9 in the flow
+     - 0
+     - +11.5 (sign-off)
+     - not read
+     - 0
+     - 2,763
+     - scan-01-gated-outputs, spares-01-by-distance
+   * - strip 16
+     - d788114, working tree, on bank run 28: scan_out gates, output register regions, spares by distance
+     - routed; sign-off's logic and timing groups pass at 0.8 ns
+     - +44.8 (sign-off, 0.8 ns); +41.5 in the flow
+     - 0
+     - +13.3 (sign-off)
+     - 1,400 first, 515 final, in the reserve, none short
+     - 0
+     - 2,754
+     - scan-01-gated-outputs, spares-01-by-distance
+   * - bank 29
+     - ca0a98b, clean checkout
+     - sign-off PASS at 0.8 ns and at 1.0 GHz (recorded in that checkout)
+     - +33.7 (sign-off, 0.8 ns)
+     - 0
+     - +12.9 (sign-off)
+     - as bank run 27
+     - 0
+     - 1,721
+     - top-39-first-release-build
+   * - top 39
+     - ca0a98b, clean checkout, on bank run 29; top run 38 again
+     - sign-off PASS at 0.8 ns and at 1.0 GHz; flat setup at SS -3.4 (own check fails); hand-off's shift constraints refused
+     - -3.4 (flat, SS); +32.3 (sign-off)
+     - -3.4 (flat)
+     - +11.5 (sign-off)
+     - as top run 38
+     - 0
+     - 2,769
+     - top-39-first-release-build
+   * - strip 17
+     - ca0a98b, clean checkout, on bank run 29; strip run 16 again
+     - sign-off PASS at 0.8 ns and at 1.0 GHz, every own check passes
+     - +44.8 (sign-off, 0.8 ns)
+     - 0
+     - +13.3 (sign-off)
+     - as strip run 16
+     - 0
+     - 2,754
+     - top-39-first-release-build
+   * - top 40
+     - working tree: 20 ps of hold room on the lane outputs in the flow
+     - routed; flat setup at SS -23.2 (scan_in[2] into u_bank2)
+     - -23.2 (flat, SS); +34.5 (sign-off)
+     - -23.2 (flat)
+     - +13.4 (sign-off)
+     - not read
+     - 0
+     - not read
+     - top-39-first-release-build
+   * - top 41
+     - working tree: the banks' scan inputs bounded 175 ps shorter in the flow
+     - routed; flat timing passes; spare reach 80.5 um at placement (rule fails)
+     - +23.4 (sign-off, 0.8 ns); +24.2 in the flow
+     - 0
+     - +13.8 (sign-off)
+     - not read
+     - 0
+     - not read
+     - top-39-first-release-build
+   * - top 42
+     - a7a4266, working tree: three spare groups moved by distance
+     - routed; sign-off's logic and timing groups, flat timing and the clock report pass; flat window 92.0 ps
+     - +27.5 (sign-off, 0.8 ns); +30.3 in the flow
+     - 0
+     - +14.0 (sign-off)
+     - 1,024 first, 868 final, in the reserve, 10 first short, none final
+     - 0
+     - 2,763
+     - top-39-first-release-build
 
 The RTL was frozen at commit 33be50a, after the bank run 04 change, for
 the 1.25 GHz grade at commit 35547d8 (bank run 22, top run 29), and for the

@@ -36,7 +36,45 @@ tops and `signoff run --release` on all six. The run record *Release 3.0*
 against their budgets. Earlier releases, with their commits, jobs and
 figures, are in `doc/release_history.md`.
 
-## Targets and measured results
+## Release 3.1, in progress on main
+
+Main holds release 3.1's changes, made on both tops over release 2.1's
+bank, whose layout is unchanged (its DEF equal to release 3.0's). Function,
+cycle timing, the RTL's behaviour at every port, both outlines, both pin
+plans and every locked limit are unchanged. Release 3.1 is not yet
+released: its release runs have not been made, and one target is open
+(below).
+
+- `scan_out` is 0 in functional mode from reset on, as the RTL drives it.
+  Each scan chain ends in an AND with `scan_en` beside its pin, fed from
+  the `scan_en` pin's buffer ahead of the scan-enable buffering. Sign-off
+  compares `scan_out`, the four-state reset check runs on both routed tops
+  in `make signoff`, the shift constraints hold the pin-to-`scan_out` path
+  that carries the first bit of every unload to 250 ps, the scan
+  simulation captures once and checks that bit, and each hand-off folder
+  has shift-mode Liberty views. Each new check has a bad input that it
+  refuses.
+- The strip's lane output registers stand in their own quarter beside
+  their result pins, at most 31.2 um away (release 3.0: 206.6 um), and a
+  floorplan rule holds them within 40 um.
+- The spare groups are placed by distance: the strip's at an even pitch
+  over its height, three of the compact top's moved to its farthest logic.
+  Both tops' floorplan rules hold the farthest logic cell to 76.7 um.
+
+The strip's layout of main (strip run 16) was signed off on all its
+configurations and passed every own check in a clean build of ca0a98b
+(strip run 17): setup +44.8 ps at SS and hold +13.3 ps at FF at 0.8 ns
+(release 3.0: +27.1 and +13.3 ps), farthest logic cell 31.0 um from a
+spare group (103.9 um). The compact top needed three more layouts after
+that build (top runs 40 to 42, run record *Top runs 39 to 42*); top run
+42, the layout of main, passes sign-off's logic and timing groups (setup
++27.5 ps, hold +14.0 ps), flat timing (+9.8 ps at SS, +13.0 ps at FF) and
+the clock report, with its farthest logic cell 69.9 um from a group at
+placement (release 3.0: 79.2 um), but its flat `core_clk` window is 92.0 ps
+against release 2.1's 90.9 ps, which release 3.1 was to keep (the limit is
+100 ps).
+
+## Targets and measured results of release 3.0
 
 Figures come from the sign-off command unless a row names an own check.
 Figures that involve the memories rest on their typical-only views and are
@@ -76,41 +114,54 @@ tree DEFs, built on d8cd095 and on 81884f1 (before the strip's flow) from
 the same bank views at the default 4 threads, are equal byte for byte. `signoff/pending` does not exist, since no item is
 open against a limit; no configuration has a `tool:` row.
 
-Open, or weaker than it could be:
+Open in release 3.1 on main, or weaker than it could be:
 
-- The strip's return and output registers of lane 0 stand in the south
-  quarter (lane 0's `lane_valid` register at y 90.5 um, its pins at y 273 to
-  300 um): the placer left `u_return` where the banks' results meet, and no
-  region holds it beside the lanes' pins. The lane outputs still keep
-  +81.7 ps at SS (the compact top: +91.1 ps).
-- The strip's global route used tracks of the router's 25% reserve on 98
-  gcell edges (none short of tracks; the compact top: 612), and the count
-  moved by hundreds between placements that differed in one constraint.
-  Detailed routing was clean on both tops.
-- The strip's flow takes the wire bound into the banks' scan inputs 175 ps
-  shorter than sign-off's constraints, since the bank's view credits its
-  clock insertion against them; the compact top's flow keeps 15 and 30 ps
-  of hold room on the lane ports. Both are flow settings, not sign-off's.
-- The four-state reset check runs on the RTL, which both tops share. The
-  held reset bench wants `scan_out` low in functional mode; on a stitched
-  netlist it is the last flop of each chain, so the bench fails there on
-  that port alone (`make check-reset-x-strip`, kept out of `make signoff`).
-- Spare reach on the strip: the south quarter holds 2 of the 24 groups, and
-  its farthest logic cell is 103.9 um from one (median 7.8 um overall).
+- Release 3.1's release runs have not been made: a clean
+  `make signoff SIGNOFF_ARGS=--record` of the final commit, `make handoff`,
+  the change stage on both new layouts with its own configurations and
+  `signoff run --release` on all six. The first clean build (ca0a98b)
+  signed all six configurations but failed the compact top's flat timing by
+  3.4 ps and the hand-off's read-back of the shift constraints; both are
+  fixed on main and recorded.
+- The compact top's flat `core_clk` window in top run 42 is 92.0 ps, inside
+  the 100 ps limit but 1.1 ps wider than release 2.1's 90.9 ps. Its flat
+  figures moved by 20 to 40 ps between layouts that differed only in a flow
+  setting or the spares' places (flat setup from -23.2 to +15.1 ps, window
+  from 67.3 to 92.0 ps, top runs 39 to 42), and its sign-off setup at SS is
+  +27.5 ps against release 3.0's +40.0 ps, on a lane input.
+- The strip's lane results class gained only 11 ps (+66.8 ps in the flow at
+  0.8 ns): with the output registers beside their pins, the flow's hold room
+  on the lane outputs is bought with hold buffers.
+- The scan capture check compares only each chain's last element after the
+  capture, in zero-delay simulation; the last flops of chain 7 on the
+  compact top and of chains 5 to 7 on the strip stand behind clock gates
+  that stay shut in the capture, so there it only sees the loaded bit kept.
+  The 250 ps bound on the first unload bit is sign-off's to time.
+- The scan-enable buffering below `scan_en_tree` is a chain about 1.5 ns
+  deep at SS, built by repair for slew alone; shift mode has 10 ns.
+- Global route used tracks of the router's 25% reserve on 868 gcell edges
+  of the compact top and 515 of the strip at the last route (none short of
+  tracks). Detailed routing was clean on both.
+- The flows of both tops take the wire bound into the banks' scan inputs
+  175 ps shorter than sign-off's constraints, and keep 15 ps of hold room on
+  the lane inputs and 20 ps (compact) or 30 ps (strip) on the lane outputs.
+  These are flow settings, not sign-off's.
 - Four mutants of the bank survive the held bench (11, 100, 101 and 109);
   they stay listed misses. The top's control mutants read 95% at a
   release, where the extra arbitration bench does not count.
 - The register files' clock-gate enables are outside the equivalence proof
   and covered by the simulation checks in `bank_store`; the read gate's
   enable is wider than the file's read enable.
-- The compact top's flat window is 90.9 of 100 ps and its lane ports' flat
-  timing rests on the tree offset behind the bank pins.
 - The memories have no layout and typical-only views: the merged GDS has
   empty memory cells, and every figure that involves them is an estimate.
-  The highest clocks were not estimated again (the strip's slow view gives
-  a `minimum_period` of 775.8 ps for `core_clk`).
+  The highest clocks were not estimated again.
 - The metal-only change stage keeps every cell and base layer, but the
   router may move wires of untouched neighbouring nets.
+
+Open in release 3.0 and fixed on main: lane 0's output registers 190 um
+from their pins on the strip, the strip's farthest logic cell 103.9 um from
+a spare group, and the four-state reset check limited to the RTL because
+the stitched `scan_out` was unknown after reset.
 
 ## Building and checking
 
