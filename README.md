@@ -72,7 +72,11 @@ that build (top runs 40 to 42, run record *Top runs 39 to 42*); top run
 the clock report, with its farthest logic cell 69.9 um from a group at
 placement (release 3.0: 79.2 um), but its flat `core_clk` window is 92.0 ps
 against release 2.1's 90.9 ps, which release 3.1 was to keep (the limit is
-100 ps).
+100 ps). The metal-only change stage was rehearsed on both new layouts in
+the working tree (one spare buffer each): their sign-off configurations
+passed every check but the record, whose figures are release 3.0's, and on
+the strip also the levels check, since no bank run of the working tree had
+judged its bank GDS; both are left for the release run.
 
 ## Targets and measured results of release 3.0
 
@@ -177,10 +181,12 @@ rules and the compact top's outline and pin check, with their bad inputs,
 the early constraint
 checks of the placed levels, and the own reset, scan, clock hookup and fault
 checks that need no sign-off output. It prints one line a step and ends with
-`N passed, M failed`. On a clean clone of commit d8cd095 (release
-3.0) it passed 31 of 31 steps in 18.9 minutes, sharing the machine with
-release 3.0's release runs, and on 8596337, with nothing else running, in
-13.4 minutes; the commits after d8cd095 change documents and records only.
+`N passed, M failed`. On a clean clone of commit 7026c28 it passed 34 of
+34 steps in 45.3 minutes on a machine shared with two sign-off runs and a
+clean build's `make signoff`, and on ca0a98b in 22.2 minutes beside the
+first release 3.1 build; the commits after 7026c28 change documents and
+records only. On release 3.0 (d8cd095, 31 steps) it took 13.4 minutes with
+nothing else running.
 
 | Target | What it builds or checks |
 |---|---|
