@@ -226,6 +226,48 @@ while {1} {
     delay_stage [list [get_pins [$bank_root getName]/A]] bank_clock_delay$stage $beside_x $beside_y
   }
 }
+# On the top side the loop may stop up to half a BUFx4 stage short of the
+# offset (top run 42: 8.4 ps short), and then the flat window's earliest
+# end is a top flop (window 92.0 ps, from a top flop at 299.0 ps to a bank
+# register file's write clock at 391.0 ps). A top flop late by less than a
+# stage stays inside the bank's own window, whose latest sinks are the
+# register files' write clocks some 58 ps past the offset, while a flop
+# early widens the window by as much. So a top side left more than 5 ps
+# short gets one last stage, in the size of the four below that brings the
+# flops nearest the offset (each is tried and taken out again).
+proc remove_stage {block name} {
+  set inst [$block findInst $name]
+  set input [[$inst findITerm A] getNet]
+  set output [[$inst findITerm Y] getNet]
+  foreach iterm [$output getITerms] {
+    if {[$iterm getInst] ne $inst} {
+      $iterm disconnect
+      $iterm connect $input
+    }
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output
+}
+if {$side eq "top" && $lag > 5.0} {
+  set best_cell ""
+  set best_lag 0.0
+  foreach cell {BUFx6f_ASAP7_75t_R BUFx12f_ASAP7_75t_R BUFx16f_ASAP7_75t_R BUFx24_ASAP7_75t_R} {
+    set buffer [insert_buffer -buffer_cell $cell -load_pins $flop_roots \
+      -location [list $port_x $port_y] -buffer_name top_clock_fine -net_name top_clock_fine]
+    estimate_parasitics -placement
+    set trial [expr {[mean_arrival $bank_pins] + $offset - [mean_arrival $flop_pins]}]
+    puts [format "clock tree: last stage %s leaves the top flops %.1f ps short of the offset" $cell $trial]
+    if {$best_cell eq "" || abs($trial) < abs($best_lag)} {
+      set best_cell $cell
+      set best_lag $trial
+    }
+    remove_stage $block [get_name $buffer]
+  }
+  insert_buffer -buffer_cell $best_cell -load_pins $flop_roots \
+    -location [list $port_x $port_y] -buffer_name top_clock_fine -net_name top_clock_fine
+  puts "clock tree: last stage $best_cell kept"
+}
+estimate_parasitics -placement
 puts "clock tree: top flops [spread $flop_pins], bank pins [spread $bank_pins]"
 
 # Port budgets against the built tree
