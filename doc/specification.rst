@@ -1867,8 +1867,8 @@ and got one of nine, with its logic up to 99.5 um from a group (median
 29.6 um, 95th percentile 60.5 um).
 
 With the groups placed by distance, the same report over the tops' region
-files gives, against the routed layouts of release 3.0 (top run 42 and strip
-run 16 of release 3.1):
+files gives, for the routed layouts of release 3.0 and of release 3.1
+(top run 43 and strip run 16):
 
 .. list-table::
    :header-rows: 1
@@ -1876,18 +1876,18 @@ run 16 of release 3.1):
    * - Region
      - Median (um), release 3.0
      - Farthest (um), release 3.0
-     - Median (um)
-     - Farthest (um)
+     - Median (um), release 3.1
+     - Farthest (um), release 3.1
    * - compact top, whole
      - 9.3
      - 79.2
-     - 9.6
+     - 9.7
      - 69.9
    * - compact top, spine west and east
      - 12.7 and 14.0
      - 72.9 and 79.2
-     - 11.7 and 13.0
-     - 69.9 and 43.0
+     - 11.8 and 13.1
+     - 69.9 and 53.0
    * - strip, whole
      - 7.8
      - 103.9

@@ -911,6 +911,16 @@ Area is the standard-cell area of the level.
      - 0
      - 2,763
      - top-39-first-release-build
+   * - top 43
+     - 6ac8c0d, working tree: a last clock stage brings the top's flops to the offset
+     - routed; sign-off's logic and timing groups, flat timing, the clock report and the floorplan rules pass; flat window 67.7 ps
+     - +20.5 (sign-off, 0.8 ns); +23.8 in the flow
+     - 0
+     - +13.1 (sign-off)
+     - 965 first, 805 final, in the reserve, 8 first short, none final
+     - 0
+     - 2,780
+     - top-39-first-release-build
 
 The RTL was frozen at commit 33be50a, after the bank run 04 change, for
 the 1.25 GHz grade at commit 35547d8 (bank run 22, top run 29), and for the

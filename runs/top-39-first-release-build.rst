@@ -1,4 +1,4 @@
-Top runs 39 to 42: the first release 3.1 build and the compact top again
+Top runs 39 to 43: the first release 3.1 build and the compact top again
 =======================================================================
 
 Commit ca0a98b held release 3.1's changes with the views of top run 38 and
@@ -119,10 +119,66 @@ draws show how far the compact top's flat figures move between layouts that
 differ only in the flow's constraints or the spares' places: flat setup
 from -23.2 to +15.1 ps, and the window from 67.3 to 92.0 ps.
 
+**Top run 43.** The offset loop of the tree hook (top flops against the
+bank pins plus ``POLICER_BANK_CLOCK_OFFSET``, 165 ps) adds BUFx4 stages
+and stops within half a stage, 17 ps. In top run 42 it stopped with the
+top's flops 8.4 ps short of the offset at placement's estimate, and the
+flat window's earliest end was a top flop. A top flop late by less than a
+stage stays inside the bank's own window, whose latest sinks are the
+register files' write clocks some 58 ps past the offset, while an early
+one widens the window by as much. A top side more than 5 ps short now gets
+one last stage, in the size (of BUFx6f, BUFx12f, BUFx16f, BUFx24) that
+brings the flops nearest the offset; the hook's log::
+
+    clock tree: top flops at 325.0 ps, bank pins at 168.3 ps, 8.4 ps short of the offset
+    clock tree: last stage BUFx6f_ASAP7_75t_R leaves the top flops -24.3 ps short of the offset
+    clock tree: last stage BUFx12f_ASAP7_75t_R leaves the top flops -17.4 ps short of the offset
+    clock tree: last stage BUFx16f_ASAP7_75t_R leaves the top flops -20.1 ps short of the offset
+    clock tree: last stage BUFx24_ASAP7_75t_R leaves the top flops -26.0 ps short of the offset
+    clock tree: last stage BUFx12f_ASAP7_75t_R kept
+    clock tree: top flops 326.9 to 340.6 ps, bank pins 153.3 to 153.4 ps
+
+No size leaves the flops nearer than 8.4 ps; the stage is kept for the
+window, as above. The new stage also unloads the clock port's net, so the
+bank pins came 15 ps earlier. Placement is top run 42's; the strip stops
+0.3 ps short, takes no stage, and its DEF is unchanged.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure, 0.8 ns
+     - Top run 42
+     - Top run 43
+   * - Sign-off setup at SS / hold at FF (ps)
+     - +27.5 / +14.0
+     - +20.5 / +13.1
+   * - Flat func SS setup / FF hold (ps)
+     - +9.8 / +13.0
+     - +20.0 / +13.1
+   * - Flat window at SS (ps)
+     - 92.0
+     - 67.7
+   * - Earliest / latest flat sink (ps)
+     - 299.0 / 391.0
+     - 310.8 / 378.5
+   * - Hold buffer area (clock report)
+     - 4.18%
+     - 4.27%
+
+The flat window's ends are the same sinks as in run 42
+(``u_mgmt_regs.command_addr[2]`` and ``u_bank0/u_store7.u_ram/wclk``).
+Sign-off's worst setup path is again a lane input
+(``lane2_req_valid -> u_queue2.several``, +20.5 ps), 7 ps below run 42's;
+run 42's worst was also a lane input (``lane0_req_length[6]``). The lane
+inputs' delay counts from the clock's mean arrival over every register,
+the banks' included, which moves with the top's flops, so a later top
+clock credits them only in part; this figure moved by as much between
+runs 40 to 42, whose tree settings were the same.
+
 Not checked here
 ----------------
 
-Runs 40 to 42 were judged by sign-off's logic and timing groups (structure,
+Runs 40 to 43 were judged by sign-off's logic and timing groups (structure,
 equivalence, RTL, electrical, parasitics, slack, constrained, clocks,
 exceptions, SDC), flat timing and the clock report in the working tree, not
 by a whole sign-off run.
