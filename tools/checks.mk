@@ -481,7 +481,8 @@ fault-clock-report-leaf: $(FLAT_BANK_NETLIST) $(SIGNOFF_BANK_OUT)/parasitics/SS.
 # The rules run in the layout tool, which reads its own databases. The bad
 # input raises the bank's routing to M6 and must fail on that rule alone.
 .PHONY: check-floorplan-bank check-floorplan-top check-floorplan-reject check-floorplan-strip check-floorplan-strip-reject
-.PHONY: check-floorplan-strip-output-reject check-floorplan-strip-spares-reject check-floorplan-top-spares-reject
+.PHONY: check-floorplan-strip-output-reject check-floorplan-strip-spares-reject check-floorplan-top-spares-reject \
+  check-floorplan-top-scan-gate-reject check-floorplan-strip-scan-gate-reject
 
 define floorplan_rules
 mkdir -p $(CHECKS_BUILD)/floorplan
@@ -540,6 +541,13 @@ check-floorplan-strip-spares-reject: $(policer_strip_RESULTS)/3_place.odb script
 
 check-floorplan-top-spares-reject: $(policer_RESULTS)/3_place.odb scripts/check_floorplan.tcl tests/faults/spares_moved_north.tcl
 	$(call floorplan_reject,tests/faults/spares_moved_north.tcl,$(policer_RESULTS)/3_place.odb,flow/policer/config.mk,doc/ingress_pin_order.csv,top_spares_reject,spare reach)
+
+# Chain 0's scan_out gate moved 30 um along the pin's edge
+check-floorplan-top-scan-gate-reject: $(policer_RESULTS)/3_place.odb scripts/check_floorplan.tcl tests/faults/scan_gate_moved.tcl
+	$(call floorplan_reject,tests/faults/scan_gate_moved.tcl,$(policer_RESULTS)/3_place.odb,flow/policer/config.mk,doc/ingress_pin_order.csv,top_scan_gate_reject,scan_out gates)
+
+check-floorplan-strip-scan-gate-reject: $(policer_strip_RESULTS)/3_place.odb scripts/check_floorplan.tcl tests/faults/scan_gate_moved.tcl
+	$(call floorplan_reject,tests/faults/scan_gate_moved.tcl,$(policer_strip_RESULTS)/3_place.odb,flow/policer_strip/config.mk,doc/strip_pin_order.csv,strip_scan_gate_reject,scan_out gates)
 
 check-floorplan-reject: $(meter_bank_RESULTS)/3_place.odb scripts/check_floorplan.tcl tests/cases/bank_config_routing_m6.mk
 	mkdir -p $(CHECKS_BUILD)/floorplan
