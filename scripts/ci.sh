@@ -50,6 +50,7 @@ step bank make bank
 step place-top make place-top
 step floorplan-top make check-floorplan-top
 step floorplan-top-spares-reject make check-floorplan-top-spares-reject
+step floorplan-top-scan-gate-reject make check-floorplan-top-scan-gate-reject
 step outline-top make check-outline-top
 step outline-reject make check-outline-top-reject
 
@@ -64,6 +65,7 @@ step floorplan-strip make check-floorplan-strip
 step floorplan-strip-reject make check-floorplan-strip-reject
 step floorplan-strip-output-reject make check-floorplan-strip-output-reject
 step floorplan-strip-spares-reject make check-floorplan-strip-spares-reject
+step floorplan-strip-scan-gate-reject make check-floorplan-strip-scan-gate-reject
 step early-strip bash -c "make build/policer_strip/pictures/3_place.def && signoff run signoff/policer_strip_1g25.toml --early build/policer_strip/pictures/3_place.def"
 
 # Own checks that need no sign-off outputs, and the bad inputs they must
