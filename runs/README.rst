@@ -921,6 +921,36 @@ Area is the standard-cell area of the level.
      - 0
      - 2,780
      - top-39-first-release-build
+   * - bank 30
+     - 7a4dc39, clean checkout, release 3.1; bank run 29 again
+     - sign-off PASS at 0.8 ns and at 1.0 GHz (recorded, release)
+     - +33.7 (sign-off, 0.8 ns); +169.6 at 1.0 ns
+     - 0
+     - +12.9 (sign-off)
+     - as bank run 27
+     - 0
+     - 1,721
+     - release-3.1
+   * - top 44
+     - 7a4dc39, clean checkout, on bank run 30 (release 3.1); top run 43 again
+     - sign-off PASS at 0.8 ns and at 1.0 GHz (recorded, release), every own check passes
+     - +20.5 (sign-off, 0.8 ns); +220.5 at 1.0 ns
+     - 0
+     - +13.1 (sign-off)
+     - as top run 43
+     - 0
+     - 2,780
+     - release-3.1
+   * - strip 18
+     - 7a4dc39, clean checkout, on bank run 30 (release 3.1); strip run 16 again
+     - sign-off PASS at 0.8 ns and at 1.0 GHz (recorded, release), every own check passes
+     - +44.8 (sign-off, 0.8 ns); +244.8 at 1.0 ns
+     - 0
+     - +13.3 (sign-off)
+     - as strip run 16
+     - 0
+     - 2,754
+     - release-3.1
 
 The RTL was frozen at commit 33be50a, after the bank run 04 change, for
 the 1.25 GHz grade at commit 35547d8 (bank run 22, top run 29), and for the
@@ -929,6 +959,10 @@ the README name these runs. The flow repeats at its fixed thread count:
 bank run 05 gave the same sign-off slack in the working tree and in a clean
 checkout, and the views of top run 12 built in the working tree equal those
 of the clean release run, as its comparison of views shows.
+
+Bank run 30, top run 44 and strip run 18, from the clean checkout of release
+3.1, have the DEFs of bank run 29, top run 43 and strip run 16 of the
+working tree, byte for byte.
 
 Bank run 28, top run 37 and strip run 15, from the clean checkout of release
 3.0, give the same sign-off and flat figures as bank run 27 and top run 36

@@ -318,19 +318,19 @@ policer,bench_sweep_every_bit_corrected,63
 policer,bench_sweep_forced_slots_bank1,1
 policer,bench_sweep_forced_slots_bank3,1
 policer,bench_sweep_uncorrectable_errors,4
-policer,cell_area_um2,2760.64
+policer,cell_area_um2,2779.95
 policer,core_area_um2,48856.2
 policer,die_area_um2,48856.2
-policer,excepted_endpoints,352
-policer,exceptions,18
-policer,hold_slack_ns,0.013521
+policer,excepted_endpoints,368
+policer,exceptions,19
+policer,hold_slack_ns,0.01314
 policer,max_delays_ns,1
 policer,period_ns,1
-policer,power_mw,147.054
-policer,setup_slack_ns,0.240009
+policer,power_mw,147.123
+policer,setup_slack_ns,0.118245
 policer,synth_cells,11050
-policer,timed_endpoints,19618
-policer,wire_length_um,374359
+policer,timed_endpoints,19610
+policer,wire_length_um,372086
 policer_1g25,bench_cycles,13761
 policer_1g25,bench_dr3_green,1
 policer_1g25,bench_dr3_red,0
@@ -375,19 +375,19 @@ policer_1g25,bench_sweep_every_bit_corrected,63
 policer_1g25,bench_sweep_forced_slots_bank1,1
 policer_1g25,bench_sweep_forced_slots_bank3,1
 policer_1g25,bench_sweep_uncorrectable_errors,4
-policer_1g25,cell_area_um2,2760.64
+policer_1g25,cell_area_um2,2779.95
 policer_1g25,core_area_um2,48856.2
 policer_1g25,die_area_um2,48856.2
-policer_1g25,excepted_endpoints,352
-policer_1g25,exceptions,18
-policer_1g25,hold_slack_ns,0.013521
+policer_1g25,excepted_endpoints,368
+policer_1g25,exceptions,19
+policer_1g25,hold_slack_ns,0.01314
 policer_1g25,max_delays_ns,0.8
 policer_1g25,period_ns,0.8
-policer_1g25,power_mw,181.092
-policer_1g25,setup_slack_ns,0.040009
+policer_1g25,power_mw,181.187
+policer_1g25,setup_slack_ns,0.020463
 policer_1g25,synth_cells,11050
-policer_1g25,timed_endpoints,19618
-policer_1g25,wire_length_um,374359
+policer_1g25,timed_endpoints,19610
+policer_1g25,wire_length_um,372086
 policer_1g25_eco,bench_cycles,13761
 policer_1g25_eco,bench_dr3_green,1
 policer_1g25_eco,bench_dr3_red,0
@@ -432,19 +432,19 @@ policer_1g25_eco,bench_sweep_every_bit_corrected,63
 policer_1g25_eco,bench_sweep_forced_slots_bank1,1
 policer_1g25_eco,bench_sweep_forced_slots_bank3,1
 policer_1g25_eco,bench_sweep_uncorrectable_errors,4
-policer_1g25_eco,cell_area_um2,2760.64
+policer_1g25_eco,cell_area_um2,2779.95
 policer_1g25_eco,core_area_um2,48856.2
 policer_1g25_eco,die_area_um2,48856.2
-policer_1g25_eco,excepted_endpoints,352
-policer_1g25_eco,exceptions,18
-policer_1g25_eco,hold_slack_ns,0.013521
+policer_1g25_eco,excepted_endpoints,368
+policer_1g25_eco,exceptions,19
+policer_1g25_eco,hold_slack_ns,0.01314
 policer_1g25_eco,max_delays_ns,0.8
 policer_1g25_eco,period_ns,0.8
-policer_1g25_eco,power_mw,181.095
-policer_1g25_eco,setup_slack_ns,0.040009
+policer_1g25_eco,power_mw,181.189
+policer_1g25_eco,setup_slack_ns,0.020463
 policer_1g25_eco,synth_cells,11050
-policer_1g25_eco,timed_endpoints,19618
-policer_1g25_eco,wire_length_um,374371
+policer_1g25_eco,timed_endpoints,19610
+policer_1g25_eco,wire_length_um,372116
 policer_eco,bench_cycles,13140
 policer_eco,bench_dr3_green,1
 policer_eco,bench_dr3_red,0
@@ -598,19 +598,19 @@ policer_strip,bench_sweep_every_bit_corrected,63
 policer_strip,bench_sweep_forced_slots_bank1,1
 policer_strip,bench_sweep_forced_slots_bank3,1
 policer_strip,bench_sweep_uncorrectable_errors,4
-policer_strip,cell_area_um2,2745.6
+policer_strip,cell_area_um2,2753.83
 policer_strip,core_area_um2,15473.5
 policer_strip,die_area_um2,46303.2
-policer_strip,excepted_endpoints,356
-policer_strip,exceptions,18
-policer_strip,hold_slack_ns,0.013323
+policer_strip,excepted_endpoints,372
+policer_strip,exceptions,19
+policer_strip,hold_slack_ns,0.013284
 policer_strip,max_delays_ns,1
 policer_strip,period_ns,1
-policer_strip,power_mw,148.103
-policer_strip,setup_slack_ns,0.227057
+policer_strip,power_mw,148.065
+policer_strip,setup_slack_ns,0.1021
 policer_strip,synth_cells,11050
-policer_strip,timed_endpoints,19622
-policer_strip,wire_length_um,417693
+policer_strip,timed_endpoints,19614
+policer_strip,wire_length_um,420267
 policer_strip_1g25,bench_cycles,13761
 policer_strip_1g25,bench_dr3_green,1
 policer_strip_1g25,bench_dr3_red,0
@@ -655,19 +655,19 @@ policer_strip_1g25,bench_sweep_every_bit_corrected,63
 policer_strip_1g25,bench_sweep_forced_slots_bank1,1
 policer_strip_1g25,bench_sweep_forced_slots_bank3,1
 policer_strip_1g25,bench_sweep_uncorrectable_errors,4
-policer_strip_1g25,cell_area_um2,2745.6
+policer_strip_1g25,cell_area_um2,2753.83
 policer_strip_1g25,core_area_um2,15473.5
 policer_strip_1g25,die_area_um2,46303.2
-policer_strip_1g25,excepted_endpoints,356
-policer_strip_1g25,exceptions,18
-policer_strip_1g25,hold_slack_ns,0.013323
+policer_strip_1g25,excepted_endpoints,372
+policer_strip_1g25,exceptions,19
+policer_strip_1g25,hold_slack_ns,0.013284
 policer_strip_1g25,max_delays_ns,0.8
 policer_strip_1g25,period_ns,0.8
-policer_strip_1g25,power_mw,182.326
-policer_strip_1g25,setup_slack_ns,0.027057
+policer_strip_1g25,power_mw,182.288
+policer_strip_1g25,setup_slack_ns,0.04484
 policer_strip_1g25,synth_cells,11050
-policer_strip_1g25,timed_endpoints,19622
-policer_strip_1g25,wire_length_um,417693
+policer_strip_1g25,timed_endpoints,19614
+policer_strip_1g25,wire_length_um,420267
 policer_strip_1g25_eco,bench_cycles,13761
 policer_strip_1g25_eco,bench_dr3_green,1
 policer_strip_1g25_eco,bench_dr3_red,0
@@ -712,16 +712,16 @@ policer_strip_1g25_eco,bench_sweep_every_bit_corrected,63
 policer_strip_1g25_eco,bench_sweep_forced_slots_bank1,1
 policer_strip_1g25_eco,bench_sweep_forced_slots_bank3,1
 policer_strip_1g25_eco,bench_sweep_uncorrectable_errors,4
-policer_strip_1g25_eco,cell_area_um2,2745.6
+policer_strip_1g25_eco,cell_area_um2,2753.83
 policer_strip_1g25_eco,core_area_um2,15473.5
 policer_strip_1g25_eco,die_area_um2,46303.2
-policer_strip_1g25_eco,excepted_endpoints,356
-policer_strip_1g25_eco,exceptions,18
-policer_strip_1g25_eco,hold_slack_ns,0.013323
+policer_strip_1g25_eco,excepted_endpoints,372
+policer_strip_1g25_eco,exceptions,19
+policer_strip_1g25_eco,hold_slack_ns,0.013284
 policer_strip_1g25_eco,max_delays_ns,0.8
 policer_strip_1g25_eco,period_ns,0.8
-policer_strip_1g25_eco,power_mw,182.326
-policer_strip_1g25_eco,setup_slack_ns,0.02637
+policer_strip_1g25_eco,power_mw,182.288
+policer_strip_1g25_eco,setup_slack_ns,0.04484
 policer_strip_1g25_eco,synth_cells,11050
-policer_strip_1g25_eco,timed_endpoints,19622
-policer_strip_1g25_eco,wire_length_um,417707
+policer_strip_1g25_eco,timed_endpoints,19614
+policer_strip_1g25_eco,wire_length_um,420294

@@ -1,5 +1,5 @@
 Top runs 39 to 43: the first release 3.1 build and the compact top again
-=======================================================================
+========================================================================
 
 Commit ca0a98b held release 3.1's changes with the views of top run 38 and
 strip run 16, and was built from a clean checkout with an empty build folder
