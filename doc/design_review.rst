@@ -609,7 +609,8 @@ the changes were made.
        scan simulation captures once and checks the first unload bit of
        every chain.
      - sign-off's shift-mode timing of the bound; the floorplan rule
-       ``scan_out gates``; the scan shift check on both routed tops and its
+       ``scan_out gates`` and its bad input (chain 0's gate moved 25 um or
+       more from its pin); the scan shift check on both routed tops and its
        bad inputs (a gate left out, a gate whose enable comes a clock late)
    * - SO-2
      - Release 3.0 already shared the strip's spare groups by logic area, so

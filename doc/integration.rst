@@ -131,6 +131,34 @@ end.
 The strip draws 1.2 mW more than the compact top at 1.25 GHz, 1.4 mW of it
 in switching on its longer wires (417,692 um routed against 374,358 um).
 
+Changes for the chip in release 3.1
+-----------------------------------
+
+Release 3.1 (commit 7a4dc39) lays both tops out again on the same bank.
+Outlines, pins, the lane bit order, the supply straps, the register map,
+the constraints' budgets and both LEFs' pins are unchanged. For the chip:
+
+* ``scan_out`` is 0 in functional mode from reset on, and in shift mode
+  carries each chain's value through an AND with ``scan_en`` at the pin
+  (Scan; *Interface of the policer subsystem*). The path from the
+  ``scan_en`` pin to each ``scan_out`` pin is held to 250 ps (Port
+  budgets), and each hand-off folder has shift-mode timing views
+  (``lib/policer_shift_{slow,typical,fast}.lib``) with those arcs.
+* Clock figures at SS from the release 3.1 run (top run 44, strip run 18),
+  flat over both levels: ``core_clk`` window 67.7 ps on the compact top and
+  70.9 ps on the strip (release 2.1 and 3.0: 90.9 and 81.2 ps), latest sink
+  378.5 and 371.6 ps; ``mgmt_clk`` insertion 139.1 and 182.2 ps. The slow
+  views give a ``minimum_period`` for ``core_clk`` of 774.6 ps (compact) and
+  758.9 ps (strip).
+* Power in the sustained workload at TT: 181.2 mW (compact) and 182.3 mW
+  (strip) at 1.25 GHz, 147.1 and 148.1 mW at 1.0 GHz; static drop inside
+  the top 0.48% and 0.50% at 1.25 GHz.
+* Spares: 432 cells in 24 groups on each top, every logic cell within
+  69.9 um (compact) and 31.0 um (strip) of a group; the spare maps in the
+  hand-off folders are the new ones.
+
+The figures elsewhere in these notes keep the run that they name.
+
 Changes for the chip in release 2.1
 -----------------------------------
 

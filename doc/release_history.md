@@ -1,11 +1,12 @@
 # Release history of the policer subsystem
 
-Each release before 3.0 as its README gave it when it was current: its
-commit, what it was for and its headline figures, then the targets table,
-exit criteria and status of release 2.1, the last release of the compact top
+Each release before 3.1 as its README gave it when it was current: its
+commit, what it was for and its headline figures; release 3.0 with its
+targets table and its closed and open items; then the targets table, exit
+criteria and status of release 2.1, the last release of the compact top
 alone. Run records and the run table are in `runs/`; the sign-off figures of
 every recorded run are in `runs/signoff.csv`. The releases are rebuilt from
-their commits (local annotated tags `release-1.0` to `release-2.1`).
+their commits (local annotated tags `release-1.0` to `release-3.0`).
 
 | Release | Commit | What it was for |
 |---|---|---|
@@ -15,6 +16,94 @@ their commits (local annotated tags `release-1.0` to `release-2.1`).
 | 1.3 | 5760908 | revision 1: the pre-color 3 fix made in metal on release 1.2's layouts |
 | 2.0 | db9295b | the 1.25 GHz grade: new layouts of both levels at 0.8 ns, signed at 0.8 ns and 1.0 GHz |
 | 2.1 | fd4c9bc | clock gates on the banks' register files: power goals of 210 and 170 mW |
+| 3.0 | d8cd095 | the strip top: release 2.1's RTL, netlist, constraints and bank in a 128 x 400 um slot, signed beside the compact top |
+
+## Release 3.0
+
+Release 3.0 is commit d8cd095 (tag `release-3.0`): the strip top, signed
+off at 0.8 ns and at 1.0 GHz beside the compact top of release 2.1, from one
+clean `make signoff` on all six configurations (`meter_bank_1g25`,
+`meter_bank`, `policer_1g25`, `policer`, `policer_strip_1g25`,
+`policer_strip`), with every own check of both tops, `make handoff` for both
+tops and `signoff run --release` on all six. The run record *Release 3.0*
+(`runs/`) gives every figure, the worst paths and the long path classes
+against their budgets.
+
+### Release 3.0: targets and measured results
+
+Figures come from the sign-off command unless a row names an own check.
+Figures that involve the memories rest on their typical-only views and are
+estimates.
+
+| Target | Limit | Compact top: release 2.1's layouts (bank run 28, top run 37) | Strip top: release 3.0 (bank run 28, strip run 15) | Where |
+|---|---|---|---|---|
+| Core clock, setup at SS (5% OCV, 30 ps uncertainty) | >= 0 ps slack | top +40.0 ps at 0.8 ns, +240.0 ps at 1.0 ns; bank +33.7, +169.6 ps | top +27.1 ps at 0.8 ns, +227.1 ps at 1.0 ns; the same bank | sign-off |
+| Hold at FF, both modes | >= 0 ps slack | top +13.5 ps, bank +12.9 ps | top +13.3 ps | sign-off |
+| Flat timing, both levels extracted, four bank contexts, both modes, SS and FF | >= 0 ps | func SS setup +18.7, hold +38.1; FF setup +166.4, hold +13.5; at 1.0 ns SS setup +218.7 ps | func SS setup +13.6, hold +38.0; FF setup +146.7, hold +13.3; at 1.0 ns SS setup +213.6 ps | own check `flat-timing`, `flat-timing-strip` (and `-1g0`) |
+| Clock arrival window at SS, every flop and memory clock pin | <= 100 ps | core_clk 90.9 ps flat, mgmt_clk 4.2 ps; bank alone 61.8 ps | core_clk 81.2 ps flat, mgmt_clk 3.0 ps | own check `clock-report-top`, `clock-report-strip` |
+| Clock insertion at SS | <= 600 ps | 381.0 ps flat; mgmt_clk 171.0 ps | 378.3 ps flat; mgmt_clk 179.5 ps | own check |
+| Hold buffers, SLVT cells | <= 10% of cell area, <= 25% | 3.96% flat (bank 4.28%), 0% SLVT | 3.77% flat, 0% SLVT | own check |
+| Power, sustained workload at TT | goals: <= 210 mW at 1.25 GHz, <= 170 mW at 1.0 GHz; bank <= 40 and 32 mW | 181.1 and 147.1 mW; bank 33.9 and 27.6 mW | 182.3 and 148.1 mW | sign-off goals |
+| Static IR drop, worst rail | top <= 2.0%, bank <= 1.0% | top 0.47%, bank 0.22% | top 0.56% | sign-off |
+| Spread throughput, one bank, one meter, latency | >= 3.99, >= 0.99, >= 0.49 ops/cycle, <= 16 cycles | 4.000, 1.000, 0.500, 12 | 4.000, 1.000, 0.500, 12 | sign-off's bench |
+| Outline | compact <= 48,900 um2; strip in the 128 x 400 um slot and <= 48,900 um2 | 252.0 x 193.9 um, 48,856.2 um2; pins and outline as release 1.2's LEF | 127.98 x 361.80 um, 46,303.2 um2; LEF held to the slot and pin plan | sign-off goals; own checks `check-outline-top`, `check-lef-strip` |
+| Floorplan rules | own rules | aspect 1.300, channel 2.20 um | banks in one MY column, channels 2.15 to 2.20 um, rows 30.0% used at placement | own check `check-floorplan-top`, `check-floorplan-strip` |
+| Spare cells | about 2% of the top's cell area, spread over its logic | 432 cells in 24 groups (1.8%), median reach 9.3 um | 432 cells in 24 groups (1.8%), median reach 7.8 um, farthest 103.9 um | spare maps, reach reports |
+| Longest scan chain | <= 2% over the ideal (1,700.7) | 1,701 | 1,701 | own check `check-scan-top`, `check-scan-strip` |
+| DRC, routing, LVS | no marker beyond a stock block's | 0 | 0 | sign-off |
+| Coverage (lines, branches), mutants (all, control) | >= 90%; >= 85%, >= 70% | 99.7%, 99.3%; 100%, 100% (95% control at a release) | the same RTL and bench: the same | sign-off |
+| Cells at synthesis, placed after routing | plan: top about 14,000 | 11,050 (one netlist), 15,994 placed | the same netlist, 16,318 placed | sign-off, flow report |
+| Routed wire | | 374,358 um | 417,692 um (78% on M3, M5, M7) | router |
+
+The 1.0 GHz figures are the same layouts signed with the 1.0 GHz
+configurations. The compact top's figures equal release 2.1's record.
+
+### Release 3.0: closed and open
+
+Closed in release 3.0: SIGNOFF PASS on all six configurations from one
+clean `make signoff SIGNOFF_ARGS=--record` (exit 0), every own check of both
+tops with its bad input, both hand-off folders, `signoff run --release` on
+all six, and the change stage rehearsed on the strip top with its own
+configuration. The compact top's layouts are release 2.1's: its placed and
+tree DEFs, built on d8cd095 and on 81884f1 (before the strip's flow) from
+the same bank views at the default 4 threads, are equal byte for byte. `signoff/pending` does not exist, since no item is
+open against a limit; no configuration has a `tool:` row.
+
+Open at release 3.0, or weaker than it could be:
+
+- The strip's return and output registers of lane 0 stand in the south
+  quarter (lane 0's `lane_valid` register at y 90.5 um, its pins at y 273 to
+  300 um): the placer left `u_return` where the banks' results meet, and no
+  region holds it beside the lanes' pins. The lane outputs still keep
+  +81.7 ps at SS (the compact top: +91.1 ps).
+- The strip's global route used tracks of the router's 25% reserve on 98
+  gcell edges (none short of tracks; the compact top: 612), and the count
+  moved by hundreds between placements that differed in one constraint.
+  Detailed routing was clean on both tops.
+- The strip's flow takes the wire bound into the banks' scan inputs 175 ps
+  shorter than sign-off's constraints, since the bank's view credits its
+  clock insertion against them; the compact top's flow keeps 15 and 30 ps
+  of hold room on the lane ports. Both are flow settings, not sign-off's.
+- The four-state reset check runs on the RTL, which both tops share. The
+  held reset bench wants `scan_out` low in functional mode; on a stitched
+  netlist it is the last flop of each chain, so the bench fails there on
+  that port alone (`make check-reset-x-strip`, kept out of `make signoff`).
+- Spare reach on the strip: the south quarter holds 2 of the 24 groups, and
+  its farthest logic cell is 103.9 um from one (median 7.8 um overall).
+- Four mutants of the bank survive the held bench (11, 100, 101 and 109);
+  they stay listed misses. The top's control mutants read 95% at a
+  release, where the extra arbitration bench does not count.
+- The register files' clock-gate enables are outside the equivalence proof
+  and covered by the simulation checks in `bank_store`; the read gate's
+  enable is wider than the file's read enable.
+- The compact top's flat window is 90.9 of 100 ps and its lane ports' flat
+  timing rests on the tree offset behind the bank pins.
+- The memories have no layout and typical-only views: the merged GDS has
+  empty memory cells, and every figure that involves them is an estimate.
+  The highest clocks were not estimated again (the strip's slow view gives
+  a `minimum_period` of 775.8 ps for `core_clk`).
+- The metal-only change stage keeps every cell and base layer, but the
+  router may move wires of untouched neighbouring nets.
 
 ## Release 2.1
 
