@@ -523,8 +523,10 @@ reset. The sequence is:
 1. Start ``core_clk`` and ``mgmt_clk``, and hold ``scan_en`` at 0.
 2. Drive ``core_rst_n`` and ``mgmt_rst_n`` low.
 3. Hold ``core_rst_n`` low for at least 64 ``core_clk`` cycles and
-   ``mgmt_rst_n`` for at least 16 ``mgmt_clk`` cycles. Both are 64 ns.
-4. Release them, in either order.
+   ``mgmt_rst_n`` for at least 16 ``mgmt_clk`` cycles (64 ns each at 1.0 GHz
+   and 250 MHz).
+4. Release them, in either order. At power-up, ``core_rst_n`` must not rise
+   earlier than three ``mgmt_clk`` cycles after ``mgmt_rst_n`` has fallen.
 5. Wait for initialization. The lanes become ready within 1,200 ``core_clk``
    cycles after ``core_rst_n`` rises, and bit 0 of ``STATUS`` shows that
    initialization is done. The register port answers ``STATUS`` during core

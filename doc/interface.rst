@@ -177,10 +177,15 @@ banks never stall after a grant.
   pointer. The pointer moves to the lane after the granted one. If the first
   requesting lane found from the pointer is refused by the same-meter rule,
   the pointer is set to that lane, whichever lane is granted in that cycle, so
-  that it wins the next cycle. A lane with a request at its head waits at
-  most 7 cycles for the other lanes, and at most one more cycle for each of
-  a management operation, a forced sweep slot, a profile write and a
-  read-back of its own profile copy, so never more than 11 cycles.
+  that it wins the next cycle. A lane blocked by a profile write or a
+  read-back is not a requesting lane in that cycle. In a cycle without a
+  lane grant the pointer stays where it is, unless the same-meter rule
+  refuses the first requesting lane. A request at the head of a lane waits at
+  most 7 cycles for the other lanes. A forced sweep slot or a profile write
+  adds at most one cycle to that, a management operation at most two, and a
+  read-back of that lane's profile copy at most six. At most one register
+  command and one forced sweep slot fall into one wait, so the wait is 14
+  cycles at most.
 * A management operation on a bank (meter initialize or read) takes a bank
   slot ahead of the lanes, subject to the same-meter rule.
 * A profile write blocks every lane's grant for one cycle, and a profile
@@ -329,7 +334,7 @@ and reads return 0. Write-only registers read 0.
    * - 0x04
      - ``TICK``
      - RW
-     - [3:0] k; a write above 10 stores 10; reset value 6
+     - [3:0] k; bits [31:4] of a write are ignored, and a k above 10 stores 10; reset value 6
    * - 0x08
      - ``TIME``
      - RO
@@ -349,7 +354,7 @@ and reads return 0. Write-only registers read 0.
    * - 0x28
      - ``RANGE_ERROR``
      - RW
-     - [7:0] number of the last profile written against the rule, [8] flag; writing 1 to [8] clears the flag
+     - [7:0] number of the last profile written against the rule, [8] flag; writing 1 to [8] clears the flag, and every other bit of a write, the number included, is ignored
    * - 0x30
      - ``METER_COMMITTED``
      - RW
@@ -393,7 +398,7 @@ and reads return 0. Write-only registers read 0.
    * - 0x68
      - ``ECC_INJECT_ARM``
      - RW
-     - [0] write 1 to arm; reads 1 while armed
+     - [0] write 1 to arm, 0 to disarm; reads 1 while armed
 
 Profile words
 ^^^^^^^^^^^^^
@@ -518,15 +523,19 @@ synchronously. Both clocks run during reset.
      - Effect
    * - ``core_rst_n``
      - 64 ``core_clk`` cycles
-     - Every core register returns to its reset value (registers, counters, flags, staging words, queues). Requests in flight are dropped and get no result; ``laneN_res_valid`` is low from the fourth cycle after ``core_rst_n`` falls. The lanes stay not ready until initialization is done. A register transfer whose command has not completed when the reset starts is acknowledged only after initialization is done, and its command is then executed on the reset state. A completion that is already on its way back when the reset starts may still acknowledge its transfer during the reset. That command took effect before the reset cleared it.
+     - Every core register returns to its reset value (registers, counters, flags, staging words, queues). ``laneN_req_ready`` and ``laneN_res_valid`` are low from the fourth cycle after ``core_rst_n`` falls, and a request accepted before then gets no result unless its result is visible in the first three cycles. The lanes stay not ready until initialization is done. A register transfer whose command has not completed when the reset starts is acknowledged only after initialization is done, and its command is then executed on the reset state. A completion that is already on its way back when the reset starts may still acknowledge its transfer during the reset. That command took effect before the reset cleared it.
    * - ``mgmt_rst_n``
      - 16 ``mgmt_clk`` cycles
-     - The port's handshake and its held address and data return to reset, and ``mgmt_ack`` is low. A transfer in progress is abandoned: its command may or may not take effect, and it is never acknowledged. Lane traffic and the core registers are unaffected. A transfer started in the first cycle after the reset is accepted and acknowledged normally.
+     - The port's handshake and its held address and data return to reset, and ``mgmt_ack`` is low from the fourth ``mgmt_clk`` cycle after ``mgmt_rst_n`` falls. A transfer in progress is abandoned: its command may or may not take effect, and it is never acknowledged. Lane traffic and the core registers are unaffected. A transfer started in the first cycle after the reset is accepted and acknowledged normally.
 
-Both minimum lengths are 64 ns, longer than the longest management operation
-(a meter read under full traffic, about 30 ns) plus both synchronizers
-(about 10 ns), so no completion from before a reset can acknowledge a transfer
-after it.
+At the rated clocks (1.0 GHz and 250 MHz) both minimum lengths are 64 ns
+(the core reset is 51.2 ns at the 1.25 GHz grade),
+longer than the longest management operation (a meter read under full
+traffic, about 30 ns) plus both synchronizers (about 10 ns), so no completion
+from before a reset can acknowledge a transfer after it. At power-up,
+``core_rst_n`` must rise no earlier than three ``mgmt_clk`` cycles after
+``mgmt_rst_n`` falls, so that the port's reset clears its request level
+before the core can take a command.
 
 Scan
 ----

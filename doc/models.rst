@@ -264,8 +264,9 @@ either meter for each turn.
 The lanes are alike under rotation with the pointer, so only lane 0 keeps a
 wait counter. The two meters are a scalarset, so the checker treats them as
 alike. At most one forced slot and one management operation fall into one
-wait of lane 0. In the design forced slots are at least 64 cycles apart, and
-a register transfer takes longer than a wait.
+wait of lane 0. In the design forced slots are at least 16 cycles apart,
+because the arbiter holds off the next forced slot for 15 cycles after one,
+and a register transfer takes longer than a wait.
 
 The model leaves out the data, the arithmetic and ECC, profile writes and
 read-backs, the top's registers between grant and B0 (a grant enters B0 in
@@ -286,13 +287,14 @@ What the model found:
   lane shares its meter and a third uses another meter. This is SR-2. Plain
   round robin starves a lane too (DR-2). With the rule of the interface the
   longest wait is 7 cycles.
-* The interface bounds a lane's wait at 8 cycles except during a profile
-  write (section Arbitration). The model reaches 8 cycles with a forced sweep
-  slot, 9 with a management operation and 10 with both. For example, all
-  four lanes send to meter M, lanes 1 and 2 then change to meter N, a meter
-  read of M arrives, and traffic on the sweep's memory forces a slot. Lane 0
-  then waits 10 cycles. The interface should give 10 cycles, or say that a
-  management operation adds two. The model checks 10.
+* Lane 0 waits up to 8 cycles with a forced sweep slot, 9 with a management
+  operation and 10 with both, which are the interface's bounds for these
+  cases (section Arbitration). For example, all four lanes send to meter M,
+  lanes 1 and 2 then change to meter N, a meter read of M arrives, and
+  traffic on the sweep's memory forces a slot. Lane 0 then waits 10 cycles.
+  The model checks a wait of 10 cycles at most. It models no profile write or
+  read-back, so it does not check the longer waits that these give (up to 14
+  cycles with a read-back of the lane's profile copy).
 * When the sweep's test for operations in flight covers B0 to B5 only, the
   sweep can read its meter at the edge at which the operation in B6 writes
   it. The read returns the old word, and six cycles later the sweep writes it

@@ -447,10 +447,11 @@ full traffic. Its steps are counted below (estimate).
    * - ``mgmt_ack`` register
      - 1 cycle, 4 ns
 
-The total is about 39 ns, and both minimum lengths in the interface leave a
-margin over it for the handshake levels to return to idle. The core reset
-must also clear the core pipelines, but these need only the synchronizer and
-the pipelined reset to reach them, which takes a few cycles.
+The total is about 39 ns at the rated clocks, where both minimum lengths in
+the interface (64 ns each) leave a margin over it for the handshake levels to
+return to idle. The core reset must also clear the core pipelines, but these
+need only the synchronizer and the pipelined reset to reach them, which takes
+a few cycles.
 
 The design meets the single-domain rules with the handshake levels. During a
 core reset and the initialization after it, the core side holds its
@@ -459,6 +460,17 @@ keeps waiting and the transfer completes on the reset state. During a
 ``mgmt_clk`` reset the request level is low, so the core side finishes any
 command that it has started, sees the request fall and drops its completion.
 The reset outlasts that whole return, so the port starts from two low levels.
+
+At power-up the request level holds whatever its flop came up with until the
+port's synchronized reset clears it, three ``mgmt_clk`` edges after
+``mgmt_rst_n`` falls. The core takes a command as soon as its initialization
+is done, about 260 cycles after ``core_rst_n`` rises. With a management clock
+far below 250 MHz the core could finish first and run the power-up contents
+of the port as a command. A held ``TICK`` write of 0, for example, would
+leave ``k`` at 0 instead of 6, and every rate wrong until software writes
+``TICK``. This is why the interface limits the order of the two resets at
+power-up (section Resets). With that order the port also starts from two low
+levels at power-up.
 
 After ``core_rst_n`` rises, the top writes zeros to the 256 entries of all
 four profile copies at once, and each bank clears its meters as its timing

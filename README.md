@@ -128,7 +128,7 @@ Open, or weaker than it could be:
   175 ps shorter than sign-off's constraints, and keep 15 ps of hold room on
   the lane inputs and 20 ps (compact) or 30 ps (strip) on the lane outputs.
   These are flow settings, not sign-off's.
-- Four mutants of the bank survive the held bench (11, 100, 101 and 109);
+- Four mutants of the bank survive the held bench (10, 100, 101 and 109);
   they stay listed misses. The top's control mutants read 95% at a
   release, where the extra arbitration bench does not count.
 - The register files' clock-gate enables are outside the equivalence proof

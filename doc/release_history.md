@@ -90,7 +90,7 @@ Open at release 3.0, or weaker than it could be:
   that port alone (`make check-reset-x-strip`, kept out of `make signoff`).
 - Spare reach on the strip: the south quarter holds 2 of the 24 groups, and
   its farthest logic cell is 103.9 um from one (median 7.8 um overall).
-- Four mutants of the bank survive the held bench (11, 100, 101 and 109);
+- Four mutants of the bank survive the held bench (10, 100, 101 and 109);
   they stay listed misses. The top's control mutants read 95% at a
   release, where the extra arbitration bench does not count.
 - The register files' clock-gate enables are outside the equivalence proof
@@ -470,8 +470,8 @@ from commit db9295b, release 1.3 from 5760908 and release 1.2 from 93368d9.
 
 What stays open or weaker than before:
 
-- Four mutants of the bank survive the held bench (11, 100, 101 and 109 in
-  release 2.1's draw, the same four as release 1.2's). The equivalence
+- Four mutants of the bank survive the held bench (10, 100, 101 and 109,
+  numbered as in release 1.2's draw). The equivalence
   checker shows that each differs at the bank's pins, and no sequence at the
   top's pins shows any of them by the reading in the record (for the first
   also by an ECC bench); they stay listed misses
