@@ -190,8 +190,8 @@ banks never stall after a grant.
   slot ahead of the lanes, subject to the same-meter rule.
 * A profile write blocks every lane's grant for one cycle, and a profile
   read-back blocks the grant of its own lane for one cycle.
-* When a bank's sweep has had no free memory for 64 cycles (see Sweep), the
-  bank is left without a grant for one cycle.
+* When a bank's sweep asks for a slot (see Sweep), the bank is left without
+  a grant for one cycle, at least 16 cycles after the previous such cycle.
 
 Which of two lanes that request the same meter in one cycle is served first is
 free. A testbench recovers the order from the results: a result visible in
@@ -300,9 +300,19 @@ and its tokens stay. A single-bit error is corrected and written back (and
 counted); an uncorrectable word is written back with empty buckets and
 ``last = now`` (and counted). Within the profile rule the sweep changes no
 result. A visit that meets an operation in flight on the same meter is
-skipped, since every operation rewrites the meter's time. The sweep normally
-uses a memory that the lane operation of that cycle does not read; after 64
-cycles without such a memory it takes one empty bank slot (see Arbitration).
+skipped, since every operation rewrites the meter's time.
+
+The sweep normally uses a memory that the lane operation of that cycle does
+not read. A visit falls due in the cycle after bit 4 of ``time`` changes, and
+up to seven can wait. The bank takes one empty bank slot (see Arbitration)
+when the sweep has found no free memory for 64 cycles, or when six visits are
+waiting and it finds no free memory. The visit is made in the empty slot, six
+cycles after the cycle in which the condition is met, or 16 cycles after the
+previous forced slot's visit if that is later. At most six visits ever wait,
+whatever the traffic and ``TICK``, so every visit is made within 96 ticks of
+falling due, and no meter goes more than 16,480 ticks between visits. Traffic
+that reads the memory of the sweep's next meter in every cycle costs the bank
+one forced slot for each visit, which is one slot in 16 cycles at ``TICK`` 0.
 
 Initialization
 --------------

@@ -1,13 +1,15 @@
 Protocol models
 ===============
 
-Two Murphi models check the protocols of the policer ahead of and beside the
+Three Murphi models check the protocols of the policer ahead of and beside the
 RTL. The messages model (``model/messages.m``) follows lane requests, grants
 and results, and the register port's four-phase handshake across the two
 clocks with both resets. The pipeline model (``model/pipeline.m``) follows one
 meter bank cycle by cycle, with its arbiter, the stages B0 to B7, the bypass
 and the sweep. Both abstract the data, so they check order, ownership of each
-meter's state and progress, not the metering arithmetic.
+meter's state and progress, not the metering arithmetic. The sweep pace model
+(``model/sweep.m``) follows one bank's sweep against any traffic and tick
+length, and checks that no visit is lost.
 
 ``make model`` translates each model with rumur (Debian package ``rumur``),
 compiles the checker with ``cc -O2 -mcx16``, runs it on four threads and
@@ -32,6 +34,11 @@ the checkers and their logs go to ``build/model/``. The models run outside CI.
      - 59,572,544
      - 93 s
      - no error, 9 covers reached
+   * - sweep
+     - 18,567
+     - 78,884
+     - under 1 s
+     - no error, 3 covers reached
 
 The figures are from ``make model`` on the committed models with rumur
 2025.02.02. The machine was shared with other jobs, so the times vary by about
@@ -217,8 +224,9 @@ The sweep reads when B0 holds no operation, because both lane meters share
 its memory in the model. It skips the visit when B0 to B6 hold an operation
 on its meter, writes six cycles after its read, and a lane operation on its
 meter that enters B0 in between cancels the write. It asks for a slot after
-three cycles without a free memory (64 in the design), and the arbiter then
-leaves one cycle without a grant. A new turn comes only when no visit is
+three cycles without a free memory (64 in the design, which also asks once
+six visits are waiting), and the arbiter then leaves one cycle without a
+grant. A new turn comes only when no visit is
 open. A lane may choose either meter for each new request, and the sweep
 either meter for each turn.
 
@@ -255,10 +263,10 @@ either meter for each turn.
      - 4, 8, 1,024
      - 1, 1, 2
    * - forced sweep slot after
-     - 64 cycles without a free memory
+     - 64 cycles without a free memory, or six visits waiting
      - 3 cycles
    * - sweep turns
-     - every 16 ticks, up to three waiting
+     - every 16 ticks, up to seven waiting
      - any cycle with no visit open
 
 The lanes are alike under rotation with the pointer, so only lane 0 keeps a
@@ -310,6 +318,53 @@ What the model found:
   needs two places of history and the tokens four.
 * The sweep must write exactly six cycles after its read. Five or seven
   cycles put its write on the same memory and edge as a lane write.
+
+Sweep pace model
+----------------
+
+The pipeline model gives the sweep a new turn whenever no visit is open, so
+it says nothing about the sweep's pace. The sweep pace model follows one
+bank's sweep cycle by cycle with the registers of ``bank_sweep`` (the count of
+waiting visits, the count of starved cycles, the slot request and the read in
+flight) and those of the arbiter that make the empty slot (the registered
+request, the 15-cycle hold-off and the four cycles from the arbitration cycle
+to B0). In every cycle the traffic chooses whether the operation in B0 reads
+the sweep's memory and whether an operation in flight is on the sweep's
+meter, except in the empty B0 cycle of a forced slot. A visit falls due at a
+change of time bit 4, which the model allows in any cycle at least 16 cycles
+after the last one. That covers every ``TICK`` value and a change of ``TICK``
+at any time.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - How it is made
+   * - no visit lost
+     - a visit never falls due while seven are waiting
+   * - pace
+     - at most six visits wait
+   * - covers
+     - six visits waiting, a forced slot reaching B0, a request held off by
+       the hold-off
+
+The model leaves out the meters, the data and the write-back, which the
+pipeline model covers, and the management port, whose operations count as
+traffic in B0.
+
+What the model found:
+
+* With the slot request after 64 starved cycles alone (the rule of releases
+  up to 3.1), the checker finds a trace in which traffic on the sweep's
+  memory at ``TICK`` 0 lets more visits fall due than forced slots serve, and
+  a visit is lost. ``make -C model sweep-reject`` runs that form and must
+  fail.
+* Asking at two waiting visits also keeps the pace, but then one busy memory
+  at ``TICK`` 0 gets its forced slot after 32 ticks instead of the 64 cycles
+  that the interface gave before. Asking at six keeps that timing.
+* The arbiter's hold-off limits forced slots to one in 16 cycles, which at
+  ``TICK`` 0 is exactly the visit rate. The pace holds with the empty B0
+  cycle up to seven cycles after the arbitration cycle. The design has four.
 
 Cases for the testbench
 -----------------------

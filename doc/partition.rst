@@ -142,8 +142,11 @@ Timing contract with the top
   serves an operation on a meter updated two or more cycles earlier with that
   update's state.
 * ``sweep_req`` rises after 64 cycles in which the sweep found no free memory,
-  and falls once the sweep has read. The top then leaves one cycle without an
-  operation within 8 cycles.
+  or after a cycle in which six visits are waiting and the sweep finds no free
+  memory. It falls once the sweep has read or skipped its visit. The top then leaves B0
+  empty for one cycle, five cycles after ``sweep_req`` rises, or 16 cycles
+  after the previous such cycle if that is later (the arbiter holds off the
+  next empty slot for 15 cycles).
 * After ``rst_n`` the bank writes every meter with empty buckets and time 0
   (eight memories in parallel, 128 cycles) and then raises ``init_done``. The
   top sends no operation before that.

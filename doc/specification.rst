@@ -257,9 +257,10 @@ alone for longer than the wrap would look recently updated and get almost no
 refill. The sweep prevents this. It visits the bank's meters in order at a
 fixed rate (interface, section Sweep), and where the elapsed time has reached
 the clamp it moves ``last`` forward so that the elapsed time equals the clamp,
-without touching the tokens. Every meter is visited twice between the moment
-its elapsed time reaches the clamp and the moment the time would wrap, so one
-missed visit is harmless. Within the profile rule a bucket idle for the whole
+without touching the tokens. Visits of one meter come at most 16,480 ticks
+apart (interface, section Sweep), so every meter is visited at least once
+between the moment its elapsed time reaches the clamp and the moment the time
+would wrap. Within the profile rule a bucket idle for the whole
 clamp is full whichever way it is computed, so the sweep changes no result.
 
 The sweep has its own read select, decode, encode and write word. It reads a
@@ -268,6 +269,22 @@ that memory six cycles later, in the same cycle as the lane operation writes
 its own. The sweep therefore costs no bank slot. Only traffic that reads the
 sweep's memory in every cycle for the interface's waiting time makes the bank
 ask its arbiter for a slot (``sweep_req``).
+
+The sweep must also keep its pace. A visit falls due every 16 ticks, which at
+``TICK`` 0 is every 16 cycles, while a forced slot after 64 starved cycles
+alone gives one visit in about 70. Traffic that always reads the memory of the
+sweep's next meter would then let the sweep fall further behind at every
+visit, and a meter that a visit left at the clamp would see its time wrap
+before the next visit. The sweep therefore counts up to seven waiting visits,
+and the bank asks for a slot as soon as six are waiting and the memory is
+busy. We chose six so that one busy memory at ``TICK`` 0, during whose 64
+cycles four more visits fall due, is still served by the 64-cycle rule. The
+arbiter gives a forced slot at most every 16 cycles, which at ``TICK`` 0 is
+the visit rate, so under such traffic every visit takes a forced slot and the
+bank loses one slot in 16 cycles. Spread traffic finds the sweep's memory free
+in most cycles and loses none. The sweep pace model (models document, section
+Sweep pace model) shows that no more than six visits ever wait, for any
+traffic and any tick length.
 
 The sweep skips a visit whose meter has an operation in flight, and a lane
 operation on the same meter that enters behind the sweep cancels the sweep's

@@ -4,6 +4,10 @@
 // cycles after the read, beside the write of the operation that read in the same cycle, so the
 // two writes always go to different memories. A meter with an operation in flight is skipped,
 // and an operation on the meter that enters behind the visit cancels its write.
+// The bank asks its arbiter for a cycle without an operation (request) after 64 cycles without
+// a free memory, or once six visits are waiting, so that traffic that keeps the sweep's memory
+// busy at a short tick cannot make it lose a visit. At tick select 0 the 64 cycles are four
+// visit periods, so one busy memory alone still waits for the 64-cycle rule.
 module bank_sweep (
   input  logic            clk,
   input  logic            reset,
@@ -25,7 +29,7 @@ module bank_sweep (
 );
 
   logic [9:0]  pointer;
-  logic [1:0]  due;
+  logic [2:0]  due;
   logic        time_bit4_q;
   logic [5:0]  hunger;
   logic [6:1]  stage;
@@ -55,7 +59,7 @@ module bank_sweep (
 
   // Visits due
   assign tick = enable && (time_now[4] != time_bit4_q);
-  assign pending = due != 2'd0 && stage == '0;
+  assign pending = due != 3'd0 && stage == '0;
 
   for (genvar index = 0; index < 7; index++) begin : g_match
     assign stage_match[index] = stage_valid[index] && stage_meter[index] == pointer;
@@ -87,17 +91,22 @@ module bank_sweep (
         request <= 1'b0;
       end else if (starved) begin
         hunger <= hunger + 6'd1;
-        if (hunger == 6'd63) begin
+        if (hunger == 6'd63 || due >= 3'd6) begin
           request <= 1'b1;
         end
       end
-      if (tick && !visit && due != 2'd3) begin
-        due <= due + 2'd1;
+      if (tick && !visit && due != 3'd7) begin
+        due <= due + 3'd1;
       end else if (visit && !tick) begin
-        due <= due - 2'd1;
+        due <= due - 3'd1;
       end
     end
   end
+
+  // A tick never finds seven visits waiting
+  no_lost_visit : assert property (
+    @(posedge clk) disable iff (reset !== 1'b0) !(tick && !visit && due == 3'd7)
+  );
 
   // Visit in flight
   assign entering = stage_valid[0] && stage_meter[0] == meter;
