@@ -95,6 +95,31 @@ check-ecc-bench: $(CELL_MODELS)
 	  tests/ecc_double_error_tb.sv,+period_ns=0.8)
 	$(call expect_pass,ecc/rtl,BENCH)
 
+# Sweep pace of bank 0 under lane traffic that keeps the memory of its next
+# visit busy, on the RTL. The wrap case holds the sweep back from 32 idle
+# meters for as long as their time can wait, and a full-burst request on each
+# must then be green. The bad input is the sweep without its slot request at
+# six waiting visits, and the short case must fail at TICK 0 and at TICK 1.
+SWEEP_LATE = $(CHECKS_BUILD)/sweep/late
+
+.PHONY: check-sweep-wrap check-sweep-pace-reject
+check-sweep-wrap: $(CELL_MODELS)
+	$(call simulate,sweep/wrap,sweep_pace_tb,$(CELL_MODELS) $(meter_bank_SOURCES) $(policer_SOURCES) $(MEMORY_MODELS) \
+	  tests/sweep_pace_tb.sv,+case=wrap +seed=1)
+	$(call expect_pass,sweep/wrap,BENCH)
+
+check-sweep-pace-reject: tests/faults/sweep_late_request.patch $(CELL_MODELS)
+	rm -rf $(SWEEP_LATE)
+	mkdir -p $(SWEEP_LATE)
+	cp -r rtl $(SWEEP_LATE)/rtl
+	patch -s -p1 -d $(SWEEP_LATE) < $<
+	$(call simulate,sweep/late/tick0,sweep_pace_tb,$(CELL_MODELS) $(addprefix $(SWEEP_LATE)/,\
+	  $(meter_bank_SOURCES) $(policer_SOURCES)) $(MEMORY_MODELS) tests/sweep_pace_tb.sv,+seed=1)
+	$(call expect_fail,sweep/late/tick0,BENCH)
+	$(call simulate,sweep/late/tick1,sweep_pace_tb,$(CELL_MODELS) $(addprefix $(SWEEP_LATE)/,\
+	  $(meter_bank_SOURCES) $(policer_SOURCES)) $(MEMORY_MODELS) tests/sweep_pace_tb.sv,+seed=1 +tick=1)
+	$(call expect_fail,sweep/late/tick1,BENCH)
+
 # Sign-off outputs of both levels: final netlists without physical cells,
 # and parasitics by corner
 SIGNOFF_TOP_OUT ?= build/signoff/policer$(CHECKS_GRADE)
