@@ -44,7 +44,8 @@ signoff:
 	  check-reset-x-strip check-scan-strip check-clock-hookup-strip check-via-names-strip clock-report-strip flat-timing-strip \
 	  flat-timing-strip-1g0 faults-strip check-floorplan-strip-reject check-lef-strip-reject \
 	  check-floorplan-strip-output-reject check-floorplan-strip-spares-reject check-floorplan-top-spares-reject \
-	  check-floorplan-top-scan-gate-reject check-floorplan-strip-scan-gate-reject; checks=$$?; \
+	  check-floorplan-top-scan-gate-reject check-floorplan-strip-scan-gate-reject check-sweep-wrap \
+	  check-sweep-pace-reject; checks=$$?; \
 	echo "levels $$levels, own checks $$checks"; \
 	test $$levels = 0 && test $$checks = 0
 

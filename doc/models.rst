@@ -363,8 +363,10 @@ What the model found:
   at ``TICK`` 0 gets its forced slot after 32 ticks instead of the 64 cycles
   that the interface gave before. Asking at six keeps that timing.
 * The arbiter's hold-off limits forced slots to one in 16 cycles, which at
-  ``TICK`` 0 is exactly the visit rate. The pace holds with the empty B0
-  cycle up to seven cycles after the arbitration cycle. The design has four.
+  ``TICK`` 0 is exactly the visit rate, so there is no spare rate: with a
+  hold-off of 16 cycles instead of 15 more than six visits wait. The pace
+  holds with the empty B0 cycle up to seven cycles after the arbitration
+  cycle. The design has four.
 
 Cases for the testbench
 -----------------------

@@ -29,10 +29,13 @@ step function-top signoff run signoff/policer_1g25.toml --only lock,design,bench
 step function-top-1g0 signoff run signoff/policer.toml --only lock,design,bench --out "$log_dir/signoff-policer"
 step function-bank signoff run signoff/meter_bank_1g25.toml --only lock,design --out "$log_dir/signoff-meter_bank_1g25"
 
-# Own mutants of the pre-color 3 logic, the equivalence checker on the
-# surviving mutants and on the restructured units, and their bad inputs
+# Own mutants of the pre-color 3 logic, the ECC and sweep pace benches, the
+# equivalence checker on the surviving mutants and on the restructured units,
+# and their bad inputs
 step mutants-precolor3 make mutants-precolor3
 step ecc-bench make check-ecc-bench
+step sweep-wrap make check-sweep-wrap
+step sweep-pace-reject make check-sweep-pace-reject
 step equivalent-mutants make equivalent-mutants
 step unit-equivalence make unit-equivalence
 step gating-equivalence make gating-equivalence

@@ -42,6 +42,12 @@ top = "arbitration_order_tb"
 files = ["tests/arbitration_order_tb.sv"]
 plusargs = ["+seed=1"]
 
+# Pace of bank 0's sweep at TICK 0 and 1 under traffic on the memory of each next visit
+[[extra_bench]]
+top = "sweep_pace_tb"
+files = ["tests/sweep_pace_tb.sv"]
+plusargs = ["+seed=1", "+seed=1 +tick=1"]
+
 # The register port ignores the byte offset of its word addresses
 [[allow]]
 what = "unread_input"
