@@ -294,8 +294,9 @@ equivalence-reject: $(EQUIVALENCE_PROGRAM)
 GATING_ROOT = $(EQUIVALENCE_BUILD)/gating
 GATING_BUILD ?= $(GATING_ROOT)/rtl
 GATING_LIST ?= tests/gating_equivalence.txt
-# Release 2.0
+# Release 2.0, with the later changes of function that touch no gate
 GATING_REFERENCE ?= db9295b
+GATING_REFERENCE_PATCHES ?= tests/gating_reference_sweep_pace.patch
 GATING_RTL ?= rtl
 GATING_FILE = fakeregfile_128x64
 GATING_GATE = ICGx5_ASAP7_75t_R
@@ -394,9 +395,12 @@ gating-equivalence: $(GATING_PROGRAM)
 	for path in $$(git ls-tree --name-only $(GATING_REFERENCE) rtl/ | grep '\.sv$$'); do \
 	  git show $(GATING_REFERENCE):$$path > $(GATING_BUILD)/release/$$path || exit 1; \
 	done
+	for change in $(GATING_REFERENCE_PATCHES); do \
+	  patch -s -p1 -d $(GATING_BUILD)/release < $$change || exit 1; \
+	done
 	grep -v -e '^ *#' -e '^ *$$' $(GATING_LIST) > $(GATING_BUILD)/units.txt \
 	  || (echo "no unit in $(GATING_LIST)"; exit 1)
-	echo "reference $(GATING_REFERENCE), commit $$(cat $(GATING_BUILD)/release/commit), cut at $(GATING_CUT_PINS)"
+	echo "reference $(GATING_REFERENCE) with $(or $(GATING_REFERENCE_PATCHES),no change), commit $$(cat $(GATING_BUILD)/release/commit), cut at $(GATING_CUT_PINS)"
 	while read -r unit clock inputs; do \
 	  start=$$(date +%s); verdict=PROVED; \
 	  $(MAKE) --no-print-directory gating-equivalence-one GATING_UNIT=$$unit GATING_CLOCK=$$clock GATING_INPUTS="$$inputs" \
