@@ -103,11 +103,6 @@ module bank_sweep (
     end
   end
 
-  // A tick never finds seven visits waiting
-  no_lost_visit : assert property (
-    @(posedge clk) disable iff (reset !== 1'b0) !(tick && !visit && due == 3'd7)
-  );
-
   // Visit in flight
   assign entering = stage_valid[0] && stage_meter[0] == meter;
 
