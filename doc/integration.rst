@@ -131,6 +131,33 @@ end.
 The strip draws 1.2 mW more than the compact top at 1.25 GHz, 1.4 mW of it
 in switching on its longer wires (417,692 um routed against 374,358 um).
 
+Changes for the chip after release 3.1
+--------------------------------------
+
+Commit e91516c changes the banks' sweep and lays the bank and both tops out
+again. Outlines, pins, the lane bit order, the supply straps, the register
+map, the constraints' budgets and both tops' LEFs are unchanged. For the chip:
+
+* A bank now also asks for a forced slot once six sweep visits are
+  waiting (*Interface of the policer subsystem*, section Sweep). Traffic
+  that reads the memory of the sweep's next meter in every cycle then costs
+  that bank one slot in 16 cycles at ``TICK`` 0 (one in ``16 x 2^k`` cycles
+  in general), where before it let the sweep fall behind until idle meters
+  were metered wrongly. Spread traffic is not affected.
+* New timing views, GDS, netlists and parasitics in both hand-off folders.
+  Clock figures at SS from the sign-off run of e91516c (top run 47, strip
+  run 21), flat over both levels: ``core_clk`` window 75.3 ps on the compact
+  top and 67.2 ps on the strip, latest sink 395.8 and 364.0 ps;
+  ``mgmt_clk`` insertion 140.2 and 147.3 ps. The slow views give a
+  ``minimum_period`` for ``core_clk`` of 766.9 ps (compact) and 764.0 ps
+  (strip).
+* Power in the sustained workload at TT: 181.4 mW (compact) and 182.9 mW
+  (strip) at 1.25 GHz, 147.3 and 148.5 mW at 1.0 GHz; static drop inside
+  the top 0.60% and 0.52% at 1.25 GHz.
+* Spares: 432 cells in 24 groups on each top, every logic cell within
+  75.9 um (compact) and 29.5 um (strip) of a group; the spare maps in the
+  hand-off folders are the new ones.
+
 Changes for the chip in release 3.1
 -----------------------------------
 

@@ -169,6 +169,11 @@ specification, Revision 1). The patches ``rtl.patch``, ``model.patch``,
 change files of the two levels. ``views/`` holds the change's committed
 hand-off views, which its sign-off compares with its own hand-off build.
 
+Revision 1 was later folded into the RTL, and its make rules left main.
+The files stay here for reference and are outside the build and the
+landing check. The targets below run at commit 5760908 (release 1.3),
+on release 1.2's layouts.
+
 .. list-table::
    :header-rows: 1
 
@@ -192,7 +197,7 @@ hand-off views, which its sign-off compares with its own hand-off build.
      - setup and hold at the changed pins before and after, on sign-off's
        netlists and parasitics (part of ``rev1-checks``)
 
-``make signoff`` runs the release 1.2 sign-off and own checks, then
-``rev1-signoff`` and ``rev1-checks``. The rehearsal's configurations
+At that commit, ``make signoff`` runs the release 1.2 sign-off and own
+checks, then ``rev1-signoff`` and ``rev1-checks``. The rehearsal's configurations
 (``*_eco.toml``) stay as they were and judge a change that keeps the
 function.

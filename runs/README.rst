@@ -951,6 +951,101 @@ Area is the standard-cell area of the level.
      - 0
      - 2,754
      - release-3.1
+   * - bank 31
+     - working tree: slot request at two waiting visits
+     - GDS; held bench fails (forced slot 38 ticks, expects 84 to 88)
+     - +2.8 (sign-off, 0.8 ns); flow +1.0
+     - 0
+     - +11.0 (sign-off)
+     - not read
+     - 0
+     - 1,759
+     - bank-31-sweep-pace
+   * - top 45
+     - working tree, on bank run 31
+     - GDS, sign-off timing groups only
+     - +20.3 (sign-off, 0.8 ns)
+     - 0
+     - +12.1 (sign-off)
+     - not read
+     - 0
+     - not read
+     - bank-31-sweep-pace
+   * - strip 19
+     - working tree, on bank run 31
+     - GDS, not signed
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - bank-31-sweep-pace
+   * - bank 32
+     - c0b514e: slot request at six waiting visits
+     - sign-off timing groups at 0.8 ns
+     - +28.0 (sign-off, 0.8 ns); flow +14.6
+     - 0
+     - +13.3 (sign-off)
+     - not read
+     - 0
+     - 1,740
+     - bank-31-sweep-pace
+   * - top 46
+     - c0b514e, on bank run 32
+     - sign-off timing groups at 0.8 ns, flat timing and clock report pass
+     - +27.9 (sign-off, 0.8 ns); flat +21.0
+     - 0
+     - +12.4 (sign-off)
+     - not read
+     - 0
+     - 2,752
+     - bank-31-sweep-pace
+   * - strip 20
+     - c0b514e, on bank run 32
+     - sign-off timing groups at 0.8 ns, flat timing and clock report pass
+     - +44.1 (sign-off, 0.8 ns); flat +27.9
+     - 0
+     - +13.4 (sign-off)
+     - not read
+     - 0
+     - not read
+     - bank-31-sweep-pace
+   * - bank 33
+     - e91516c, clean checkout; bank run 32 again
+     - sign-off PASS at 0.8 ns and at 1.0 GHz (recorded)
+     - +28.0 (sign-off, 0.8 ns); +169.0 at 1.0 ns
+     - 0
+     - +13.3 (sign-off)
+     - not read
+     - 0
+     - 1,740
+     - bank-31-sweep-pace
+   * - top 47
+     - e91516c, clean checkout, on bank run 33; top run 46 again
+     - sign-off PASS at 0.8 ns and at 1.0 GHz (recorded), every own check passes
+     - +27.9 (sign-off, 0.8 ns); +227.9 at 1.0 ns
+     - 0
+     - +12.4 (sign-off)
+     - 760 in the reserve, none short
+     - 0
+     - 2,752
+     - bank-31-sweep-pace
+   * - strip 21
+     - e91516c, clean checkout, on bank run 33; strip run 20 again
+     - sign-off PASS at 0.8 ns and at 1.0 GHz (recorded), every own check passes
+     - +44.1 (sign-off, 0.8 ns); +244.1 at 1.0 ns
+     - 0
+     - +13.4 (sign-off)
+     - 441 in the reserve, none short
+     - 0
+     - 2,760
+     - bank-31-sweep-pace
+
+Bank run 33, top run 47 and strip run 21, from the clean checkout of
+e91516c, have the DEFs of bank run 32, top run 46 and strip run 20 of the
+working tree, byte for byte (bank md5 5ff95c98..., top 2235e2f3..., strip
+c4f52001...). Removing the RTL's assertion between them changed no netlist.
 
 The RTL was frozen at commit 33be50a, after the bank run 04 change, for
 the 1.25 GHz grade at commit 35547d8 (bank run 22, top run 29), and for the
