@@ -257,10 +257,11 @@ alone for longer than the wrap would look recently updated and get almost no
 refill. The sweep prevents this. It visits the bank's meters in order at a
 fixed rate (interface, section Sweep), and where the elapsed time has reached
 the clamp it moves ``last`` forward so that the elapsed time equals the clamp,
-without touching the tokens. Visits of one meter come at most 16,480 ticks
-apart (interface, section Sweep), so every meter is visited at least once
-between the moment its elapsed time reaches the clamp and the moment the time
-would wrap. Within the profile rule a bucket idle for the whole
+without touching the tokens. The interface bounds the time between two
+visits of one meter (section Sweep) well below the 32,768 ticks between the
+clamp and the wrap, so every meter is visited at least once between the
+moment its elapsed time reaches the clamp and the moment the time would
+wrap. Within the profile rule a bucket idle for the whole
 clamp is full whichever way it is computed, so the sweep changes no result.
 
 The sweep has its own read select, decode, encode and write word. It reads a
