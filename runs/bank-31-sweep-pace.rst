@@ -252,6 +252,18 @@ in a run that records; ``runs/signoff.csv`` holds the recorded figures.
 The compact top's IR drop rose by 0.12 points and its spare reach by 6 um,
 to within 0.8 um of the floorplan rule's bound. We did not trace either.
 
+The change stage ran on the new layouts with its rehearsal change files
+(a spare buffer in front of one register at each level)::
+
+    SIGNOFF PASS meter_bank_1g25_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS policer_1g25_eco: 30 passed; not applicable: antenna, rebuilt, faults, record
+    SIGNOFF PASS policer_strip_1g25_eco: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+Each routed three nets again and added, moved or removed no cell, and
+setup and hold after the change equal the base layouts' (bank +28.0 and
++13.3 ps, compact top +27.9 and +12.4 ps, strip +44.1 and +13.4 ps). The
+two stages took 1,348 s and 1,083 s side by side.
+
 Not run in this checkout: ``signoff run --release`` (no release was made),
 ``make model`` (run in the working tree: the sweep model passes and its bad
 input fails), and the landing check, which ran on its own clean clone of

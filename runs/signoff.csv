@@ -43,18 +43,18 @@ meter_bank,bench_sweep_every_bit_corrected,63
 meter_bank,bench_sweep_forced_slots_bank1,1
 meter_bank,bench_sweep_forced_slots_bank3,1
 meter_bank,bench_sweep_uncorrectable_errors,4
-meter_bank,cell_area_um2,1721.24
+meter_bank,cell_area_um2,1740.17
 meter_bank,core_area_um2,6942.03
 meter_bank,die_area_um2,7297.29
 meter_bank,excepted_endpoints,0
 meter_bank,exceptions,2
-meter_bank,hold_slack_ns,0.012949
+meter_bank,hold_slack_ns,0.013285
 meter_bank,period_ns,1
-meter_bank,power_mw,27.6014
-meter_bank,setup_slack_ns,0.169598
-meter_bank,synth_cells,9018
-meter_bank,timed_endpoints,9438
-meter_bank,wire_length_um,105213
+meter_bank,power_mw,27.7023
+meter_bank,setup_slack_ns,0.168953
+meter_bank,synth_cells,9003
+meter_bank,timed_endpoints,9444
+meter_bank,wire_length_um,110297
 meter_bank_1g25,bench_cycles,13761
 meter_bank_1g25,bench_dr3_green,1
 meter_bank_1g25,bench_dr3_red,0
@@ -99,18 +99,18 @@ meter_bank_1g25,bench_sweep_every_bit_corrected,63
 meter_bank_1g25,bench_sweep_forced_slots_bank1,1
 meter_bank_1g25,bench_sweep_forced_slots_bank3,1
 meter_bank_1g25,bench_sweep_uncorrectable_errors,4
-meter_bank_1g25,cell_area_um2,1721.24
+meter_bank_1g25,cell_area_um2,1740.17
 meter_bank_1g25,core_area_um2,6942.03
 meter_bank_1g25,die_area_um2,7297.29
 meter_bank_1g25,excepted_endpoints,0
 meter_bank_1g25,exceptions,2
-meter_bank_1g25,hold_slack_ns,0.012949
+meter_bank_1g25,hold_slack_ns,0.013285
 meter_bank_1g25,period_ns,0.8
-meter_bank_1g25,power_mw,33.8883
-meter_bank_1g25,setup_slack_ns,0.033744
-meter_bank_1g25,synth_cells,9018
-meter_bank_1g25,timed_endpoints,9438
-meter_bank_1g25,wire_length_um,105213
+meter_bank_1g25,power_mw,34.0131
+meter_bank_1g25,setup_slack_ns,0.027965
+meter_bank_1g25,synth_cells,9003
+meter_bank_1g25,timed_endpoints,9444
+meter_bank_1g25,wire_length_um,110297
 meter_bank_1g25_eco,bench_cycles,13761
 meter_bank_1g25_eco,bench_dr3_green,1
 meter_bank_1g25_eco,bench_dr3_red,0
@@ -155,18 +155,18 @@ meter_bank_1g25_eco,bench_sweep_every_bit_corrected,63
 meter_bank_1g25_eco,bench_sweep_forced_slots_bank1,1
 meter_bank_1g25_eco,bench_sweep_forced_slots_bank3,1
 meter_bank_1g25_eco,bench_sweep_uncorrectable_errors,4
-meter_bank_1g25_eco,cell_area_um2,1721.24
+meter_bank_1g25_eco,cell_area_um2,1740.17
 meter_bank_1g25_eco,core_area_um2,6942.03
 meter_bank_1g25_eco,die_area_um2,7297.29
 meter_bank_1g25_eco,excepted_endpoints,0
 meter_bank_1g25_eco,exceptions,2
-meter_bank_1g25_eco,hold_slack_ns,0.012949
+meter_bank_1g25_eco,hold_slack_ns,0.013284
 meter_bank_1g25_eco,period_ns,0.8
-meter_bank_1g25_eco,power_mw,33.8889
-meter_bank_1g25_eco,setup_slack_ns,0.033741
-meter_bank_1g25_eco,synth_cells,9018
-meter_bank_1g25_eco,timed_endpoints,9438
-meter_bank_1g25_eco,wire_length_um,105220
+meter_bank_1g25_eco,power_mw,34.0138
+meter_bank_1g25_eco,setup_slack_ns,0.027965
+meter_bank_1g25_eco,synth_cells,9003
+meter_bank_1g25_eco,timed_endpoints,9444
+meter_bank_1g25_eco,wire_length_um,110305
 meter_bank_eco,bench_cycles,13140
 meter_bank_eco,bench_dr3_green,1
 meter_bank_eco,bench_dr3_red,0
@@ -318,19 +318,19 @@ policer,bench_sweep_every_bit_corrected,63
 policer,bench_sweep_forced_slots_bank1,1
 policer,bench_sweep_forced_slots_bank3,1
 policer,bench_sweep_uncorrectable_errors,4
-policer,cell_area_um2,2779.95
+policer,cell_area_um2,2751.58
 policer,core_area_um2,48856.2
 policer,die_area_um2,48856.2
 policer,excepted_endpoints,368
 policer,exceptions,19
-policer,hold_slack_ns,0.01314
+policer,hold_slack_ns,0.012427
 policer,max_delays_ns,1
 policer,period_ns,1
-policer,power_mw,147.123
-policer,setup_slack_ns,0.118245
-policer,synth_cells,11050
+policer,power_mw,147.325
+policer,setup_slack_ns,0.118406
+policer,synth_cells,11011
 policer,timed_endpoints,19610
-policer,wire_length_um,372086
+policer,wire_length_um,382109
 policer_1g25,bench_cycles,13761
 policer_1g25,bench_dr3_green,1
 policer_1g25,bench_dr3_red,0
@@ -375,19 +375,19 @@ policer_1g25,bench_sweep_every_bit_corrected,63
 policer_1g25,bench_sweep_forced_slots_bank1,1
 policer_1g25,bench_sweep_forced_slots_bank3,1
 policer_1g25,bench_sweep_uncorrectable_errors,4
-policer_1g25,cell_area_um2,2779.95
+policer_1g25,cell_area_um2,2751.58
 policer_1g25,core_area_um2,48856.2
 policer_1g25,die_area_um2,48856.2
 policer_1g25,excepted_endpoints,368
 policer_1g25,exceptions,19
-policer_1g25,hold_slack_ns,0.01314
+policer_1g25,hold_slack_ns,0.012427
 policer_1g25,max_delays_ns,0.8
 policer_1g25,period_ns,0.8
-policer_1g25,power_mw,181.187
-policer_1g25,setup_slack_ns,0.020463
-policer_1g25,synth_cells,11050
+policer_1g25,power_mw,181.432
+policer_1g25,setup_slack_ns,0.027939
+policer_1g25,synth_cells,11011
 policer_1g25,timed_endpoints,19610
-policer_1g25,wire_length_um,372086
+policer_1g25,wire_length_um,382109
 policer_1g25_eco,bench_cycles,13761
 policer_1g25_eco,bench_dr3_green,1
 policer_1g25_eco,bench_dr3_red,0
@@ -432,19 +432,19 @@ policer_1g25_eco,bench_sweep_every_bit_corrected,63
 policer_1g25_eco,bench_sweep_forced_slots_bank1,1
 policer_1g25_eco,bench_sweep_forced_slots_bank3,1
 policer_1g25_eco,bench_sweep_uncorrectable_errors,4
-policer_1g25_eco,cell_area_um2,2779.95
+policer_1g25_eco,cell_area_um2,2751.58
 policer_1g25_eco,core_area_um2,48856.2
 policer_1g25_eco,die_area_um2,48856.2
 policer_1g25_eco,excepted_endpoints,368
 policer_1g25_eco,exceptions,19
-policer_1g25_eco,hold_slack_ns,0.01314
+policer_1g25_eco,hold_slack_ns,0.012427
 policer_1g25_eco,max_delays_ns,0.8
 policer_1g25_eco,period_ns,0.8
-policer_1g25_eco,power_mw,181.189
-policer_1g25_eco,setup_slack_ns,0.020463
-policer_1g25_eco,synth_cells,11050
+policer_1g25_eco,power_mw,181.435
+policer_1g25_eco,setup_slack_ns,0.027939
+policer_1g25_eco,synth_cells,11011
 policer_1g25_eco,timed_endpoints,19610
-policer_1g25_eco,wire_length_um,372116
+policer_1g25_eco,wire_length_um,382149
 policer_eco,bench_cycles,13140
 policer_eco,bench_dr3_green,1
 policer_eco,bench_dr3_red,0
@@ -598,19 +598,19 @@ policer_strip,bench_sweep_every_bit_corrected,63
 policer_strip,bench_sweep_forced_slots_bank1,1
 policer_strip,bench_sweep_forced_slots_bank3,1
 policer_strip,bench_sweep_uncorrectable_errors,4
-policer_strip,cell_area_um2,2753.83
+policer_strip,cell_area_um2,2759.59
 policer_strip,core_area_um2,15473.5
 policer_strip,die_area_um2,46303.2
 policer_strip,excepted_endpoints,372
 policer_strip,exceptions,19
-policer_strip,hold_slack_ns,0.013284
+policer_strip,hold_slack_ns,0.013361
 policer_strip,max_delays_ns,1
 policer_strip,period_ns,1
-policer_strip,power_mw,148.065
-policer_strip,setup_slack_ns,0.1021
-policer_strip,synth_cells,11050
+policer_strip,power_mw,148.523
+policer_strip,setup_slack_ns,0.103353
+policer_strip,synth_cells,11011
 policer_strip,timed_endpoints,19614
-policer_strip,wire_length_um,420267
+policer_strip,wire_length_um,414305
 policer_strip_1g25,bench_cycles,13761
 policer_strip_1g25,bench_dr3_green,1
 policer_strip_1g25,bench_dr3_red,0
@@ -655,19 +655,19 @@ policer_strip_1g25,bench_sweep_every_bit_corrected,63
 policer_strip_1g25,bench_sweep_forced_slots_bank1,1
 policer_strip_1g25,bench_sweep_forced_slots_bank3,1
 policer_strip_1g25,bench_sweep_uncorrectable_errors,4
-policer_strip_1g25,cell_area_um2,2753.83
+policer_strip_1g25,cell_area_um2,2759.59
 policer_strip_1g25,core_area_um2,15473.5
 policer_strip_1g25,die_area_um2,46303.2
 policer_strip_1g25,excepted_endpoints,372
 policer_strip_1g25,exceptions,19
-policer_strip_1g25,hold_slack_ns,0.013284
+policer_strip_1g25,hold_slack_ns,0.013361
 policer_strip_1g25,max_delays_ns,0.8
 policer_strip_1g25,period_ns,0.8
-policer_strip_1g25,power_mw,182.288
-policer_strip_1g25,setup_slack_ns,0.04484
-policer_strip_1g25,synth_cells,11050
+policer_strip_1g25,power_mw,182.865
+policer_strip_1g25,setup_slack_ns,0.044053
+policer_strip_1g25,synth_cells,11011
 policer_strip_1g25,timed_endpoints,19614
-policer_strip_1g25,wire_length_um,420267
+policer_strip_1g25,wire_length_um,414305
 policer_strip_1g25_eco,bench_cycles,13761
 policer_strip_1g25_eco,bench_dr3_green,1
 policer_strip_1g25_eco,bench_dr3_red,0
@@ -712,16 +712,16 @@ policer_strip_1g25_eco,bench_sweep_every_bit_corrected,63
 policer_strip_1g25_eco,bench_sweep_forced_slots_bank1,1
 policer_strip_1g25_eco,bench_sweep_forced_slots_bank3,1
 policer_strip_1g25_eco,bench_sweep_uncorrectable_errors,4
-policer_strip_1g25_eco,cell_area_um2,2753.83
+policer_strip_1g25_eco,cell_area_um2,2759.59
 policer_strip_1g25_eco,core_area_um2,15473.5
 policer_strip_1g25_eco,die_area_um2,46303.2
 policer_strip_1g25_eco,excepted_endpoints,372
 policer_strip_1g25_eco,exceptions,19
-policer_strip_1g25_eco,hold_slack_ns,0.013284
+policer_strip_1g25_eco,hold_slack_ns,0.013361
 policer_strip_1g25_eco,max_delays_ns,0.8
 policer_strip_1g25_eco,period_ns,0.8
-policer_strip_1g25_eco,power_mw,182.288
-policer_strip_1g25_eco,setup_slack_ns,0.04484
-policer_strip_1g25_eco,synth_cells,11050
+policer_strip_1g25_eco,power_mw,182.865
+policer_strip_1g25_eco,setup_slack_ns,0.044071
+policer_strip_1g25_eco,synth_cells,11011
 policer_strip_1g25_eco,timed_endpoints,19614
-policer_strip_1g25_eco,wire_length_um,420294
+policer_strip_1g25_eco,wire_length_um,414326
