@@ -169,10 +169,11 @@ rules and the compact top's outline and pin check, with their bad inputs,
 the early constraint
 checks of the placed levels, and the own reset, scan, clock hookup and fault
 checks that need no sign-off output. It prints one line a step and ends with
-`N passed, M failed`. On a clean clone of e91516c (38 steps, with the sweep
-pace bench's wrap case and its bad input) it passed 38 of 38 in 12.5
-minutes beside the sign-off run. The commits after e91516c change
-documents, records and the equivalence list's names only.
+`N passed, M failed`. On a clean clone of bf82256 (38 steps, with the sweep
+pace bench's wrap case and its bad input) it passed 38 of 38 in 12.2
+minutes with nothing else running; on e91516c, the signed commit, 38 of 38
+in 12.5 minutes beside the sign-off run. The commits after bf82256 change
+the README only.
 
 | Target | What it builds or checks |
 |---|---|
